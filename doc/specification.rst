@@ -1,0 +1,236 @@
+Manul-DET specification
+=======================
+
+Manul-DET detects eight uplink layers received on 64 antennas. For each
+resource element (RE) it applies an MMSE-IRC filter whose inverse is a
+four-term Neumann series, removes the bias of each layer and reports the
+per-layer SINR of the RE's group. It serves one 100 MHz carrier at 30 kHz
+subcarrier spacing (3,276 subcarriers, 46 groups of six PRBs, the last one of
+three) with 13 data symbols per 0.5 ms slot.
+
+One partition, ``mdet_part``, does all the arithmetic. It is hardened once and
+placed eight times (``u_part0`` to ``u_part7``) under the top, ``mdet_top``,
+which deals the groups to the instances and merges their results. Each
+instance holds two 256x128 Gram banks and one 64x256 RE buffer, so the chip
+has 24 SRAMs. The ports and registers are specified in the Manul-DET
+interface specification, and the review of this plan in the design review
+record.
+
+Arithmetic
+----------
+
+The upstream estimator delivers one whitened, regularized 8x8 Gram matrix
+``A = c (H^H H + lambda0 I)`` per group and slot, and the front end delivers
+one matched-filter vector ``y = c H^H r`` per RE. The estimator chooses one
+scale ``c`` for the whole carrier. After whitening the noise variance is
+``lambda0 = 1``, so the regularization as seen by the detector is
+``lambda = c``, which software writes into the ``lambda`` register of every
+partition before it enables the detector. ``c`` is typically ``2 / (64 (1 +
+SNR))`` or less, so that the largest diagonal stays below 2, and ``lambda``
+has 23 fraction bits to keep its own error under 0.1% at 20 dB per antenna.
+
+With ``D`` the diagonal of ``A`` and ``E = A - D``, the detector computes
+
+* ``t0 = Dinv y`` and ``t(n+1) = -Dinv E t(n)`` for ``n = 0, 1, 2``,
+* ``xhat = t0 + t1 + t2 + t3 = W y``, where ``W`` is the truncated inverse,
+* ``x(j) = xhat(j) / mu(j)`` with the exact gain ``mu(j)`` of layer ``j``.
+
+For the gain and SINR the partition runs sixteen correction vectors per group
+through the same series: the Gram columns ``a(k)`` and the unit
+vectors ``e(k)``. With ``B = W (A - lambda I)``, column ``k`` of ``B`` is
+``W a(k) - lambda W e(k)``. Then
+
+* ``mu(j) = B(j,j)``,
+* ``I(j)`` is the sum over ``k != j`` of ``|B(j,k)|^2``,
+* ``N(j) = lambda Re sum_k B(j,k) conj(W(j,k))``,
+* ``SINR(j) = mu(j)^2 / (I(j) + N(j))``.
+
+``N`` uses ``W(j,k)`` from the result for ``e(k)`` in place of ``W(k,j)``
+from the result for ``e(j)``. Both are equal because every term of the series
+is Hermitian, and the chosen form lets each column of ``B`` be folded into
+the sums as soon as it leaves the engine. The shortcut
+``SINR = mu / (1 - mu)`` holds only for the exact inverse and is not used.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every complex word is 16 + 16 bits, real half in the low 16 bits and
+imaginary half in the high 16 bits. ``Qm.f`` is a two's complement number
+with ``f`` fraction bits, ``UQm.f`` an unsigned one.
+
+==================  =====================  ===================================
+Quantity            Format                 Note
+==================  =====================  ===================================
+Gram element        Q1.14 complex          diagonal real part in (0, 2)
+RE vector ``y``     Q2.13 complex
+Terms ``t(n)``      Q2.13 complex          saturated
+``xhat``            Q4.13 complex, 18 bit  sum of four terms, never saturates
+Output ``x``        Q2.13 complex          saturated
+``dinv``            UQ2.14                 ``1 / a(jj)``
+``lambda``          UQ1.23, 24 bit         ring register
+``inv_mu``          UQ2.14                 ``1 / mu``
+SINR field          12-bit float           see below
+==================  =====================  ===================================
+
+Bit-true definition
+~~~~~~~~~~~~~~~~~~~
+
+All operations are on integers. ``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` with
+an arithmetic shift (round half up), ``satN(v)`` clamps to the N-bit two's
+complement range, and ``//`` is integer division rounded down. Complex
+products expand as ``(ar + j ai)(br + j bi) = (ar br - ai bi) + j (ar bi +
+ai br)`` with exact integer sums. A real factor scales the real and
+imaginary halves alike.
+
+Side values of a group, from the diagonal real parts ``a(jj)``:
+
+* ``dinv(j) = min(2^28 // a(jj), 65535)`` if ``a(jj) > 0``, else ``65535``
+  and the non-positive-diagonal flag is set.
+
+Series, for an input vector ``v`` (an RE's ``y`` or a correction vector):
+
+* ``t0(j) = sat16(rnd(dinv(j) * v(j), 14))``
+* ``s(j) = sum over k != j of A(j,k) * t(k)``, exact
+* ``q(j) = sat20(rnd(s(j), 14))``
+* ``t'(j) = sat16(rnd(-(dinv(j) * q(j)), 14))``
+* ``xhat(j) = t0(j) + t1(j) + t2(j) + t3(j)``, 18 bits
+
+Correction vectors of a group, for ``k = 0 .. 7``, built from row ``k`` of
+the stored matrix alone (the estimator sends a Hermitian ``A``; the imaginary
+part of the diagonal is ignored):
+
+* ``a(k)(j) = (rnd(Re A(k,k), 1), 0)`` for ``j = k``, else
+  ``(rnd(Re A(k,j), 1), rnd(-Im A(k,j), 1))``
+* ``e(k)(j) = (8192, 0)`` for ``j = k``, else ``(0, 0)``
+
+With ``u = xhat`` of ``a(k)`` and ``w = xhat`` of ``e(k)``, and ``lambda``
+the register value sampled when the group's correction starts:
+
+* ``v(j) = sat16(rnd(lambda * w(j), 23))``
+* ``B(j,k) = sat16(u(j) - v(j))``
+* ``mu(k) = Re B(k,k)``
+* ``I(j) += Re B(j,k)^2 + Im B(j,k)^2`` for ``j != k`` (unsigned, 36 bits)
+* ``N(j) += Re B(j,k) Re v(j) + Im B(j,k) Im v(j)`` (signed, 37 bits)
+
+After the eighth pair, for each layer ``j``:
+
+* ``inv_mu(j) = min(2^27 // mu(j), 65535)`` if ``mu(j) > 0``, else
+  ``65535``; the gain flag is set when ``mu(j) <= 0`` or ``mu(j) >= 8192``.
+* ``den = I(j) + max(N(j), 0)``, and ``den = 1`` where that is 0.
+* ``p = mu(j)^2`` if ``mu(j) > 0``, else 0.
+* ``qs = min((p << 12) // den, 2^25 - 1)``.
+* SINR field: with ``L`` the position of the leading one of ``qs``
+  (``qs >= 1``), ``E = L - 8``. The field is 0 when ``qs = 0`` or ``E < 0``,
+  ``0xFFF`` when ``E > 15``, and otherwise ``E << 8 | ((qs >> (L - 8)) &
+  0xFF)``. It reads as ``(1 + M / 256) 2^(E - 4)``, from 0.0625
+  (-12 dB) to 8,176 (39 dB).
+
+Output of an RE:
+
+* ``x(j) = sat16(rnd(xhat(j) * inv_mu(j), 14))``
+
+The reference model (``model/mdet_model.py``) implements exactly this, and
+its floating-point reference computes the exact MMSE solution.
+
+Schedule and rates
+------------------
+
+The multiply-accumulate array has ``MAC_COLUMNS`` columns (``C``). Each
+column is a complex MAC that takes one Gram row and streams it against the
+current term vector, one term per cycle. Column ``c`` serves rows ``c``,
+``c + C`` and so on, and each row takes seven cycles because ``E`` has a zero
+diagonal. A product slot lasts ``L`` cycles, the longer of ``7 ceil(8 / C)``
+and the 16 row reads plus one side-word read that the single-port bank must
+serve in it:
+
+=====  ============  ========  ==============  ===================
+``C``  ``L`` cycles  reads     cycles/vector   RE rate, 1.10592 GHz
+=====  ============  ========  ==============  ===================
+2      28            17 of 28  84              13.2 M/s
+3      21            17 of 21  63              17.6 M/s
+4      17            17 of 17  51              21.7 M/s
+=====  ============  ========  ==============  ===================
+
+Each product needs the whole previous term, so the engine interleaves two
+vectors, A and B, in alternate slots (A1 B1 A2 B2 A3 B3). The loop from the
+Gram read to the fed-back term must close within the other vector's slot, and
+a pair of vectors takes ``6 L`` cycles. Correction vectors run in pairs
+``a(k)`` (slot A) with ``e(k)`` (slot B).
+
+A slot is 552,960 cycles. The busiest instance holds six groups and receives
+432 REs per symbol, so it needs ``13 x 432 x 3L + 6 x 16 x 3L`` cycles a slot:
+479,808 (87%) at two columns and 359,856 (65%) at three.
+
+The number of columns is set in ``mdet_pkg`` and chosen from the cell count
+at the first synthesis (see Cell count).
+
+Latency
+-------
+
+The latency of an isolated RE, from the cycle in which ``re_valid`` and
+``re_ready`` are high at the partition's pins to the cycle in which
+``det_valid`` is high there, is given by the RTL and measured by the
+partition bench (``FIGURE latency_cycles``). The limit is 180 cycles at the
+partition and 188 at the top. The top adds seven cycles for every instance.
+
+Flow control
+------------
+
+Both input streams carry a 2-bit slot count whose low bit selects the bank.
+The count advances once per slot that carries data.
+
+* Reset leaves both banks free. A Gram beat for slot count ``s`` goes to bank
+  ``s & 1``. It is written when the bank is free (the bank is then owned by
+  ``s``) or already owned by ``s``; otherwise it waits (``gram_ready`` low).
+* A matrix is accepted when beats 0 to 15 of one group and slot count arrive
+  in order, with no other beat between them. A beat that breaks the order sets
+  the beat-order flag and is dropped, and the partial matrix is discarded. A
+  matrix for a group that is already ready in its bank is discarded with the
+  same flag.
+* An accepted matrix queues its group for correction. The group becomes
+  ready when its side words (``dinv``, ``inv_mu`` and SINR) are written.
+* REs enter the RE buffer while it has room. The engine takes the RE at the
+  head of the buffer when its group is ready in bank ``re_slot & 1`` owned by
+  ``re_slot``, and when the output buffer has a place for its result.
+  Correction vectors go ahead of RE vectors. The series loop itself never
+  stalls.
+* When the top's ingress sees the RE slot count change (and for the first RE
+  after reset) it sends a marker beat (``re_mark``) with the new count to all
+  eight instances ahead of the first RE of the new slot. A marker enters the
+  RE buffer like an RE. When it reaches the head and every earlier RE has left
+  the engine, the instance releases each bank not owned by the marker's slot
+  count and clears that bank's group flags.
+* The top keeps, for each slot count, a mask of the groups whose matrices it
+  has passed on in full (beats 0 to 15 in order since reset). The RE at the
+  head of its ingress waits there until its group's bit is set. It is dropped,
+  counted and flagged when its subcarrier is 3,276 or more, or when its bit is
+  clear and the Gram stream has moved to a later slot count (one or two
+  counts ahead, modulo 4).
+
+Settings and the enable
+-----------------------
+
+The ring registers are in the ``ring_clk`` domain. The core reads the enable
+and ``lambda`` as levels through ``sync_2ff`` (both are static settings,
+changed only while the detector is idle). A low enable closes only the Gram
+and RE inputs of its level (``gram_ready`` and ``re_ready`` low), and all
+accepted work finishes normally. The detector comes out of reset disabled, so
+that ``lambda`` is written before the first matrix. The correction samples
+``lambda`` when it starts a group, so a core reset needs no copy of it.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, active low, and
+each must stay low for at least three cycles of its running clock. Each
+``reset_sync`` is two plain flops, so the reset both asserts and releases on a
+clock edge, and every other flop resets synchronously from its output. No port
+accepts a transfer while the logic behind it is in reset, and no output
+changes except on a clock edge. In ``scan_mode`` the synchronizers are
+bypassed and the pin drives the reset directly.
+
+A reset of one domain alone clears only that domain. A core reset clears the
+banks, the RE buffer, the engine, the output buffer, the counters and the
+error flags, and the top's spines, masks and slot counts; the ring registers
+keep their values. A ring reset clears the ring registers (the enable falls,
+so the inputs close) and leaves the core's work and counters alone.
