@@ -66,7 +66,7 @@ RE vector ``y``     Q2.13 complex
 Terms ``t(n)``      Q2.13 complex          saturated
 ``xhat``            Q4.13 complex, 18 bit  sum of four terms, never saturates
 Output ``x``        Q2.13 complex          saturated
-``dinv``            UQ2.14                 ``1 / a(jj)``
+``dinv``            UQ10.14, 24 bit        ``1 / a(jj)``
 ``lambda``          UQ1.23, 24 bit         ring register
 ``inv_mu``          UQ2.14                 ``1 / mu``
 SINR field          12-bit float           see below
@@ -84,8 +84,16 @@ imaginary halves alike.
 
 Side values of a group, from the diagonal real parts ``a(jj)``:
 
-* ``dinv(j) = min(2^28 // a(jj), 65535)`` if ``a(jj) > 0``, else ``65535``
-  and the non-positive-diagonal flag is set.
+* ``dinv(j) = min(2^28 // a(jj), 2^24 - 1)`` if ``a(jj) > 0``, else
+  ``2^24 - 1`` and the non-positive-diagonal flag is set.
+* ``shift = max(0, bitlength(max_j dinv(j)) - 15)``, so that
+  ``dinv(j) 2^-shift`` stays below 2 for every layer.
+
+One scale ``c`` serves groups whose SNRs differ by 20 dB or more, so a weak
+group's diagonal can be 50 times smaller than the strongest group's. The
+24-bit ``dinv`` covers diagonals down to 16 LSB (1/1024), and ``shift``
+shrinks the unit vectors of such a group so that ``W e(k)``, which is about
+``dinv``, stays inside Q2.13.
 
 Series, for an input vector ``v`` (an RE's ``y`` or a correction vector):
 
@@ -101,12 +109,12 @@ part of the diagonal is ignored):
 
 * ``a(k)(j) = (rnd(Re A(k,k), 1), 0)`` for ``j = k``, else
   ``(rnd(Re A(k,j), 1), rnd(-Im A(k,j), 1))``
-* ``e(k)(j) = (8192, 0)`` for ``j = k``, else ``(0, 0)``
+* ``e(k)(j) = (8192 >> shift, 0)`` for ``j = k``, else ``(0, 0)``
 
 With ``u = xhat`` of ``a(k)`` and ``w = xhat`` of ``e(k)``, and ``lambda``
 the register value sampled when the group's correction starts:
 
-* ``v(j) = sat16(rnd(lambda * w(j), 23))``
+* ``v(j) = sat16(rnd(lambda * w(j), 23 - shift))``
 * ``B(j,k) = sat16(u(j) - v(j))``
 * ``mu(k) = Re B(k,k)``
 * ``I(j) += Re B(j,k)^2 + Im B(j,k)^2`` for ``j != k`` (unsigned, 36 bits)
@@ -123,7 +131,7 @@ After the eighth pair, for each layer ``j``:
   (``qs >= 1``), ``E = L - 8``. The field is 0 when ``qs = 0`` or ``E < 0``,
   ``0xFFF`` when ``E > 15``, and otherwise ``E << 8 | ((qs >> (L - 8)) &
   0xFF)``. It reads as ``(1 + M / 256) 2^(E - 4)``, from 0.0625
-  (-12 dB) to 8,176 (39 dB).
+  (-12 dB) to 4,088 (36.1 dB).
 
 Output of an RE:
 
@@ -139,16 +147,17 @@ The multiply-accumulate array has ``MAC_COLUMNS`` columns (``C``). Each
 column is a complex MAC that takes one Gram row and streams it against the
 current term vector, one term per cycle. Column ``c`` serves rows ``c``,
 ``c + C`` and so on, and each row takes seven cycles because ``E`` has a zero
-diagonal. A product slot lasts ``L`` cycles, the longer of ``7 ceil(8 / C)``
-and the 16 row reads plus one side-word read that the single-port bank must
-serve in it:
+diagonal. A vector needs 48 row reads and four side-word reads (two for
+``dinv``, one each for ``inv_mu`` and SINR) from the single-port bank over its
+three slots. A product slot lasts ``L`` cycles, the longer of ``7 ceil(8 /
+C)`` and the 16 row reads plus two side-word reads:
 
 =====  ============  ========  ==============  ===================
 ``C``  ``L`` cycles  reads     cycles/vector   RE rate, 1.10592 GHz
 =====  ============  ========  ==============  ===================
-2      28            17 of 28  84              13.2 M/s
-3      21            17 of 21  63              17.6 M/s
-4      17            17 of 17  51              21.7 M/s
+2      28            18 of 28  84              13.2 M/s
+3      21            18 of 21  63              17.6 M/s
+4      18            18 of 18  54              20.5 M/s
 =====  ============  ========  ==============  ===================
 
 Each product needs the whole previous term, so the engine interleaves two
@@ -183,8 +192,10 @@ The count advances once per slot that carries data.
   ``s & 1``. It is written when the bank is free (the bank is then owned by
   ``s``) or already owned by ``s``; otherwise it waits (``gram_ready`` low).
 * A matrix is accepted when beats 0 to 15 of one group and slot count arrive
-  in order, with no other beat between them. A beat that breaks the order sets
-  the beat-order flag and is dropped, and the partial matrix is discarded. A
+  in order, with no other beat between them. A beat 0 always starts a new
+  matrix. Any other beat that breaks the order sets the beat-order flag and
+  is dropped. A partial matrix that is broken off, by a wrong beat or by a
+  new beat 0, is discarded and sets the flag. A
   matrix for a group that is already ready in its bank is discarded with the
   same flag.
 * An accepted matrix queues its group for correction. The group becomes
@@ -234,3 +245,36 @@ banks, the RE buffer, the engine, the output buffer, the counters and the
 error flags, and the top's spines, masks and slot counts; the ring registers
 keep their values. A ring reset clears the ring registers (the enable falls,
 so the inputs close) and leaves the core's work and counters alone.
+
+Clocks and modes
+----------------
+
+=============  ==========  ============================================
+Clock          Period      Registers
+=============  ==========  ============================================
+``clk``        904 ps      everything but the ring registers
+``ring_clk``   8 ns        ring registers and the ring side of each node
+=============  ==========  ============================================
+
+The two clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for
+hold on every clock. Setup is timed at SS (0.63 V, 100 C) and hold at SS and
+FF, with 5% derate on cells and nets and 10% on the SRAMs, which have a
+typical view only. Timing figures that depend on the SRAMs are therefore
+estimates.
+
+The detector has two modes. In ``func`` the scan controls are 0. In
+``shift`` the chip's test clock controller drives the 100 MHz shift clock
+onto ``clk`` and ``ring_clk``, and ``scan_en`` is 1, so the detector has no
+clock multiplexer of its own. Nine scan chains per level are stitched by the
+flow: chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``. At the top, chain
+``k`` runs through the top's own registers and then through ``u_part0`` to
+``u_part7``.
+
+Signals cross between the clocks only inside the ring nodes:
+
+* the enable and ``lambda``, static settings, through ``sync_2ff``,
+* the request and acknowledge of a core register access, through
+  ``sync_2ff``, with the address, write data and read data held stable
+  while they qualify it,
+* the core's reset state, through ``sync_2ff``, to answer accesses during a
+  core reset.

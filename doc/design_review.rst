@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and had only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. Each fault below was shown with a
+failing case, and the plan now carries its fix. A second reading of the plan
+gave the cases in the second table, which were run against the design as it
+stands.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A slot whose REs cover only PRBs 0 to 23 leaves instances 4 to 7 with
+       no RE of the new parity, so they never release their serving bank. The
+       next slot's Gram beat for group 4 waits, the Gram spine stalls, and
+       REs are detected with matrices two slots old until the RE spine
+       deadlocks.
+     - high
+     - A 2-bit slot count on both streams. The top broadcasts a marker to
+       all eight instances when the RE slot count changes, and an instance
+       releases a bank on the marker once its earlier REs are done. Reset
+       leaves both banks free.
+     - Top bench run ``partial_band``, partition bench run ``slots``.
+   * - An RE waiting at the port enters one cycle after the sixteenth beat
+       of its group and is detected with the previous slot's side words,
+       because the reciprocals and the correction take hundreds of cycles.
+     - high
+     - A group is ready only when its side words are written, and
+       correction vectors go ahead of RE vectors.
+     - Partition bench run ``early_re``.
+   * - ``SINR = mu / (1 - mu)`` holds only for the exact inverse. At 64x8
+       i.i.d. Rayleigh it reads up to 12 dB below the true SINR of the
+       four-term filter.
+     - high
+     - ``SINR = mu^2 / (I + N)``, with ``I`` and ``N`` from sixteen
+       correction vectors per group.
+     - Reference model comparison (model document), SINR fields checked
+       bit-exact in every bench run.
+   * - ASAP7 has no scan flop with an asynchronous reset, so flops on the
+       asynchronous resets would map to non-scan cells and full scan would
+       be missed while a shift simulation still passes.
+     - high
+     - Only the two flops of each reset synchronizer lack a scan twin. They
+       stay off the chains and ``scan_mode`` bypasses them. Every other flop
+       resets synchronously.
+     - Floorplan and scan check in CI (every flop but the synchronizers on a
+       chain).
+   * - After a core reset in mid-slot, for a subcarrier of 3,400, or for a
+       group whose matrix never comes, an RE waits for ever and stops all
+       eight instances.
+     - high
+     - The top keeps a mask of passed matrices per slot count and drops,
+       counts and flags an RE whose subcarrier is out of range or whose
+       matrix is missing once the Gram stream carries a later slot.
+     - Top bench runs ``core_reset`` and ``drops``.
+   * - A core copy of the configuration, written only by ring events, goes
+       back to its default on a core reset while the ring register keeps the
+       written value.
+     - medium
+     - The core reads the settings as levels through synchronizers, so
+       both sides agree within three cycles after either reset.
+     - Partition bench runs ``core_reset`` and ``ring_reset``, each with the
+       enable written beforehand.
+   * - At four columns a 14-cycle product slot needs 16 row reads from a
+       single-port bank.
+     - medium
+     - The slot is the longer of ``7 ceil(8 / C)`` cycles and its reads,
+       18 cycles at four columns (16 row reads and two side words, since
+       ``dinv`` takes two words).
+     - Specification, section Schedule and rates, and the partition bench
+       run ``workload`` (``re_interval_cycles``).
+   * - A partition 103.68 um tall, flipped north-south, puts its M4 and M6
+       pins off the top's tracks.
+     - medium
+     - Every west and east signal pin on M4, a height of an even number of
+       rows and 24 nm above a multiple of 48 nm, instances on a 2.16 um
+       grid.
+     - Floorplan check in CI (height rule and pin layers). The top's track
+       check comes with the top floorplan.
+   * - At about 2 W/mm2 a 1.5% IR share for the top leaves almost no margin
+       while the partition uses little of its own.
+     - medium
+     - 0.75% in the partition and 2.25% at the top, with the top fed under
+       the bump pads.
+     - The locked limits of both levels, judged by the sign-off IR check.
+   * - Egress depth ``8 - d`` does not follow from four ingress stages and a
+       merge per instance, and 12 um channels make the column taller than
+       the die.
+     - medium
+     - One merge stage per pair, pair ``p`` at ingress stage ``p + 1`` and
+       egress stage ``4 - p``, so every instance sees the same top latency.
+       Channels of 5.40 um.
+     - Top bench run ``latency`` (``latency_min_cycles`` equals
+       ``latency_cycles``).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - After a core reset with all of slot 1's matrices loaded and none of
+       slot 2's, the next RE (slot 1) has no matrix but the drop rule does
+       not yet apply. It enters the spine and waits at its instance for
+       ever.
+     - high
+     - The RE at the head of the top's ingress waits there, after any
+       marker, until its group's matrix has passed, and is dropped if a
+       later Gram slot appears first.
+     - Top bench run ``core_reset`` (case b).
+   * - ``reset_sync`` with asynchronous assertion can drop ``re_ready`` in
+       the setup window of a running neighbour.
+     - medium
+     - ``reset_sync`` is two plain flops, so reset asserts and releases on a
+       clock edge. The reset pulse must last at least three cycles.
+     - Partition bench runs ``core_reset`` and ``ring_reset`` (ready changes
+       only on clock edges in simulation); the crossing check of sign-off.
+   * - A matrix cut in two by a core reset counts as delivered at the top
+       but never becomes ready in its instance, and its REs block the spine.
+     - high
+     - A matrix counts only when beats 0 to 15 arrive in order since reset,
+       at both levels. Any other matrix is discarded, so its REs are dropped
+       as missing.
+     - Top bench run ``core_reset`` (case c), partition bench run
+       ``errors``.
+   * - A ring reset alone clears the enable under load, and what a low
+       enable does is not defined.
+     - medium
+     - A low enable closes only the Gram and RE inputs, and accepted work
+       finishes. The correction samples ``lambda`` when it starts a group.
+     - Partition and top bench runs ``enable`` and ``ring_reset``.
+   * - A ring read of a core register has no outcome while the core is in
+       reset, and the ring cannot hold off the next frame.
+     - medium
+     - Each ring node sees the core's reset through a synchronizer and
+       completes core accesses with status "unavailable" meanwhile. The
+       master keeps one frame outstanding.
+     - Partition and top bench runs ``ring``.
