@@ -7,12 +7,14 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/stream_slice.sv",
+    "rtl/port_slice.sv",
     "rtl/ring_node.sv",
+    "rtl/split_multiplier.sv",
     "rtl/gram_store.sv",
     "rtl/diag_recip.sv",
     "rtl/re_buffer.sv",
     "rtl/series_ctrl.sv",
+    "rtl/mac_column.sv",
     "rtl/cmac_array.sv",
     "rtl/term_accum.sv",
     "rtl/group_correction.sv",

@@ -1,0 +1,189 @@
+// Two Gram banks with their owners and group flags. Beats of slot count s
+// fill bank s & 1 once it is free or owned by s, in matrix order, and an
+// accepted matrix leaves its group pending for correction. Each bank port
+// serves, in this order, the engine's row and side reads, the correction's
+// reads and side-word writes, and last the Gram beats.
+module gram_store (
+    input  logic         clk,
+    input  logic         reset,
+
+    // Gram beats from the input slice
+    input  logic         beat_valid,
+    output logic         beat_ready,
+    input  logic [127:0] beat_data,
+    input  logic [2:0]   beat_group,
+    input  logic [3:0]   beat_index,
+    input  logic [1:0]   beat_slot,
+
+    // Engine reads
+    input  logic         engine_read,
+    input  logic         engine_bank,
+    input  logic [7:0]   engine_address,
+    output logic [127:0] engine_data,
+
+    // Correction reads and writes
+    input  logic         access_valid,
+    input  logic         access_write,
+    input  logic         access_bank,
+    input  logic [7:0]   access_address,
+    input  logic [127:0] access_wdata,
+    output logic         access_grant,
+    output logic [127:0] access_data,
+
+    // Flags
+    output logic [1:0]   bank_owned,
+    output logic [1:0]   bank_owner [2],
+    output logic [7:0]   group_ready [2],
+    output logic [7:0]   group_pending [2],
+    input  logic         group_done,
+    input  logic         group_done_bank,
+    input  logic [2:0]   group_done_index,
+    input  logic         release_banks,
+    input  logic [1:0]   release_slot,
+
+    // Events
+    output logic         matrix_accepted,
+    output logic         order_error
+);
+
+    logic         beat_bank;
+    logic         bank_open;
+    logic [1:0]   engine_use;
+    logic [1:0]   access_use;
+    logic         port_free;
+    logic         consume;
+    logic         starts;
+    logic         continues;
+    logic         write_beat;
+
+    logic         order_active;
+    logic [2:0]   order_group;
+    logic [1:0]   order_slot;
+    logic [3:0]   order_next;
+
+    logic [1:0]   ram_ce;
+    logic [1:0]   ram_we;
+    logic [7:0]   ram_address [2];
+    logic [127:0] ram_wdata [2];
+    logic [127:0] ram_rdata [2];
+    logic         engine_bank_q;
+    logic         access_bank_q;
+
+    // Port arbitration
+    assign engine_use = {engine_read && engine_bank, engine_read && !engine_bank};
+    assign access_grant = access_valid && !engine_use[access_bank];
+    assign access_use = {access_grant && access_bank, access_grant && !access_bank};
+
+    assign beat_bank = beat_slot[0];
+    assign bank_open = !bank_owned[beat_bank] || bank_owner[beat_bank] == beat_slot;
+    assign port_free = !engine_use[beat_bank] && !access_use[beat_bank];
+
+    // A release takes the cycle so that no beat lands in a bank being freed
+    assign consume = beat_valid && bank_open && port_free && !release_banks;
+    assign beat_ready = consume;
+
+    // Matrix order. A beat 0 always starts over, and one that breaks off a
+    // partial matrix also raises the flag.
+    assign starts = beat_index == 4'd0
+                    && !group_ready[beat_bank][beat_group]
+                    && !group_pending[beat_bank][beat_group];
+    assign continues = order_active && beat_group == order_group
+                       && beat_slot == order_slot && beat_index == order_next;
+    assign write_beat = consume && (starts || continues);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            order_active <= 1'b0;
+            order_group <= '0;
+            order_slot <= '0;
+            order_next <= '0;
+            matrix_accepted <= 1'b0;
+            order_error <= 1'b0;
+        end else begin
+            matrix_accepted <= write_beat && beat_index == 4'd15;
+            order_error <= consume && (!write_beat || (order_active && beat_index == 4'd0));
+            if (consume) begin
+                order_active <= write_beat && beat_index != 4'd15;
+                order_group <= beat_group;
+                order_slot <= beat_slot;
+                order_next <= beat_index + 4'd1;
+            end
+        end
+    end
+
+    // Owners and group flags
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            bank_owned <= '0;
+            for (int b = 0; b < 2; b++) begin
+                bank_owner[b] <= '0;
+                group_ready[b] <= '0;
+                group_pending[b] <= '0;
+            end
+        end else begin
+            if (write_beat && !bank_owned[beat_bank]) begin
+                bank_owned[beat_bank] <= 1'b1;
+                bank_owner[beat_bank] <= beat_slot;
+            end
+            if (write_beat && beat_index == 4'd15) begin
+                group_pending[beat_bank][beat_group] <= 1'b1;
+            end
+            if (group_done) begin
+                group_pending[group_done_bank][group_done_index] <= 1'b0;
+                group_ready[group_done_bank][group_done_index] <= 1'b1;
+            end
+            if (release_banks) begin
+                for (int b = 0; b < 2; b++) begin
+                    if (!(bank_owned[b] && bank_owner[b] == release_slot)) begin
+                        bank_owned[b] <= 1'b0;
+                        group_ready[b] <= '0;
+                        group_pending[b] <= '0;
+                    end
+                end
+            end
+        end
+    end
+
+    // Bank ports
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            ram_ce[b] = 1'b0;
+            ram_we[b] = 1'b0;
+            ram_address[b] = engine_address;
+            ram_wdata[b] = access_wdata;
+            if (engine_use[b]) begin
+                ram_ce[b] = 1'b1;
+            end else if (access_use[b]) begin
+                ram_ce[b] = 1'b1;
+                ram_we[b] = access_write;
+                ram_address[b] = access_address;
+            end else if (write_beat && beat_bank == b[0]) begin
+                ram_ce[b] = 1'b1;
+                ram_we[b] = 1'b1;
+                ram_address[b] = {1'b0, beat_group, beat_index};
+                ram_wdata[b] = beat_data;
+            end
+        end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        sram_256x128 u_bank (
+            .clk   (clk),
+            .ce    (ram_ce[b]),
+            .we    (ram_we[b]),
+            .addr  (ram_address[b]),
+            .wdata (ram_wdata[b]),
+            .rdata (ram_rdata[b])
+        );
+    end
+
+    // Read data, taken by its user in the cycle after the read
+    always_ff @(posedge clk) begin
+        engine_bank_q <= engine_bank;
+        access_bank_q <= access_bank;
+    end
+
+    assign engine_data = ram_rdata[engine_bank_q];
+    assign access_data = ram_rdata[access_bank_q];
+
+endmodule

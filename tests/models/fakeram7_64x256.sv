@@ -1,0 +1,29 @@
+// Behavioural model of the fakeram7_64x256 macro
+module fakeram7_64x256 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [5:0]   addr_in,
+    input  logic [255:0] wd_in,
+    output logic [255:0] rd_out
+);
+
+    logic [255:0] memory [64];
+
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+    // Read data is valid only in the cycle after a read, as on the macro, so
+    // a user that samples it late sees X in a four-state simulator.
+    always_ff @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
