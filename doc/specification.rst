@@ -278,3 +278,29 @@ Signals cross between the clocks only inside the ring nodes:
   while they qualify it,
 * the core's reset state, through ``sync_2ff``, to answer accesses during a
   core reset.
+
+Cell count
+----------
+
+The number of MAC columns was chosen from the cell count at the first
+synthesis of the full partition (commit 119e13f, slow corner, before scan):
+
+=====  ======  =========  ==============  =====================
+``C``  Cells   Registers  Cell area um2   RE interval, latency
+=====  ======  =========  ==============  =====================
+2      46,462  10,159     6,854           84, 161 cycles
+3      52,310  10,849     7,649           63, 126 cycles
+4      59,411  11,911     8,590           54, 112 cycles
+=====  ======  =========  ==============  =====================
+
+The requirements estimate about 26,000 cells per partition, and no column
+count comes near it. Most of the difference is registers: the 64-entry tag
+FIFO, the term and ``xhat`` registers of both contexts, the correction's
+accumulators, the two-entry input slices and the output buffer. The
+specification's planned size is 52,000 cells, which matches three columns.
+
+We use three columns. At two columns the busiest instance needs 36,288
+cycles for the REs of a symbol and 8,064 for the next slot's corrections,
+which go first, so a symbol with the next slot's matrices arriving takes
+about 44,500 cycles against the 42,535 that the specification allows. At
+three columns it takes about 33,400, and the slot load is 65%.
