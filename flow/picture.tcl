@@ -1,0 +1,14 @@
+# Layout picture of a stage's DEF
+source [file join [file dirname [info script]] common.tcl]
+set stage $::env(STAGE)
+set dir [stage_dir $stage]
+
+read_libraries
+read_def [file join $dir $block.def]
+
+# Cells and macros, without the grid's straps
+save_image -width 2400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  [file join $dir $block.png]
