@@ -17,8 +17,8 @@ Module                 Function
 =====================  ========================================================
 ``mdet_part``          ports, reset synchronizers, input port slices, ring node
 ``mdet_pkg``           ``MAC_COLUMNS`` and the sizes derived from it
-``gram_store``         two 256x128 banks, owners, group flags, matrix order,
-                       port arbitration
+``gram_store``         two 256x128 banks, beat holding register, owners,
+                       group flags, matrix order, port arbitration
 ``re_buffer``          64-entry RE FIFO (y in the 64x256 macro, tags in flops)
                        and the head register
 ``series_ctrl``        slot timer, contexts A and B, takes, bank read plan,
@@ -42,22 +42,29 @@ The wrappers ``sram_256x128``, ``sram_64x256``, ``clock_gate``,
 Every multiplier is a ``split_multiplier``. It splits the second operand in
 two halves, registers both half products and registers their sum, so that
 a 16x16 or 20x24 product takes two stages of about 12 gate levels each.
+Where an operand is picked from a register array by an index (the term and
+Gram elements of a column, the t0 and unbias operands, the correction's
+operands), the pick is registered first, because the select and the first
+multiplier stage together do not fit in a cycle. The scale unit picks
+``dinv`` of a row alongside ``q`` for the same reason. An operand that feeds
+two multipliers is registered once for each, which halves its load, and the
+t0 and scale units put ``dinv`` first, so that the shorter word is split.
 
 Word map
 --------
 
 Each bank holds the matrices of eight local groups and their side words.
 
-================  =========================================================
-Word              Contents
-================  =========================================================
-``16 g + 2 r``    row ``r`` of group ``g``, elements 0 to 3
+==================  =======================================================
+Word                Contents
+==================  =======================================================
+``16 g + 2 r``      row ``r`` of group ``g``, elements 0 to 3
 ``16 g + 2 r + 1``  row ``r`` of group ``g``, elements 4 to 7
-``128 + 2 g``     ``dinv`` of layers 0 to 3, 24 bits each, bits 95:0
-``129 + 2 g``     ``dinv`` of layers 4 to 7, 24 bits each, bits 95:0
-``144 + g``       ``inv_mu`` of layers 0 to 7, 16 bits each
-``152 + g``       SINR fields of layers 0 to 7, 12 bits each, bits 95:0
-================  =========================================================
+``128 + 2 g``       ``dinv`` of layers 0 to 3, 24 bits each, bits 95:0
+``129 + 2 g``       ``dinv`` of layers 4 to 7, 24 bits each, bits 95:0
+``144 + g``         ``inv_mu`` of layers 0 to 7, 16 bits each
+``152 + g``         SINR fields of layers 0 to 7, 12 bits each, bits 95:0
+==================  =======================================================
 
 Words 160 to 255 are not used. Unused bits of a side word are written as 0.
 
@@ -73,6 +80,18 @@ leave evenly spaced. A vector is taken in the slot before its first one, at
 the t0 unit writes ``t0(k)`` into the context's term register one element a
 cycle, just before the columns need it.
 
+At two and three columns ``t0(k)`` is written in the cycle before its first
+read, with no cycle to spare, so the t0 unit picks its operands one cycle
+ahead of the multiplier and takes ``dinv`` of element 0 straight from the
+read data of the first side read. An assertion in ``mac_column`` fails if a
+first product reads an element that the t0 unit has still to write.
+
+A context is freed when its last row leaves the scale unit, one cycle before
+its last ``xhat`` element. At four columns that is two cycles before the
+take cycle of its next vector. An assertion in ``series_ctrl`` fails if a
+context that has run its three products is still busy at its take cycle,
+which would skip the take and halve the rate.
+
 ==========  ======  ==============  ==============  ==============
 ``C``       ``L``   ``TAKE_CYCLE``  cycles/vector   reads per slot
 ==========  ======  ==============  ==============  ==============
@@ -84,10 +103,12 @@ cycle, just before the columns need it.
 Column ``c`` serves rows ``c``, ``c + C`` and so on. Each row takes seven
 cycles because the diagonal is skipped, and column ``c`` runs ``c`` cycles
 behind column 0, so the row sums leave the array one at a time in row order
-and a single scale unit handles them. The columns load their rows straight
-from the bank: each column has two word registers (elements 0 to 3 and 4 to
-7), and a word is read after the last use of the word it replaces and
-before its own first use.
+and a single scale unit handles them. A column reads its term and Gram
+elements in the step's own cycle into operand registers, and its row sum
+leaves four cycles after the row's last step. The columns load their rows
+straight from the bank: each column has two word registers (elements 0 to 3
+and 4 to 7), and a word is read after the last use of the word it replaces
+and before its own first use.
 
 The bank reads of a slot follow a fixed plan. For two and three columns,
 column ``c`` reads half ``h`` of its row set ``m`` at slot cycle
@@ -110,7 +131,7 @@ Cycle      Work
 7 to 13    column 0 row 2, column 1 row 3 from cycle 8
 10 to 27   rows 4 to 7 in the same way, read at 10, 11, 13, 14, 17, 18,
            20 and 21
-9          row sum of row 0 leaves the array, row 1 at 10 and so on
+10         row sum of row 0 leaves the array, row 1 at 11 and so on
 21         next vector taken (at a slot 2 or 5 mod 6)
 22, 23     its ``dinv`` words read
 24, 25     next slot's row 0 half 0 and row 1 half 0 read
@@ -118,23 +139,29 @@ Cycle      Work
 =========  ==================================================================
 
 The other cycles (1, 2, 5, 8, 9, 12, 15, 16, 19 and 26) are free for the
-correction's reads and writes and for Gram beats.
+correction's reads and writes and for Gram beats. A beat waits for a free
+cycle in the holding register of ``gram_store``, which takes one beat every
+two cycles at most, so that the input slice's ready does not wait for the
+port arbitration.
 
 Each row sum ``s`` becomes ``q = sat20(rnd(s, 14))``, is multiplied by
-``dinv`` and rounded to the new term, and is added into ``xhat``. New terms
-are collected in a separate register while the slot still reads the old ones,
-and are copied into the context's term register with the last row. The first
-product's sums add to ``t0``, which the term register still holds. The last
-product's ``xhat`` elements leave on the done stream, to ``det_output`` for
-an RE or to ``group_correction`` for a correction vector. The loop from the
-last row sum of a slot to the fed-back term takes four cycles, well inside
-the other context's slot.
+``dinv`` and rounded to the new term, and is added into ``xhat``. The new
+term and the ``xhat`` value of its row are registered before the add. New
+terms are collected in a separate register while the slot still reads the
+old ones, and are copied into the context's term register with the last row.
+The first product's sums add to ``t0``, which the term register still holds.
+The last product's ``xhat`` elements leave on the done stream, to
+``det_output`` for an RE or to ``group_correction`` for a correction vector.
+The loop from the last row sum of a slot to the fed-back term takes five
+cycles, well inside the other context's slot.
 
 Correction
 ----------
 
 The correction works on one group at a time, in round-robin order over the
-pending flags of both banks. It samples ``lambda`` when it starts the group.
+pending flags of both banks. The search for the next pending group is
+registered, and a group is started only if its flag is still set in the
+start cycle. The correction samples ``lambda`` when it starts the group.
 It reads the eight diagonal elements, divides for ``dinv`` and writes the two
 ``dinv`` words, then derives ``shift`` from the largest ``dinv``.
 
@@ -145,8 +172,10 @@ reading the row again. Both are taken ahead of any RE. The result ``w`` of
 ``e(k)`` gives ``v = sat16(rnd(lambda w, 23 - shift))``, one product a cycle
 on the correction's own 25x18 multiplier, and the result ``u`` of ``a(k)``
 then gives the column ``B(j, k)`` and its terms of ``mu``, ``I`` and ``N``,
-four products per layer. Both steps finish within the ``3 L`` cycles before
-the next result arrives.
+four products per layer. The multiplier has an operand register ahead of
+its two stages, and ``v`` takes one more register between the rounding add
+and the shift. Both steps finish within the ``3 L`` cycles before the next
+result arrives.
 
 After the eighth column the divider makes ``inv_mu`` (16 bits) and the SINR
 quotient (25 bits) of each layer, the SINR field is packed, and the
@@ -155,7 +184,7 @@ quotient (25 bits) of each layer, the SINR field is packed, and the
 Pipeline and latency
 --------------------
 
-The latency of an isolated RE at two columns is 161 cycles from the transfer
+The latency of an isolated RE at two columns is 164 cycles from the transfer
 at the pins to ``det_valid``, within the specification's limit of 180.
 
 =====================================================  ==============
@@ -163,15 +192,15 @@ Step                                                   Cycles
 =====================================================  ==============
 input slice, macro write, head read, take               3
 ``dinv`` reads and t0 ahead of the first slot           7
-three product slots, to the last row sum                143
-``q``, two multiplier stages, ``xhat`` write            4
-unbias (two multiplier stages, round), output buffer,  4
-``det_*`` registers
+three product slots, to the last row sum                144
+``q``, two multiplier stages, term, ``xhat`` write     5
+unbias (operand register, two multiplier stages,       5
+round), output buffer, ``det_*`` registers
 =====================================================  ==============
 
 An idle engine waits at the take cycle of the slot before an A slot, so an
 RE that reaches the head of an empty buffer is taken at once. At three
-columns the latency is 126 cycles and at four 112. With ``det_ready`` high
+columns the latency is 129 cycles and at four 115. With ``det_ready`` high
 and ready groups the RE interval is ``3 L``: 84 cycles at two columns, 63 at
 three and 54 at four.
 
@@ -204,14 +233,16 @@ Where requests meet
 Case                                           Resolution in the RTL
 =============================================  ==================================
 Gram write and row or side-word read, same     the engine's read always has the
-bank                                           port; the beat stays in its slice
-                                               and ``gram_ready`` falls when the
-                                               slice fills
+bank                                           port; the beat stays in the
+                                               holding register and
+                                               ``gram_ready`` falls when the
+                                               slice behind it fills
 Correction access and engine read, same bank   the engine's read goes first, the
                                                correction retries next cycle
 Correction access and Gram write, same bank    the correction goes first
-Gram beat for a bank owned by another slot     the beat waits in the slice until
-count                                          a marker frees the bank
+Gram beat for a bank owned by another slot     the beat waits in the holding
+count                                          register until a marker frees
+                                               the bank
 Beat 0 for a group that is pending or ready    dropped with the beat-order flag,
 in its bank                                    so its other beats are dropped too
 RE buffer write and head take in one cycle     both happen, because the engine

@@ -18,6 +18,7 @@ module cmac_array
 
     input  logic [255:0]       term_a,
     input  logic [255:0]       term_b,
+    input  logic [LAYERS-1:0]  t0_pending [2],
 
     output logic               result_valid,
     output logic [2:0]         result_row,
@@ -71,6 +72,7 @@ module cmac_array
             .capture_data   (read_data),
             .term_a         (term_a),
             .term_b         (term_b),
+            .t0_pending     (t0_pending),
             .result_valid   (column_valid[c]),
             .result_row     (column_row[c]),
             .result_ctx     (column_ctx[c]),

@@ -71,6 +71,16 @@ module det_output
     end
 
     // Unbias: x = sat16(rnd(xhat inv_mu, 14))
+    //
+    // The element's inv_mu is selected into operand registers, one cycle
+    // ahead of the multipliers, with one copy for each.
+    logic               operand_valid;
+    logic               operand_last;
+    logic [2:0]         operand_index;
+    logic [17:0]        operand_tag;
+    logic signed [17:0] operand_real;
+    logic signed [17:0] operand_imag;
+    logic [15:0]        operand_inv_mu [2];
     logic signed [33:0] product_real;
     logic signed [33:0] product_imag;
     logic [1:0]         valid_pipe;
@@ -80,26 +90,44 @@ module det_output
     logic [15:0]        x_real;
     logic [15:0]        x_imag;
 
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            operand_valid <= 1'b0;
+        end else begin
+            operand_valid <= done_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        operand_last <= done_last;
+        operand_index <= done_index;
+        operand_tag <= {done_sc, done_sym, done_slot};
+        operand_real <= done_real;
+        operand_imag <= done_imag;
+        operand_inv_mu[0] <= inv_mu[16 * done_index +: 16];
+        operand_inv_mu[1] <= inv_mu[16 * done_index +: 16];
+    end
+
     split_multiplier #(.A_WIDTH(18), .B_WIDTH(16), .B_SIGNED(1'b0)) u_real (
-        .clk(clk), .a(done_real), .b(inv_mu[16 * done_index +: 16]), .product(product_real)
+        .clk(clk), .a(operand_real), .b(operand_inv_mu[0]), .product(product_real)
     );
     split_multiplier #(.A_WIDTH(18), .B_WIDTH(16), .B_SIGNED(1'b0)) u_imag (
-        .clk(clk), .a(done_imag), .b(inv_mu[16 * done_index +: 16]), .product(product_imag)
+        .clk(clk), .a(operand_imag), .b(operand_inv_mu[1]), .product(product_imag)
     );
 
     always_ff @(posedge clk) begin
         if (reset) begin
             valid_pipe <= '0;
         end else begin
-            valid_pipe <= {valid_pipe[0], done_valid};
+            valid_pipe <= {valid_pipe[0], operand_valid};
         end
     end
 
     always_ff @(posedge clk) begin
-        last_pipe <= {last_pipe[0], done_last};
-        index_pipe[0] <= done_index;
+        last_pipe <= {last_pipe[0], operand_last};
+        index_pipe[0] <= operand_index;
         index_pipe[1] <= index_pipe[0];
-        tag_pipe[0] <= {done_sc, done_sym, done_slot};
+        tag_pipe[0] <= operand_tag;
         tag_pipe[1] <= tag_pipe[0];
     end
 

@@ -2,7 +2,8 @@
 // fill bank s & 1 once it is free or owned by s, in matrix order, and an
 // accepted matrix leaves its group pending for correction. Each bank port
 // serves, in this order, the engine's row and side reads, the correction's
-// reads and side-word writes, and last the Gram beats.
+// reads and side-word writes, and last the Gram beats. A beat waits for its
+// bank in a holding register of its own.
 module gram_store (
     input  logic         clk,
     input  logic         reset,
@@ -46,6 +47,12 @@ module gram_store (
     output logic         order_error
 );
 
+    logic         held_valid;
+    logic         held_empty;
+    logic [127:0] held_data;
+    logic [2:0]   held_group;
+    logic [3:0]   held_index;
+    logic [1:0]   held_slot;
     logic         beat_bank;
     logic         bank_open;
     logic [1:0]   engine_use;
@@ -74,21 +81,55 @@ module gram_store (
     assign access_grant = access_valid && !engine_use[access_bank];
     assign access_use = {access_grant && access_bank, access_grant && !access_bank};
 
-    assign beat_bank = beat_slot[0];
-    assign bank_open = !bank_owned[beat_bank] || bank_owner[beat_bank] == beat_slot;
+    // Beat holding register. The slice is popped only into an empty holding
+    // register, so its ready no longer waits for the bank arbitration, at
+    // the price of one beat every two cycles. held_empty is a copy of
+    // !held_valid that only loads the data, to keep that wide enable off the
+    // arbitration path.
+    assign beat_ready = held_empty;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held_valid <= 1'b0;
+            held_empty <= 1'b1;
+        end else if (!held_valid) begin
+            held_valid <= beat_valid;
+            held_empty <= !beat_valid;
+        end else if (consume) begin
+            held_valid <= 1'b0;
+            held_empty <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (held_empty == !held_valid) else $error("beat holding flags disagree");
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (held_empty) begin
+            held_data <= beat_data;
+            held_group <= beat_group;
+            held_index <= beat_index;
+            held_slot <= beat_slot;
+        end
+    end
+
+    assign beat_bank = held_slot[0];
+    assign bank_open = !bank_owned[beat_bank] || bank_owner[beat_bank] == held_slot;
     assign port_free = !engine_use[beat_bank] && !access_use[beat_bank];
 
     // A release takes the cycle so that no beat lands in a bank being freed
-    assign consume = beat_valid && bank_open && port_free && !release_banks;
-    assign beat_ready = consume;
+    assign consume = held_valid && bank_open && port_free && !release_banks;
 
     // Matrix order. A beat 0 always starts over, and one that breaks off a
     // partial matrix also raises the flag.
-    assign starts = beat_index == 4'd0
-                    && !group_ready[beat_bank][beat_group]
-                    && !group_pending[beat_bank][beat_group];
-    assign continues = order_active && beat_group == order_group
-                       && beat_slot == order_slot && beat_index == order_next;
+    assign starts = held_index == 4'd0
+                    && !group_ready[beat_bank][held_group]
+                    && !group_pending[beat_bank][held_group];
+    assign continues = order_active && held_group == order_group
+                       && held_slot == order_slot && held_index == order_next;
     assign write_beat = consume && (starts || continues);
 
     always_ff @(posedge clk) begin
@@ -100,13 +141,13 @@ module gram_store (
             matrix_accepted <= 1'b0;
             order_error <= 1'b0;
         end else begin
-            matrix_accepted <= write_beat && beat_index == 4'd15;
-            order_error <= consume && (!write_beat || (order_active && beat_index == 4'd0));
+            matrix_accepted <= write_beat && held_index == 4'd15;
+            order_error <= consume && (!write_beat || (order_active && held_index == 4'd0));
             if (consume) begin
-                order_active <= write_beat && beat_index != 4'd15;
-                order_group <= beat_group;
-                order_slot <= beat_slot;
-                order_next <= beat_index + 4'd1;
+                order_active <= write_beat && held_index != 4'd15;
+                order_group <= held_group;
+                order_slot <= held_slot;
+                order_next <= held_index + 4'd1;
             end
         end
     end
@@ -123,10 +164,10 @@ module gram_store (
         end else begin
             if (write_beat && !bank_owned[beat_bank]) begin
                 bank_owned[beat_bank] <= 1'b1;
-                bank_owner[beat_bank] <= beat_slot;
+                bank_owner[beat_bank] <= held_slot;
             end
-            if (write_beat && beat_index == 4'd15) begin
-                group_pending[beat_bank][beat_group] <= 1'b1;
+            if (write_beat && held_index == 4'd15) begin
+                group_pending[beat_bank][held_group] <= 1'b1;
             end
             if (group_done) begin
                 group_pending[group_done_bank][group_done_index] <= 1'b0;
@@ -144,25 +185,31 @@ module gram_store (
         end
     end
 
-    // Bank ports
+    // Bank ports. Address and write data are picked from the requests
+    // alone, not from the grants, because they only matter where the enables
+    // say so.
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             ram_ce[b] = 1'b0;
             ram_we[b] = 1'b0;
-            ram_address[b] = engine_address;
-            ram_wdata[b] = access_wdata;
             if (engine_use[b]) begin
                 ram_ce[b] = 1'b1;
             end else if (access_use[b]) begin
                 ram_ce[b] = 1'b1;
                 ram_we[b] = access_write;
-                ram_address[b] = access_address;
             end else if (write_beat && beat_bank == b[0]) begin
                 ram_ce[b] = 1'b1;
                 ram_we[b] = 1'b1;
-                ram_address[b] = {1'b0, beat_group, beat_index};
-                ram_wdata[b] = beat_data;
             end
+
+            if (engine_use[b]) begin
+                ram_address[b] = engine_address;
+            end else if (access_valid && access_bank == b[0]) begin
+                ram_address[b] = access_address;
+            end else begin
+                ram_address[b] = {1'b0, held_group, held_index};
+            end
+            ram_wdata[b] = access_write && access_bank == b[0] ? access_wdata : held_data;
         end
     end
 

@@ -106,12 +106,22 @@ module group_correction
     logic [3:0]         columns_done;
     logic [23:0]        dinv [LAYERS];
     logic [3:0]         shift;
+    logic [22:0]        v_round;
+    logic [4:0]         v_shift;
     logic [23:0]        largest;
+    logic [23:0]        new_dinv;
     logic [15:0]        inv_mu [LAYERS];
     logic [11:0]        sinr [LAYERS];
     logic [31:0]        power;
     logic               pick_found;
     logic [3:0]         pick;
+    logic               next_found;
+    logic [3:0]         next_pick;
+    logic               next_valid;
+    logic signed [15:0] final_mu;
+    logic [35:0]        final_interference;
+    logic signed [36:0] final_noise;
+    logic [37:0]        final_denominator;
 
     column_state_t      column_state;
     logic [2:0]         column_k;
@@ -128,33 +138,57 @@ module group_correction
 
     logic signed [24:0] multiply_a;
     logic signed [17:0] multiply_b;
+    logic signed [24:0] operand_a;
+    logic signed [17:0] operand_b;
     logic signed [42:0] multiply_product;
     operation_t         operation;
-    operation_t         operation_pipe [2];
-    logic [3:0]         operand_index_pipe [2];
-    logic               operand_own_pipe [2];
+    operation_t         operation_pipe [3];
+    logic [3:0]         operand_index_pipe [3];
+    logic               operand_own_pipe [3];
+    logic               v_clk;
+    logic               v_write;
+    logic [3:0]         v_index;
+    logic signed [42:0] v_sum;
+    logic signed [15:0] v_value;
 
     assign busy = state != IDLE;
 
-    // Next pending group after the last one served
+    // Next pending group after the last one served. The search is
+    // registered, so a group is started only if its flag is still set, because
+    // a release or the group's own completion may have cleared it meanwhile.
     always_comb begin
-        pick_found = 1'b0;
-        pick = last_pick;
+        next_found = 1'b0;
+        next_pick = last_pick;
         for (int i = 16; i >= 1; i--) begin
             logic [3:0] candidate;
             candidate = last_pick + 4'(i);
             if (group_pending[candidate[3]][candidate[2:0]]) begin
-                pick_found = 1'b1;
-                pick = candidate;
+                next_found = 1'b1;
+                next_pick = candidate;
             end
         end
     end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            next_valid <= 1'b0;
+        end else begin
+            next_valid <= next_found && state == IDLE;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pick <= next_pick;
+    end
+
+    assign pick_found = next_valid && group_pending[pick[3]][pick[2:0]];
 
     // Group sequence
     always_ff @(posedge clk) begin
         if (reset) begin
             state <= IDLE;
             last_pick <= 4'd15;
+            access_write <= 1'b0;
             error_diagonal <= 1'b0;
             error_gain <= 1'b0;
         end else begin
@@ -179,6 +213,7 @@ module group_correction
                     if ($signed(diagonal) <= 16'sd0 || divide_done) begin
                         error_diagonal <= $signed(diagonal) <= 16'sd0;
                         state <= layer == 3'd7 ? DINV_WRITE_LOW : DIAG_READ;
+                        access_write <= layer == 3'd7;
                     end
                 end
                 DINV_WRITE_LOW: begin
@@ -189,11 +224,13 @@ module group_correction
                 DINV_WRITE_HIGH: begin
                     if (access_grant) begin
                         state <= SERIES;
+                        access_write <= 1'b0;
                     end
                 end
                 SERIES: begin
                     if (columns_done == 4'd8 && column_state == COLUMN_IDLE
-                        && operation_pipe[0] == OP_NONE && operation_pipe[1] == OP_NONE) begin
+                        && operation_pipe[0] == OP_NONE && operation_pipe[1] == OP_NONE
+                        && operation_pipe[2] == OP_NONE && !v_write) begin
                         state <= FINAL_SQUARE;
                     end
                 end
@@ -201,13 +238,13 @@ module group_correction
                     state <= FINAL_POWER;
                 end
                 FINAL_POWER: begin
-                    if (operation_pipe[1] == OP_SQUARE) begin
+                    if (operation_pipe[2] == OP_SQUARE) begin
                         state <= FINAL_MU;
                     end
                 end
                 FINAL_MU: begin
-                    error_gain <= mu[layer] <= 16'sd0 || mu[layer] >= 16'sd8192;
-                    state <= mu[layer] > 16'sd0 ? FINAL_MU_WAIT : FINAL_SINR;
+                    error_gain <= final_mu <= 16'sd0 || final_mu >= 16'sd8192;
+                    state <= final_mu > 16'sd0 ? FINAL_MU_WAIT : FINAL_SINR;
                 end
                 FINAL_MU_WAIT: begin
                     if (divide_done) begin
@@ -220,6 +257,7 @@ module group_correction
                 FINAL_SINR_WAIT: begin
                     if (divide_done) begin
                         state <= layer == 3'd7 ? WRITE_INV_MU : FINAL_SQUARE;
+                        access_write <= layer == 3'd7;
                     end
                 end
                 WRITE_INV_MU: begin
@@ -230,6 +268,7 @@ module group_correction
                 WRITE_SINR: begin
                     if (access_grant) begin
                         state <= FINISH;
+                        access_write <= 1'b0;
                     end
                 end
                 default: begin
@@ -257,23 +296,38 @@ module group_correction
             end
             DIAG_DIVIDE: begin
                 if ($signed(diagonal) <= 16'sd0 || divide_done) begin
-                    dinv[layer] <= $signed(diagonal) <= 16'sd0 ? 24'hFFFFFF : divide_quotient[23:0];
+                    dinv[layer] <= new_dinv;
+                    if (layer == 3'd0 || new_dinv > largest) begin
+                        largest <= new_dinv;
+                    end
                     layer <= layer + 3'd1;
                 end
+                access_wdata <= {32'd0, dinv[3], dinv[2], dinv[1], dinv[0]};
             end
             DINV_WRITE_LOW: begin
+                if (access_grant) begin
+                    access_wdata <= {32'd0, dinv[7], dinv[6], dinv[5], dinv[4]};
+                end
                 shift <= unit_shift(largest);
+                v_round <= 23'd4194304 >> unit_shift(largest);
+                v_shift <= 5'd23 - {1'b0, unit_shift(largest)};
             end
             SERIES: begin
                 if (unit_taken) begin
                     request_k <= request_k + 4'd1;
                 end
             end
+            FINAL_SQUARE: begin
+                final_mu <= mu[layer];
+                final_interference <= interference[layer];
+                final_noise <= noise[layer];
+            end
             FINAL_POWER: begin
-                power <= mu[layer] > 16'sd0 ? multiply_product[31:0] : 32'd0;
+                power <= final_mu > 16'sd0 ? multiply_product[31:0] : 32'd0;
+                final_denominator <= sinr_denominator(final_interference, final_noise);
             end
             FINAL_MU: begin
-                if (mu[layer] <= 16'sd0) begin
+                if (final_mu <= 16'sd0) begin
                     inv_mu[layer] <= 16'hFFFF;
                 end
             end
@@ -287,59 +341,61 @@ module group_correction
                     sinr[layer] <= sinr_field(divide_quotient);
                     layer <= layer + 3'd1;
                 end
+                for (int j = 0; j < LAYERS; j++) begin
+                    access_wdata[16 * j +: 16] <= inv_mu[j];
+                end
+            end
+            WRITE_INV_MU: begin
+                if (access_grant) begin
+                    access_wdata <= '0;
+                    for (int j = 0; j < LAYERS; j++) begin
+                        access_wdata[12 * j +: 12] <= sinr[j];
+                    end
+                end
             end
             default: begin
             end
         endcase
     end
 
-    // Bank access
+    // Bank access. The write flag and the write word are registers, loaded
+    // as the state moves into each write, so that the wide write data does
+    // not hang on a decode of the state.
     always_comb begin
         access_valid = 1'b0;
-        access_write = 1'b0;
         access_address = {1'b0, group, layer, layer[2]};
-        access_wdata = '0;
         case (state)
             DIAG_READ: begin
                 access_valid = 1'b1;
             end
             DINV_WRITE_LOW: begin
                 access_valid = 1'b1;
-                access_write = 1'b1;
                 access_address = DINV_BASE + {4'd0, group, 1'b0};
-                for (int j = 0; j < 4; j++) begin
-                    access_wdata[24 * j +: 24] = dinv[j];
-                end
             end
             DINV_WRITE_HIGH: begin
                 access_valid = 1'b1;
-                access_write = 1'b1;
                 access_address = DINV_BASE + {4'd0, group, 1'b1};
-                for (int j = 0; j < 4; j++) begin
-                    access_wdata[24 * j +: 24] = dinv[j + 4];
-                end
             end
             WRITE_INV_MU: begin
                 access_valid = 1'b1;
-                access_write = 1'b1;
                 access_address = INV_MU_BASE + {5'd0, group};
-                for (int j = 0; j < LAYERS; j++) begin
-                    access_wdata[16 * j +: 16] = inv_mu[j];
-                end
             end
             WRITE_SINR: begin
                 access_valid = 1'b1;
-                access_write = 1'b1;
                 access_address = SINR_BASE + {5'd0, group};
-                for (int j = 0; j < LAYERS; j++) begin
-                    access_wdata[12 * j +: 12] = sinr[j];
-                end
             end
             default: begin
             end
         endcase
     end
     assign access_bank = bank;
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (access_write == (state inside {DINV_WRITE_LOW, DINV_WRITE_HIGH, WRITE_INV_MU, WRITE_SINR}))
+                else $error("correction write flag out of step with state %0d", state);
+        end
+    end
 
     // Divider
     always_comb begin
@@ -352,16 +408,16 @@ module group_correction
                 divide_start = $signed(access_data[32 * layer[1:0] +: 16]) > 16'sd0;
             end
             FINAL_MU: begin
-                divide_start = mu[layer] > 16'sd0;
+                divide_start = final_mu > 16'sd0;
                 divide_width = 5'd16;
                 divide_numerator = 44'd1 << 27;
-                divide_denominator = {22'd0, mu[layer]};
+                divide_denominator = {22'd0, final_mu};
             end
             FINAL_SINR: begin
                 divide_start = 1'b1;
                 divide_width = 5'd25;
                 divide_numerator = {power, 12'd0};
-                divide_denominator = sinr_denominator(interference[layer], noise[layer]);
+                divide_denominator = final_denominator;
             end
             default: begin
             end
@@ -369,15 +425,9 @@ module group_correction
     end
 
     // Unit vectors shrink by 2^-shift when the largest dinv needs more than
-    // 15 bits, and v gets the factor back.
-    always_comb begin
-        largest = dinv[0];
-        for (int j = 1; j < LAYERS; j++) begin
-            if (dinv[j] > largest) begin
-                largest = dinv[j];
-            end
-        end
-    end
+    // 15 bits, and v gets the factor back. The largest dinv is kept as the
+    // layers are divided.
+    assign new_dinv = $signed(diagonal) <= 16'sd0 ? 24'hFFFFFF : divide_quotient[23:0];
 
     assign unit_value = 16'd8192 >> shift;
 
@@ -485,16 +535,25 @@ module group_correction
         endcase
     end
 
-    // B(j, k) = sat16(u(j) - v(j)), loaded ahead of its four products
+    // B(j, k) = sat16(u(j) - v(j)), loaded ahead of its four products. The
+    // u and v words of the layer to load next are picked a cycle or more
+    // ahead, because load_layer only advances at a load.
     logic [2:0]  load_layer;
     logic        load_b;
     logic [35:0] u_word;
     logic [31:0] v_word;
 
     assign load_b = column_state == COLUMN_LOAD || (column_state == COLUMN_ISSUE && column_issue == 2'd3);
-    assign load_layer = column_state == COLUMN_LOAD ? 3'd0 : column_layer + 3'd1;
-    assign u_word = captured[load_layer];
-    assign v_word = v[load_layer];
+
+    always_ff @(posedge clk) begin
+        if (column_state == COLUMN_IDLE) begin
+            load_layer <= '0;
+        end else if (load_b) begin
+            load_layer <= load_layer + 3'd1;
+        end
+        u_word <= captured[load_layer];
+        v_word <= v[load_layer];
+    end
 
     always_ff @(posedge clk) begin
         if (load_b) begin
@@ -535,47 +594,70 @@ module group_correction
         end
     end
 
+    // Operands are registered ahead of the multiplier
+    always_ff @(posedge clk) begin
+        operand_a <= multiply_a;
+        operand_b <= multiply_b;
+    end
+
     split_multiplier #(.A_WIDTH(25), .B_WIDTH(18), .B_SIGNED(1'b1)) u_multiplier (
         .clk     (clk),
-        .a       (multiply_a),
-        .b       (multiply_b),
+        .a       (operand_a),
+        .b       (operand_b),
         .product (multiply_product)
     );
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            operation_pipe[0] <= OP_NONE;
-            operation_pipe[1] <= OP_NONE;
+            for (int i = 0; i < 3; i++) begin
+                operation_pipe[i] <= OP_NONE;
+            end
         end else begin
             operation_pipe[0] <= operation;
             operation_pipe[1] <= operation_pipe[0];
+            operation_pipe[2] <= operation_pipe[1];
         end
     end
 
     always_ff @(posedge clk) begin
         operand_index_pipe[0] <= column_state == COLUMN_V ? column_step : {1'b0, column_layer};
         operand_index_pipe[1] <= operand_index_pipe[0];
+        operand_index_pipe[2] <= operand_index_pipe[1];
         operand_own_pipe[0] <= column_layer == column_k;
         operand_own_pipe[1] <= operand_own_pipe[0];
+        operand_own_pipe[2] <= operand_own_pipe[1];
     end
 
-    // Accumulate
-    logic v_clk;
-    logic signed [15:0] v_value;
+    // v = sat16(rnd(lambda w, 23 - shift)), the rounding add registered
+    // ahead of the shift. The rounding constant and the shift amount are
+    // kept in registers of their own beside shift.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            v_write <= 1'b0;
+        end else begin
+            v_write <= operation_pipe[2] == OP_V;
+        end
+    end
 
-    assign v_value = saturate16(multiply_product + (43'sd4194304 >>> shift) >>> (5'd23 - {1'b0, shift}));
+    always_ff @(posedge clk) begin
+        v_index <= operand_index_pipe[2];
+        v_sum <= multiply_product + 43'(v_round);
+    end
+
+    assign v_value = saturate16(v_sum >>> v_shift);
 
     clock_gate u_v_gate (
         .clk         (clk),
-        .enable      (operation_pipe[1] == OP_V),
+        .enable      (v_write),
         .test_enable (scan_en),
         .gated_clk   (v_clk)
     );
 
     always_ff @(posedge v_clk) begin
-        v[operand_index_pipe[1][3:1]][16 * operand_index_pipe[1][0] +: 16] <= v_value;
+        v[v_index[3:1]][16 * v_index[0] +: 16] <= v_value;
     end
 
+    // Accumulate I and N
     always_ff @(posedge clk) begin
         if (state == IDLE) begin
             for (int j = 0; j < LAYERS; j++) begin
@@ -583,12 +665,12 @@ module group_correction
                 noise[j] <= '0;
             end
         end else begin
-            if (operation_pipe[1] == OP_POWER && !operand_own_pipe[1]) begin
-                interference[operand_index_pipe[1][2:0]] <= interference[operand_index_pipe[1][2:0]]
+            if (operation_pipe[2] == OP_POWER && !operand_own_pipe[2]) begin
+                interference[operand_index_pipe[2][2:0]] <= interference[operand_index_pipe[2][2:0]]
                                                             + multiply_product[35:0];
             end
-            if (operation_pipe[1] == OP_NOISE) begin
-                noise[operand_index_pipe[1][2:0]] <= noise[operand_index_pipe[1][2:0]]
+            if (operation_pipe[2] == OP_NOISE) begin
+                noise[operand_index_pipe[2][2:0]] <= noise[operand_index_pipe[2][2:0]]
                                                      + multiply_product[36:0];
             end
         end

@@ -208,6 +208,9 @@ module mdet_part
     logic         correction_busy;
     logic         correction_bank;
     logic         t0_done;
+    logic [LAYERS-1:0] t0_pending [2];
+    logic         finish_valid;
+    logic         finish_ctx;
     logic         done_valid;
     logic         done_ctx;
     logic [2:0]   done_index;
@@ -257,9 +260,8 @@ module mdet_part
         .correction_busy    (correction_busy),
         .correction_bank    (correction_bank),
         .t0_done            (t0_done),
-        .done_valid         (done_valid),
-        .done_last          (done_last),
-        .done_ctx           (done_ctx),
+        .finish_valid       (finish_valid),
+        .finish_ctx         (finish_ctx),
         .engine_read        (engine_read),
         .engine_bank        (engine_bank),
         .engine_address     (engine_address),
@@ -305,6 +307,7 @@ module mdet_part
         .read_data          (engine_data),
         .term_a             (term_a),
         .term_b             (term_b),
+        .t0_pending         (t0_pending),
         .result_valid       (result_valid),
         .result_row         (result_row),
         .result_ctx         (result_ctx),
@@ -327,6 +330,7 @@ module mdet_part
         .column_vector     (column_vector),
         .unit_value        (unit_value),
         .t0_done           (t0_done),
+        .t0_pending        (t0_pending),
         .result_valid      (result_valid),
         .result_row        (result_row),
         .result_ctx        (result_ctx),
@@ -335,6 +339,8 @@ module mdet_part
         .result_imag       (result_imag),
         .term_a            (term_a),
         .term_b            (term_b),
+        .finish_valid      (finish_valid),
+        .finish_ctx        (finish_ctx),
         .done_valid        (done_valid),
         .done_ctx          (done_ctx),
         .done_index        (done_index),

@@ -42,9 +42,8 @@ module series_ctrl
 
     // Series progress
     input  logic        t0_done,
-    input  logic        done_valid,
-    input  logic        done_last,
-    input  logic        done_ctx,
+    input  logic        finish_valid,
+    input  logic        finish_ctx,
 
     // Bank reads
     output logic        engine_read,
@@ -189,6 +188,16 @@ module series_ctrl
     assign reserve = take_re;
     assign unit_taken = take_unit;
 
+    // A context frees itself when its last row leaves the scale unit, two
+    // cycles ahead of its next take at four columns (take cycle 8). A finish
+    // in or after the take cycle would skip the take and halve the rate.
+    always_ff @(posedge clk) begin
+        if (!reset && take_slot) begin
+            assert (!(busy[target] && started[target] == 2'd3))
+                else $error("take of context %0d while its vector is still busy", target);
+        end
+    end
+
     // Markers wait for every earlier RE to leave the engine and for the
     // correction to be off the banks that they release.
     assign re_in_engine = (busy[0] && ctx_kind[0] == KIND_RE) || (busy[1] && ctx_kind[1] == KIND_RE);
@@ -236,8 +245,8 @@ module series_ctrl
             column_pending <= 1'b0;
             head_held <= 1'b0;
         end else begin
-            if (done_valid && done_last) begin
-                busy[done_ctx] <= 1'b0;
+            if (finish_valid) begin
+                busy[finish_ctx] <= 1'b0;
             end
             if (take) begin
                 busy[target] <= 1'b1;

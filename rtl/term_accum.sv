@@ -25,6 +25,7 @@ module term_accum
     input  logic [255:0]       column_vector,
     input  logic [15:0]        unit_value,
     output logic               t0_done,
+    output logic [LAYERS-1:0]  t0_pending [2],
 
     // Row sums
     input  logic               result_valid,
@@ -37,6 +38,10 @@ module term_accum
     // Terms for the MAC array
     output logic [255:0]       term_a,
     output logic [255:0]       term_b,
+
+    // Last row of a vector, one cycle ahead of its done element
+    output logic               finish_valid,
+    output logic               finish_ctx,
 
     // Final xhat elements
     output logic               done_valid,
@@ -75,55 +80,85 @@ module term_accum
     end
 
     // t0 unit
+    //
+    // The element select runs one cycle ahead of the multiplier, into operand
+    // registers. Element 0 is selected in the cycle that the low dinv word is
+    // on the read data, so the products and term writes keep their cycles.
+    logic               t0_start;
+    logic               lead_run;
+    logic [2:0]         lead_index;
+    logic               select_ctx;
+    logic [2:0]         select_index;
+    logic [31:0]        select_source;
+    logic [23:0]        select_dinv;
+    logic [31:0]        t0_source;
+    logic [23:0]        t0_dinv [2];
     logic               t0_run;
     logic               t0_ctx;
     logic [2:0]         t0_index;
-    logic [31:0]        t0_source;
-    logic [23:0]        t0_dinv;
     logic [1:0]         t0_valid_pipe;
     logic [1:0]         t0_ctx_pipe;
     logic [2:0]         t0_index_pipe [2];
-    logic signed [39:0] t0_product_real;
-    logic signed [39:0] t0_product_imag;
+    logic signed [40:0] t0_product_real;
+    logic signed [40:0] t0_product_imag;
     logic [15:0]        t0_real;
     logic [15:0]        t0_imag;
 
+    assign t0_start = side_capture && side_capture_kind == SIDE_DINV_LOW;
+
     always_ff @(posedge clk) begin
         if (reset) begin
+            lead_run <= 1'b0;
+            lead_index <= '0;
             t0_run <= 1'b0;
-            t0_index <= '0;
-        end else if (side_capture && side_capture_kind == SIDE_DINV_LOW) begin
-            t0_run <= 1'b1;
-            t0_index <= '0;
-        end else if (t0_run) begin
-            t0_index <= t0_index + 3'd1;
-            t0_run <= t0_index != 3'd7;
+        end else begin
+            if (t0_start) begin
+                lead_run <= 1'b1;
+                lead_index <= 3'd1;
+            end else if (lead_run) begin
+                lead_index <= lead_index + 3'd1;
+                lead_run <= lead_index != 3'd7;
+            end
+            t0_run <= t0_start || lead_run;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (side_capture && side_capture_kind == SIDE_DINV_LOW) begin
+        if (t0_start) begin
             t0_ctx <= side_capture_ctx;
         end
+        t0_index <= select_index;
     end
 
     assign t0_done = t0_run && t0_index == 3'd7;
 
+    // Operand select
+    assign select_ctx = t0_start ? side_capture_ctx : t0_ctx;
+    assign select_index = t0_start ? 3'd0 : lead_index;
+
     always_comb begin
-        case (ctx_kind[t0_ctx])
-            KIND_UNIT: t0_source = (t0_index == ctx_k[t0_ctx]) ? {16'd0, unit_value} : 32'd0;
-            KIND_COLUMN: t0_source = column_vector[32 * t0_index +: 32];
-            default: t0_source = head_data[32 * t0_index +: 32];
+        case (ctx_kind[select_ctx])
+            KIND_UNIT: select_source = (select_index == ctx_k[select_ctx]) ? {16'd0, unit_value} : 32'd0;
+            KIND_COLUMN: select_source = column_vector[32 * select_index +: 32];
+            default: select_source = head_data[32 * select_index +: 32];
         endcase
     end
 
-    assign t0_dinv = dinv[t0_ctx][24 * t0_index +: 24];
+    assign select_dinv = t0_start ? read_data[23:0] : dinv[t0_ctx][24 * lead_index +: 24];
 
-    split_multiplier #(.A_WIDTH(16), .B_WIDTH(24), .B_SIGNED(1'b0)) u_t0_real (
-        .clk(clk), .a(t0_source[15:0]), .b(t0_dinv), .product(t0_product_real)
+    always_ff @(posedge clk) begin
+        t0_source <= select_source;
+        t0_dinv[0] <= select_dinv;
+        t0_dinv[1] <= select_dinv;
+    end
+
+    // dinv is the first operand, so the split falls on the shorter word.
+    // Each multiplier has its own copy of dinv, which halves its load.
+    split_multiplier #(.A_WIDTH(25), .B_WIDTH(16), .B_SIGNED(1'b1)) u_t0_real (
+        .clk(clk), .a({1'b0, t0_dinv[0]}), .b(t0_source[15:0]), .product(t0_product_real)
     );
-    split_multiplier #(.A_WIDTH(16), .B_WIDTH(24), .B_SIGNED(1'b0)) u_t0_imag (
-        .clk(clk), .a(t0_source[31:16]), .b(t0_dinv), .product(t0_product_imag)
+    split_multiplier #(.A_WIDTH(25), .B_WIDTH(16), .B_SIGNED(1'b1)) u_t0_imag (
+        .clk(clk), .a({1'b0, t0_dinv[1]}), .b(t0_source[31:16]), .product(t0_product_imag)
     );
 
     always_ff @(posedge clk) begin
@@ -140,6 +175,23 @@ module term_accum
         t0_index_pipe[1] <= t0_index_pipe[0];
     end
 
+    // Elements of each context's term register that the t0 unit has yet to
+    // write, for the assertions of the MAC columns
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            t0_pending[i] = '0;
+            for (int j = 0; j < LAYERS; j++) begin
+                if ((t0_start && side_capture_ctx == 1'(i))
+                    || (lead_run && t0_ctx == 1'(i) && 3'(j) >= lead_index)
+                    || (t0_run && t0_ctx == 1'(i) && 3'(j) >= t0_index)
+                    || (t0_valid_pipe[0] && t0_ctx_pipe[0] == 1'(i) && 3'(j) >= t0_index_pipe[0])
+                    || (t0_valid_pipe[1] && t0_ctx_pipe[1] == 1'(i) && 3'(j) >= t0_index_pipe[1])) begin
+                    t0_pending[i][j] = 1'b1;
+                end
+            end
+        end
+    end
+
     assign t0_real = saturate16(45'(t0_product_real) + 45'sd8192 >>> 14);
     assign t0_imag = saturate16(45'(t0_product_imag) + 45'sd8192 >>> 14);
 
@@ -150,18 +202,22 @@ module term_accum
     logic [1:0]         q_product;
     logic signed [19:0] q_real;
     logic signed [19:0] q_imag;
-    logic [1:0]         scale_valid_pipe;
-    logic [2:0]         scale_row_pipe [2];
-    logic [1:0]         scale_ctx_pipe;
-    logic [1:0]         scale_product_pipe [2];
-    logic signed [43:0] scale_product_real;
-    logic signed [43:0] scale_product_imag;
+    logic [23:0]        q_dinv [2];
+    logic [2:0]         scale_valid_pipe;
+    logic [2:0]         scale_row_pipe [3];
+    logic [2:0]         scale_ctx_pipe;
+    logic [1:0]         scale_product_pipe [3];
+    logic signed [44:0] scale_product_real;
+    logic signed [44:0] scale_product_imag;
     logic [15:0]        new_real;
     logic [15:0]        new_imag;
-    logic               write_ctx;
-    logic [2:0]         write_row;
+    logic [31:0]        new_term;
+    logic               base_ctx;
+    logic [2:0]         base_row;
     logic [31:0]        old_term;
     logic [35:0]        base;
+    logic               write_ctx;
+    logic [2:0]         write_row;
     logic [17:0]        sum_real;
     logic [17:0]        sum_imag;
 
@@ -173,64 +229,76 @@ module term_accum
         end
     end
 
+    // dinv of the row is selected alongside q, one copy per multiplier
     always_ff @(posedge clk) begin
         q_row <= result_row;
         q_ctx <= result_ctx;
         q_product <= result_product;
         q_real <= saturate20(result_real + 36'sd8192 >>> 14);
         q_imag <= saturate20(result_imag + 36'sd8192 >>> 14);
+        q_dinv[0] <= dinv[result_ctx][24 * result_row +: 24];
+        q_dinv[1] <= dinv[result_ctx][24 * result_row +: 24];
     end
 
-    split_multiplier #(.A_WIDTH(20), .B_WIDTH(24), .B_SIGNED(1'b0)) u_scale_real (
-        .clk(clk), .a(q_real), .b(dinv[q_ctx][24 * q_row +: 24]), .product(scale_product_real)
+    split_multiplier #(.A_WIDTH(25), .B_WIDTH(20), .B_SIGNED(1'b1)) u_scale_real (
+        .clk(clk), .a({1'b0, q_dinv[0]}), .b(q_real), .product(scale_product_real)
     );
-    split_multiplier #(.A_WIDTH(20), .B_WIDTH(24), .B_SIGNED(1'b0)) u_scale_imag (
-        .clk(clk), .a(q_imag), .b(dinv[q_ctx][24 * q_row +: 24]), .product(scale_product_imag)
+    split_multiplier #(.A_WIDTH(25), .B_WIDTH(20), .B_SIGNED(1'b1)) u_scale_imag (
+        .clk(clk), .a({1'b0, q_dinv[1]}), .b(q_imag), .product(scale_product_imag)
     );
 
     always_ff @(posedge clk) begin
         if (reset) begin
             scale_valid_pipe <= '0;
         end else begin
-            scale_valid_pipe <= {scale_valid_pipe[0], q_valid};
+            scale_valid_pipe <= {scale_valid_pipe[1:0], q_valid};
         end
     end
 
     always_ff @(posedge clk) begin
         scale_row_pipe[0] <= q_row;
         scale_row_pipe[1] <= scale_row_pipe[0];
-        scale_ctx_pipe <= {scale_ctx_pipe[0], q_ctx};
+        scale_row_pipe[2] <= scale_row_pipe[1];
+        scale_ctx_pipe <= {scale_ctx_pipe[1:0], q_ctx};
         scale_product_pipe[0] <= q_product;
         scale_product_pipe[1] <= scale_product_pipe[0];
+        scale_product_pipe[2] <= scale_product_pipe[1];
     end
 
+    // The rounded term and the xhat base of its row are registered, and the
+    // sum is written one cycle later. xhat starts from t0, which the term
+    // register still holds during the first product.
     assign new_real = saturate16(45'sd8192 - 45'(scale_product_real) >>> 14);
     assign new_imag = saturate16(45'sd8192 - 45'(scale_product_imag) >>> 14);
-    assign write_ctx = scale_ctx_pipe[1];
-    assign write_row = scale_row_pipe[1];
+    assign base_ctx = scale_ctx_pipe[1];
+    assign base_row = scale_row_pipe[1];
+    assign old_term = term[base_ctx][base_row];
 
-    // xhat starts from t0, which the term register still holds during the
-    // first product's writes.
-    assign old_term = term[write_ctx][write_row];
-    assign base = scale_product_pipe[1] == 2'd1
-                  ? {{2{old_term[31]}}, old_term[31:16], {2{old_term[15]}}, old_term[15:0]}
-                  : xhat[write_ctx][write_row];
-    assign sum_real = base[17:0] + {{2{new_real[15]}}, new_real};
-    assign sum_imag = base[35:18] + {{2{new_imag[15]}}, new_imag};
+    always_ff @(posedge clk) begin
+        new_term <= {new_imag, new_real};
+        base <= scale_product_pipe[1] == 2'd1
+                ? {{2{old_term[31]}}, old_term[31:16], {2{old_term[15]}}, old_term[15:0]}
+                : xhat[base_ctx][base_row];
+    end
+
+    assign write_ctx = scale_ctx_pipe[2];
+    assign write_row = scale_row_pipe[2];
+    assign sum_real = base[17:0] + {{2{new_term[15]}}, new_term[15:0]};
+    assign sum_imag = base[35:18] + {{2{new_term[31]}}, new_term[31:16]};
 
     // Term, fresh and xhat registers
     always_ff @(posedge clk) begin
         if (t0_valid_pipe[1]) begin
             term[t0_ctx_pipe[1]][t0_index_pipe[1]] <= {t0_imag, t0_real};
         end
-        if (scale_valid_pipe[1]) begin
-            fresh[write_row] <= {new_imag, new_real};
+        if (scale_valid_pipe[2]) begin
+            fresh[write_row] <= new_term;
             xhat[write_ctx][write_row] <= {sum_imag, sum_real};
             if (write_row == 3'd7) begin
                 for (int j = 0; j < LAYERS - 1; j++) begin
                     term[write_ctx][j] <= fresh[j];
                 end
-                term[write_ctx][7] <= {new_imag, new_real};
+                term[write_ctx][7] <= new_term;
             end
         end
     end
@@ -242,12 +310,15 @@ module term_accum
         end
     end
 
+    assign finish_valid = scale_valid_pipe[2] && scale_product_pipe[2] == 2'd3 && write_row == 3'd7;
+    assign finish_ctx = write_ctx;
+
     // Done stream
     always_ff @(posedge clk) begin
         if (reset) begin
             done_valid <= 1'b0;
         end else begin
-            done_valid <= scale_valid_pipe[1] && scale_product_pipe[1] == 2'd3;
+            done_valid <= scale_valid_pipe[2] && scale_product_pipe[2] == 2'd3;
         end
     end
 
