@@ -6,6 +6,37 @@ synth = "build/synth/mdet_part/mdet_part.v"
 def = "build/mdet_part/final/mdet_part.def"
 gds = "build/mdet_part/final/mdet_part.gds"
 
+# Partition port budgets, from the spine wiring of the top (derived in the
+# partition SDC); the top's flat timing rebudgets them once.
+[[timing.port]]
+name = ["gram_*", "re_*", "det_*"]
+modes = ["func"]
+input_ns = [0.04, 0.22]
+output_ns = [0.0, 0.14]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mdet_part.sdc"]
