@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join $flow_dir $block procs.tcl]
+set dir [stage_dir place]
+
+load_stage floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block_db [ord::get_db_block]
+
+# Timing-driven placement
+buffer_ports
+global_placement -timing_driven -density $placement_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage_timing $dir
+report_stage_area $dir
+
+# Band utilization
+# Cells are counted in the band west or east of the column that holds their
+# centre, and the rest (in the margins above and below the column) apart. Taps and endcaps are
+# counted apart.
+set column [[lindex [part_instances] 0] getBBox]
+set west_edge [$column xMin]
+set east_edge [$column xMax]
+proc region_of {box} {
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$centre < $::west_edge} {
+    return west
+  }
+  if {$centre > $::east_edge} {
+    return east
+  }
+  return margins
+}
+set regions {west east margins}
+foreach region $regions {
+  set row_area($region) 0.0
+  set cell_area_of($region) 0.0
+  set tap_area_of($region) 0.0
+  set cell_count($region) 0
+}
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  set region [region_of $box]
+  set row_area($region) [expr {$row_area($region) + [um [$box dx]] * [um [$box dy]]}]
+}
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set region [region_of [$inst getBBox]]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match ${tap_master}* [$master getName]]} {
+    set tap_area_of($region) [expr {$tap_area_of($region) + $area}]
+  } else {
+    set cell_area_of($region) [expr {$cell_area_of($region) + $area}]
+    incr cell_count($region)
+  }
+}
+set report [open [file join $dir utilization.rpt] w]
+puts $report [format "%-8s %8s %10s %10s %10s %7s" region cells "cells um2" "taps um2" "rows um2" util]
+foreach region $regions {
+  puts $report [format "%-8s %8d %10.2f %10.2f %10.2f %6.2f%%" $region $cell_count($region) $cell_area_of($region) \
+    $tap_area_of($region) $row_area($region) [expr {$row_area($region) > 0 ? 100.0 * $cell_area_of($region) / $row_area($region) : 0.0}]]
+}
+close $report
+puts [exec cat [file join $dir utilization.rpt]]
+
+# Spine paths
+# Only the top's own paths are timed: its registers and ports. A path into
+# or out of a partition ends at a pin that has no timing view yet.
+proc endpoint_class {pin} {
+  set name [get_full_name $pin]
+  foreach {pattern class} {u_ingress_spine.* ingress u_egress_spine.* egress u_ring_node.* ring
+                           u_core_reset_sync.* resets u_ring_reset_sync.* resets} {
+    if {[string match $pattern $name]} {
+      return $class
+    }
+  }
+  return other
+}
+set classes {ingress egress ring resets other outputs}
+foreach class $classes {
+  set worst($class) ""
+  set ends($class) 0
+  set failing($class) 0
+}
+set endpoints {}
+foreach pin [all_registers -data_pins] {
+  lappend endpoints [endpoint_class $pin] $pin
+}
+foreach port [all_outputs] {
+  lappend endpoints outputs $port
+}
+foreach {class pin} $endpoints {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e29} {
+    continue
+  }
+  incr ends($class)
+  if {$slack < 0} {
+    incr failing($class)
+  }
+  if {$worst($class) eq "" || $slack < $worst($class)} {
+    set worst($class) $slack
+  }
+}
+set report [open [file join $dir spines.rpt] w]
+puts $report "Setup at SS, placed, ideal clocks. Paths to and from the partitions are untimed."
+puts $report [format "%-8s %8s %8s %12s" ends timed failing "worst (ps)"]
+foreach class $classes {
+  set value [expr {$worst($class) eq "" ? "-" : [format %.1f $worst($class)]}]
+  puts $report [format "%-8s %8d %8d %12s" $class $ends($class) $failing($class) $value]
+}
+puts $report [format "wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+close $report
+puts [exec cat [file join $dir spines.rpt]]
+foreach {class pattern} {ingress u_ingress_spine.* egress u_egress_spine.* ring u_ring_node.*} {
+  report_checks -path_delay max -to [get_pins -of_objects [get_cells $pattern] -filter "direction == input"] \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $dir $class.rpt]
+}
+report_checks -path_delay max -from [all_inputs] -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > [file join $dir inputs.rpt]
+report_checks -path_delay max -to [all_outputs] -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > [file join $dir outputs.rpt]
+
+set problems [concat [top_constraint_problems $dir] [macro_problems] [supply_problems] [grid_problems]]
+foreach problem $problems {
+  puts "Error: $problem"
+}
+if {[llength $problems] > 0} {
+  error "placement: [llength $problems] problem(s)"
+}
+save_stage place
+write_def [file join $dir $block.def]

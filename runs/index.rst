@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per layout or synthesis run that decided something. Slack figures are
+at the slow corner (SS, 0.63 V, 100 C) with 27 ps setup uncertainty and 5%
+derate, ideal clocks before the clock tree. Overflow and DRC counts appear
+once the flow reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Core um2 / util.
+     - Record
+   * - P1
+     - 5daf723
+     - placement
+     - -120.9
+     - -43,939
+     - not timed
+     - not routed
+     - not routed
+     - 24,818 / 54.4%
+     - :doc:`p1_trial_placement`
+   * - P2
+     - e9eeee1
+     - placement
+     - -21.4
+     - -66
+     - not timed
+     - not routed
+     - not routed
+     - 25,799 / 54.3%
+     - :doc:`p2_repipelined_placement`
