@@ -179,9 +179,6 @@ module ring_node #(
                             end
                         end else if (!core_hit) begin
                             header[10:9] <= STATUS_NO_REGISTER;
-                        end else if (core_in_reset) begin
-                            header[10:9] <= STATUS_UNAVAILABLE;
-                            payload <= 32'd0;
                         end else begin
                             request_address <= address[1:0];
                             request_write <= write;

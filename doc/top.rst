@@ -1,0 +1,253 @@
+Manul-DET top design
+====================
+
+The top ``mdet_top`` places eight partition instances, ``u_part0`` to
+``u_part7``, between two spines. The ingress spine takes the Gram and RE
+streams in at the south end and deals them to the instances by group. The
+egress spine collects the results and sends them out at the north end
+through the det port register. A ring node of its own sits at hop 0 of the
+register ring, ahead of the eight instances. The ports are those of the
+Manul-DET interface specification, and the flow control is that of the
+Manul-DET specification (section Flow control).
+
+Units
+-----
+
+==================  ============================================================
+Module              Function
+==================  ============================================================
+``mdet_top``        reset synchronizers, top ring node, spines, instances, ring
+                    and scan threading
+``ingress_spine``   Gram and RE port registers, matrix order and mask, RE head
+                    (group, markers, waits and drops), four stages north
+``egress_spine``    four merge stages, the last one being the det port register
+``ring_node``       frame handling, ring registers, counters and sticky errors,
+                    request and acknowledge crossing (shared with the partition)
+``port_slice``      two-entry input register whose ready also closes on a low
+                    enable (shared with the partition)
+``stream_slice``    two-entry register slice with a registered ready
+``reset_sync``      two plain flops per reset, bypassed in ``scan_mode``
+``sync_2ff``        two-flop synchronizer
+==================  ============================================================
+
+Every spine stage is a full-throughput valid/ready slice of two entries whose
+ready comes from a flop. A slice passes a beat on in the cycle after it takes
+it and keeps a second entry for the beat that arrives while its output is
+stalled, so a stage never costs throughput.
+
+Dealing
+-------
+
+Group ``g`` belongs to instance ``g mod 8`` and appears there as local group
+``g / 8``. Instance ``i`` therefore holds groups ``i``, ``i + 8`` and so on,
+six groups for instances 0 to 5 and five for instances 6 and 7. A Gram beat
+carries its group on ``gram_grp``. An RE carries only its subcarrier, and
+the top derives the group as ``g = re_sc / 72``.
+
+The division is done as ``(57 x) >> 9`` with ``x = re_sc >> 3``. This equals
+``x / 9`` for every ``x`` up to 409, which covers every subcarrier below
+3,276, and takes two adders. For example subcarrier 3,275 gives ``x = 409``
+and ``(57 x 409) >> 9 = 45``, the last group. The result is registered at
+the RE head, so the adders do not share a cycle with the mask look-up.
+
+Ingress spine
+-------------
+
+Both streams enter through ``port_slice`` registers. Their ready flops are
+held low while the enable from the top ring node is low, and nothing else
+depends on the enable, so accepted work always finishes.
+
+The Gram stream is checked as it leaves its port register.
+
+* A beat whose group is 46 or more is dropped and sets error bit 3. It does
+  not take part in the order check.
+* Beats 0 to 15 of one group and slot count must follow each other in order.
+  A beat that breaks the order is dropped, sets error bit 2 and discards the
+  partial matrix.
+* Beat 0 always starts a new matrix. If it cuts a partial matrix short, it
+  still passes, and error bit 2 is set for the matrix it abandoned.
+* When beat 15 of an in-order matrix passes, the group's bit is set in the
+  mask of its slot count and the matrix counts as passed in full.
+
+The RE stream gets its group and its range check between the port register
+and the RE head register. The head then does exactly one of the following
+in each cycle.
+
+* An RE whose subcarrier is 3,276 or more is dropped (error bit 0).
+* An RE whose slot count differs from the current RE slot count, or the
+  first RE after reset, sends a marker into the first stage and stays at the
+  head. The marker carries the new count and makes it the current one.
+* An RE waits while no Gram beat has passed since reset.
+* An RE passes when its group's bit is set in the mask of its slot count.
+* An RE is dropped (error bit 1) when its bit is clear and the Gram stream's
+  slot count is one or two ahead of the RE's, modulo 4. Otherwise it waits.
+
+The mask holds 46 bits for each of the four slot counts. ``mask[s]`` is
+cleared when the Gram stream moves to slot count ``s``, that is, when the
+first beat of a new count passes. A core reset clears the masks, the slot
+counts and the matrix order, so a matrix cut by a core reset never counts.
+
+Four stages then carry both streams north. Stage ``p + 1`` serves pair
+``p``, the instances ``2p`` and ``2p + 1``. The two instances of a pair share
+the data wires of the stage and each has its own valid and ready. A beat for
+a later pair goes on to the next stage. A marker is offered to both instances
+and to the next stage at once, and each of the three takes it in its own
+cycle. The stage keeps a taken flag for each and retires the marker only when
+all three have it. Gram beats and REs use separate slices in every stage, so
+a Gram beat waiting for a bank never holds up the RE stream.
+
+Egress spine
+------------
+
+The egress spine has one merge stage per pair. Stage ``m`` takes the results
+of instances ``2m`` and ``2m + 1`` and the stream from stage ``m - 1`` in the
+south. It grants in round robin in the order south, even, odd, starting after
+the last source it granted, so no source waits for more than two others. The
+merged beat goes into the stage's slice. The slice of stage 3 drives the
+``det_*`` ports, which makes it the det port register. Each instance returns
+its results in the order of its REs, and the merge keeps that order for each
+instance. Results of different instances may interleave.
+
+Latency
+-------
+
+Latency is counted from the cycle in which ``re_valid`` and ``re_ready`` are
+high at the pins to the first cycle with ``det_valid`` high. An RE passes
+the RE port register and the RE head, then the ingress stages up to its pair.
+Its result passes the merge stages from its pair's to the north end. Pair
+``p`` meets ``p + 1`` ingress stages and ``4 - p`` merge stages, so every
+instance sees the same sum.
+
+==========  ====  ===========  ==============  =============  =========
+Instances   Pair  Port, head   Ingress stages  Merge stages   Top adds
+==========  ====  ===========  ==============  =============  =========
+0, 1        0     2            1               4              7
+2, 3        1     2            2               3              7
+4, 5        2     2            3               2              7
+6, 7        3     2            4               1              7
+==========  ====  ===========  ==============  =============  =========
+
+With no contention the top therefore adds exactly 7 cycles to the
+partition's latency. The first RE of a new slot count follows its marker by
+one cycle and sees 8. The specification's limits are 180 cycles at the
+partition and 188 at the top, so the partition limit leaves room for the
+marker. Contention at a merge stage or a stalled instance adds cycles beyond
+these.
+
+The following was measured in simulation.
+
+=========================================  ===========  =====  ========
+Case                                       Partition    Top    Added
+=========================================  ===========  =====  ========
+Stand-in partition of fixed latency, each  20           27     7
+of the eight instances, isolated REs
+Stand-in partition, first RE after a       20           28     8
+marker
+Partition RTL of this revision, each of    130          137    7
+the eight instances, isolated REs
+=========================================  ===========  =====  ========
+
+Ring node
+---------
+
+The ring node collects the three beats of a frame from its pin registers,
+decides, and sends the frame on in three consecutive cycles. A gap in the
+incoming beats restarts the collection, so a frame cut by a reset elsewhere
+is dropped. A request with a hop other than 0 is sent on with the hop reduced
+by one. A frame that is no longer a request passes unchanged. A request with
+hop 0 is executed and its status set.
+
+=========================  ====================================================
+Request                    Outcome
+=========================  ====================================================
+ring register read         status 1, register value in the data beats
+ring register write        status 1, data beats as given
+core register read         status 1 and the register value, or status 2 and
+                           data 0 while the core is in reset
+core register write        status 1 and the data as given, or status 2 and
+                           data 0 while the core is in reset; only ``errors``
+                           changes (RW1C)
+any other address          status 3, data beats unchanged
+=========================  ====================================================
+
+``TOP`` selects the register map. The top has ``scratch``, ``control``,
+``re_count``, ``matrix_count``, ``drop_count`` and a 4-bit ``errors``, and
+no ``lambda``. The partition has ``scratch``, ``control``, ``lambda``,
+``re_count``, ``matrix_count`` and a 3-bit ``errors``. The counters are 32
+bits and wrap. A set event wins over a clear in the same cycle.
+
+The top's events are registered in the ingress spine before they reach the
+node. ``event_re`` marks an RE passed into the first stage, ``event_matrix``
+a matrix passed in full, ``event_drop`` a dropped RE, and ``event_error``
+sets the error bits.
+
+Crossing
+--------
+
+Scratch, control and lambda are in the ``ring_clk`` domain. The core reads
+the enable and ``lambda`` as levels through ``sync_2ff``, which is safe
+because both change only while the detector is idle. The counters and the
+error flags are in the ``clk`` domain and are reached by a four-phase
+handshake.
+
+1. The ring side loads the core register index, the write bit and the write
+   data into registers of their own, then raises ``request``. It raises it
+   only while the synchronized acknowledge is low.
+2. The core sees ``request`` through ``sync_2ff``. On its rising edge it
+   loads the selected register into ``core_read_data`` and applies a write,
+   and it raises ``acknowledge``.
+3. The ring side sees ``acknowledge`` through ``sync_2ff``, takes the read
+   data and drops ``request``. The core then drops ``acknowledge``.
+
+Address and write data do not change while ``request`` is high, and the read
+data does not change until the next request, so every word that crosses is
+stable while the synchronized signal that qualifies it is seen. The first
+flop of each synchronizer takes one foreign signal and feeds only the second
+flop.
+
+The core's reset state reaches the ring side through a synchronizer as well.
+While it is seen, a core access completes with status 2 and data 0 and the
+request is withdrawn. A core reset clears ``acknowledge``. If a reset too
+short for the ring clock to see falls inside an access, the core performs the
+access again after the reset and the ring may take read data that changes in
+that window. Core resets are not expected during ring accesses.
+
+Resets and scan
+---------------
+
+Each clock has its own ``reset_sync`` at the top, and every flop of the top
+other than the two inside each synchronizer resets synchronously from its
+output or has no reset (data registers). The instances take ``rst_n`` and
+``ring_rst_n`` directly and synchronize them themselves.
+
+The nine scan chains run through the instances in ring order.
+
+========================  =================================================
+Connection                Source
+========================  =================================================
+``u_part0.scan_in``       ``scan_in``
+``u_part<i>.scan_in``     ``u_part<i - 1>.scan_out``, for ``i`` = 1 to 7
+``scan_out``              ``u_part7.scan_out``
+========================  =================================================
+
+Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The top's own
+flops are put at the head of each chain when the scan chains are inserted in
+the layout. ``scan_en`` and ``scan_mode`` go to every instance.
+
+Verification status
+-------------------
+
+The top was simulated with a stand-in partition of fixed latency, which
+checked every Gram beat and RE at every instance against the expected
+dealing, the markers ahead of every new slot count, the drop and wait rules,
+the round-robin order at each merge stage under random back-pressure, the
+order of results per instance, the enable, both resets, scan threading and
+ring access to all nine nodes. The ring node was also simulated alone with
+core clocks slower and faster than the ring clock. The top with the
+partition RTL of this revision was run for the latency table above. These
+runs used scratch benches that are not part of the repository.
+
+Synthesis of the two spines on their own met the 904 ps clock at the slow
+corner by its layout estimate, at about 12,800 cells for the ingress spine
+and 9,800 for the egress spine. Timing of the whole top, the crossing check
+and gate-level simulation have not been run on the top yet.

@@ -1,0 +1,383 @@
+// Ingress spine. The Gram and RE ports enter at the south end through port
+// registers. Gram beats are checked for group range and matrix order as they
+// leave their port register, and every matrix passed in full sets its bit in
+// the mask of its slot count. An RE gets its group at a head register, where
+// it waits for its matrix, is dropped, or is preceded by a slot marker. Four
+// stages then carry both streams north, and stage p + 1 serves pair p
+// (instances 2p and 2p + 1).
+module ingress_spine (
+    input  logic              clk,
+    input  logic              reset,
+    input  logic              enable,
+
+    input  logic              gram_valid,
+    output logic              gram_ready,
+    input  logic [127:0]      gram_data,
+    input  logic [5:0]        gram_grp,
+    input  logic [3:0]        gram_beat,
+    input  logic [1:0]        gram_slot,
+
+    input  logic              re_valid,
+    output logic              re_ready,
+    input  logic [255:0]      re_data,
+    input  logic [11:0]       re_sc,
+    input  logic [3:0]        re_sym,
+    input  logic [1:0]        re_slot,
+
+    output logic [7:0]        part_gram_valid,
+    input  logic [7:0]        part_gram_ready,
+    output logic [3:0][127:0] pair_gram_data,
+    output logic [3:0][2:0]   pair_gram_grp,
+    output logic [3:0][3:0]   pair_gram_beat,
+    output logic [3:0][1:0]   pair_gram_slot,
+
+    output logic [7:0]        part_re_valid,
+    input  logic [7:0]        part_re_ready,
+    output logic [3:0]        pair_re_mark,
+    output logic [3:0][255:0] pair_re_data,
+    output logic [3:0][2:0]   pair_re_grp,
+    output logic [3:0][11:0]  pair_re_sc,
+    output logic [3:0][3:0]   pair_re_sym,
+    output logic [3:0][1:0]   pair_re_slot,
+
+    output logic              event_re,
+    output logic              event_matrix,
+    output logic              event_drop,
+    output logic [3:0]        event_error
+);
+
+    localparam logic [5:0] GROUPS = 6'd46;
+    localparam logic [11:0] SUBCARRIERS = 12'd3276;
+
+    typedef struct packed {
+        logic [1:0]   slot;
+        logic [3:0]   beat;
+        logic [5:0]   group;
+        logic [127:0] data;
+    } gram_beat_t;
+
+    typedef struct packed {
+        logic [1:0]   slot;
+        logic [3:0]   sym;
+        logic [11:0]  sc;
+        logic [255:0] data;
+    } re_port_t;
+
+    typedef struct packed {
+        logic         out_of_range;
+        logic [5:0]   group;
+        re_port_t     re;
+    } re_head_t;
+
+    typedef struct packed {
+        logic         mark;
+        logic [5:0]   group;
+        re_port_t     re;
+    } re_beat_t;
+
+    // Gram port
+    gram_beat_t gram_in;
+    gram_beat_t gram_port;
+    logic       gram_port_valid;
+    logic       gram_port_ready;
+
+    assign gram_in = '{slot: gram_slot, beat: gram_beat, group: gram_grp, data: gram_data};
+
+    port_slice #(
+        .WIDTH ($bits(gram_beat_t))
+    ) u_gram_port (
+        .clk       (clk),
+        .reset     (reset),
+        .open      (enable),
+        .in_valid  (gram_valid),
+        .in_ready  (gram_ready),
+        .in_data   (gram_in),
+        .out_valid (gram_port_valid),
+        .out_ready (gram_port_ready),
+        .out_data  (gram_port)
+    );
+
+    // Stage wiring, index k is stage k + 1
+    logic [3:0]             gram_stage_in_valid;
+    logic [3:0]             gram_stage_in_ready;
+    gram_beat_t [3:0]       gram_stage_in;
+    logic [3:0]             re_stage_in_valid;
+    logic [3:0]             re_stage_in_ready;
+    re_beat_t [3:0]         re_stage_in;
+
+    // Matrix order and mask
+    logic [3:0]       next_beat;
+    logic [5:0]       matrix_group;
+    logic [1:0]       matrix_slot;
+    logic             gram_seen;
+    logic [1:0]       gram_slot_now;
+    logic [3:0][45:0] mask;
+
+    logic gram_group_valid;
+    logic gram_continues;
+    logic gram_in_order;
+    logic gram_drop_range;
+    logic gram_drop_order;
+    logic gram_take;
+    logic gram_abandons;
+    logic gram_moves;
+
+    assign gram_group_valid = gram_port.group < GROUPS;
+    assign gram_continues = next_beat != 4'd0 && gram_port.beat == next_beat && gram_port.group == matrix_group && gram_port.slot == matrix_slot;
+    assign gram_in_order = gram_port.beat == 4'd0 || gram_continues;
+    assign gram_drop_range = gram_port_valid && !gram_group_valid;
+    assign gram_drop_order = gram_port_valid && gram_group_valid && !gram_in_order;
+    assign gram_take = gram_port_valid && gram_group_valid && gram_in_order && gram_stage_in_ready[0];
+    assign gram_abandons = gram_port.beat == 4'd0 && next_beat != 4'd0;
+    assign gram_moves = !gram_seen || gram_port.slot != gram_slot_now;
+
+    assign gram_port_ready = !gram_group_valid || !gram_in_order || gram_stage_in_ready[0];
+    assign gram_stage_in_valid[0] = gram_port_valid && gram_group_valid && gram_in_order;
+    assign gram_stage_in[0] = gram_port;
+
+    // Beat 15 wraps next_beat back to 0, which closes the matrix.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            next_beat <= 4'd0;
+            gram_seen <= 1'b0;
+            gram_slot_now <= 2'd0;
+            mask <= '0;
+        end else if (gram_take) begin
+            next_beat <= gram_port.beat + 4'd1;
+            gram_seen <= 1'b1;
+            gram_slot_now <= gram_port.slot;
+            if (gram_moves) begin
+                mask[gram_port.slot] <= '0;
+            end
+            if (gram_port.beat == 4'd15) begin
+                mask[gram_port.slot][gram_port.group] <= 1'b1;
+            end
+        end else if (gram_drop_order) begin
+            next_beat <= 4'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (gram_take) begin
+            matrix_group <= gram_port.group;
+            matrix_slot <= gram_port.slot;
+        end
+    end
+
+    // RE port and group
+    re_port_t re_in;
+    re_port_t re_port;
+    logic     re_port_valid;
+    logic     re_port_ready;
+    logic [8:0] sc_eighth;
+    logic [5:0] sc_group;
+    re_head_t re_head_in;
+
+    assign re_in = '{slot: re_slot, sym: re_sym, sc: re_sc, data: re_data};
+
+    port_slice #(
+        .WIDTH ($bits(re_port_t))
+    ) u_re_port (
+        .clk       (clk),
+        .reset     (reset),
+        .open      (enable),
+        .in_valid  (re_valid),
+        .in_ready  (re_ready),
+        .in_data   (re_in),
+        .out_valid (re_port_valid),
+        .out_ready (re_port_ready),
+        .out_data  (re_port)
+    );
+
+    // sc / 72 is (sc / 8) / 9, and x / 9 equals (57 x) >> 9 for every x up
+    // to 409, which covers the carrier.
+    assign sc_eighth = re_port.sc[11:3];
+    assign sc_group = 6'(({sc_eighth, 6'd0} - {3'd0, sc_eighth, 3'd0} + {6'd0, sc_eighth}) >> 9);
+    assign re_head_in = '{out_of_range: re_port.sc >= SUBCARRIERS, group: sc_group, re: re_port};
+
+    // RE head
+    re_head_t head;
+    logic     head_valid;
+    logic     head_ready;
+
+    stream_slice #(
+        .WIDTH ($bits(re_head_t))
+    ) u_re_head (
+        .clk       (clk),
+        .reset     (reset),
+        .in_valid  (re_port_valid),
+        .in_ready  (re_port_ready),
+        .in_data   (re_head_in),
+        .out_valid (head_valid),
+        .out_ready (head_ready),
+        .out_data  (head)
+    );
+
+    logic        re_slot_known;
+    logic [1:0]  re_slot_now;
+    logic [63:0] mask_row;
+    logic [1:0]  gram_distance;
+    logic        head_new_slot;
+    logic        head_matrix;
+    logic        head_late;
+    logic        head_drop_range;
+    logic        head_marker;
+    logic        head_pass;
+    logic        head_drop_missing;
+
+    assign mask_row = {18'd0, mask[head.re.slot]};
+    assign gram_distance = gram_slot_now - head.re.slot;
+    assign head_new_slot = !re_slot_known || head.re.slot != re_slot_now;
+    assign head_matrix = mask_row[head.group];
+    assign head_late = gram_distance == 2'd1 || gram_distance == 2'd2;
+
+    assign head_drop_range = head_valid && head.out_of_range;
+    assign head_marker = head_valid && !head.out_of_range && head_new_slot;
+    assign head_pass = head_valid && !head.out_of_range && !head_new_slot && gram_seen && head_matrix;
+    assign head_drop_missing = head_valid && !head.out_of_range && !head_new_slot && gram_seen && !head_matrix && head_late;
+
+    assign head_ready = head_drop_range || head_drop_missing || (head_pass && re_stage_in_ready[0]);
+    assign re_stage_in_valid[0] = head_marker || head_pass;
+    assign re_stage_in[0] = '{mark: head_marker, group: head.group, re: head.re};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            re_slot_known <= 1'b0;
+            re_slot_now <= 2'd0;
+        end else if (head_marker && re_stage_in_ready[0]) begin
+            re_slot_known <= 1'b1;
+            re_slot_now <= head.re.slot;
+        end
+    end
+
+    // Events, registered before they reach the counters
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            event_re <= 1'b0;
+            event_matrix <= 1'b0;
+            event_drop <= 1'b0;
+            event_error <= 4'd0;
+        end else begin
+            event_re <= head_pass && re_stage_in_ready[0];
+            event_matrix <= gram_take && gram_port.beat == 4'd15;
+            event_drop <= head_drop_range || head_drop_missing;
+            event_error[0] <= head_drop_range;
+            event_error[1] <= head_drop_missing;
+            event_error[2] <= gram_drop_order || (gram_take && gram_abandons);
+            event_error[3] <= gram_drop_range;
+        end
+    end
+
+    // Stages
+    genvar k;
+    generate
+        for (k = 0; k < 4; k++) begin : g_stage
+            localparam logic [2:0] EVEN = 3'(2 * k);
+            localparam logic [2:0] ODD = 3'(2 * k + 1);
+
+            gram_beat_t gram_out;
+            logic       gram_out_valid;
+            logic       gram_out_ready;
+            logic       gram_to_even;
+            logic       gram_to_odd;
+            re_beat_t   re_out;
+            logic       re_out_valid;
+            logic       re_out_ready;
+            logic       re_to_even;
+            logic       re_to_odd;
+            logic       even_done;
+            logic       odd_done;
+            logic       taken_even;
+            logic       taken_odd;
+
+            stream_slice #(
+                .WIDTH ($bits(gram_beat_t))
+            ) u_gram_stage (
+                .clk       (clk),
+                .reset     (reset),
+                .in_valid  (gram_stage_in_valid[k]),
+                .in_ready  (gram_stage_in_ready[k]),
+                .in_data   (gram_stage_in[k]),
+                .out_valid (gram_out_valid),
+                .out_ready (gram_out_ready),
+                .out_data  (gram_out)
+            );
+
+            stream_slice #(
+                .WIDTH ($bits(re_beat_t))
+            ) u_re_stage (
+                .clk       (clk),
+                .reset     (reset),
+                .in_valid  (re_stage_in_valid[k]),
+                .in_ready  (re_stage_in_ready[k]),
+                .in_data   (re_stage_in[k]),
+                .out_valid (re_out_valid),
+                .out_ready (re_out_ready),
+                .out_data  (re_out)
+            );
+
+            // Gram dealing
+            assign gram_to_even = gram_out.group[2:0] == EVEN;
+            assign gram_to_odd = gram_out.group[2:0] == ODD;
+            assign part_gram_valid[EVEN] = gram_out_valid && gram_to_even;
+            assign part_gram_valid[ODD] = gram_out_valid && gram_to_odd;
+            assign pair_gram_data[k] = gram_out.data;
+            assign pair_gram_grp[k] = gram_out.group[5:3];
+            assign pair_gram_beat[k] = gram_out.beat;
+            assign pair_gram_slot[k] = gram_out.slot;
+
+            // RE dealing, markers go to both instances and on north
+            assign re_to_even = re_out.mark || re_out.group[2:0] == EVEN;
+            assign re_to_odd = re_out.mark || re_out.group[2:0] == ODD;
+            assign part_re_valid[EVEN] = re_out_valid && re_to_even && !taken_even;
+            assign part_re_valid[ODD] = re_out_valid && re_to_odd && !taken_odd;
+            assign even_done = !re_to_even || taken_even || part_re_ready[EVEN];
+            assign odd_done = !re_to_odd || taken_odd || part_re_ready[ODD];
+            assign pair_re_mark[k] = re_out.mark;
+            assign pair_re_data[k] = re_out.re.data;
+            assign pair_re_grp[k] = re_out.group[5:3];
+            assign pair_re_sc[k] = re_out.re.sc;
+            assign pair_re_sym[k] = re_out.re.sym;
+            assign pair_re_slot[k] = re_out.re.slot;
+
+            if (k < 3) begin : g_north
+                logic re_to_north;
+                logic north_done;
+                logic taken_north;
+
+                assign gram_out_ready = gram_to_even ? part_gram_ready[EVEN] : gram_to_odd ? part_gram_ready[ODD] : gram_stage_in_ready[k + 1];
+                assign gram_stage_in_valid[k + 1] = gram_out_valid && !gram_to_even && !gram_to_odd;
+                assign gram_stage_in[k + 1] = gram_out;
+
+                assign re_to_north = re_out.mark || re_out.group[2:1] != 2'(k);
+                assign north_done = !re_to_north || taken_north || re_stage_in_ready[k + 1];
+                assign re_out_ready = even_done && odd_done && north_done;
+                assign re_stage_in_valid[k + 1] = re_out_valid && re_to_north && !taken_north;
+                assign re_stage_in[k + 1] = re_out;
+
+                always_ff @(posedge clk) begin
+                    if (reset || (re_out_valid && re_out_ready)) begin
+                        taken_north <= 1'b0;
+                    end else if (re_stage_in_valid[k + 1] && re_stage_in_ready[k + 1]) begin
+                        taken_north <= 1'b1;
+                    end
+                end
+            end else begin : g_last
+                assign gram_out_ready = gram_to_even ? part_gram_ready[EVEN] : part_gram_ready[ODD];
+                assign re_out_ready = even_done && odd_done;
+            end
+
+            // A marker stays until every consumer has taken it
+            always_ff @(posedge clk) begin
+                if (reset || (re_out_valid && re_out_ready)) begin
+                    taken_even <= 1'b0;
+                    taken_odd <= 1'b0;
+                end else begin
+                    taken_even <= taken_even || (part_re_valid[EVEN] && part_re_ready[EVEN]);
+                    taken_odd <= taken_odd || (part_re_valid[ODD] && part_re_ready[ODD]);
+                end
+            end
+        end
+    endgenerate
+
+endmodule
