@@ -63,6 +63,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=ring",
       "+test=early_re",
       "+test=slots",

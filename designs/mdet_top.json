@@ -69,6 +69,7 @@
       "+test=drops",
       "+test=ring_reset",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=ring",
       "+test=enable"
     ]

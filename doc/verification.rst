@@ -1,0 +1,245 @@
+Manul-DET verification
+======================
+
+Two self-checking testbenches drive the detector at its pins and compare
+every result bit for bit with the reference model's vectors. The partition
+bench (``mdet_part_tb``) drives one ``mdet_part`` with eight groups of its own
+choosing, and the top bench (``mdet_top_tb``) drives ``mdet_top`` with the
+whole carrier. Neither bench looks inside the design, so both run unchanged on
+the RTL and on the synthesized and routed netlists. The sign-off command
+builds each bench with Verilator and runs it once for each run named below.
+A run passes when it ends with ``BENCH PASS``.
+
+Bench structure
+---------------
+
+Both benches share one layout. The design stands once, as ``dut``. The core
+clock takes its period from the ``period_ns`` plusarg (904 ps by default) and
+the ring clock runs at 8 ns with an offset, so that its edges never meet the
+core clock's. Every input changes on a falling edge and every output is read
+on a falling edge. Because all outputs come from flops, a value read there is
+the value that the next rising edge sees, and a transfer is recorded when
+valid and ready were both high before that edge.
+
+===================  ==========================================================
+Part                 Function
+===================  ==========================================================
+Vector loader        reads the ``.mem`` files of ``tests/cases`` and checks
+                     their tags, so that a missing or short file fails the run
+Gram and RE drivers  send queued beats, with an optional random gap, and hold
+                     each beat until it transfers
+Result monitor       drives ``det_ready`` (always high or with random stalls),
+                     takes each result and checks that a stalled result stays
+                     unchanged
+Scoreboard           the expected results in RE transfer order, each marked
+                     with its instance
+Ring master          one process that sends a frame of three beats and waits
+                     for it, with one frame outstanding
+Reset monitor        checks that the ports are quiet while each domain is in
+                     reset
+Watchdog             ends the run when it exceeds its cycle budget
+===================  ==========================================================
+
+The scoreboard finds the expected line of ``det.mem`` (or ``error_det.mem``)
+by the RE's tag (slot count, symbol, subcarrier). An instance returns its
+results in arrival order, so each result must carry the tag of the oldest
+expected result of its instance (``g mod 8`` for group ``g = sc / 72`` at the
+top, the only instance at the partition). Unexpected, duplicated and
+reordered results are caught that way, and results still expected at the end
+are missing. REs that the top must drop are never expected.
+
+Before any traffic a run writes ``lambda`` (from ``lambda.mem``) and sets bit
+0 of ``control`` in every node that needs it. The partition bench maps its
+local groups 0 to 7 to groups 3, 9, 15, 21, 27, 33, 39 and 45 of the vectors,
+which includes the short last group. It sends a marker before the first RE of
+every slot count, as the top does.
+
+Every ring access is checked in full. The returned header must carry hop 0,
+the same write bit and address, and the expected status. A read must return
+the register, and a write must return the data it was given. Register bits
+that the interface specification does not define must read as 0 (bits 31:1
+of ``control`` and bits 31:24 of ``lambda``).
+
+Resets
+~~~~~~
+
+Each ``reset_sync`` is two flops, so a domain's logic is in reset from the
+third rising edge after its pin falls until the second rising edge after it
+rises. In that window ``gram_ready``, ``re_ready`` and ``det_valid`` (core) or
+``ring_out_valid`` (ring) must be low. Transfers at the first two edges after
+the pin falls are legal and are taken as lost. Outputs are never judged
+before the first reset has acted, because the netlist runs start from random
+state.
+
+After a core reset the first Gram beat and the first RE are offered in the
+first cycle after the pin rises. They must transfer within 8 cycles of the
+pin rising. This allows two cycles for the reset synchronizer, two for the
+enable synchronizer (it is reset as well), one for the ready flop, one for the
+transfer and two for a registered input stage. A ring frame sent in the first
+ring cycle after a ring reset may be lost, as the interface specification
+allows during a ring reset. It must then be lost whole, and the master sends
+it again.
+
+Runs
+----
+
+Partition bench
+~~~~~~~~~~~~~~~
+
+================  ==============================================================  ==========================
+Run               What it checks                                                  Figure
+================  ==============================================================  ==========================
+``workload``      eight matrices, then 160 REs back to back with ``det_ready``    ``re_interval_cycles``
+                  high, counters                                                  (limit 96)
+``latency``       24 isolated REs after a warm-up, with gaps that move each RE    ``latency_cycles``
+                  across the engine's product slots                               (limit 180)
+``core_reset``    core reset in mid-traffic with slot-2 beats waiting for bank
+                  0, ports quiet, first beat and marker within 8 cycles, a ring
+                  read right after the reset (status 1 or 2, data 0), slot 2
+                  afterwards, counters cleared, ring registers kept
+``ring_reset``    ring reset in mid-traffic, a frame lost during it, inputs
+                  closed until the enable is written again, accepted REs
+                  finish, ring registers cleared, core counters kept
+``backpressure``  random gaps on both inputs, 30% ``det_ready`` stalls, slot
+                  counts 0, 1, 2, 3, 0 with random sets of groups and the Gram
+                  stream queued ahead (plusarg ``seed``, seeds 1 and 2 pass)
+``ring``          every register, undefined bits, writes to read-only
+                  registers (status 1), unknown addresses (status 3), RW1C bit
+                  by bit, frames for another hop or no longer requests, core
+                  registers during a core reset (status 2, data 0)
+``early_re``      for each group an RE of slot 2 transfers 40, 5 or 1 cycles
+                  before the sixteenth beat, in the same cycle, or 1, 2, 6 or
+                  30 cycles after, while bank 0 still holds slot 0's side words
+``slots``         slot 1 for half the groups written into the free bank, slot
+                  2 held until marker 1 releases bank 0 (at most 4 beats may
+                  enter the registered input first), slot 0 right after slot
+                  2 in the same bank
+``errors``        both error matrices with their flags and results, a skipped
+                  beat, a beat of another slot count, a second matrix for a
+                  ready group (with other content, so a write would show)
+``enable``        inputs refused out of reset until ``control`` is set, the
+                  enable cleared inside a matrix and the RE stream, accepted
+                  REs finish, the cut matrix completes after the enable
+================  ==============================================================  ==========================
+
+Top bench
+~~~~~~~~~
+
+================  ==============================================================  ==========================
+Run               What it checks                                                  Figure
+================  ==============================================================  ==========================
+``workload``      slot 0's 46 matrices, then all 3,276 REs of one symbol while    ``symbol_cycles``
+                  slot 1's matrices arrive, counters of the top and of every      (limit 42,535)
+                  instance
+``latency``       three isolated REs for each instance after a warm-up, with      ``latency_cycles`` (limit
+                  the same gaps for every instance                                188), ``latency_min_cycles``
+``partial_band``  slot 0 on groups 0 to 3 only, a full slot 1, an empty slot,
+                  then slot counts 3 (groups 0 to 23) and 1 (groups 8 to 23)
+                  in bank 1 one after the other
+``core_reset``    (a) core reset in mid-slot with slot-2 beats and REs waiting
+                  at the pins, then slot 1; (b) slot 1 loaded,
+                  core reset, a slot-1 RE dropped once slot-2 beats arrive;
+                  (c) a matrix cut in two by a core reset is not counted and
+                  its REs are dropped as missing
+``drops``         subcarriers 3,276 and 4,095, an RE whose matrix never came
+                  (held until the Gram stream moves on, with a later RE of the
+                  same instance held behind it), a matrix for group 46,
+                  ``drop_count`` and every error bit, RW1C
+``ring_reset``    as at the partition, with slot-1 Gram beats in flight; REs
+                  held in the top drain once the partitions are enabled again,
+                  while the top stays closed
+``backpressure``  as at the partition, eight random groups per slot count
+``ring``          scratch and an unknown address at all nine nodes (hops 0 to
+                  8), status 3 for ``lambda`` at the top and ``0x07`` at the
+                  partitions, read-only writes, ``re_count`` of every
+                  instance, a frame for hop 9 passing unexecuted,
+                  ``re_count`` of every node during a core reset (status 2)
+``enable``        as at the partition, with the partitions enabled and the top
+                  not
+================  ==============================================================  ==========================
+
+Figures
+-------
+
+Every figure is counted in core clock cycles between rising edges at the
+pins.
+
+``re_interval_cycles``
+    The partition workload run records the cycle of every result transfer.
+    Results 0 to 15 are left out, because the corrections of the eight groups
+    go ahead of RE vectors and every group has been corrected by the time its
+    second result has left. The figure is the mean interval over results 16
+    to 159, ``(t159 - t16) / 143``, rounded up.
+
+``latency_cycles``
+    The cycles from the RE's transfer at the RE port to its result's transfer
+    at the result port, with ``det_ready`` high and nothing else in flight.
+    The partition bench prints the largest of 24 REs. The top bench takes the
+    largest of three REs for each instance and prints the largest and the
+    smallest of those eight values (``latency_min_cycles``). Both must be
+    equal.
+
+``symbol_cycles``
+    From the first edge at which RE 0 of the symbol is offered to the
+    transfer of the last of its 3,276 results. RE 0 is offered as soon as the
+    last beat of slot 0's matrices has transferred, so the figure contains
+    most of slot 0's corrections as well as all of slot 1's, which arrive
+    during the symbol. It is therefore harsher than the slot budget of the
+    specification, in which one set of corrections is shared by 13 symbols.
+
+Design review findings
+----------------------
+
+Each finding of the design review has a run that would fail if the design
+still had it.
+
+================================  ============================================
+Finding                           Covered by
+================================  ============================================
+Partial-band slot deadlock        top ``partial_band`` (slot 3 after slot 1 in
+                                  bank 1, with groups 0 to 3 only in slot 0),
+                                  partition ``slots``
+Side words not ready              partition ``early_re``
+SINR formula                      every run, through ``det_sinr`` compared bit
+                                  for bit, and the ``errors`` run for the gain
+                                  flag
+Scan with asynchronous reset      every run: the reset monitor checks that the
+                                  ports go quiet and recover on clock edges;
+                                  the netlist runs repeat this with random
+                                  starts
+RE without a matrix               top ``drops`` and ``core_reset`` (b), (c)
+Configuration copy lost on core   partition and top ``core_reset`` (ring
+reset                             registers read back and traffic exact after
+                                  the reset without writing them again)
+Four-column read rate             partition ``workload`` and top ``workload``
+                                  (bit-exact at full rate, whatever
+                                  ``MAC_COLUMNS`` is)
+Pin tracks in a flipped copy      top ``latency`` (equal latency for all eight
+                                  instances) and top ``workload``
+IR share                          not a function check, left to the layout
+                                  sign-off
+Egress depth                      top ``workload`` and ``backpressure``
+                                  (results never lost or reordered within an
+                                  instance under stalls)
+================================  ============================================
+
+Notes and limits
+----------------
+
+The run budgets are set so that all runs of one bench take less than 40
+seconds together. On the RTL the sign-off measured 2.4 seconds for the
+partition runs and 23.6 seconds for the top runs. The workload runs are therefore shorter than a slot: the
+partition sends 160 REs and the top one symbol. For the same reason the top's
+ring run reaches every register kind through some nodes rather than every
+register through every node, because a frame through nine nodes costs a few
+hundred core cycles.
+
+A Gram beat for a bank owned by another slot count may be taken by the
+registered input of the partition before ``gram_ready`` falls. The partition
+bench allows 4 such beats and fails on the fifth.
+
+The benches check the specification's latency and rate limits themselves as
+well as printing the figures. A run that exceeds a limit fails.
+
+The partition bench does not check ``scan_out``, which the RTL ties to 0 and
+the flow stitches later. Scan mode itself is not exercised by these benches.
