@@ -72,7 +72,9 @@ Port               Dir   Bits  Meaning
 
 An instance returns its results in the order its REs arrived. The top merges
 the eight instances. Between instances the order is free, and each result
-carries its tag.
+carries its tag. After a core reset ends, the Gram and RE ports accept a beat
+within eight cycles of the pin rising (two for the reset synchronizer, two
+for the enable's synchronizer, one for the ready flop, and margin).
 
 Ring, scan and clocks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +172,11 @@ Gram write and row or side-word read, same bank    the read goes first, the
                                                    beat waits (``gram_ready``
                                                    low that cycle)
 Gram beat for a bank owned by another slot count   waits until a marker
-                                                   releases the bank
+                                                   releases the bank; up to
+                                                   three beats may enter the
+                                                   port registers first, and
+                                                   none is written before the
+                                                   release
 RE buffer write and read in one cycle              both happen; a full buffer
                                                    refuses the write
 RE whose group is not ready                        waits at the head of the RE
