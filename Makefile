@@ -5,12 +5,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+-include flow/mdet_top/top.mk
 
 OPENROAD ?= openroad
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: ci ci-flow floorplan-part place-part check-floorplan-part FORCE
+.PHONY: ci ci-flow floorplan-part place-part check-floorplan-part cts-part route-part final-part views-part eco-part FORCE
 
 ci: ci-flow
 
@@ -89,6 +90,110 @@ $(PART_DIR)/report.txt: $(PART_DIR)/place/$(PART).def
 	  grep -E '^(tns|wns|worst slack)' $(PART_DIR)/place/timing.rpt; \
 	  echo; echo "Run time"; cat $(addsuffix /runtime.txt,$(addprefix $(PART_DIR)/,floorplan scan gpl stitch place)); } > $@
 	cat $@
+
+# Clock tree, routing and views
+#
+# Each stage starts from the database of the one before it. The function and
+# shift reports time a saved stage again, one mode a session.
+CLOCK_SETTINGS := $(PART_FLOW)/clock.tcl
+ROUTE_SETTINGS := $(PART_FLOW)/route.tcl
+MODES := func shift
+VIEW_CORNERS := SS FF TT
+MACRO_MASTERS := fakeram_256x128 fakeram7_64x256
+
+$(PART_DIR)/cts/inputs.sha256: $(PART_DIR)/place/$(PART).def FORCE
+	$(call layout_stamp,$(LAYOUT_COMMON) $(PART_DIR)/place/$(PART).odb flow/scan.tcl flow/clock_tree.tcl $(CLOCK_SETTINGS),$(LAYOUT_SETTINGS))
+
+$(PART_DIR)/cts/$(PART).odb: $(PART_DIR)/cts/inputs.sha256
+	$(call layout_stage,flow/clock_tree.tcl,cts)
+
+$(PART_DIR)/grt/inputs.sha256: $(PART_DIR)/cts/$(PART).odb FORCE
+	$(call layout_stamp,$(LAYOUT_COMMON) $< flow/scan.tcl flow/global_route.tcl $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),$(LAYOUT_SETTINGS))
+
+$(PART_DIR)/grt/$(PART).odb: $(PART_DIR)/grt/inputs.sha256
+	$(call layout_stage,flow/global_route.tcl,grt)
+	@sed -n '/Final congestion report/,/^Total/p' $(@D)/grt.log > $(@D)/overflow.rpt
+	@grep -q '^Total' $(@D)/overflow.rpt || { echo "no congestion table in $(@D)/grt.log"; rm -f $@; exit 1; }
+	@cat $(@D)/overflow.rpt
+
+$(PART_DIR)/route/inputs.sha256: $(PART_DIR)/grt/$(PART).odb FORCE
+	$(call layout_stamp,$(LAYOUT_COMMON) $< flow/scan.tcl flow/detail_route.tcl $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),$(LAYOUT_SETTINGS))
+
+$(PART_DIR)/route/$(PART).odb: $(PART_DIR)/route/inputs.sha256
+	$(call layout_stage,flow/detail_route.tcl,route)
+
+$(PART_DIR)/eco/inputs.sha256: $(PART_DIR)/route/$(PART).odb FORCE
+	$(call layout_stamp,$(LAYOUT_COMMON) $< flow/scan.tcl $(PART_FLOW)/eco.tcl $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),$(LAYOUT_SETTINGS))
+
+$(PART_DIR)/eco/$(PART).odb: $(PART_DIR)/eco/inputs.sha256
+	$(call layout_stage,$(PART_FLOW)/eco.tcl,eco)
+
+# The final stage takes the routed database, or the ECO's with FINAL_SOURCE=eco
+FINAL_SOURCE ?= route
+export FINAL_SOURCE
+
+$(PART_DIR)/final/inputs.sha256: $(PART_DIR)/$(FINAL_SOURCE)/$(PART).odb FORCE
+	$(call layout_stamp,$(LAYOUT_COMMON) $< flow/final.tcl $(CLOCK_SETTINGS) $(ROUTE_SETTINGS),$(LAYOUT_SETTINGS) $(FINAL_SOURCE))
+
+$(PART_DIR)/final/$(PART).odb: $(PART_DIR)/final/inputs.sha256
+	$(call layout_stage,flow/final.tcl,final)
+	@test -s $(@D)/$(PART).def -a -s $(@D)/$(PART).v || { echo "final stage wrote no DEF or netlist"; exit 1; }
+
+$(PART_DIR)/final/$(PART).gds: $(PART_DIR)/final/$(PART).odb flow/stream_gds.py
+	$(PYTHON) flow/stream_gds.py --def $(PART_DIR)/final/$(PART).def --platform $(PLATFORM_DIR) \
+	    --macros "$(MACRO_MASTERS)" --out $@ > $(PART_DIR)/final/gds.log 2>&1 || { tail -20 $(PART_DIR)/final/gds.log; exit 1; }
+
+# Timing of a saved stage, one mode a session
+$(PART_DIR)/%/modes.rpt: $(PART_DIR)/%/$(PART).odb flow/report_mode.tcl
+	@for mode in $(MODES); do \
+	    echo "layout $(PART) $* timing, mode $$mode"; \
+	    mkdir -p $(PART_DIR)/$*/$$mode; \
+	    BLOCK=$(PART) BUILD_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) STAGE=$* SIGNOFF_MODE=$$mode \
+	        $(PNR_CMD) flow/report_mode.tcl > $(PART_DIR)/$*/$$mode/report.log 2>&1 \
+	        || { tail -30 $(PART_DIR)/$*/$$mode/report.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(MODES),$(PART_DIR)/$*/$(mode)/summary.rpt) > $@
+	cat $@
+
+# Views: the abstract, and one timing model a corner, each in a session of its own
+$(PART_DIR)/views/inputs.sha256: $(PART_DIR)/final/$(PART).odb FORCE
+	$(call layout_stamp,$(LAYOUT_COMMON) $< flow/views.tcl,$(LAYOUT_SETTINGS))
+
+# $(call view_session,view): lef, or a corner
+define view_session
+	@echo "layout $(PART) view $(1)"
+	BLOCK=$(PART) BUILD_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) VIEW=$(1) \
+	    $(PNR_CMD) flow/views.tcl > $(@D)/view_$(1).log 2>&1 || { tail -30 $(@D)/view_$(1).log; exit 1; }
+	@test -s $@ || { echo "no view written at $@"; exit 1; }
+endef
+
+$(PART_DIR)/views/$(PART).lef: $(PART_DIR)/views/inputs.sha256
+	$(call view_session,lef)
+
+.PRECIOUS: $(PART_DIR)/views/$(PART)_%.lib
+
+$(PART_DIR)/views/$(PART)_%.lib: $(PART_DIR)/views/inputs.sha256
+	$(call view_session,$*)
+
+$(PART_DIR)/final/$(PART).lef: $(PART_DIR)/views/$(PART).lef
+	cp $< $@
+
+$(PART_DIR)/final/$(PART)_%.lib: $(PART_DIR)/views/$(PART)_%.lib
+	cp $< $@
+
+# Routed picture, from the final DEF
+$(PART_DIR)/final/$(PART).png: $(PART_DIR)/final/$(PART).odb flow/picture.tcl
+	rm -f $@
+	BLOCK=$(PART) BUILD_DIR=$(PART_DIR) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) STAGE=final PICTURE_WIDTH=1000 \
+	    QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/picture.tcl \
+	    > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@ || { tail -5 $(@D)/picture.log; echo "no picture written"; exit 1; }
+
+cts-part: $(PART_DIR)/cts/$(PART).odb $(PART_DIR)/cts/modes.rpt
+route-part: $(PART_DIR)/grt/modes.rpt $(PART_DIR)/route/$(PART).odb $(PART_DIR)/route/modes.rpt
+final-part: $(PART_DIR)/final/$(PART).odb $(PART_DIR)/final/$(PART).gds $(PART_DIR)/final/$(PART).png
+views-part: $(PART_DIR)/final/$(PART).lef $(foreach corner,$(VIEW_CORNERS),$(PART_DIR)/final/$(PART)_$(corner).lib)
+eco-part: $(PART_DIR)/eco/$(PART).odb $(PART_DIR)/eco/modes.rpt
 
 floorplan-part: $(PART_DIR)/floorplan/$(PART).odb
 

@@ -27,9 +27,33 @@ proc netlist_flavours {netlist} {
   return [lsort $flavours]
 }
 
-proc read_libraries {} {
+# Liberty files of one corner (SS, FF or TT) for the flavours in use, the
+# standard cells first, because the first library sets the time unit (ps)
+proc corner_libraries {corner} {
+  set files {}
+  foreach tag $::flavours {
+    set vt [dict get {R RVT L LVT SL SLVT} $tag]
+    foreach pattern $::slow_library_patterns {
+      set pattern [string map [list VT $vt _SS_ _${corner}_] $pattern]
+      set found [glob -nocomplain [file join $::platform_dir lib NLDM $pattern]]
+      if {[llength $found] != 1} {
+        error "corner $corner: [llength $found] Liberty files match $pattern"
+      }
+      lappend files [lindex $found 0]
+    }
+  }
+  foreach macro $::macro_masters {
+    lappend files [file join $::platform_dir lib NLDM $macro.lib]
+  }
+  return $files
+}
+
+# With more than one corner, each gets its own libraries. The SRAMs have a
+# typical view only, which serves every corner under its own derate.
+proc read_libraries {{corners SS}} {
   global platform_dir
   set flavours [netlist_flavours $::env(NETLIST)]
+  set ::flavours $flavours
   read_lef $::tech_lef
   foreach tag $flavours {
     read_lef [file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
@@ -38,17 +62,19 @@ proc read_libraries {} {
     read_lef [file join $platform_dir lef $macro.lef]
   }
 
-  # The standard cells go first, because the first library sets the time unit (ps)
-  foreach tag $flavours {
-    set vt [dict get {R RVT L LVT SL SLVT} $tag]
-    foreach pattern $::slow_library_patterns {
-      read_liberty [glob [file join $platform_dir lib NLDM [string map [list VT $vt] $pattern]]]
+  if {[llength $corners] == 1} {
+    foreach path [corner_libraries $corners] {
+      read_liberty $path
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach path [corner_libraries $corner] {
+        read_liberty -corner $corner $path
+      }
     }
   }
-  foreach macro $::macro_masters {
-    read_liberty [file join $platform_dir lib NLDM $macro.lib]
-  }
-  set ::flavours $flavours
+  set ::corners $corners
 }
 
 proc read_constraints {} {
@@ -71,8 +97,8 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners SS}} {
+  read_libraries $corners
   read_db [file join $::build_dir $stage $::block.odb]
   read_constraints
 }
@@ -282,4 +308,110 @@ proc grid_problems {} {
     }
   }
   return $problems
+}
+
+# Setup and hold at each loaded corner, one line each, into summary.rpt
+proc report_corner_timing {dir label} {
+  set path [file join $dir summary.rpt]
+  set channel [open $path a]
+  foreach corner $::corners {
+    set line [format "%-10s %-4s setup wns %8.1f tns %10.1f  hold wns %7.1f tns %8.1f" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    puts $channel $line
+    puts $line
+  }
+  close $channel
+}
+
+# Skew and latency of each clock at each corner
+proc report_clock_tree {dir} {
+  set path [file join $dir clock.rpt]
+  foreach corner $::corners {
+    report_clock_skew -corner $corner -digits 1 >> $path
+    report_clock_skew -hold -corner $corner -digits 1 >> $path
+    report_clock_latency -corner $corner -digits 1 >> $path
+  }
+}
+
+# Utilization: cells without taps or fill, and macros, over the core
+proc report_utilization {dir} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set path [file join $dir utilization.rpt]
+  set report [open $path w]
+  puts $report [format "core               %10.2f um2" $core_area]
+  puts $report [format "standard cells     %10.2f um2" $cell_area]
+  puts $report [format "taps               %10.2f um2" $tap_area]
+  puts $report [format "macros             %10.2f um2" $macro_area]
+  puts $report [format "utilization        %10.2f %% (cells and macros)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $report [format "with taps          %10.2f %%" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  close $report
+  puts [exec cat $path]
+}
+
+# A stage behind the clock tree. Parasitics are in place before the SDC is
+# read, because its port budgets take the clock arrivals at that moment.
+proc load_clocked_stage {stage corners parasitics} {
+  read_libraries $corners
+  read_db [file join $::build_dir $stage $::block.odb]
+  source [file join $::platform_dir setRC.tcl]
+  set_wire_rc -clock -layer $::clock_wire_layer
+  switch $parasitics {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extracted { read_extracted_parasitics [file join $::build_dir $stage $::block.spef] }
+    default { error "unknown parasitics $parasitics" }
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_propagated_clock [all_clocks]
+}
+
+# Violations in a router report, one per marker. A report that is missing
+# is an error, not a clean route.
+proc router_violations {path} {
+  if {![file readable $path]} {
+    error "no router report at $path"
+  }
+  set channel [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  set summary [open [file join [file dirname $path] summary.rpt] a]
+  puts $summary "router violations: $count"
+  close $summary
+  return $count
+}
+
+# The timer takes extracted parasitics through a SPEF file
+proc read_extracted_parasitics {path} {
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+  write_spef $path
+  read_spef $path
+}
+
+# Shift mode's constraints in place of function mode's. The first set_mode
+# of a session drops all that was read before it, so function mode cannot
+# be timed again in the same session.
+proc read_shift_constraints {} {
+  set_mode shift
+  set ::env(SIGNOFF_MODE) shift
+  read_constraints
+  set_propagated_clock [all_clocks]
 }

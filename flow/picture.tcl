@@ -7,7 +7,11 @@ read_libraries
 read_def [file join $dir $block.def]
 
 # Cells and macros, without the grid's straps
-save_image -width 2400 \
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

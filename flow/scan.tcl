@@ -156,3 +156,45 @@ proc port_net {name} {
   }
   return $net
 }
+
+# Scan enable tree: levels and the largest fanout of each, into
+# scan_enable.rpt. A tree of one level, or a net over the fanout limit, is a
+# problem.
+proc scan_enable_problems {dir} {
+  set path [file join $dir scan_enable.rpt]
+  set report [open $path w]
+  set level 0
+  set nets [list [port_net $::scan_enable_port]]
+  set widest_net 0
+  while {[llength $nets] > 0} {
+    set next {}
+    set widest 0
+    set loads 0
+    foreach net $nets {
+      set fanout 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr fanout
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          lappend next [[output_iterm $inst] getNet]
+        } else {
+          incr loads
+        }
+      }
+      set widest [expr {max($widest, $fanout)}]
+    }
+    puts $report [format "level %d: %4d nets, largest fanout %4d, flop and gate pins %5d" $level [llength $nets] $widest $loads]
+    set widest_net [expr {max($widest_net, $widest)}]
+    set nets $next
+    incr level
+  }
+  close $report
+  puts [exec cat $path]
+  if {$level < 2 || $widest_net > $::max_scan_enable_fanout} {
+    return [list "scan enable has no buffer tree: $level levels, fanout up to $widest_net"]
+  }
+  return {}
+}

@@ -1,4 +1,4 @@
-# Clock tree settings, read by the clock tree stage once it exists
+# Clock tree settings
 
 # Tree wires are estimated on M5, whose resistance is far below the
 # platform's clock wire value
@@ -15,3 +15,9 @@ set clock_sink_cluster_diameter 30
 # The SRAMs' clock pins are taken off the macro tree and hung on the
 # register tree, so that each bank is clocked with the flops around it
 set clock_tree_macro_masters $macro_masters
+set clock_tree_macro_pin clk
+set clock_tree_macro_clock clk
+
+# Repair after the tree
+set hold_margin 5
+set setup_margin 0

@@ -44,3 +44,19 @@ foreach inst [concat $banks $re_buffers] {
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+# Keep-outs in front of the pin edges, measured from the macro. The RE buffer
+# brings 523 M4 pins out on one 47 um edge, and with cells from 2 um of that
+# edge on, the router left a short there. The keep-outs are soft, because
+# the row end caps stand in them.
+foreach inst [concat $banks $re_buffers] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x_low [$box xMax]
+    set x_high [expr {[$box xMax] + [dbu $pin_edge_keepout]}]
+  } else {
+    set x_low [expr {[$box xMin] - [dbu $pin_edge_keepout]}]
+    set x_high [$box xMin]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x_low [$box yMin] $x_high [$box yMax]]
+  $blockage setSoft
+}

@@ -34,6 +34,7 @@ set bank_master fakeram_256x128
 set re_buffer_master fakeram7_64x256
 set macro_masters [list $bank_master $re_buffer_master]
 set macro_halo 2.0
+set pin_edge_keepout 5.0
 set input_band_width 18.0
 set bank_channel 12.0
 set re_buffer_gap 4.0

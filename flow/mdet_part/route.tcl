@@ -1,0 +1,15 @@
+# Routing settings
+
+# Global routing capacity kept back for detailed routing, by layer. The
+# crowded cells after the tree lie along the SRAMs' pin edges, where wires
+# leave the M4 pins and turn on M3 and M5, and below that on M2 over the
+# rails, while each layer is only 10 to 21% used overall. The lower layers
+# therefore keep the most in hand.
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.10}
+
+# Detailed routing
+set route_bottom_layer M1
+set route_top_layer M6
+
+# Fill
+set filler_masters {FILLER FILLERxp5}
