@@ -182,6 +182,11 @@ The latency of an isolated RE, from the cycle in which ``re_valid`` and
 partition bench (``FIGURE latency_cycles``). The limit is 180 cycles at the
 partition and 188 at the top. The top adds seven cycles for every instance.
 
+At three columns the partition bench measures 130 cycles and the top bench
+137 for each of the eight instances (RTL of commit e9eeee1). The breakdown by
+pipeline stage is in the partition design document, section Pipeline and
+latency.
+
 Flow control
 ------------
 
@@ -304,3 +309,64 @@ cycles for the REs of a symbol and 8,064 for the next slot's corrections,
 which go first, so a symbol with the next slot's matrices arriving takes
 about 44,500 cycles against the 42,535 that the specification allows. At
 three columns it takes about 33,400, and the slot load is 65%.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline is derived from the synthesized area by the floorplan stage,
+which writes the derivation to its outline report. For the RTL of commit
+e9eeee1 (run P2) it reads:
+
+=====================================  ==============
+Item                                   Value
+=====================================  ==============
+Standard cells after synthesis         8,393 um2
+Scan flops (12,475), added area        909 um2
+Macros (two banks, one RE buffer)      4,365 um2
+Total                                  13,667 um2
+Core at 53% utilization                25,787 um2
+Height for a ratio of 1.5              131.12 um
+Height on the 1.08 + 2.16k grid        130.68 um (484 rows)
+Width, a multiple of 0.432 um          197.42 um
+=====================================  ==============
+
+The height rule comes from the flipped copies at the top. A height of an
+even number of 0.27 um rows that is also 24 nm more than a multiple of the
+48 nm M4 pitch keeps every west and east M4 pin on the top's tracks in both
+orientations, so heights are 1.08 + 2.16k um and instances sit on a
+2.16 um grid.
+
+The two banks stand west of centre. Bank 0 is mirrored so that its pins face
+east and bank 1 keeps its pins on the west, and a 12 um channel between the
+pin edges holds the bank multiplexers. The RE buffer is mirrored and stands
+against the north edge east of bank 1, with the tag FIFO and the input
+control south of it. The MAC columns, term accumulator, correction and
+output fill the east half, and the output registers line the east edge.
+Data inputs are on the west edge and outputs on the east edge, both on M4.
+The ring and scan inputs are on the south edge and their outputs on the north
+edge, on M5. The clocks, resets and test controls enter at the west edge's
+midpoint. The grid has M1 and M2 rails and M5 and M6 straps, and the M6
+straps are the partition's power pins. Signals route on M2 to M6.
+
+Top
+~~~
+
+The eight instances stand in one column, ``u_part0`` at the south, with
+``u_part1``, 3, 5 and 7 flipped north-south and plain channels of 5.40 um.
+The ingress spine's cells lie in a band west of the column and the egress
+spine's in a band east of it. Each band is as wide as its edge pins need
+(418 Gram and RE ports and 372 result ports at 24.3 pins per um on M3 and
+M5), 19.44 um. With the partition of run P2 the die is 238.0 x 1,105.9 um,
+and the top's 4,333 um2 of cells fill about 11% of the band rows. The RE and
+Gram ports enter at the south end of the west band and the results leave at
+the north end of the east band. The clocks, resets and test controls enter
+at the middle of the west edge, which halves the longest run to the end
+instances.
+
+Signals route on M2 to M7. The top's M7 straps cross the partitions' M6
+straps, and an M8 and M9 mesh feeds them from source points under a 40 um
+bump grid. The IR-drop limit is shared out as 0.75% in the partition and
+2.25% at the top, with 6 mW per 256x128 bank and 5 mW per RE buffer.

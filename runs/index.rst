@@ -39,3 +39,13 @@ once the flow reaches global and detailed routing.
      - not routed
      - 25,799 / 54.3%
      - :doc:`p2_repipelined_placement`
+   * - R1
+     - e9eeee1
+     - detailed route, GDS, views
+     - +21.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 25,799 / 56.1%
+     - :doc:`r1_partition_routed`
