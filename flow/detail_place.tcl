@@ -34,3 +34,6 @@ if {[llength $problems] > 0} {
 }
 save_stage place
 write_def [file join $dir $block.def]
+
+# Netlist for the equivalence check of the placed design
+write_verilog [file join $dir $block.v]
