@@ -219,3 +219,4 @@ check-floorplan-part: $(PART_DIR)/place/$(PART).def
 	fi
 
 ci-flow: $(PART_DIR)/place/$(PART).def check-floorplan-part
+include scripts/checks.mk

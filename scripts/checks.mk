@@ -1,0 +1,97 @@
+# Own checks: scan shift, SLVT share and four-state reset
+#
+# Each check runs on the design and then on a bad case under tests/cases/checks
+# that it must reject.
+
+CHECKS_DIR := build/checks
+CHECK_THREADS := 3
+SLVT_LIMIT_PCT ?= 25
+MACRO_MODELS := tests/models/fakeram7_64x256.sv $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+CHECK_CASES := tests/cases/checks
+
+.PHONY: check-scan-part check-vt-part check-vt-top check-reset-part check-reset-top
+
+# $(call expect_failure,log,exit status,pattern,what): the bad case must end
+# with exit 1, must not have failed to run, and must fail for its own reason
+define expect_failure
+	grep '^FAIL' $(1) || true; \
+	if [ $(2) -eq 1 ] && grep -q $(3) $(1) && ! grep -q 'could not run' $(1); then \
+	    echo "$(4) rejects its bad case, as it must"; \
+	else \
+	    echo "$(4) did not reject its bad case (exit $(2))"; exit 1; \
+	fi
+endef
+
+# Scan shift
+#
+# The netlist is written from the placed database, or from a later stage's
+# with SCAN_STAGE=route. The bad case ties scan_in[3] at its input buffer.
+SCAN_STAGE ?= place
+SCAN_DB := $(PART_DIR)/$(SCAN_STAGE)/$(PART).odb
+SCAN_CHAINS := $(PART_DIR)/stitch/chains.rpt
+SCAN_DIR := $(CHECKS_DIR)/scan_$(SCAN_STAGE)
+SCAN_BAD := $(CHECK_CASES)/tie_scan_in.sed
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) --platform $(PLATFORM_DIR) \
+    $(addprefix --macro-model ,$(MACRO_MODELS)) --threads $(CHECK_THREADS)
+
+$(SCAN_DIR)/$(PART).v: private THREADS := $(CHECK_THREADS)
+$(SCAN_DIR)/$(PART).v: $(if $(filter place,$(SCAN_STAGE)),$(PART_DIR)/place/$(PART).def,$(SCAN_DB))
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(SCAN_DB) $@.partial > $(@D)/write_netlist.tcl
+	$(PNR_CMD) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+	mv $@.partial $@
+
+check-scan-part: $(SCAN_DIR)/$(PART).v
+	$(SCAN_SHIFT) --netlist $< --work $(SCAN_DIR)/good
+	@mkdir -p $(SCAN_DIR)/bad
+	sed -f $(SCAN_BAD) $< > $(SCAN_DIR)/bad/$(PART).v
+	@! cmp -s $< $(SCAN_DIR)/bad/$(PART).v || { echo "$(SCAN_BAD) changed nothing"; exit 1; }
+	@$(SCAN_SHIFT) --netlist $(SCAN_DIR)/bad/$(PART).v --work $(SCAN_DIR)/bad/run > $(SCAN_DIR)/bad/check.txt 2>&1; status=$$?; \
+	$(call expect_failure,$(SCAN_DIR)/bad/check.txt,$$status,'^FAIL chain 3 ',scan shift check)
+
+# SLVT share of the synthesized netlist and the placed DEF of each level. The
+# top is counted alone and with its partitions placed. The bad cases are a
+# placed DEF with every cell made SLVT and one whose component list does not end.
+VT_SHARE = $(PYTHON) scripts/vt_share.py --limit $(SLVT_LIMIT_PCT)
+VT_ALL_SLVT := $(CHECK_CASES)/all_slvt.sed
+VT_CUT := $(CHECK_CASES)/cut_components.sed
+
+check-vt-part: $(SYNTH_DIR)/$(PART)/$(PART).v $(PART_DIR)/place/$(PART).def
+	$(VT_SHARE) --top $(PART) $^
+	@mkdir -p $(CHECKS_DIR)/vt_part
+	sed -f $(VT_ALL_SLVT) $(PART_DIR)/place/$(PART).def > $(CHECKS_DIR)/vt_part/all_slvt.def
+	sed -f $(VT_CUT) $(PART_DIR)/place/$(PART).def > $(CHECKS_DIR)/vt_part/cut.def
+	@$(VT_SHARE) --top $(PART) $(CHECKS_DIR)/vt_part/all_slvt.def > $(CHECKS_DIR)/vt_part/all_slvt.txt 2>&1; status=$$?; \
+	$(call expect_failure,$(CHECKS_DIR)/vt_part/all_slvt.txt,$$status,'^FAIL $(PART) all_slvt.def: SLVT 100.00 %',SLVT share check)
+	@$(VT_SHARE) --top $(PART) $(CHECKS_DIR)/vt_part/cut.def > $(CHECKS_DIR)/vt_part/cut.txt 2>&1; status=$$?; \
+	$(call expect_failure,$(CHECKS_DIR)/vt_part/cut.txt,$$status,'^FAIL $(PART) cut.def: ',SLVT share check)
+
+check-vt-top: $(SYNTH_DIR)/$(TOP)/$(TOP).v $(TOP_DIR)/place/$(TOP).def $(PART_DIR)/place/$(PART).def
+	$(VT_SHARE) --top $(TOP) --block $(PART)=$(PART_DIR)/place/$(PART).def $(SYNTH_DIR)/$(TOP)/$(TOP).v $(TOP_DIR)/place/$(TOP).def
+	@mkdir -p $(CHECKS_DIR)/vt_top
+	sed -f $(VT_ALL_SLVT) $(TOP_DIR)/place/$(TOP).def > $(CHECKS_DIR)/vt_top/all_slvt.def
+	@$(VT_SHARE) --top $(TOP) --block $(PART)=$(PART_DIR)/place/$(PART).def $(CHECKS_DIR)/vt_top/all_slvt.def \
+	    > $(CHECKS_DIR)/vt_top/all_slvt.txt 2>&1; status=$$?; \
+	$(call expect_failure,$(CHECKS_DIR)/vt_top/all_slvt.txt,$$status,'^FAIL $(TOP) all_slvt.def: SLVT 100.00 %',SLVT share check)
+
+# Four-state reset, on the RTL of each level. The bad case drops the reset
+# of det_valid.
+RESET_BAD := rtl/det_output.sv=$(CHECK_CASES)/det_valid_no_reset.sed
+RESET_CHECK = $(PYTHON) tools/reset_xcheck.py --simulator $(SIMULATOR) --platform $(PLATFORM_DIR) \
+    $(addprefix --macro-model ,$(MACRO_MODELS)) --threads $(CHECK_THREADS)
+
+# $(call reset_check,level)
+define reset_check
+	$(RESET_CHECK) --design designs/$(1).json --work $(CHECKS_DIR)/reset_$(1)/good
+	@$(RESET_CHECK) --design designs/$(1).json --work $(CHECKS_DIR)/reset_$(1)/bad --mutate $(RESET_BAD) \
+	    > $(CHECKS_DIR)/reset_$(1)/bad.txt 2>&1; status=$$?; \
+	$(call expect_failure,$(CHECKS_DIR)/reset_$(1)/bad.txt,$$status,'^FAIL $(1) det_valid: ',reset X check of $(1))
+endef
+
+check-reset-part:
+	@mkdir -p $(CHECKS_DIR)/reset_$(PART)
+	$(call reset_check,$(PART))
+
+check-reset-top:
+	@mkdir -p $(CHECKS_DIR)/reset_$(TOP)
+	$(call reset_check,$(TOP))

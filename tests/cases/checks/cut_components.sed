@@ -1,0 +1,2 @@
+# The component list loses its closing line
+/^END COMPONENTS/d
