@@ -251,6 +251,27 @@ error flags, and the top's spines, masks and slot counts; the ring registers
 keep their values. A ring reset clears the ring registers (the enable falls,
 so the inputs close) and leaves the core's work and counters alone.
 
+Targets
+-------
+
+==================================  ==============================  =============================
+Target                              Value                           Measured by
+==================================  ==============================  =============================
+Core clock                          904 ps, setup at SS, hold at    sign-off ``slack``
+                                    SS and FF, 5% OCV
+Ring clock, shift clock             8 ns, 10 ns, asynchronous       sign-off ``slack``, ``crossings``
+Top port budgets                    RE 407 ps, Gram 452 ps,         sign-off ``sdc``
+                                    results 362 ps, ring 4 ns
+RE interval, partition              at most 96 cycles               partition bench, ``workload``
+Symbol time, top                    at most 42,535 cycles           top bench, ``workload``
+Latency, partition and top          at most 180 and 188 cycles,     benches, ``latency``
+                                    equal for every instance
+SLVT cells                          at most 25% at each level       ``make check-vt-part``,
+                                                                    ``check-vt-top``
+Partition outline                   about 1.5:1, 53% utilization    floorplan check
+Static IR drop                      0.75% partition, 2.25% top      sign-off ``ir``
+==================================  ==============================  =============================
+
 Clocks and modes
 ----------------
 
