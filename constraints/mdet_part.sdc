@@ -126,12 +126,17 @@ if {$mode eq "func"} {
     set_output_delay {*}$ring_clock -max $ring_output_max $ring_outputs
     set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-    # The chains carry no data in function mode. Their ports keep the whole
-    # period, so that the paths through them stay timed without a budget.
-    set_input_delay {*}$core_clock 0 $core_scan_in
-    set_output_delay {*}$core_clock 0 $core_scan_out
-    set_input_delay {*}$ring_clock 0 $ring_scan_in
-    set_output_delay {*}$ring_clock 0 $ring_scan_out
+    # The chains carry no data in function mode, but their links from one
+    # level or instance to the next stay timed: each side takes half the
+    # period of its clock.
+    set_input_delay {*}$core_clock -max 450 $core_scan_in
+    set_input_delay {*}$core_clock -min 0 $core_scan_in
+    set_output_delay {*}$core_clock -max 450 $core_scan_out
+    set_output_delay {*}$core_clock -min 0 $core_scan_out
+    set_input_delay {*}$ring_clock -max 4000 $ring_scan_in
+    set_input_delay {*}$ring_clock -min 0 $ring_scan_in
+    set_output_delay {*}$ring_clock -max 4000 $ring_scan_out
+    set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
     # Resets and test controls
     set_input_delay {*}$core_clock 0 $core_controls

@@ -165,8 +165,13 @@ module det_output
         logic [95:0]  sinr_field;
         logic [17:0]  tag;
 
+        // Decoded elements, to avoid a part-select at a variable offset
         always_ff @(posedge entry_clk) begin
-            data[32 * index_pipe[1] +: 32] <= {x_imag, x_real};
+            for (int j = 0; j < LAYERS; j++) begin
+                if (index_pipe[1] == 3'(j)) begin
+                    data[32 * j +: 32] <= {x_imag, x_real};
+                end
+            end
             if (last_pipe[1]) begin
                 sinr_field <= sinr;
                 tag <= tag_pipe[1];

@@ -455,13 +455,16 @@ module group_correction
         end
     end
 
+    // Select the half by decode and keep every part-select offset constant.
+    // Yosys turns a write at a variable offset into a read at a negative
+    // offset, which Verilator evaluates wrongly in the mutation bench.
     always_ff @(posedge a_clk) begin
-        for (int i = 0; i < 4; i++) begin
-            logic [2:0] j;
-            j = {snoop_capture_half, 2'(i)};
-            column_vector[32 * j +: 16] <= halve(17'($signed(read_data[32 * i +: 16])) + 17'sd1);
-            column_vector[32 * j + 16 +: 16] <= j == snoop_k ? 16'd0
-                : halve(17'sd1 - 17'($signed(read_data[32 * i + 16 +: 16])));
+        for (int j = 0; j < LAYERS; j++) begin
+            if (j / 4 == int'(snoop_capture_half)) begin
+                column_vector[32 * j +: 16] <= halve(17'($signed(read_data[32 * (j % 4) +: 16])) + 17'sd1);
+                column_vector[32 * j + 16 +: 16] <= 3'(j) == snoop_k ? 16'd0
+                    : halve(17'sd1 - 17'($signed(read_data[32 * (j % 4) + 16 +: 16])));
+            end
         end
     end
 
@@ -653,8 +656,17 @@ module group_correction
         .gated_clk   (v_clk)
     );
 
+    // Decoded halves, to avoid a part-select at a variable offset
     always_ff @(posedge v_clk) begin
-        v[v_index[3:1]][16 * v_index[0] +: 16] <= v_value;
+        for (int j = 0; j < LAYERS; j++) begin
+            if (v_index[3:1] == 3'(j)) begin
+                if (v_index[0]) begin
+                    v[j][31:16] <= v_value;
+                end else begin
+                    v[j][15:0] <= v_value;
+                end
+            end
+        end
     end
 
     // Accumulate I and N

@@ -21,10 +21,16 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["*"]

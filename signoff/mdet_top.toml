@@ -6,6 +6,25 @@ synth = "build/synth/mdet_top/mdet_top.v"
 def = "build/mdet_top/final/mdet_top.def"
 gds = "build/mdet_top/final/mdet_top.gds"
 
+# Scan links in function mode: half of each clock's period on either side
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[macro]]
+name = "mdet_part"
+lef = "build/mdet_part/final/mdet_part.lef"
+gds = "build/mdet_part/final/mdet_part.gds"
+lib = { slow = "build/mdet_part/final/mdet_part_SS.lib", typical = "build/mdet_part/final/mdet_part_TT.lib", fast = "build/mdet_part/final/mdet_part_FF.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mdet_top.sdc"]
