@@ -1,4 +1,4 @@
-# Clock tree settings, read by the top's clock tree stage once it exists
+# Clock tree settings
 
 # Tree wires are estimated on M5, whose resistance is far below the
 # platform's clock wire value. Trunks may use M7 to cross the column.
@@ -11,7 +11,14 @@ set clock_max_skew 25
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 30
 
-# The top has no SRAMs of its own. The partitions' clock pins are sinks
-# whose insertion delay comes from the partition's timing view.
-set clock_tree_macro_masters {}
+# Repair after the tree
+set hold_margin 5
+set setup_margin 0
 
+# Trunk of clk: the root and the band taps stand this far from the west
+# edge and from the column. Delay buffers of one size balance the two taps'
+# trees, each worth about clock_pad_step ps at SS.
+set trunk_tap_inset 4.0
+set clock_pad_buffer BUFx4f
+set clock_pad_step 20.0
+set clock_pad_limit 40

@@ -4,6 +4,7 @@ set dir [stage_dir floorplan]
 
 read_libraries
 read_lef $::env(PART_LEF)
+read_partition_views
 read_verilog $::env(NETLIST)
 link_design $block
 read_constraints
@@ -120,7 +121,7 @@ if {$channel_rows > 0} {
 source [file join $flow_dir $block power.tcl]
 source [file join $flow_dir $block pins.tcl]
 
-set problems [concat [top_constraint_problems $dir] [macro_problems] [supply_problems] [grid_problems]]
+set problems [concat [require_constrained $dir] [macro_problems] [supply_problems] [grid_problems]]
 foreach problem $problems {
   puts "Error: $problem"
 }

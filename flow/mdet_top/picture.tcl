@@ -1,4 +1,4 @@
-# Layout picture of the placed top
+# Layout picture of a stage's DEF
 source [file join [file dirname [info script]] .. common.tcl]
 set dir [stage_dir $::env(STAGE)]
 

@@ -1,16 +1,24 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join $flow_dir scan.tcl]
 source [file join $flow_dir $block procs.tcl]
 set dir [stage_dir place]
 
-load_stage floorplan
+load_top_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block_db [ord::get_db_block]
 
 # Timing-driven placement
 buffer_ports
 global_placement -timing_driven -density $placement_density
+
+source [file join $flow_dir $block scan_stitch.tcl]
+
+# Repair, the scan enable's buffer tree with it. The enable is freed, so
+# that the tree is built for the shift paths too.
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -72,19 +80,20 @@ close $report
 puts [exec cat [file join $dir utilization.rpt]]
 
 # Spine paths
-# Only the top's own paths are timed: its registers and ports. A path into
-# or out of a partition ends at a pin that has no timing view yet.
+# Ends are counted by the unit that holds them. The partitions' input pins
+# are timed by the views, so paths from the ingress spine and the egress
+# spine into the instances count as ends of class partitions.
 proc endpoint_class {pin} {
   set name [get_full_name $pin]
   foreach {pattern class} {u_ingress_spine.* ingress u_egress_spine.* egress u_ring_node.* ring
-                           u_core_reset_sync.* resets u_ring_reset_sync.* resets} {
+                           u_core_reset_sync.* resets u_ring_reset_sync.* resets u_part* partitions} {
     if {[string match $pattern $name]} {
       return $class
     }
   }
   return other
 }
-set classes {ingress egress ring resets other outputs}
+set classes {ingress egress ring resets partitions other outputs}
 foreach class $classes {
   set worst($class) ""
   set ends($class) 0
@@ -93,6 +102,13 @@ foreach class $classes {
 set endpoints {}
 foreach pin [all_registers -data_pins] {
   lappend endpoints [endpoint_class $pin] $pin
+}
+foreach inst [part_instances] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[lsearch -exact {clk ring_clk} [get_property $pin lib_pin_name]] < 0} {
+      lappend endpoints partitions $pin
+    }
+  }
 }
 foreach port [all_outputs] {
   lappend endpoints outputs $port
@@ -111,11 +127,11 @@ foreach {class pin} $endpoints {
   }
 }
 set report [open [file join $dir spines.rpt] w]
-puts $report "Setup at SS, placed, ideal clocks. Paths to and from the partitions are untimed."
-puts $report [format "%-8s %8s %8s %12s" ends timed failing "worst (ps)"]
+puts $report "Setup at SS, placed, ideal clocks, partitions by their views"
+puts $report [format "%-10s %8s %8s %12s" ends timed failing "worst (ps)"]
 foreach class $classes {
   set value [expr {$worst($class) eq "" ? "-" : [format %.1f $worst($class)]}]
-  puts $report [format "%-8s %8d %8d %12s" $class $ends($class) $failing($class) $value]
+  puts $report [format "%-10s %8d %8d %12s" $class $ends($class) $failing($class) $value]
 }
 puts $report [format "wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 close $report
@@ -128,8 +144,10 @@ report_checks -path_delay max -from [all_inputs] -format full_clock_expanded -fi
   > [file join $dir inputs.rpt]
 report_checks -path_delay max -to [all_outputs] -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
   > [file join $dir outputs.rpt]
+file delete [file join $dir partition_paths.rpt] [file join $dir partition_paths_full.rpt]
 
-set problems [concat [top_constraint_problems $dir] [macro_problems] [supply_problems] [grid_problems]]
+set problems [concat [require_constrained $dir] [macro_problems] [supply_problems] [grid_problems] \
+                [scan_enable_problems $dir] [report_partition_paths $dir placed]]
 foreach problem $problems {
   puts "Error: $problem"
 }

@@ -75,6 +75,16 @@ set cut_pitch_m8_m9 0.114
 # Taps
 set tap_distance 25
 
+# Scan
+# Chains 0 to 7 are on clk and chain 8 on ring_clk. The top's own flops head
+# each chain, which goes on into u_part0's scan_in of the same index.
+set scan_clocks {clk clk clk clk clk clk clk clk ring_clk}
+set asynchronous_inputs {rst_n ring_rst_n}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set max_scan_enable_fanout 64
+
 # Placement
 # The bands are about a tenth full, so the target density sets how far the
 # spines spread along the column. A target of 0.35 spread the ring node's

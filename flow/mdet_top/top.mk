@@ -7,21 +7,23 @@ TOP_NETLIST ?= build/synth/$(TOP)/$(TOP).v
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_THREADS := 4
 
-# Every layout tool of the top runs on exactly four threads
+# Every layout tool of the top runs on exactly four threads. TOP_CPUS (a
+# taskset list, such as 8-11) pins them to those cores.
 $(TOP_DIR)/%: override THREADS := $(TOP_THREADS)
+TOP_CPUS ?=
+TOP_PIN := $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 
-# The partition's routed abstract replaces the interim one as soon as it
-# exists. Until then the interim abstract is written from the placed
-# partition.
-PART_PLACED_DB ?= build/mdet_part/place/mdet_part.odb
-PART_FINAL_LEF ?= build/mdet_part/final/mdet_part.lef
-INTERIM_LEF := $(TOP_DIR)/interim/mdet_part.lef
-PART_LEF ?= $(if $(wildcard $(PART_FINAL_LEF)),$(PART_FINAL_LEF),$(INTERIM_LEF))
+# The routed partition's abstract and timing views. The top is timed
+# against the views at SS and FF.
+PART_VIEWS ?= build/mdet_part/final
+PART_LEF ?= $(PART_VIEWS)/mdet_part.lef
+PART_LIBS := $(foreach corner,SS FF,$(PART_VIEWS)/mdet_part_$(corner).lib)
 
-TOP_COMMON := flow/common.tcl $(addprefix $(TOP_FLOW)/,setup.tcl procs.tcl) $(TOP_NETLIST) $(TOP_SDC) $(PART_LEF)
+TOP_COMMON := flow/common.tcl flow/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl procs.tcl) $(TOP_NETLIST) $(TOP_SDC) \
+    $(PART_LEF) $(PART_LIBS)
 TOP_SETTINGS := $(PNR_CMD) $(PLATFORM_DIR) $(TOP_THREADS)
 
-.PHONY: floorplan-top place-top check-top-floorplan
+.PHONY: floorplan-top place-top check-top-floorplan cts-top route-top final-top
 
 # Stamp of a stage's inputs, rewritten only when their content changes
 define top_stamp
@@ -36,27 +38,27 @@ define top_stage
 	@mkdir -p $(@D)
 	@echo "layout $(TOP) $(2)"
 	@start=$$(date +%s); \
-	BLOCK=$(TOP) BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) \
-	    $(PNR_CMD) $(1) > $(@D)/$(2).log 2>&1 || { tail -30 $(@D)/$(2).log; exit 1; }; \
+	BLOCK=$(TOP) BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) PART_VIEWS=$(PART_VIEWS) \
+	    $(TOP_PIN) $(PNR_CMD) $(1) > $(@D)/$(2).log 2>&1 || { tail -30 $(@D)/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
 endef
 
-$(TOP_DIR)/interim/inputs.sha256: FORCE
-	$(call top_stamp,$(PART_PLACED_DB) $(TOP_FLOW)/abstract.tcl,$(TOP_SETTINGS))
-
-$(INTERIM_LEF): $(TOP_DIR)/interim/inputs.sha256
-	@mkdir -p $(@D)
-	PART_DB=$(PART_PLACED_DB) PART_LEF=$@ $(PNR_CMD) $(TOP_FLOW)/abstract.tcl \
-	    > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
-
-$(TOP_DIR)/floorplan/inputs.sha256: $(PART_LEF) FORCE
+$(TOP_DIR)/floorplan/inputs.sha256: FORCE
 	$(call top_stamp,$(TOP_COMMON) $(addprefix $(TOP_FLOW)/,floorplan.tcl partitions.tcl power.tcl pins.tcl),$(TOP_SETTINGS))
 
 $(TOP_DIR)/floorplan/$(TOP).odb: $(TOP_DIR)/floorplan/inputs.sha256
 	$(call top_stage,$(TOP_FLOW)/floorplan.tcl,floorplan)
 
-$(TOP_DIR)/place/inputs.sha256: $(TOP_DIR)/floorplan/$(TOP).odb FORCE
-	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/place.tcl,$(TOP_SETTINGS))
+# Scan twins after the floorplan, and the chains stitched by location after
+# global placement
+$(TOP_DIR)/scan/inputs.sha256: $(TOP_DIR)/floorplan/$(TOP).odb FORCE
+	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/scan_swap.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/scan/$(TOP).odb: $(TOP_DIR)/scan/inputs.sha256
+	$(call top_stage,$(TOP_FLOW)/scan_swap.tcl,scan)
+
+$(TOP_DIR)/place/inputs.sha256: $(TOP_DIR)/scan/$(TOP).odb FORCE
+	$(call top_stamp,$(TOP_COMMON) $< $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl),$(TOP_SETTINGS))
 
 $(TOP_DIR)/place/$(TOP).def: $(TOP_DIR)/place/inputs.sha256
 	$(call top_stage,$(TOP_FLOW)/place.tcl,place)
@@ -102,3 +104,90 @@ check-top-floorplan: $(TOP_DIR)/place/$(TOP).def
 	else \
 	    echo "top floorplan check did not reject the bad case for its partition (exit $$status)"; exit 1; \
 	fi
+
+# Clock tree, routing and the final layout
+#
+# Each stage starts from the database of the one before it. The function and
+# shift reports time a saved stage again, one mode a session.
+TOP_CLOCK := $(TOP_FLOW)/clock.tcl
+TOP_ROUTE := $(TOP_FLOW)/route.tcl
+TOP_MODES := func shift
+PART_GDS ?= build/mdet_part/final/mdet_part.gds
+
+$(TOP_DIR)/cts/inputs.sha256: $(TOP_DIR)/place/$(TOP).def FORCE
+	$(call top_stamp,$(TOP_COMMON) $(TOP_DIR)/place/$(TOP).odb $(TOP_FLOW)/clock_tree.tcl $(TOP_CLOCK),$(TOP_SETTINGS))
+
+$(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/cts/inputs.sha256
+	$(call top_stage,$(TOP_FLOW)/clock_tree.tcl,cts)
+
+$(TOP_DIR)/grt/inputs.sha256: $(TOP_DIR)/cts/$(TOP).odb FORCE
+	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/global_route.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
+
+$(TOP_DIR)/grt/$(TOP).odb: $(TOP_DIR)/grt/inputs.sha256
+	$(call top_stage,$(TOP_FLOW)/global_route.tcl,grt)
+	@sed -n '/Final congestion report/,/^Total/p' $(@D)/grt.log > $(@D)/overflow.rpt
+	@grep -q '^Total' $(@D)/overflow.rpt || { echo "no congestion table in $(@D)/grt.log"; rm -f $@; exit 1; }
+	@cat $(@D)/overflow.rpt
+	@awk '/^Total/ { total = $$NF } END { exit total != 0 }' $(@D)/overflow.rpt \
+	    || { echo "global route ends with overflow"; rm -f $@; exit 1; }
+
+$(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/grt/$(TOP).odb FORCE
+	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/detail_route.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
+
+$(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha256
+	$(call top_stage,$(TOP_FLOW)/detail_route.tcl,route)
+
+$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb FORCE
+	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/final.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
+
+$(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/final/inputs.sha256
+	$(call top_stage,$(TOP_FLOW)/final.tcl,final)
+	@test -s $(@D)/$(TOP).def -a -s $(@D)/$(TOP).v -a -s $(@D)/$(TOP).spef || { echo "final stage wrote no DEF, netlist or SPEF"; exit 1; }
+
+# The partitions' own GDS takes the place of their abstracts
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final/$(TOP).odb $(TOP_FLOW)/stream_gds.py $(PART_GDS) $(PART_LEF)
+	$(TOP_PIN) $(PYTHON) $(TOP_FLOW)/stream_gds.py --def $(TOP_DIR)/final/$(TOP).def --platform $(PLATFORM_DIR) \
+	    --part-lef $(PART_LEF) --part-gds $(PART_GDS) --out $@ > $(TOP_DIR)/final/gds.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/final/gds.log; exit 1; }
+	@cat $(TOP_DIR)/final/gds.log
+
+$(TOP_DIR)/final/$(TOP).png: $(TOP_DIR)/final/$(TOP).odb $(TOP_FLOW)/picture.tcl
+	rm -f $@
+	BLOCK=$(TOP) BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) STAGE=final \
+	    QT_QPA_PLATFORM=offscreen timeout 900 $(TOP_PIN) $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	    $(TOP_FLOW)/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@ || { tail -5 $(@D)/picture.log; echo "no picture written"; exit 1; }
+
+# Timing of a saved stage, one mode a session
+$(TOP_DIR)/%/modes.rpt: $(TOP_DIR)/%/$(TOP).odb $(TOP_FLOW)/report_mode.tcl
+	@for mode in $(TOP_MODES); do \
+	    echo "layout $(TOP) $* timing, mode $$mode"; \
+	    mkdir -p $(TOP_DIR)/$*/$$mode; \
+	    BLOCK=$(TOP) BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) PART_VIEWS=$(PART_VIEWS) \
+	        STAGE=$* SIGNOFF_MODE=$$mode $(TOP_PIN) $(PNR_CMD) $(TOP_FLOW)/report_mode.tcl \
+	        > $(TOP_DIR)/$*/$$mode/report.log 2>&1 || { tail -30 $(TOP_DIR)/$*/$$mode/report.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(TOP_MODES),$(TOP_DIR)/$*/$(mode)/summary.rpt) > $@
+	cat $@
+
+# Figures of the routed top
+TOP_ROUTED_STAGES := floorplan scan place cts grt route final
+
+$(TOP_DIR)/final/report.txt: $(TOP_DIR)/final/modes.rpt $(TOP_DIR)/grt/modes.rpt $(TOP_DIR)/cts/modes.rpt \
+    $(TOP_DIR)/final/$(TOP).gds $(TOP_DIR)/final/$(TOP).png
+	{ echo "Setup and hold by stage, mode and corner (ps)"; \
+	  cat $(TOP_DIR)/cts/modes.rpt $(TOP_DIR)/grt/modes.rpt $(TOP_DIR)/final/modes.rpt; \
+	  echo; echo "Global route"; cat $(TOP_DIR)/grt/overflow.rpt; \
+	  echo; grep -h '^router violations' $(TOP_DIR)/route/summary.rpt; \
+	  echo; echo "Scan chains"; sed -n '1,/^$$/p' $(TOP_DIR)/stitch/chains.rpt; \
+	  echo "Spine paths at the partitions, final"; \
+	  cat $(foreach mode,$(TOP_MODES),$(TOP_DIR)/final/$(mode)/partition_paths.rpt); \
+	  echo "Final utilization"; cat $(TOP_DIR)/final/utilization.rpt; \
+	  echo; echo "Run time"; cat $(addsuffix /runtime.txt,$(addprefix $(TOP_DIR)/,$(TOP_ROUTED_STAGES))); } > $@
+	cat $@
+
+cts-top: $(TOP_DIR)/cts/$(TOP).odb $(TOP_DIR)/cts/modes.rpt
+
+route-top: $(TOP_DIR)/grt/$(TOP).odb $(TOP_DIR)/grt/modes.rpt $(TOP_DIR)/route/$(TOP).odb
+
+final-top: $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).gds $(TOP_DIR)/final/$(TOP).png $(TOP_DIR)/final/report.txt

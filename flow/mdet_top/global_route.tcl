@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join $flow_dir scan.tcl]
+source [file join $flow_dir $block procs.tcl]
+source [file join $flow_dir $block clock.tcl]
+source [file join $flow_dir $block route.tcl]
+set dir [stage_dir grt]
+foreach name {summary.rpt clock.rpt clock_balance.rpt partition_paths.rpt partition_paths_full.rpt} {
+  file delete [file join $dir $name]
+}
+
+load_clocked_top_stage cts {SS FF} placement
+set_routing_layers -signal $signal_layers -clock $clock_routing_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+report_corner_timing $dir placed
+
+global_route -verbose -congestion_report_file [file join $dir congestion.rpt]
+estimate_parasitics -global_routing
+report_corner_timing $dir routed
+
+# Repair on global routes, with the scan enable freed as after the tree
+unset_case_analysis [get_ports $scan_enable_port]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -verbose -end_incremental -congestion_report_file [file join $dir congestion.rpt]
+estimate_parasitics -global_routing
+
+set_case_analysis 0 [get_ports $scan_enable_port]
+report_corner_timing $dir func
+report_clock_tree $dir
+report_clock_tree_balance $dir func
+report_stage_timing $dir
+set problems [concat [require_constrained $dir] [macro_problems] [supply_problems] [scan_enable_problems $dir] \
+                [report_partition_paths $dir func]]
+
+read_shift_constraints
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -verbose -end_incremental -congestion_report_file [file join $dir congestion.rpt]
+
+estimate_parasitics -global_routing
+report_corner_timing $dir shift
+report_stage_area $dir
+report_utilization $dir
+
+foreach problem $problems {
+  puts "Error: $problem"
+}
+if {[llength $problems] > 0} {
+  error "global route: [llength $problems] problem(s)"
+}
+save_stage grt
