@@ -63,3 +63,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; function mode holds the scan controls low"
+
+# Crossings between clk and ring_clk, all inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.enable", "u_ring_node.g_part_ring_map.lambda", "u_ring_node.request"]
+reason = "the handshake's request and acknowledge, and the static enable and lambda settings, each bit through its own sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_read_data"]
+to = ["u_ring_node.payload"]
+reason = "read data is held in the core domain until the synchronized acknowledge loads it into the frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+to = ["u_ring_node.core_read_data", "u_ring_node.errors"]
+reason = "address and write data are held in the ring domain while the synchronized request qualifies them in the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.first_stage_n"]
+reason = "the ring reset pin enters its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage_n"]
+reason = "the core's synchronized reset enters the ring node's synchronizer, which answers core accesses during a core reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "with scan_mode at 0 the core flops take the synchronized reset; the pin reaches them only through the scan-mode bypass of reset_sync, which synthesis maps into one OA222 with a consensus term, so the trace cannot see it held off"
