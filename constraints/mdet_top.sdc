@@ -88,8 +88,9 @@ set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_i
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set ring_scan_in  [get_ports {scan_in[8]}]
 set ring_scan_out [get_ports {scan_out[8]}]
-set core_controls [get_ports {rst_n scan_en scan_mode}]
-set ring_controls [get_ports ring_rst_n]
+set core_controls [get_ports {scan_en scan_mode}]
+set core_reset_input [get_ports rst_n]
+set ring_reset_input [get_ports ring_rst_n]
 
 # Port delays
 if {$mode eq "func"} {
@@ -122,13 +123,12 @@ if {$mode eq "func"} {
     set_output_delay {*}$ring_clock -max 4000 $ring_scan_out
     set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
-    # Resets and test controls
+    # Test controls
     set_input_delay {*}$core_clock 0 $core_controls
-    set_input_delay {*}$ring_clock 0 $ring_controls
 } else {
     set core_inputs [concat $gram_inputs $re_inputs $det_inputs $core_scan_in $core_controls]
     set core_outputs [concat $gram_outputs $re_outputs $det_outputs $core_scan_out]
-    set ring_side_inputs [concat $ring_inputs $ring_scan_in $ring_controls]
+    set ring_side_inputs [concat $ring_inputs $ring_scan_in]
     set ring_side_outputs [concat $ring_outputs $ring_scan_out]
     set_input_delay {*}$core_clock -max $shift_budget $core_inputs
     set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -161,13 +161,24 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 #
 # Both resets are asynchronous at the pins and enter through reset_sync (or,
 # in test mode, drive the synchronous resets directly). They are bounded like
-# a crossing and have no hold check.
+# a crossing and have no hold check. The bound leaves out the clock latency at
+# the capturing register, so the input delay counts from the ideal clock edge
+# and not from the mean arrival at the registers. Counted from the mean
+# arrival, the top's clock latency of about 800 ps would land in the arrival
+# and not in the requirement, and the bound would no longer measure the
+# reset's own wire and logic against the period.
+set reset_delay(func)  0
+set reset_delay(shift) $shift_budget
+set_input_delay -clock clk -max $reset_delay($mode) $core_reset_input
+set_input_delay -clock clk -min 0 $core_reset_input
+set_input_delay -clock ring_clk -max $reset_delay($mode) $ring_reset_input
+set_input_delay -clock ring_clk -min 0 $ring_reset_input
 
-# Core reset pin, bounded by the faster period
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
+# Core reset pin, its own wire and logic within the faster period
+set_max_delay -ignore_clock_latency $crossing_bound -from $core_reset_input
 # Asynchronous pin, no hold
-set_false_path -hold -from [get_ports rst_n]
-# Ring reset pin, bounded by the faster period
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports ring_rst_n]
+set_false_path -hold -from $core_reset_input
+# Ring reset pin, its own wire and logic within the faster period
+set_max_delay -ignore_clock_latency $crossing_bound -from $ring_reset_input
 # Asynchronous pin, no hold
-set_false_path -hold -from [get_ports ring_rst_n]
+set_false_path -hold -from $ring_reset_input

@@ -21,6 +21,9 @@
     "rtl/det_output.sv",
     "rtl/mdet_part.sv",
     "rtl/stream_slice.sv",
+    "rtl/pin_slice.sv",
+    "rtl/capture_slice.sv",
+    "rtl/output_slice.sv",
     "rtl/ingress_spine.sv",
     "rtl/egress_spine.sv",
     "rtl/mdet_top.sv"
@@ -78,7 +81,8 @@
   "model": "model/mdet_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "mdet_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -180,12 +180,14 @@ The latency of an isolated RE, from the cycle in which ``re_valid`` and
 ``re_ready`` are high at the partition's pins to the cycle in which
 ``det_valid`` is high there, is given by the RTL and measured by the
 partition bench (``FIGURE latency_cycles``). The limit is 180 cycles at the
-partition and 188 at the top. The top adds seven cycles for every instance.
+partition and 188 at the top. The top adds nine cycles for every instance,
+and ten for the first RE of a new slot count, so the top's limit holds while
+the partition stays at or below 178 cycles.
 
 At three columns the partition bench measures 130 cycles and the top bench
-137 for each of the eight instances (RTL of commit e9eeee1). The breakdown by
-pipeline stage is in the partition design document, section Pipeline and
-latency.
+139 for each of the eight instances. The breakdown by pipeline stage is in
+the partition design document, section Pipeline and latency, and the top's
+share is in the top design document, section Latency.
 
 Flow control
 ------------

@@ -4,8 +4,8 @@ Manul-DET top design
 The top ``mdet_top`` places eight partition instances, ``u_part0`` to
 ``u_part7``, between two spines. The ingress spine takes the Gram and RE
 streams in at the south end and deals them to the instances by group. The
-egress spine collects the results and sends them out at the north end
-through the det port register. A ring node of its own sits at hop 0 of the
+egress spine captures the results at each instance, merges them and sends
+them out at the north end through the det port register. A ring node of its own sits at hop 0 of the
 register ring, ahead of the eight instances. The ports are those of the
 Manul-DET interface specification, and the flow control is that of the
 Manul-DET specification (section Flow control).
@@ -18,14 +18,20 @@ Module              Function
 ==================  ============================================================
 ``mdet_top``        reset synchronizers, top ring node, spines, instances, ring
                     and scan threading
-``ingress_spine``   Gram and RE port registers, matrix order and mask, RE head
-                    (group, markers, waits and drops), four stages north
-``egress_spine``    four merge stages, the last one being the det port register
+``ingress_spine``   Gram and RE pin registers and queues, matrix order and
+                    mask, RE head (group, markers, waits and drops), four
+                    stages north
+``egress_spine``    eight capture registers, four merge stages, the last one
+                    being the det port register
 ``ring_node``       frame handling, ring registers, counters and sticky errors,
                     request and acknowledge crossing (shared with the partition)
 ``port_slice``      two-entry input register whose ready also closes on a low
                     enable (shared with the partition)
 ``stream_slice``    two-entry register slice with a registered ready
+``pin_slice``       plain pin register and three-entry queue of an input port
+``capture_slice``   one-entry register for the results of one instance
+``output_slice``    ``stream_slice`` with its output register behind a clock
+                    gate, used as the det port register
 ``reset_sync``      two plain flops per reset, bypassed in ``scan_mode``
 ``sync_2ff``        two-flop synchronizer
 ==================  ============================================================
@@ -33,7 +39,14 @@ Module              Function
 Every spine stage is a full-throughput valid/ready slice of two entries whose
 ready comes from a flop. A slice passes a beat on in the cycle after it takes
 it and keeps a second entry for the beat that arrives while its output is
-stalled, so a stage never costs throughput.
+stalled, so a stage never costs throughput. The capture registers are the
+exception and pass at most one result every two cycles per instance, which
+is far above the rate at which an instance completes REs.
+
+Every input pin of the Gram and RE streams goes straight into a plain flop
+with no enable, and no enable in the top waits for a valid from a pin or from
+a partition. Those signals arrive late in the cycle, and this keeps each of
+them to a wire and a few gates instead of a tree to hundreds of enable pins.
 
 Dealing
 -------
@@ -53,11 +66,22 @@ the RE head, so the adders do not share a cycle with the mask look-up.
 Ingress spine
 -------------
 
-Both streams enter through ``port_slice`` registers. Their ready flops are
-held low while the enable from the top ring node is low, and nothing else
-depends on the enable, so accepted work always finishes.
+Both streams enter through a ``pin_slice``. Valid and data are taken into a
+pin register in every cycle, and the top's own copy of the ready it showed
+in that cycle tells whether the pin register holds a beat. A beat there is
+written into a queue of three entries in the next cycle, and the queue
+drives the spine. The ready flop sees the beat that may transfer in the
+current cycle only one cycle later, so it counts that beat as taken. Ready
+stays high while the queue, this beat and one more fit, which keeps full
+throughput with one beat on offer. For example, when the spine stalls with
+one beat in the queue and ready high, ready falls at the next edge, and the
+beat still in the pin register and the one taken in that cycle fill the
+other two entries.
 
-The Gram stream is checked as it leaves its port register.
+The ready flops are held low while the enable from the top ring node is low,
+and nothing else depends on the enable, so accepted work always finishes.
+
+The Gram stream is checked as it leaves its queue.
 
 * A beat whose group is 46 or more is dropped and sets error bit 3. It does
   not take part in the order check.
@@ -69,8 +93,8 @@ The Gram stream is checked as it leaves its port register.
 * When beat 15 of an in-order matrix passes, the group's bit is set in the
   mask of its slot count and the matrix counts as passed in full.
 
-The RE stream gets its group and its range check between the port register
-and the RE head register. The head then does exactly one of the following
+The RE stream gets its group and its range check between its queue and the
+RE head register. The head then does exactly one of the following
 in each cycle.
 
 * An RE whose subcarrier is 3,276 or more is dropped (error bit 0).
@@ -99,53 +123,78 @@ a Gram beat waiting for a bank never holds up the RE stream.
 Egress spine
 ------------
 
-The egress spine has one merge stage per pair. Stage ``m`` takes the results
-of instances ``2m`` and ``2m + 1`` and the stream from stage ``m - 1`` in the
-south. It grants in round robin in the order south, even, odd, starting after
+Each instance's results first enter a ``capture_slice``. Its ready is a flop
+that is high while the register is empty, and its data register loads the
+instance's outputs in every cycle that ready is high, whether or not
+``det_valid`` is. The instance's ``det_valid`` therefore only sets the full
+flag. This works because an instance keeps its outputs unchanged until they
+are taken, and ready is high only when the register holds nothing.
+
+The egress spine has one merge stage per pair. Stage ``m`` takes the
+captured results of instances ``2m`` and ``2m + 1`` and the stream from stage
+``m - 1`` in the south. It grants in round robin in the order south, even, odd, starting after
 the last source it granted, so no source waits for more than two others. The
 merged beat goes into the stage's slice. The slice of stage 3 drives the
 ``det_*`` ports, which makes it the det port register. Each instance returns
 its results in the order of its REs, and the merge keeps that order for each
 instance. Results of different instances may interleave.
 
+``det_ready`` is the only stream input that is used before a pin register,
+because a valid/ready output must know in the same cycle whether its beat
+was taken. If the top learnt of ``det_ready`` a cycle late, it could neither
+hold a beat nor replace it without duplicating or losing a result. The det
+port register is therefore an ``output_slice``, whose data flops are clocked
+through a clock gate. ``det_ready`` reaches only the gate's enable and the
+slice's two control flops, and the gate's test enable is ``scan_en``.
+
 Latency
 -------
 
 Latency is counted from the cycle in which ``re_valid`` and ``re_ready`` are
 high at the pins to the first cycle with ``det_valid`` high. An RE passes
-the RE port register and the RE head, then the ingress stages up to its pair.
-Its result passes the merge stages from its pair's to the north end. Pair
-``p`` meets ``p + 1`` ingress stages and ``4 - p`` merge stages, so every
-instance sees the same sum.
+the RE pin register, its queue and the RE head, then the ingress stages up
+to its pair. Its result passes the capture register of its instance and the
+merge stages from its pair's to the north end. Pair ``p`` meets ``p + 1``
+ingress stages and ``4 - p`` merge stages, so every instance sees the same
+sum.
 
-==========  ====  ===========  ==============  =============  =========
-Instances   Pair  Port, head   Ingress stages  Merge stages   Top adds
-==========  ====  ===========  ==============  =============  =========
-0, 1        0     2            1               4              7
-2, 3        1     2            2               3              7
-4, 5        2     2            3               2              7
-6, 7        3     2            4               1              7
-==========  ====  ===========  ==============  =============  =========
+=========  ====  ===============  =======  =======  =======  ========
+Instances  Pair  Pin, queue,      Ingress  Capture  Merge    Top adds
+                 head             stages            stages
+=========  ====  ===============  =======  =======  =======  ========
+0, 1       0     3                1        1        4        9
+2, 3       1     3                2        1        3        9
+4, 5       2     3                3        1        2        9
+6, 7       3     3                4        1        1        9
+=========  ====  ===============  =======  =======  =======  ========
 
-With no contention the top therefore adds exactly 7 cycles to the
+With no contention the top therefore adds exactly 9 cycles to the
 partition's latency. The first RE of a new slot count follows its marker by
-one cycle and sees 8. The specification's limits are 180 cycles at the
-partition and 188 at the top, so the partition limit leaves room for the
-marker. Contention at a merge stage or a stalled instance adds cycles beyond
-these.
+one cycle and sees 10. The specification's limits are 180 cycles at the
+partition and 188 at the top, so the top's limit holds while the partition
+stays at or below 178 cycles. Contention at a merge stage, a capture
+register that is still full, or a stalled instance adds cycles beyond these.
 
 The following was measured in simulation.
 
 =========================================  ===========  =====  ========
 Case                                       Partition    Top    Added
 =========================================  ===========  =====  ========
-Stand-in partition of fixed latency, each  20           27     7
-of the eight instances, isolated REs
-Stand-in partition, first RE after a       20           28     8
-marker
-Partition RTL of this revision, each of    130          137    7
+Partition RTL of this revision, each of    130          139    9
 the eight instances, isolated REs
+Partition RTL, first RE right behind its   130          140    10
+marker (instances 0 to 4)
 =========================================  ===========  =====  ========
+
+The first row is the top bench's latency run. The second was taken from the
+top bench's drops run with a scratch monitor at the partition pins, which
+split each RE's time at the top into its ingress and egress shares. There
+the RE right behind a marker spent one cycle more in the ingress spine than
+an isolated RE and the same time in the egress spine. In that run the first
+REs of instances 5 to 7 after the marker did not come right behind it. The
+figures for the stand-in partition of fixed latency were taken before the
+pin registers and capture registers were added and have not been taken
+again.
 
 Ring node
 ---------
@@ -237,7 +286,11 @@ the layout. ``scan_en`` and ``scan_mode`` go to every instance.
 Verification status
 -------------------
 
-The top was simulated with a stand-in partition of fixed latency, which
+The top bench passes every run (workload, latency, partial band, core reset,
+drops, ring reset, back-pressure with two seeds, ring and enable) with the
+pin registers, capture registers and gated det port register. Before these
+were added, the top was simulated with a stand-in partition of fixed
+latency, which
 checked every Gram beat and RE at every instance against the expected
 dealing, the markers ahead of every new slot count, the drop and wait rules,
 the round-robin order at each merge stage under random back-pressure, the
@@ -247,7 +300,10 @@ core clocks slower and faster than the ring clock. The top with the
 partition RTL of this revision was run for the latency table above. These
 runs used scratch benches that are not part of the repository.
 
-Synthesis of the two spines on their own met the 904 ps clock at the slow
-corner by its layout estimate, at about 12,800 cells for the ingress spine
-and 9,800 for the egress spine. Timing of the whole top, the crossing check
-and gate-level simulation have not been run on the top yet.
+Synthesis of the whole top, with the partitions as black boxes, gives 36,820
+cells of which 12,066 are registers, and the worst path by its estimate with
+ideal clocks is -33 ps, in the 32-bit counters of the top ring node. In the
+netlist ``gram_valid``, ``re_valid`` and every data input drive one flop
+each, and ``det_ready`` drives three cells. Layout, timing of the laid-out
+top with the new spines, the crossing check and gate-level simulation have
+not been run yet.

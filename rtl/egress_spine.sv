@@ -1,11 +1,14 @@
-// Egress spine. One merge stage per pair, from pair 0 in the south to pair 3
-// in the north, whose output register is the det port register. Each stage
-// takes the stream from the south and the results of its two instances in
-// round robin (south, even, odd). Pair p enters 4 - p stages before the port,
-// which balances the p + 1 ingress stages in front of it.
+// Egress spine. Each partition's results first enter a capture slice of
+// their own, so the partition's pins see only register loads and a ready
+// flop. One merge stage per pair then follows, from pair 0 in the south to
+// pair 3 in the north, whose output register is the det port register. Each
+// stage takes the stream from the south and the two captured streams of its
+// pair in round robin (south, even, odd). Pair p enters 4 - p stages before
+// the port, which balances the p + 1 ingress stages in front of it.
 module egress_spine (
     input  logic              clk,
     input  logic              reset,
+    input  logic              scan_en,
 
     input  logic [7:0]        part_det_valid,
     output logic [7:0]        part_det_ready,
@@ -37,6 +40,9 @@ module egress_spine (
     localparam int ODD = 2;
 
     result_t [7:0] part_result;
+    logic [7:0]    captured_valid;
+    logic [7:0]    captured_ready;
+    result_t [7:0] captured;
     logic [3:0]    stage_in_ready;
     logic [3:0]    stage_out_valid;
     logic [3:0]    stage_out_ready;
@@ -46,6 +52,19 @@ module egress_spine (
     generate
         for (i = 0; i < 8; i++) begin : g_part
             assign part_result[i] = '{slot: part_det_slot[i], sym: part_det_sym[i], sc: part_det_sc[i], sinr: part_det_sinr[i], data: part_det_data[i]};
+
+            capture_slice #(
+                .WIDTH ($bits(result_t))
+            ) u_capture (
+                .clk       (clk),
+                .reset     (reset),
+                .in_valid  (part_det_valid[i]),
+                .in_ready  (part_det_ready[i]),
+                .in_data   (part_result[i]),
+                .out_valid (captured_valid[i]),
+                .out_ready (captured_ready[i]),
+                .out_data  (captured[i])
+            );
         end
     endgenerate
 
@@ -63,8 +82,8 @@ module egress_spine (
                 assign request[SOUTH] = stage_out_valid[m - 1];
                 assign stage_out_ready[m - 1] = stage_in_ready[m] && grant[SOUTH];
             end
-            assign request[EVEN] = part_det_valid[2 * m];
-            assign request[ODD] = part_det_valid[2 * m + 1];
+            assign request[EVEN] = captured_valid[2 * m];
+            assign request[ODD] = captured_valid[2 * m + 1];
 
             // Round robin, starting after the last grant
             always_comb begin
@@ -104,27 +123,43 @@ module egress_spine (
                 end
             end
 
-            assign part_det_ready[2 * m] = stage_in_ready[m] && grant[EVEN];
-            assign part_det_ready[2 * m + 1] = stage_in_ready[m] && grant[ODD];
+            assign captured_ready[2 * m] = stage_in_ready[m] && grant[EVEN];
+            assign captured_ready[2 * m + 1] = stage_in_ready[m] && grant[ODD];
 
             if (m == 0) begin : g_first_merge
-                assign merged = grant[EVEN] ? part_result[0] : part_result[1];
+                assign merged = grant[EVEN] ? captured[0] : captured[1];
             end else begin : g_chain_merge
-                assign merged = grant[SOUTH] ? stage_out[m - 1] : grant[EVEN] ? part_result[2 * m] : part_result[2 * m + 1];
+                assign merged = grant[SOUTH] ? stage_out[m - 1] : grant[EVEN] ? captured[2 * m] : captured[2 * m + 1];
             end
 
-            stream_slice #(
-                .WIDTH ($bits(result_t))
-            ) u_merge (
-                .clk       (clk),
-                .reset     (reset),
-                .in_valid  (request != 3'b000),
-                .in_ready  (stage_in_ready[m]),
-                .in_data   (merged),
-                .out_valid (stage_out_valid[m]),
-                .out_ready (stage_out_ready[m]),
-                .out_data  (stage_out[m])
-            );
+            if (m < 3) begin : g_inner
+                stream_slice #(
+                    .WIDTH ($bits(result_t))
+                ) u_merge (
+                    .clk       (clk),
+                    .reset     (reset),
+                    .in_valid  (request != 3'b000),
+                    .in_ready  (stage_in_ready[m]),
+                    .in_data   (merged),
+                    .out_valid (stage_out_valid[m]),
+                    .out_ready (stage_out_ready[m]),
+                    .out_data  (stage_out[m])
+                );
+            end else begin : g_port
+                output_slice #(
+                    .WIDTH ($bits(result_t))
+                ) u_merge (
+                    .clk       (clk),
+                    .reset     (reset),
+                    .scan_en   (scan_en),
+                    .in_valid  (request != 3'b000),
+                    .in_ready  (stage_in_ready[m]),
+                    .in_data   (merged),
+                    .out_valid (stage_out_valid[m]),
+                    .out_ready (stage_out_ready[m]),
+                    .out_data  (stage_out[m])
+                );
+            end
         end
     endgenerate
 

@@ -1,10 +1,10 @@
-// Ingress spine. The Gram and RE ports enter at the south end through port
-// registers. Gram beats are checked for group range and matrix order as they
-// leave their port register, and every matrix passed in full sets its bit in
-// the mask of its slot count. An RE gets its group at a head register, where
-// it waits for its matrix, is dropped, or is preceded by a slot marker. Four
-// stages then carry both streams north, and stage p + 1 serves pair p
-// (instances 2p and 2p + 1).
+// Ingress spine. The Gram and RE ports enter at the south end through pin
+// registers and the queues behind them. Gram beats are checked for group
+// range and matrix order as they leave their queue, and every matrix passed
+// in full sets its bit in the mask of its slot count. An RE gets its group at
+// a head register, where it waits for its matrix, is dropped, or is preceded
+// by a slot marker. Four stages then carry both streams north, and stage
+// p + 1 serves pair p (instances 2p and 2p + 1).
 module ingress_spine (
     input  logic              clk,
     input  logic              reset,
@@ -83,7 +83,7 @@ module ingress_spine (
 
     assign gram_in = '{slot: gram_slot, beat: gram_beat, group: gram_grp, data: gram_data};
 
-    port_slice #(
+    pin_slice #(
         .WIDTH ($bits(gram_beat_t))
     ) u_gram_port (
         .clk       (clk),
@@ -175,7 +175,7 @@ module ingress_spine (
 
     assign re_in = '{slot: re_slot, sym: re_sym, sc: re_sc, data: re_data};
 
-    port_slice #(
+    pin_slice #(
         .WIDTH ($bits(re_port_t))
     ) u_re_port (
         .clk       (clk),

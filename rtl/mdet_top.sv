@@ -160,6 +160,7 @@ module mdet_top (
     egress_spine u_egress_spine (
         .clk            (clk),
         .reset          (core_reset),
+        .scan_en        (scan_en),
         .part_det_valid (part_det_valid),
         .part_det_ready (part_det_ready),
         .part_det_data  (part_det_data),
