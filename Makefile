@@ -220,3 +220,4 @@ check-floorplan-part: $(PART_DIR)/place/$(PART).def
 
 ci-flow: $(PART_DIR)/place/$(PART).def check-floorplan-part
 include scripts/checks.mk
+include scripts/flat.mk

@@ -1,0 +1,114 @@
+# Flat timing of both levels, and the partition's port budgets against it
+
+FLAT_DIR := build/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_THREADS := 3
+FLAT_CMD = $(PNR_EXE) -exit -no_init -no_splash -threads $(FLAT_THREADS)
+FAST_LIBRARIES := $(subst _SS_,_FF_,$(SLOW_LIBRARIES))
+
+FLAT_PART_NETLIST ?= build/mdet_part/final/mdet_part.v
+FLAT_PART_SPEF ?= build/mdet_part/final/mdet_part.spef
+FLAT_SDC ?= constraints/mdet_top.sdc
+
+# The routed top replaces the placed one as soon as its netlist and SPEF
+# exist. Until then the netlist is written from the placed database and the
+# wires are estimated from the placement (TOP_SOURCE=placed).
+TOP_FINAL_DIR := build/mdet_top/final
+TOP_PLACED_DB ?= build/mdet_top/place/mdet_top.odb
+TOP_SOURCE ?= $(if $(and $(wildcard $(TOP_FINAL_DIR)/mdet_top.v),$(wildcard $(TOP_FINAL_DIR)/mdet_top.spef)),final,placed)
+
+ifeq ($(TOP_SOURCE),final)
+FLAT_TOP_NETLIST := $(TOP_FINAL_DIR)/mdet_top.v
+FLAT_TOP_SPEF := $(TOP_FINAL_DIR)/mdet_top.spef
+FLAT_TOP_PARASITICS := extracted
+else ifeq ($(TOP_SOURCE),placed)
+FLAT_TOP_NETLIST := $(FLAT_DIR)/placed/mdet_top.v
+FLAT_TOP_SPEF := $(FLAT_DIR)/placed/mdet_top.spef
+FLAT_TOP_PARASITICS := estimated
+else
+$(error TOP_SOURCE must be final or placed)
+endif
+
+FLAT_INPUTS := $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SDC) scripts/flat_timing.tcl
+
+.PHONY: flat-timing budget-table flat-bad
+
+$(FLAT_DIR)/placed/mdet_top.v $(FLAT_DIR)/placed/mdet_top.spef &: $(TOP_PLACED_DB) scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	PLACED_TOP_DB=$< TOP_NETLIST=$(@D)/mdet_top.v TOP_SPEF=$(@D)/mdet_top.spef FLAT_CORNER=SS SS_LIBRARIES="$(SLOW_LIBRARIES)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(FLAT_CMD) scripts/flat_timing.tcl > $(@D)/placed.log 2>&1 || { tail -20 $(@D)/placed.log; exit 1; }
+
+# $(call flat_session,mode,corner,output folder,netlist of the partition,SPEF of the partition,netlist of the top)
+define flat_session
+	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) SS_LIBRARIES="$(SLOW_LIBRARIES)" FF_LIBRARIES="$(FAST_LIBRARIES)" \
+	    PART_NETLIST=$(4) PART_SPEF=$(5) TOP_NETLIST=$(6) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    TOP_PARASITICS=$(FLAT_TOP_PARASITICS) SDC=$(FLAT_SDC) \
+	    $(FLAT_CMD) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+endef
+
+# One session for each mode and corner, one after the other, with the
+# inputs' hashes kept as they were at the start
+$(FLAT_DIR)/summary.rpt: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	@sha256sum $(FLAT_INPUTS) > $(FLAT_DIR)/inputs.sha256
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing, $$mode at $$corner"; \
+	    start=$$(date +%s); \
+	    $(call flat_session,$${mode},$${corner},$(FLAT_DIR),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_TOP_NETLIST)) \
+	        || { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    echo "$$mode $$corner $$(( $$(date +%s) - start )) s" >> $(FLAT_DIR)/runtime.txt.new; \
+	done; done
+	{ echo "top: $(TOP_SOURCE), parasitics $(FLAT_TOP_PARASITICS)"; \
+	  cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)/$(corner)/summary.rpt)); } > $@.new
+	mv $(FLAT_DIR)/runtime.txt.new $(FLAT_DIR)/runtime.txt
+	mv $@.new $@
+	cat $@
+
+flat-timing: $(FLAT_DIR)/summary.rpt
+
+# Budgets of the partition against the flat run in function mode
+BUDGET_MARGIN_SETUP ?= 20
+BUDGET_MARGIN_HOLD ?= 10
+BUDGET_TABLE = $(PYTHON) scripts/budget_table.py --setup-margin $(BUDGET_MARGIN_SETUP) --hold-margin $(BUDGET_MARGIN_HOLD)
+
+budget-table: $(FLAT_DIR)/summary.rpt scripts/budget_table.py constraints/mdet_part.sdc
+	$(BUDGET_TABLE) --flat $(FLAT_DIR) --sdc constraints/mdet_part.sdc --doc doc/budgets.rst > $(FLAT_DIR)/budgets.txt \
+	    || { cat $(FLAT_DIR)/budgets.txt; exit 1; }
+	@echo "doc/budgets.rst rewritten from $(FLAT_DIR)"
+
+# Bad inputs, each of which must stop its script with the expected message
+FLAT_BAD := tests/cases/flat_bad
+FLAT_BAD_DIR := $(FLAT_DIR)/bad
+
+# $(call expect_failure,name,log,message)
+define expect_failure
+	@status=$$(cat $(FLAT_BAD_DIR)/$(1).status); \
+	if [ "$$status" -eq 1 ] && grep -q '$(3)' $(2); then \
+	    echo "$(1): rejected, as it must be"; \
+	else \
+	    echo "$(1): not rejected (exit $$status)"; tail -5 $(2); exit 1; \
+	fi
+endef
+
+flat-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BAD_DIR)/missing_net $(FLAT_BAD_DIR)/unlinked $(FLAT_BAD_DIR)/budgets
+	sed -f $(FLAT_BAD)/drop_net.sed $(FLAT_PART_SPEF) > $(FLAT_BAD_DIR)/mdet_part.spef
+	@! cmp -s $(FLAT_PART_SPEF) $(FLAT_BAD_DIR)/mdet_part.spef || { echo "drop_net.sed changed nothing"; exit 1; }
+	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/missing_net,$(FLAT_PART_NETLIST),$(FLAT_BAD_DIR)/mdet_part.spef,$(FLAT_TOP_NETLIST)); \
+	    echo $$? > $(FLAT_BAD_DIR)/missing_net.status
+	$(call expect_failure,missing_net,$(FLAT_BAD_DIR)/missing_net/func_SS.log,driven nets without parasitics)
+	sed -f $(FLAT_BAD)/unknown_cell.sed $(FLAT_TOP_NETLIST) > $(FLAT_BAD_DIR)/mdet_top.v
+	@! cmp -s $(FLAT_TOP_NETLIST) $(FLAT_BAD_DIR)/mdet_top.v || { echo "unknown_cell.sed changed nothing"; exit 1; }
+	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/unlinked,$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_BAD_DIR)/mdet_top.v); \
+	    echo $$? > $(FLAT_BAD_DIR)/unlinked.status
+	$(call expect_failure,unlinked,$(FLAT_BAD_DIR)/unlinked/func_SS.log,mdet_top does not link)
+	sed -f $(FLAT_BAD)/drop_budget.sed constraints/mdet_part.sdc > $(FLAT_BAD_DIR)/budgets/mdet_part.sdc
+	@! cmp -s constraints/mdet_part.sdc $(FLAT_BAD_DIR)/budgets/mdet_part.sdc || { echo "drop_budget.sed changed nothing"; exit 1; }
+	cp doc/budgets.rst $(FLAT_BAD_DIR)/budgets/budgets.rst
+	-$(BUDGET_TABLE) --flat $(FLAT_DIR) --sdc $(FLAT_BAD_DIR)/budgets/mdet_part.sdc --doc $(FLAT_BAD_DIR)/budgets/budgets.rst \
+	    > $(FLAT_BAD_DIR)/budgets/table.log 2>&1; echo $$? > $(FLAT_BAD_DIR)/budgets.status
+	$(call expect_failure,budgets,$(FLAT_BAD_DIR)/budgets/table.log,no budget det_output_min)
+	@cmp -s doc/budgets.rst $(FLAT_BAD_DIR)/budgets/budgets.rst || { echo "the rejected table still rewrote its document"; exit 1; }

@@ -1,0 +1,423 @@
+# Flat timing of mdet_top with its eight partitions, one mode and corner a session
+
+proc fail {message} {
+  puts stderr "flat timing: $message"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc readable {path} {
+  if {![file isfile $path] || ![file readable $path]} {
+    fail "cannot read $path"
+  }
+  return $path
+}
+
+# Cell pins of a net, and with hierarchy the cell pins that an instance's
+# pin on it leads to inside the instance
+proc cell_pins {net direction} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+    if {[get_property $pin is_hierarchical]} {
+      set inner [get_nets -quiet [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+      if {$inner ne {}} {
+        set found [concat $found [cell_pins $inner $direction]]
+      }
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Mean arrival of the rising clock edge at the registers of one instance, of all
+# partitions or of the top alone; the SRAMs are no sinks of a tree
+proc register_clock_arrival {clock where} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set in_partition [regexp {^u_part\d+/} $name]
+    switch -- $where {
+      partitions { set wanted $in_partition }
+      top { set wanted [expr {!$in_partition}] }
+      default { set wanted [string match $where/* $name] }
+    }
+    if {!$wanted || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no registers of $where on $clock"
+  }
+  return [list [expr {$sum / $count}] $count]
+}
+
+proc read_corner_libraries {} {
+  set corner [setting FLAT_CORNER]
+  if {$corner ni {SS FF}} {
+    fail "FLAT_CORNER must be SS or FF, not $corner"
+  }
+  foreach path [setting ${corner}_LIBRARIES] {
+    if {![string match *_${corner}_* [file tail $path]] && ![string match fakeram* [file tail $path]]} {
+      fail "$path is no Liberty file of corner $corner"
+    }
+    if {[catch {read_liberty [readable $path]} message]} {
+      fail "cannot read $path: $message"
+    }
+  }
+}
+
+# Placed top
+#
+# Until the top is routed, its netlist and wires come from the placed
+# database. Taps and other cells without a timing view are left out of the
+# netlist, and the wires are estimated from the placement.
+if {[info exists ::env(PLACED_TOP_DB)] && $::env(PLACED_TOP_DB) ne ""} {
+  if {[catch {read_db [readable $::env(PLACED_TOP_DB)]} message]} {
+    fail "cannot read $::env(PLACED_TOP_DB): $message"
+  }
+  read_corner_libraries
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq {}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  source [readable [file join [setting PLATFORM_DIR] setRC.tcl]]
+  write_verilog -remove_cells $physical [setting TOP_NETLIST]
+  estimate_parasitics -placement -spef_file [setting TOP_SPEF]
+  if {![file exists [setting TOP_SPEF]]} {
+    fail "no estimated parasitics written"
+  }
+  exit 0
+}
+
+set mode [setting SIGNOFF_MODE]
+set corner [setting FLAT_CORNER]
+set top_parasitics [setting TOP_PARASITICS]
+if {$top_parasitics ni {extracted estimated}} {
+  fail "TOP_PARASITICS must be extracted or estimated, not $top_parasitics"
+}
+set out_dir [file join [setting FLAT_DIR] $mode $corner]
+file mkdir $out_dir
+set started [clock seconds]
+
+# Netlists
+read_corner_libraries
+foreach netlist [list [setting PART_NETLIST] [setting TOP_NETLIST]] {
+  if {[catch {read_verilog [readable $netlist]} message]} {
+    fail "cannot read $netlist: $message"
+  }
+}
+if {[catch {link_design -no_black_boxes mdet_top} linked] || !$linked} {
+  fail "mdet_top does not link"
+}
+
+set part_count 8
+set instances {}
+for {set index 0} {$index < $part_count} {incr index} {
+  set instance [get_cells -quiet u_part$index]
+  if {$instance eq {} || [get_property $instance ref_name] ne "mdet_part"} {
+    fail "u_part$index is not an instance of mdet_part"
+  }
+  lappend instances u_part$index
+}
+
+# Parasitics
+set part_spef [readable [setting PART_SPEF]]
+foreach instance $instances {
+  if {[catch {read_spef -path $instance $part_spef} message]} {
+    fail "cannot read $part_spef into $instance: $message"
+  }
+}
+set top_spef [readable [setting TOP_SPEF]]
+if {[catch {read_spef $top_spef} message]} {
+  fail "cannot read $top_spef: $message"
+}
+
+# Annotation
+#
+# A driver whose net has no load (the unused carry outputs of full adders)
+# has no wire, so the extractor writes no net for it. Those are counted
+# apart, and every other driver must be annotated in full.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
+  fail "annotation report not understood"
+}
+set unloaded {}
+set missing {}
+set listed 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin eq {}} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq {}} {
+    fail "annotation report names an unknown driver $name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne {}} {
+    set loads [cell_pins $net input]
+    if {[get_property $pin is_port]} {
+      set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    lappend unloaded $name
+  } else {
+    lappend missing $name
+  }
+}
+if {$listed < $unannotated_count + $partial_count} {
+  fail "annotation report lists $listed of [expr {$unannotated_count + $partial_count}] drivers"
+}
+set report [open [file join $out_dir annotation.rpt] w]
+puts $report "top parasitics     $top_parasitics"
+puts $report "unannotated        [llength $missing]"
+puts $report "partially          $partial_count"
+puts $report "without load       [llength $unloaded]"
+foreach name $missing {
+  puts $report "missing $name"
+}
+foreach name $unloaded {
+  puts $report "unloaded $name"
+}
+close $report
+if {[llength $missing] > 0 || $partial_count > 0} {
+  fail "[llength $missing] driven nets without parasitics and $partial_count in part, first: [lrange $missing 0 4]"
+}
+
+# Interim top clock
+#
+# The placed top has no clock tree yet, so each clock pin of the top is one
+# net to thousands of sinks, which the timer would time as a wire of several
+# nanoseconds. Until the tree exists, the top's clock nets get no driver and
+# no transition at their sinks, and the partitions' own trees start from
+# there. The top's tree will balance its registers against those behind the
+# partitions' clock pins, so its registers get a net delay of the mean clock
+# arrival in the partitions, measured here on clocks of the SDC's names that
+# the SDC then replaces.
+set interim_latency {}
+if {$top_parasitics eq "estimated"} {
+  set ::skip_clock_driver 1
+  foreach name {clk ring_clk} {
+    set port [get_ports $name]
+    set sinks($name) [cell_pins [get_nets -of_objects $port] input]
+    set_assigned_delay -net -from $port -to $sinks($name) 0
+    set_assigned_transition 0 $sinks($name)
+    create_clock -name $name -period 10000 $port
+  }
+  set_propagated_clock [all_clocks]
+  foreach name {clk ring_clk} {
+    set latency [lindex [register_clock_arrival $name partitions] 0]
+    set top_sinks {}
+    foreach pin $sinks($name) {
+      if {![regexp {^u_part\d+/} [get_full_name $pin]]} {
+        lappend top_sinks $pin
+      }
+    }
+    set_assigned_delay -net -from [get_ports $name] -to $top_sinks $latency
+    lappend interim_latency $name [format %.1f $latency]
+  }
+}
+
+# Constraints
+set ::clock_tree_built 1
+set sdc [readable [setting SDC]]
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc: $message"
+}
+set_propagated_clock [all_clocks]
+
+# Corner summary
+proc violating_endpoints {side} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -slack_max -0.001 -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  return [dict size $ends]
+}
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+set summary [format "%-5s %-2s  setup wns %9.1f tns %12.1f ends %6d   hold wns %8.1f tns %10.1f ends %6d" \
+  $mode $corner $setup_wns $setup_tns [violating_endpoints max] $hold_wns $hold_tns [violating_endpoints min]]
+if {$interim_latency ne {}} {
+  append summary "\n$mode $corner  top clock nets ideal, top registers clocked at the partitions' mean arrival:"
+  foreach {name latency} $interim_latency {
+    append summary " $name $latency ps"
+  }
+}
+set report [open [file join $out_dir summary.rpt] w]
+puts $report $summary
+close $report
+puts $summary
+
+with_output_to_variable text {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+set report [open [file join $out_dir setup.rpt] w]
+puts $report $text
+close $report
+with_output_to_variable text {
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+set report [open [file join $out_dir hold.rpt] w]
+puts $report $text
+close $report
+with_output_to_variable text {
+  report_clock_latency -digits 1
+}
+set report [open [file join $out_dir clock.rpt] w]
+puts $report $text
+close $report
+
+# Partition pins
+#
+# For each data pin of each instance: the arrival, required time and slack
+# at the first cell pin inside the instance (an input's loads, an output's
+# driver), and the mean clock arrival at the instance's registers, against
+# which the partition's own budgets count.
+set report [open [file join $out_dir latency.tsv] w]
+puts $report "instance\tmean_clock_arrival\tregisters"
+foreach instance [concat $instances top] {
+  lassign [register_clock_arrival clk $instance] mean count
+  puts $report [format "%s\t%.2f\t%d" $instance $mean $count]
+}
+close $report
+
+proc property_or_dash {pin name} {
+  set value [get_property $pin $name]
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e20} {
+    return -
+  }
+  return [format %.2f $value]
+}
+
+set clock_pins {clk ring_clk}
+set report [open [file join $out_dir pins.tsv] w]
+puts $report "instance\tport\tdirection\tpin\tarrival_max\trequired_max\tslack_max\tarrival_min\trequired_min\tslack_min"
+foreach instance $instances {
+  foreach boundary [get_pins $instance/*] {
+    set port [get_property $boundary name]
+    if {$port in $clock_pins} {
+      continue
+    }
+    set direction [get_property $boundary direction]
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} [get_full_name $boundary]]]
+    if {$net eq {}} {
+      fail "$instance/$port has no net inside"
+    }
+    set inside [cell_pins $net $direction]
+    if {$inside eq {}} {
+      fail "$instance/$port reaches no cell inside"
+    }
+    if {$direction eq "input"} {
+      lappend input_loads($instance) {*}$inside
+    }
+    foreach pin $inside {
+      set values {}
+      foreach name {arrival_max required_max slack_max arrival_min required_min slack_min} {
+        lappend values [property_or_dash $pin $name]
+      }
+      puts $report [join [concat [list $instance $port $direction [get_full_name $pin]] $values] "\t"]
+    }
+  }
+}
+close $report
+
+# Instances
+#
+# Paths entering an instance pass one of its input pins and end inside, and
+# paths leaving it start inside and pass one of its output pins, so a path
+# that goes out through the top and back in counts as both. Paths inside
+# start and end on its cells without leaving it: they are found with the
+# cells behind its input pins disabled, which cuts every path from outside,
+# and those arcs are enabled again at once. A slack of "-" means that no
+# such path is timed.
+proc worst_path {side args} {
+  set worst {}
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+set report [open [file join $out_dir instances.tsv] w]
+set paths_report [open [file join $out_dir instance_paths.rpt] w]
+puts $report "instance\tclass\tside\tslack\tstartpoint\tendpoint"
+foreach instance $instances {
+  set cells [get_cells $instance/*]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin name] in $clock_pins} {
+      continue
+    }
+    switch [get_property $pin direction] {
+      input { lappend inputs $pin }
+      output { lappend outputs $pin }
+    }
+  }
+  foreach side {max min} {
+    foreach class {entering leaving inside} {
+      switch $class {
+        entering { set arguments [list -through $inputs -to $cells] }
+        leaving { set arguments [list -from $cells -through $outputs] }
+        inside { set arguments [list -from $cells -to $cells] }
+      }
+      if {$class eq "inside"} {
+        set_disable_timing $input_loads($instance)
+      }
+      set worst [worst_path $side {*}$arguments]
+      if {$side eq "max" && $class ne "inside"} {
+        with_output_to_variable text {
+          report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 {*}$arguments
+        }
+        puts $paths_report "$instance, worst setup path $class\n$text"
+      }
+      if {$class eq "inside"} {
+        unset_disable_timing $input_loads($instance)
+      }
+      if {$worst eq {}} {
+        puts $report "$instance\t$class\t$side\t-\t-\t-"
+        continue
+      }
+      lassign $worst slack start end
+      puts $report [format "%s\t%s\t%s\t%.1f\t%s\t%s" $instance $class $side $slack $start $end]
+    }
+  }
+}
+close $report
+close $paths_report
+
+puts "flat timing $mode $corner: [expr {[clock seconds] - $started}] s"
