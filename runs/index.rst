@@ -49,3 +49,13 @@ once the flow reaches global and detailed routing.
      - 0
      - 25,799 / 56.1%
      - :doc:`r1_partition_routed`
+   * - S1
+     - 40b7bb4
+     - whole sign-off of R1's layout
+     - +26.5
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 26
+     - 25,799 / 56.1%
+     - :doc:`s1_partition_signoff`

@@ -725,7 +725,9 @@ module mdet_part_tb;
         if (ring_low_edges >= 3 || (ring_rst_n && ring_high_edges <= 2)) begin
             if (ring_out_valid)
                 fail("ring_out_valid high while the ring is in reset");
-        end else if (ring_out_valid) begin
+        end else if (ring_out_valid && ring_rst_n) begin
+            // The ring's own reset acts two to three edges after the pin
+            // falls, and until then its outputs are not judged.
             if (!ring_outstanding)
                 fail($sformatf("ring beat %h with no frame outstanding", ring_out_data));
             ring_rx.push_back(ring_out_data);
