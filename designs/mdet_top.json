@@ -74,7 +74,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=ring",
-      "+test=enable"
+      "+test=enable",
+      "+test=bursts"
     ]
   },
   "spec": "doc/specification.rst",

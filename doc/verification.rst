@@ -52,7 +52,9 @@ Before any traffic a run writes ``lambda`` (from ``lambda.mem``) and sets bit
 0 of ``control`` in every node that needs it. The partition bench maps its
 local groups 0 to 7 to groups 3, 9, 15, 21, 27, 33, 39 and 45 of the vectors,
 which includes the short last group. It sends a marker before the first RE of
-every slot count, as the top does.
+every slot count, as the top does. The interface specification says that a
+marker's data, group, subcarrier and symbol are ignored, so the bench fills
+them at random unless a run names the group.
 
 Every ring access is checked in full. The returned header must carry hop 0,
 the same write bit and address, and the expected status. A read must return
@@ -113,7 +115,9 @@ Run               What it checks                                                
 ``slots``         slot 1 for half the groups written into the free bank, slot
                   2 held until marker 1 releases bank 0 (at most 4 beats may
                   enter the registered input first), slot 0 right after slot
-                  2 in the same bank
+                  2 in the same bank, and a marker 1 that names group 0
+                  (ready for slot 1) and reaches an idle engine but must give
+                  no result
 ``errors``        both error matrices with their flags and results, a skipped
                   beat, a beat of another slot count, a second matrix for a
                   ready group (with other content, so a write would show)
@@ -156,6 +160,11 @@ Run               What it checks                                                
                   ``re_count`` of every node during a core reset (status 2)
 ``enable``        as at the partition, with the partitions enabled and the top
                   not
+``bursts``        144 REs in a row for instance 1, so that its RE buffer stays
+                  full while the write pointer goes round a second time, and
+                  the matrices of groups 14 (slot 0) and 22 (slot 1) back to
+                  back into instance 6 while it reads bank 0 for group 6,
+                  with counters of the top and of both instances
 ================  ==============================================================  ==========================
 
 Figures
@@ -223,16 +232,83 @@ Egress depth                      top ``workload`` and ``backpressure``
                                   instance under stalls)
 ================================  ============================================
 
+Mutation check
+--------------
+
+The sign-off's mutation check draws single-bit faults in the RTL (an
+inverted or stuck operator, condition, constant or register, or a lost
+reset) and runs every run of the bench on each of them. A fault is caught
+when a run fails or hangs. Each level draws 30 faults over all modules and
+20 more in control logic, and the bars are 85% and 70%.
+
+=========  ===================  ===================
+Level      All modules          Control logic
+=========  ===================  ===================
+Partition  27 of 30             18 of 20
+Top        27 of 30             19 of 20
+=========  ===================  ===================
+
+Three survivors were answered with new stimulus. At the partition, a marker
+with random fields seldom named a group that was ready in its slot count's
+bank, so a marker taken as an RE went unseen (``slots`` now names one). At
+the top, no run filled an RE buffer across the same entry twice, and no run
+sent one instance two matrices of different slot counts back to back
+(``bursts`` does both).
+
+The other survivors change nothing that the specification defines at the
+ports. They stay listed here with the reason.
+
+=========  ==============================  ==============================================
+Level      Fault                           Why no run can fail
+=========  ==============================  ==============================================
+Partition  Loop of ``diag_recip`` ends at  Each division that runs the loop ends one
+           ``count == 0``                  cycle later with the same quotient, so a group
+                                           becomes ready about 24 cycles later. The
+                                           specification bounds no correction time, and
+                                           the interval and symbol figures keep their
+                                           margins.
+Partition  ``request_write`` of            The flag is loaded again by every core access
+           ``ring_node`` toggled by each   before its request rises, and the core side
+           ring register access            reads it only while that request is up.
+Partition  ``COLUMN_V`` arm of             The default arm only counts when
+           ``columns_done`` in             ``column_issue`` is 3 and ``column_layer`` 7,
+           ``group_correction`` falls to   and both are 0 in ``COLUMN_V`` because
+           the default arm                 ``COLUMN_IDLE`` clears them.
+Partition  ``last_pick`` of                Only the start of the round-robin search
+           ``group_correction`` moves in   moves, so pending groups are corrected in
+           a release cycle                 another order. The specification does not
+                                           define that order.
+Partition  ``v_write`` of                  ``v`` takes one word during reset, and every
+           ``group_correction`` resets to  column rewrites all 16 words of ``v`` before
+           1                               it reads them.
+Top        ``head_ready`` of               A marker releases every bank that its slot
+           ``series_ctrl`` ignores the     count does not own, and the top hands an
+           bank owner                      instance its matrices in order, so the bank of
+                                           an RE's slot count is owned by that count or
+                                           free while the RE waits at the head.
+Top        Bit 13 of the quotient mask of  The mask is ``2^W - 1`` with ``W`` = 16, 24 or
+           ``diag_recip`` stuck at 1       25, so bit 13 is always set.
+Top        Column take of ``series_ctrl``  Context B runs one vector over three of its
+           ignores ``busy[1]``             slots and is freed before the take cycle of
+                                           the next, so ``busy[1]`` is low at every
+                                           column take.
+Top        ``FINAL_SINR_WAIT`` arm loads   The ``dinv`` and ``inv_mu`` divisions also
+           ``sinr`` of                     write ``sinr``, but each layer's own SINR
+           ``group_correction`` in every   division rewrites it before the SINR word is
+           state                           written.
+=========  ==============================  ==============================================
+
 Notes and limits
 ----------------
 
 The run budgets are set so that all runs of one bench take less than 40
-seconds together. On the RTL the sign-off measured 2.4 seconds for the
-partition runs and 23.6 seconds for the top runs. The workload runs are therefore shorter than a slot: the
-partition sends 160 REs and the top one symbol. For the same reason the top's
-ring run reaches every register kind through some nodes rather than every
-register through every node, because a frame through nine nodes costs a few
-hundred core cycles.
+seconds together. On the RTL the sign-off measured 3.0 seconds for the
+partition runs and 23.8 seconds for the top runs, of which the top's
+``bursts`` run takes 1.8. The workload runs are therefore shorter than a
+slot: the partition sends 160 REs and the top one symbol. For the same reason
+the top's ring run reaches every register kind through some nodes rather than
+every register through every node, because a frame through nine nodes costs a
+few hundred core cycles.
 
 A Gram beat for a bank owned by another slot count may be taken by the
 registered input of the partition before ``gram_ready`` falls. The partition

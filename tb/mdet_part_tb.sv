@@ -552,11 +552,12 @@ module mdet_part_tb;
             send_gram_line(gram_mem[(slot * 46 + group) * 16 + beat], local_group, slot);
     endtask
 
-    task automatic send_marker(int slot);
+    // A marker's group, tag and data are random unless a group is given
+    task automatic send_marker(int slot, int local_group = -1);
         re_entry_t entry;
         entry.mark = 1'b1;
         entry.data = {8{$urandom}};
-        entry.grp = 6'($urandom);
+        entry.grp = (local_group < 0) ? 6'($urandom) : 6'(local_group);
         entry.sc = 12'($urandom);
         entry.sym = 4'($urandom);
         entry.slot = 2'(slot);
@@ -1285,7 +1286,11 @@ module mdet_part_tb;
                 early++;
         if (early > GRAM_SKID)
             fail($sformatf("%0d slot-2 beats taken while bank 0 was owned by slot 0", early));
-        send_marker(1);
+
+        // Marker 1 names group 0, which is ready in bank 1 for slot 1, and
+        // arrives while the engine is idle, so only the marker bit keeps it
+        // from being taken as an RE.
+        send_marker(1, 0);
         for (int k = 0; k < 2; k++)
             for (int l = 0; l < 4; l++)
                 send_re(re_line(1, PART_GROUPS[l], k), l);

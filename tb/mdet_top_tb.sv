@@ -1344,6 +1344,54 @@ module mdet_top_tb;
         check_counters(33, 16, 0, 32'h0);
     endtask
 
+    task automatic run_bursts();
+        longint results_before;
+        configure_all();
+
+        // Instance 1 is sent 144 REs in a row and takes one every 3 L
+        // cycles, so its RE buffer stays full while the write pointer goes
+        // round a second time.
+        send_matrix(0, 1);
+        send_matrix(0, 9);
+        for (int k = 0; k < 72; k++)
+            send_re(re_line(0, 1, k));
+        for (int k = 0; k < 72; k++)
+            send_re(re_line(0, 9, k));
+        wait_results(40000, "burst for instance 1");
+
+        // Instance 6 reads bank 0 for group 6 while the matrices of groups
+        // 14 (slot 0) and 22 (slot 1) reach it back to back. The last beat
+        // of group 14 can then wait for the bank port with a beat of the
+        // other slot count right behind it.
+        send_matrix(0, 6);
+        for (int k = 0; k < 24; k++)
+            send_re(re_line(0, 6, k));
+        results_before = results;
+        for (int waited = 0; results < results_before + 4; waited++) begin
+            @(posedge clk);
+            if (waited > 20000) begin
+                fail("no results of group 6 before its neighbours' matrices");
+                finish_bench();
+            end
+        end
+        send_matrix(0, 14);
+        send_matrix(1, 22);
+        for (int k = 0; k < 4; k++)
+            send_re(re_line(0, 14, k));
+        wait_results(30000, "group 14 behind a slot-1 matrix");
+        send_re(re_line(1, 22, 0));
+        send_re(re_line(1, 22, 1));
+        wait_results(30000, "slot 1 of group 22");
+
+        wait_cycles(20);
+        check_counters(174, 5, 0, 32'h0);
+        ring_check(2, REG_RECOUNT, 32'd144);
+        ring_check(2, REG_MXCOUNT, 32'd2);
+        ring_check(7, REG_RECOUNT, 32'd30);
+        ring_check(7, REG_MXCOUNT, 32'd3);
+        ring_check(7, REG_PART_ERRORS, 32'h0);
+    endtask
+
     //------------------------------------------------------------------
     // Main
 
@@ -1354,7 +1402,7 @@ module mdet_top_tb;
         void'($value$plusargs("test=%s", test_name));
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
-        if (!(test_name inside {"workload", "latency", "partial_band", "core_reset", "drops", "ring_reset", "backpressure", "ring", "enable"})) begin
+        if (!(test_name inside {"workload", "latency", "partial_band", "core_reset", "drops", "ring_reset", "backpressure", "ring", "enable", "bursts"})) begin
             fail($sformatf("unknown test %s", test_name));
             finish_bench();
         end
@@ -1445,6 +1493,15 @@ module mdet_top_tb;
         if (test_name == "enable") begin
             watchdog_cycles = 150000;
             run_enable();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin
+        while (!run_go) @(posedge clk);
+        if (test_name == "bursts") begin
+            watchdog_cycles = 150000;
+            run_bursts();
             run_done = 1'b1;
         end
     end
