@@ -68,6 +68,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source [file join $flow_dir $block macros.tcl]
 
+# Edge rows
+# Rows on the south and north edges put their rails and the rails' via stacks
+# half outside the die, and their M5 pads over the edge pins. We drop them
+# before the taps go in, so that the rails start and end inside the die.
+set edge_rows {}
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [dbu $edge_row_margin] || [$box yMax] > [dbu [expr {$core_height - $edge_row_margin}]]} {
+    lappend edge_rows $row
+  }
+}
+foreach row $edge_rows {
+  odb::dbRow_destroy $row
+}
+puts "[llength $edge_rows] edge rows removed, [llength [$block_db getRows]] left"
+
 # Taps and keep-outs, in RVT where the netlist has it
 set tap_flavour [expr {"R" in $flavours ? "R" : [lindex $flavours 0]}]
 set tap_cell ${tap_master}_$tap_flavour

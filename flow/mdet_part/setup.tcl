@@ -29,6 +29,9 @@ set height_base 1.08
 set height_step 2.16
 set width_step 0.432
 
+# Rows kept off the south and north edges, two rows each
+set edge_row_margin 0.54
+
 # Macros
 set bank_master fakeram_256x128
 set re_buffer_master fakeram7_64x256
