@@ -372,7 +372,10 @@ Data inputs are on the west edge and outputs on the east edge, both on M4.
 The ring and scan inputs are on the south edge and their outputs on the north
 edge, on M5. The clocks, resets and test controls enter at the west edge's
 midpoint. The grid has M1 and M2 rails and M5 and M6 straps, and the M6
-straps are the partition's power pins. Signals route on M2 to M6.
+straps are the partition's power pins. Signals route on M2 to M6. The two
+outermost rows at the south and north edges stay empty and no M6 strap runs
+within 5.4 um of those edges, so that no supply metal reaches past the die
+or over the ring and scan pins.
 
 Top
 ~~~

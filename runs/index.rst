@@ -59,3 +59,23 @@ once the flow reaches global and detailed routing.
      - 26
      - 25,799 / 56.1%
      - :doc:`s1_partition_signoff`
+   * - R2
+     - 40b7bb4
+     - partition rebuilt to GDS and views
+     - +20.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 (router)
+     - 25,799 / 56.1%
+     - :doc:`r2_partition_edges`
+   * - T1
+     - e9eeee1 (top netlist)
+     - top detailed route
+     - -732.7
+     - -206,969
+     - +11.9 (FF)
+     - 0
+     - 0 (router)
+     - 263,235 / die
+     - :doc:`r2_partition_edges`
