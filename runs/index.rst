@@ -77,5 +77,5 @@ once the flow reaches global and detailed routing.
      - +11.9 (FF)
      - 0
      - 0 (router)
-     - 263,235 / die
+     - 263,245 (die)
      - :doc:`r2_partition_edges`
