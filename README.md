@@ -56,11 +56,11 @@ Open (each with its figure in `signoff/pending` or the run records):
   the ring reset acted), which is mended but not yet re-run; the crossing
   entries are written but not yet judged; 26 DRC markers remain; and the run
   table of sign-off figures is not recorded yet.
-- The top routes globally with no overflow, but detailed routing stops at
-  667 violations at the partitions' edge pins, which the partition's
-  abstract covers with supply shapes. The top's RTL has since been changed
-  for timing (pin registers, registered merge readiness) and not laid out
-  again. No whole sign-off run of the top has been made.
+- The top routes with no overflow and no router violations (run T1, after
+  the partition's edge fix of run R2), but that run used the top netlist
+  from before its timing changes (pin registers, registered merge
+  readiness) and missed setup by 733 ps at SS. No whole sign-off run of the
+  top has been made.
 - Flat timing and the budget table ran once on the placed top with estimated
   wires; the rebudget they propose is not applied.
 - Six mutants survive at the partition (the bars are met), and the top's
