@@ -79,3 +79,13 @@ once the flow reaches global and detailed routing.
      - 0 (router)
      - 263,245 (die)
      - :doc:`r2_partition_edges`
+   * - T2
+     - b967846 (top netlist)
+     - top clock tree, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 263,245 (die)
+     - :doc:`t2_top_tree`
