@@ -81,11 +81,11 @@ once the flow reaches global and detailed routing.
      - :doc:`r2_partition_edges`
    * - T2
      - b967846 (top netlist)
-     - top clock tree, stopped
-     - not reached
-     - not reached
-     - not reached
-     - not routed
+     - top global route, stopped
+     - -101.4
+     - -4,668
+     - +7.9 (FF)
+     - 6 edges
      - not routed
      - 263,245 (die)
      - :doc:`t2_top_tree`

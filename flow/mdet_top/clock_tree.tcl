@@ -63,6 +63,25 @@ set report [open [file join $dir trunk.rpt] w]
 puts $report [format "trunk at y %.3f um, root at x %.3f, taps at x %.3f and %.3f" [um $trunk_y] $trunk_tap_inset \
   [expr {2 * $trunk_tap_inset}] [um [expr {[$column xMax] + [dbu $trunk_tap_inset]}]]]
 puts $report "sinks: [dict get $sinks west] west (partitions included), [dict get $sinks east] east"
+
+# Clock gates under the taps
+# The tree builder leaves the net behind a clock gate as it stands unless
+# that net is named, and then delays the whole tap to meet the gated flops
+# (the result port register's gate made the east tree 47 cells deep). Each
+# gate's output therefore gets its own tree first, and the taps' trees come
+# in a second call, which reaches each gate early by that tree's latency.
+# Built in one call, the gate counted as a plain sink and its flops were
+# clocked about 190 ps late.
+set gated_nets {}
+foreach tap [list $west_tap $east_tap] {
+  lassign [clock_sinks_under $tap] flops partitions gates
+  foreach gate $gates {
+    set gated_net [[output_iterm $gate] getNet]
+    lappend gated_nets $gated_net
+    set gated_flops [llength [lindex [clock_sinks_under $gate] 0]]
+    puts $report "gate [$gate getName] under [$tap getName]: $gated_flops flops on [$gated_net getName]"
+  }
+}
 close $report
 detailed_placement
 
@@ -75,10 +94,14 @@ set buffers {}
 foreach size $clock_buffer_sizes {
   lappend buffers ${size}_ASAP7_75t_$flavour
 }
-set tree_nets [list [[output_iterm $west_tap] getNet] [[output_iterm $east_tap] getNet] [port_net ring_clk]]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $buffers -root_buf ${clock_root_buffer}_ASAP7_75t_$flavour \
+set tree_options [list -buf_list $buffers -root_buf ${clock_root_buffer}_ASAP7_75t_$flavour \
   -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew]
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+}
+set tree_nets [list [[output_iterm $west_tap] getNet] [[output_iterm $east_tap] getNet] [port_net ring_clk]]
+clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -193,10 +193,12 @@ proc report_clock_tree_balance {dir label} {
   }
 }
 
-# Clock pins of flops and partitions under a buffer of the tree
+# Clock pins of flops and partitions under a buffer of the tree, through
+# buffers and clock gates, and the gates passed on the way
 proc clock_sinks_under {buffer} {
   set flops {}
   set partitions {}
+  set gates {}
   set nets [list [[output_iterm $buffer] getNet]]
   while {[llength $nets] > 0} {
     set next {}
@@ -211,6 +213,9 @@ proc clock_sinks_under {buffer} {
           lappend partitions $name
         } elseif {[is_buffer $inst]} {
           lappend next [[output_iterm $inst] getNet]
+        } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend gates $inst
+          lappend next [[output_iterm $inst] getNet]
         } elseif {[is_flop $inst]} {
           lappend flops $name
         }
@@ -218,7 +223,7 @@ proc clock_sinks_under {buffer} {
     }
     set nets $next
   }
-  return [list $flops $partitions]
+  return [list $flops $partitions $gates]
 }
 
 # Late clock arrivals (ps) at clock pins given by name. Names are matched
