@@ -89,3 +89,13 @@ once the flow reaches global and detailed routing.
      - not routed
      - 263,245 (die)
      - :doc:`t2_top_tree`
+   * - S2
+     - 0a20181
+     - whole sign-off of R2's layout
+     - +29.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 34
+     - 25,799 / 55.9%
+     - :doc:`s2_partition_signoff`
