@@ -14,13 +14,13 @@ results: 24 SRAMs in all.
 *`mdet_part` after detailed routing (run R1), 197.4 x 130.7 um, drawn by
 `flow/picture.tcl` from the final DEF.*
 
-**Status: not signed off.** The figures below come from commit 40b7bb4
-unless a row names another.
+**Status: not signed off.** The figures below come from commit cd06d60 (runs S2
+and T2 and the benches) unless a row names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 904 ps | +26.5 ps slack, routed partition | S1, whole sign-off run |
-| Hold at SS / FF | >= 0 | +25.5 / +8.1 ps, routed partition | S1 |
+| Core clock, setup, worst corner | 904 ps | +29.8 ps slack, routed partition | S2, whole sign-off run |
+| Hold, worst corner | >= 0 | +8.8 ps, routed partition | S2 |
 | RE interval, partition | <= 96 cycles | 63 | partition bench, `workload` |
 | Symbol time, top | <= 42,535 cycles | 39,461 | top bench, `workload` |
 | Latency, partition | <= 180 cycles | 130 | partition bench, `latency` |
@@ -28,8 +28,8 @@ unless a row names another.
 | SLVT share | <= 25% per level | 3.9% partition, 4.0% top with partitions | `make check-vt-part`, `check-vt-top` |
 | Partition outline | ~1.5:1, 53% | 197.4 x 130.7 um, 1.51:1, 53.0% at floorplan | floorplan stage, run P2 |
 | Cells, partition / top | 52,000 / 28,000 planned | 56,816 / 36,820 after synthesis | synthesis of e9eeee1 / b967846 |
-| Static IR drop | 0.75% / 2.25% | partition passes (S1); top not run | S1 |
-| Power, partition workload | | 51.5 mW | S1 |
+| Static IR drop | 0.75% / 2.25% | partition passes; top not run | S2 |
+| Power, partition workload | | 51.2 mW | S2 |
 | Flat timing, both levels | setup and hold met | -351 ps setup at SS (placed top, estimated wires, old merge) | flat run of 989b139 |
 
 ## What is closed and what is open
@@ -51,20 +51,18 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- The partition's whole sign-off run (S1) passed 25 checks. Its gate-level
-  runs failed on a bench fault (the ring's power-up outputs were judged before
-  the ring reset acted), which is mended but not yet re-run; the crossing
-  entries are written but not yet judged; 26 DRC markers remain; and the run
-  table of sign-off figures is not recorded yet.
-- The top routes with no overflow and no router violations (run T1, after
-  the partition's edge fix of run R2), but that run used the top netlist
-  from before its timing changes (pin registers, registered merge
-  readiness) and missed setup by 733 ps at SS. No whole sign-off run of the
-  top has been made.
+- The partition's whole sign-off run (S2) ends SIGNOFF OPEN: 27 checks pass
+  and DRC has 34 markers in its sampled windows, 32 of them M4 spacing at
+  the mirrored bank's pin edge.
+- The top routed with no violations on its earlier netlist (run T1, after
+  the partition's edge fix of run R2). On the current netlist, with
+  registered pins and merge readiness, its clock tree balances but global
+  routing leaves 6 edges over capacity and setup misses by 101 ps at SS
+  (run T2). No whole sign-off run of the top has been made.
 - Flat timing and the budget table ran once on the placed top with estimated
   wires; the rebudget they propose is not applied.
-- Six mutants survive at the partition (the bars are met), and the top's
-  mutant run has not been judged.
+- Mutant survivors at both levels (bars met) are listed with the reason
+  why no port shows them.
 - The RTL is not frozen yet.
 
 ## Building
