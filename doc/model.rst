@@ -155,7 +155,7 @@ Tests
 
    python3 -m pytest model/test_model.py
 
-runs in about 20 s. It checks the ``rnd`` and ``sat`` helpers at their edges,
+runs in about 20 s. It checks ``rnd`` and ``sat`` at their edges,
 the word and beat packing, the reciprocal limits, the SINR field against
 every code and at its limits, the error flags, the dealing, drop and
 matrix-in-full rules, every line of the committed vectors against the model,
