@@ -172,5 +172,5 @@ bound per matrix of 8 to 24 LSB, against observed errors of at most 7.6 LSB.
 The same bound, carried through ``v = lambda w`` and ``B = u - v``, limits
 ``mu``, ``I``, ``N``, the SINR field and ``x``. A bound that wide cannot see a
 bias, so the mean error of ``xhat`` must also stay within 0.1 LSB. Rounding
-by truncation instead of half up breaks this, as well as the helper tests and
+by truncation instead of half up breaks this, as well as the tests of ``rnd`` and
 the committed vectors.
