@@ -7,6 +7,13 @@ load_top_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block_db [ord::get_db_block]
 
+# Egress band edge
+set first_part [[lindex [part_instances] 0] getBBox]
+set last_part [[lindex [part_instances] end] getBBox]
+set column_east [um [$first_part xMax]]
+create_blockage -region [list $column_east [um [$first_part yMin]] [expr {$column_east + $egress_edge_width}] \
+  [um [$last_part yMax]]] -max_density $egress_edge_density
+
 # Timing-driven placement
 buffer_ports
 global_placement -timing_driven -density $placement_density

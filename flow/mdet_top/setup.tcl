@@ -91,3 +91,9 @@ set max_scan_enable_fanout 64
 # counters and the core reset's buffers over hundreds of um and lost about
 # 300 ps of setup.
 set placement_density 0.6
+
+# The egress cells packed against the partitions' det pins at up to 95 %
+# in 2 x 4 um windows, and the router ran out of vertical tracks there. The
+# band's first 8.64 um east of the column is held to 40 %.
+set egress_edge_width 8.64
+set egress_edge_density 40

@@ -44,7 +44,7 @@ Closed:
   partition placed, routed, streamed to GDS and characterized, meeting setup
   and hold at every corner in both modes, with LVS, IR drop, power and
   electrical checks passing in its whole sign-off run.
-- The top's floorplan, placement, clock tree and global route.
+- The top's floorplan and placement, and its clock tree.
 - Own checks: scan shift through every chain of the partition, the
   four-state reset check, the SLVT share, the floorplan checks of both
   levels, flat timing and the budget table.
