@@ -43,3 +43,22 @@ lower placement density each left 2 to 5 edges over elsewhere, and were
 not kept. The remaining setup misses are the scan ports in function mode
 against their 450 ps budgets and the ingress stages into the partitions'
 inputs, whose view setup is 175 ps.
+
+A follow-up read of the congestion map placed the crowding in 2 x 4 um
+windows at x = 219 um, where the egress cells reach 81 to 95% density
+against a band average of about 20%, bunched against the column beside the
+flipped instances' det pins, and where the M7 strap pair at x = 218.0 and
+219.6 um takes vertical tracks with its via stacks. A density cap of 40% on
+an 8.64 um strip next to the column and 80% on the rest of the band, held
+during global placement only, cleared the east band (run 3 below) and left
+one edge over at the mirror spot in the west band, by the Gram pins. The
+caps are not in the flow yet: the detailed placer treats a blockage with a
+maximum density as hard, so the caps must be removed before it runs.
+
+=============================  =========  ========  ========
+Global route                   Baseline   Run 1     Run 3
+=============================  =========  ========  ========
+Edges over capacity            6          1         1 (west)
+Setup at SS, func (ps)         -101.4     -80.4     -68.8
+Setup at FF, func (ps)         +126.4     +143.2    +179.9
+=============================  =========  ========  ========
