@@ -99,3 +99,13 @@ once the flow reaches global and detailed routing.
      - 34
      - 25,799 / 55.9%
      - :doc:`s2_partition_signoff`
+   * - R3
+     - 0a20181
+     - partition rebuilt, router from M2
+     - +30.7
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 32 (sampled)
+     - 25,799 / 55.9%
+     - :doc:`r3_partition_drc`

@@ -9,8 +9,10 @@
 # climb to them and shorted there once the edge rows had gone.
 set layer_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.20 M6 0.15}
 
-# Detailed routing
-set route_bottom_layer M1
+# Detailed routing. The router starts at M2, because with M1 open it laid M1
+# jogs across the cells' short pin stubs and so widened M1 around their V0
+# cuts, which the kit's DRC deck rejects (V0.M1.AUX.3).
+set route_bottom_layer M2
 set route_top_layer M6
 
 # Fill
