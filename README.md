@@ -52,8 +52,10 @@ Closed:
 Open (each with its figure in `signoff/pending` or the run records):
 
 - The partition's whole sign-off run (S2) ends SIGNOFF OPEN: 27 checks pass
-  and DRC has 34 markers in its sampled windows, 32 of them M4 spacing at
-  the mirrored bank's pin edge.
+  and DRC has 34 markers in its sampled windows. The 32 M4 spacing markers
+  come from the kit's 256x128 SRAM abstract, whose pins end 24 nm from its
+  own supply straps; the 2 V0 markers are mended in the flow (run R3) but
+  not yet judged by a whole run.
 - The top routed with no violations on its earlier netlist (run T1, after
   the partition's edge fix of run R2). On the current netlist, with
   registered pins and merge readiness, its clock tree balances but global
