@@ -48,23 +48,13 @@ def main():
         sys.exit(f"expected one top cell, found {len(top)}")
     top = top[0]
 
-    # The SRAM models' cells are empty after the DEF, so each takes the
-    # geometry of its own LEF, read alone
-    lef_options = technology.load_layout_options
-    lef_config = lef_options.lefdef_config
-    lef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-    lef_options.lefdef_config = lef_config
-    for name in macros:
-        cell = layout.cell(name)
-        if cell is None:
-            continue
-        drawn = db.Layout()
-        drawn.read(os.path.join(lef_dir, name + ".lef"), lef_options)
-        source = drawn.cell(name)
-        if source is None or source.bbox().empty():
-            sys.exit(f"{name}.lef gave no geometry")
-        cell.clear()
-        cell.copy_tree(source)
+    # The kit ships no layout for the SRAM models. Their cells stay empty,
+    # as black boxes that the decks take by their LEF pins. Drawing them from
+    # the abstract would turn its pin and obstruction shapes into metal that
+    # breaks M4 spacing inside the macro.
+    drawn = [name for name in macros if layout.cell(name) is not None and not layout.cell(name).is_empty()]
+    if drawn:
+        sys.exit(f"SRAM cells with shapes after the DEF: {' '.join(drawn)}")
 
     # Every placed master must have shapes, or the GDS would miss it
     empty = []
@@ -73,14 +63,16 @@ def main():
         used.add(instance.cell_index)
     for index in sorted(used):
         cell = layout.cell(index)
+        if cell.name in macros:
+            continue
         if cell.is_empty() or cell.bbox().empty():
             empty.append(cell.name)
     if empty:
         sys.exit(f"{len(empty)} cells have no layout: {' '.join(sorted(empty)[:10])}")
 
-    from_lef = [name for name in macros if layout.cell(name) is not None]
+    black_boxes = [name for name in macros if layout.cell(name) is not None]
     print(f"top {top.name}, {len(used)} masters, {top.child_instances()} instances")
-    print(f"macros drawn from LEF: {' '.join(from_lef) or 'none'}")
+    print(f"macros left as black boxes: {' '.join(black_boxes) or 'none'}")
     layout.write(args.out)
     print(f"wrote {args.out}")
 
