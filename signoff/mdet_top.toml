@@ -1,4 +1,6 @@
-include = "signoff/mdet_top.limits.toml"
+# The bump feed points are written by the top's floorplan stage
+include = ["signoff/mdet_top.limits.toml", "build/mdet_top/floorplan/power_sources.toml"]
+patience = 3
 design = "designs/mdet_top.json"
 
 [files]

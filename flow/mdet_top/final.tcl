@@ -9,7 +9,7 @@ foreach name {summary.rpt clock.rpt clock_balance.rpt partition_paths.rpt partit
 
 read_libraries {SS FF}
 read_partition_views
-read_db [file join $build_dir route $block.odb]
+read_db [file join $build_dir eco $block.odb]
 
 # Fill, without decap, which can break spacing to routed wires. Each
 # flavour's implant needs its own fillers.

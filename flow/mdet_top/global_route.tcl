@@ -19,12 +19,16 @@ global_route -verbose -congestion_report_file [file join $dir congestion.rpt]
 estimate_parasitics -global_routing
 report_corner_timing $dir routed
 
-# Repair on global routes, with the scan enable freed as after the tree
+# Repair on global routes, with the scan enable freed as after the tree.
+# Hold is left to the ECO stage on extracted wires. The global routes put
+# the west tree's flops 80 ps behind the east's on average, where placement
+# estimates had them within 10 ps, and hold repair on them hung chains of up
+# to 18 buffers on input pins. Once extracted, those pins had 157 ps of hold
+# slack and had lost 300 ps of setup.
 unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -verbose -end_incremental -congestion_report_file [file join $dir congestion.rpt]
@@ -39,13 +43,6 @@ set problems [concat [require_constrained $dir] [macro_problems] [supply_problem
                 [report_partition_paths $dir func]]
 
 read_shift_constraints
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -verbose -end_incremental -congestion_report_file [file join $dir congestion.rpt]
-
-estimate_parasitics -global_routing
 report_corner_timing $dir shift
 report_stage_area $dir
 report_utilization $dir

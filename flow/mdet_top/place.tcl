@@ -7,16 +7,20 @@ load_top_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block_db [ord::get_db_block]
 
-# Egress band edge
+# Egress band edge, capped during global placement only. The detailed
+# placer treats a capped blockage as hard, and the edge rows under it are
+# fixed, so the cap is destroyed before it runs.
 set first_part [[lindex [part_instances] 0] getBBox]
 set last_part [[lindex [part_instances] end] getBBox]
 set column_east [um [$first_part xMax]]
-create_blockage -region [list $column_east [um [$first_part yMin]] [expr {$column_east + $egress_edge_width}] \
-  [um [$last_part yMax]]] -max_density $egress_edge_density
+set egress_cap [create_blockage -region [list $column_east [um [$first_part yMin]] [expr {$column_east + $egress_edge_width}] \
+  [um [$last_part yMax]]] -max_density $egress_edge_density]
 
 # Timing-driven placement
 buffer_ports
 global_placement -timing_driven -density $placement_density
+
+odb::dbBlockage_destroy $egress_cap
 
 source [file join $flow_dir $block scan_stitch.tcl]
 

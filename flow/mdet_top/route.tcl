@@ -8,7 +8,7 @@
 set layer_adjustments {M2 0.10 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 
 # Detailed routing
-set route_bottom_layer M1
+set route_bottom_layer M2
 set route_top_layer M7
 set route_time_limit 3600
 

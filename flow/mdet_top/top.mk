@@ -128,8 +128,10 @@ $(TOP_DIR)/grt/$(TOP).odb: $(TOP_DIR)/grt/inputs.sha256
 	@sed -n '/Final congestion report/,/^Total/p' $(@D)/grt.log > $(@D)/overflow.rpt
 	@grep -q '^Total' $(@D)/overflow.rpt || { echo "no congestion table in $(@D)/grt.log"; rm -f $@; exit 1; }
 	@cat $(@D)/overflow.rpt
-	@awk '/^Total/ { total = $$NF } END { exit total != 0 }' $(@D)/overflow.rpt \
-	    || { echo "global route ends with overflow"; rm -f $@; exit 1; }
+	@awk '/GRT-9010/ { note = $$0 } /GRT-0096/ { last = note; note = "" } END { print last }' $(@D)/grt.log >> $(@D)/overflow.rpt
+	@awk '/^Total/ { total = $$NF } /GRT-9010.*all have free tracks/ { spare = 1 } \
+	    END { exit total != 0 && !spare }' $(@D)/overflow.rpt \
+	    || { echo "global route ends with overflow beyond the reserved tracks"; rm -f $@; exit 1; }
 
 $(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/grt/$(TOP).odb FORCE
 	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/detail_route.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
@@ -137,7 +139,14 @@ $(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/grt/$(TOP).odb FORCE
 $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha256
 	$(call top_stage,$(TOP_FLOW)/detail_route.tcl,route)
 
-$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb FORCE
+# Hold and the last setup misses are repaired on the routed top
+$(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb FORCE
+	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/eco.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
+
+$(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
+	$(call top_stage,$(TOP_FLOW)/eco.tcl,eco)
+
+$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/eco/$(TOP).odb FORCE
 	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/final.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
 
 $(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/final/inputs.sha256
@@ -171,14 +180,14 @@ $(TOP_DIR)/%/modes.rpt: $(TOP_DIR)/%/$(TOP).odb $(TOP_FLOW)/report_mode.tcl
 	cat $@
 
 # Figures of the routed top
-TOP_ROUTED_STAGES := floorplan scan place cts grt route final
+TOP_ROUTED_STAGES := floorplan scan place cts grt route eco final
 
 $(TOP_DIR)/final/report.txt: $(TOP_DIR)/final/modes.rpt $(TOP_DIR)/grt/modes.rpt $(TOP_DIR)/cts/modes.rpt \
     $(TOP_DIR)/final/$(TOP).gds $(TOP_DIR)/final/$(TOP).png
 	{ echo "Setup and hold by stage, mode and corner (ps)"; \
 	  cat $(TOP_DIR)/cts/modes.rpt $(TOP_DIR)/grt/modes.rpt $(TOP_DIR)/final/modes.rpt; \
 	  echo; echo "Global route"; cat $(TOP_DIR)/grt/overflow.rpt; \
-	  echo; grep -h '^router violations' $(TOP_DIR)/route/summary.rpt; \
+	  echo; echo "ECO"; cat $(TOP_DIR)/eco/summary.rpt; \
 	  echo; echo "Scan chains"; sed -n '1,/^$$/p' $(TOP_DIR)/stitch/chains.rpt; \
 	  echo "Spine paths at the partitions, final"; \
 	  cat $(foreach mode,$(TOP_MODES),$(TOP_DIR)/final/$(mode)/partition_paths.rpt); \

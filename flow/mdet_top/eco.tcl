@@ -1,0 +1,114 @@
+# Repair on the routed top with extracted wires, rerouting only what the
+# repair touched
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join $flow_dir scan.tcl]
+source [file join $flow_dir $block procs.tcl]
+source [file join $flow_dir $block clock.tcl]
+source [file join $flow_dir $block route.tcl]
+set dir [stage_dir eco]
+foreach name {summary.rpt clock.rpt clock_balance.rpt partition_paths.rpt partition_paths_full.rpt drc.rpt} {
+  file delete [file join $dir $name]
+}
+
+load_clocked_top_stage route {SS FF} extracted
+set_routing_layers -signal $signal_layers -clock $clock_routing_layers
+set block_db [ord::get_db_block]
+report_corner_timing $dir routed
+
+# Each net's pins and each cell's master and place, to find what changed
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set pins_before [net_pins]
+set places_before [cell_places]
+
+# Function mode, with the scan enable freed as in the earlier stages
+unset_case_analysis [get_ports $scan_enable_port]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+report_corner_timing $dir "repaired func"
+
+# Shift mode takes its inputs at 0 ps and needs hold repair of its own
+read_shift_constraints
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells changed master or place, lose
+# their wires and are routed again
+set touched [dict create]
+dict for {name names} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+    dict set touched $name 1
+  }
+}
+set changed_cells 0
+dict for {name place} [cell_places] {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [[$block_db findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rewired 0
+foreach name [dict keys $touched] {
+  set wire [[$block_db findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+set summary [open [file join $dir summary.rpt] a]
+puts $summary "changed or new cells: $changed_cells, touched nets: [dict size $touched], wires removed: $rewired"
+close $summary
+global_route -end_incremental -verbose
+
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -droute_time_limit $route_time_limit -output_drc [file join $dir drc.rpt] -verbose 1
+save_stage eco
+write_def [file join $dir $block.def]
+
+set violations [router_violations [file join $dir drc.rpt]]
+if {$violations > 0} {
+  error "detailed routing left $violations violations, listed in [file join $dir drc.rpt]"
+}
+
+# The session is in shift mode by now; both modes are timed again on the
+# new wires, one a session, by the stage's mode reports
+read_extracted_parasitics [file join $dir $block.spef]
+report_corner_timing $dir "eco shift"
+report_utilization $dir
+set problems [concat [require_constrained $dir] [supply_problems] [scan_enable_problems $dir]]
+
+foreach problem $problems {
+  puts "Error: $problem"
+}
+if {[llength $problems] > 0} {
+  error "eco: [llength $problems] problem(s)"
+}
