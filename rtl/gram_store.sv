@@ -101,8 +101,18 @@ module gram_store (
         end
     end
 
+    // The checks below start at the first reset, since the state before it
+    // is arbitrary
+    logic checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!reset) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset && checks_armed) begin
             assert (held_empty == !held_valid) else $error("beat holding flags disagree");
         end
     end

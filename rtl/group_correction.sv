@@ -390,8 +390,18 @@ module group_correction
     end
     assign access_bank = bank;
 
+    // The checks below start at the first reset, since the state before it
+    // is arbitrary
+    logic checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!reset) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset && checks_armed) begin
             assert (access_write == (state inside {DINV_WRITE_LOW, DINV_WRITE_HIGH, WRITE_INV_MU, WRITE_SINR}))
                 else $error("correction write flag out of step with state %0d", state);
         end

@@ -134,10 +134,20 @@ module mac_column
         .clk(clk), .a(operand_a[3]), .b(operand_b[3]), .product(product_ir)
     );
 
+    // The checks below start at the first reset, since the state before it
+    // is arbitrary
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // The first product reads t0, which the t0 unit writes one element a
     // cycle with no spare cycle before the first read of each element.
     always_ff @(posedge clk) begin
-        if (!reset && running && product == 2'd1) begin
+        if (!reset && checks_armed && running && product == 2'd1) begin
             assert (!t0_pending[ctx][element])
                 else $error("column %0d reads t0(%0d) before it is written", COLUMN, element);
         end

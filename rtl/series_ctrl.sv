@@ -188,11 +188,21 @@ module series_ctrl
     assign reserve = take_re;
     assign unit_taken = take_unit;
 
+    // The checks below start at the first reset, since the state before it
+    // is arbitrary
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // A context frees itself when its last row leaves the scale unit, two
     // cycles ahead of its next take at four columns (take cycle 8). A finish
     // in or after the take cycle would skip the take and halve the rate.
     always_ff @(posedge clk) begin
-        if (!reset && take_slot) begin
+        if (!reset && checks_armed && take_slot) begin
             assert (!(busy[target] && started[target] == 2'd3))
                 else $error("take of context %0d while its vector is still busy", target);
         end
