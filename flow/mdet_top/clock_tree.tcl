@@ -110,33 +110,7 @@ report_tap_arrivals $dir built
 # The two trees are balanced apart. The earlier one gets delay buffers
 # ahead of its tap until the mean arrivals of the top's flops under each
 # tap agree within half a buffer.
-set pad_master [[ord::get_db] findMaster ${clock_pad_buffer}_ASAP7_75t_$flavour]
-set padding 0
-for {set round 0} {$round < $clock_pad_limit} {incr round} {
-  set west_mean [mean_flop_arrival $west_tap]
-  set east_mean [mean_flop_arrival $east_tap]
-  set gap [expr {$west_mean - $east_mean}]
-  if {abs($gap) < $clock_pad_step / 2.0} {
-    break
-  }
-  set early [expr {$gap > 0 ? $east_tap : $west_tap}]
-  set tap_input [input_iterm $early A]
-  set pad [odb::dbInst_create $block_db $pad_master clock_trunk_pad_$padding]
-  set pad_net [odb::dbNet_create $block_db clock_trunk_pad_$padding]
-  $pad_net setSigType CLOCK
-  [input_iterm $pad A] connect [$tap_input getNet]
-  [output_iterm $pad] connect $pad_net
-  $tap_input disconnect
-  $tap_input connect $pad_net
-  lassign [$early getLocation] x y
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-  incr padding
-  estimate_parasitics -placement
-}
-if {$round == $clock_pad_limit} {
-  error "the trees under the trunk taps still differ by [format %.1f $gap] ps after $padding delay buffers"
-}
+set padding [balance_taps $west_tap $east_tap placement]
 global_connect
 detailed_placement
 estimate_parasitics -placement

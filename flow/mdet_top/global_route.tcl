@@ -4,7 +4,7 @@ source [file join $flow_dir $block procs.tcl]
 source [file join $flow_dir $block clock.tcl]
 source [file join $flow_dir $block route.tcl]
 set dir [stage_dir grt]
-foreach name {summary.rpt clock.rpt clock_balance.rpt partition_paths.rpt partition_paths_full.rpt} {
+foreach name {summary.rpt clock.rpt clock_balance.rpt partition_paths.rpt partition_paths_full.rpt trunk.rpt} {
   file delete [file join $dir $name]
 }
 
@@ -18,6 +18,16 @@ report_corner_timing $dir placed
 global_route -verbose -congestion_report_file [file join $dir congestion.rpt]
 estimate_parasitics -global_routing
 report_corner_timing $dir routed
+
+# The trunk taps again, on global routes. Balanced on placement estimates,
+# the west tree's flops were 79 ps behind the east's at SS on global routes
+# and 89 ps once extracted, and the delay buffers then needed at FF for hold
+# on the input pins cost their setup at SS.
+set block_db [ord::get_db_block]
+set padding [balance_taps [$block_db findInst clock_trunk_west] [$block_db findInst clock_trunk_east] global_routing]
+global_connect
+report_tap_arrivals $dir "balanced on global routes with $padding more delay buffers"
+report_corner_timing $dir "taps balanced"
 
 # Repair on global routes, with the scan enable freed as after the tree.
 # Hold is left to the ECO stage on extracted wires. The global routes put

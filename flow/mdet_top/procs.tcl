@@ -271,3 +271,46 @@ proc report_tap_arrivals {dir label} {
   }
   close $report
 }
+
+# Delay buffers ahead of the earlier trunk tap, until the mean arrivals of
+# the top's flops under the two taps agree within half a buffer. The
+# parasitics are estimated from the placement, or from global routes, which
+# are then updated for each new buffer.
+proc balance_taps {west_tap east_tap parasitics} {
+  set block_db [ord::get_db_block]
+  set flavour [lindex [split [[$west_tap getMaster] getName] _] end]
+  set pad_master [[ord::get_db] findMaster ${::clock_pad_buffer}_ASAP7_75t_$flavour]
+  set first 0
+  while {[$block_db findInst clock_trunk_pad_$first] ne "NULL"} {
+    incr first
+  }
+  set padding 0
+  for {set round 0} {$round < $::clock_pad_limit} {incr round} {
+    set gap [expr {[mean_flop_arrival $west_tap] - [mean_flop_arrival $east_tap]}]
+    if {abs($gap) < $::clock_pad_step / 2.0} {
+      return $padding
+    }
+    set early [expr {$gap > 0 ? $east_tap : $west_tap}]
+    if {$parasitics eq "global_routing"} {
+      global_route -start_incremental
+    }
+    set name clock_trunk_pad_[expr {$first + $padding}]
+    set tap_input [input_iterm $early A]
+    set pad [odb::dbInst_create $block_db $pad_master $name]
+    set pad_net [odb::dbNet_create $block_db $name]
+    $pad_net setSigType CLOCK
+    [input_iterm $pad A] connect [$tap_input getNet]
+    [output_iterm $pad] connect $pad_net
+    $tap_input disconnect
+    $tap_input connect $pad_net
+    lassign [$early getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    incr padding
+    if {$parasitics eq "global_routing"} {
+      global_route -end_incremental
+    }
+    estimate_parasitics -$parasitics
+  }
+  error "the trees under the trunk taps still differ by [format %.1f $gap] ps after $padding delay buffers"
+}
