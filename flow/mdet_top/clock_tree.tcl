@@ -29,7 +29,7 @@ set block_db [ord::get_db_block]
 
 proc trunk_buffer {name input x y} {
   set buffer [odb::dbInst_create $::block_db $::trunk_master $name]
-  set net [odb::dbNet_create $::block_db $name]
+  set net [odb::dbNet_create $::block_db ${name}_out]
   $net setSigType CLOCK
   [input_iterm $buffer A] connect $input
   [output_iterm $buffer] connect $net

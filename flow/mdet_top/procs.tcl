@@ -297,7 +297,7 @@ proc balance_taps {west_tap east_tap parasitics} {
     set name clock_trunk_pad_[expr {$first + $padding}]
     set tap_input [input_iterm $early A]
     set pad [odb::dbInst_create $block_db $pad_master $name]
-    set pad_net [odb::dbNet_create $block_db $name]
+    set pad_net [odb::dbNet_create $block_db ${name}_out]
     $pad_net setSigType CLOCK
     [input_iterm $pad A] connect [$tap_input getNet]
     [output_iterm $pad] connect $pad_net
