@@ -9,11 +9,11 @@ SLVT_LIMIT_PCT ?= 25
 MACRO_MODELS := tests/models/fakeram7_64x256.sv $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 CHECK_CASES := tests/cases/checks
 
-.PHONY: check-scan-part check-vt-part check-vt-top check-reset-part check-reset-top
+.PHONY: check-scan-part check-scan-top check-vt-part check-vt-top check-reset-part check-reset-top
 
-# $(call expect_failure,log,exit status,pattern,what): the bad case must end
+# $(call expect_rejection,log,exit status,pattern,what): the bad case must end
 # with exit 1, must not have failed to run, and must fail for its own reason
-define expect_failure
+define expect_rejection
 	grep '^FAIL' $(1) || true; \
 	if [ $(2) -eq 1 ] && grep -q $(3) $(1) && ! grep -q 'could not run' $(1); then \
 	    echo "$(4) rejects its bad case, as it must"; \
@@ -47,7 +47,51 @@ check-scan-part: $(SCAN_DIR)/$(PART).v
 	sed -f $(SCAN_BAD) $< > $(SCAN_DIR)/bad/$(PART).v
 	@! cmp -s $< $(SCAN_DIR)/bad/$(PART).v || { echo "$(SCAN_BAD) changed nothing"; exit 1; }
 	@$(SCAN_SHIFT) --netlist $(SCAN_DIR)/bad/$(PART).v --work $(SCAN_DIR)/bad/run > $(SCAN_DIR)/bad/check.txt 2>&1; status=$$?; \
-	$(call expect_failure,$(SCAN_DIR)/bad/check.txt,$$status,'^FAIL chain 3 ',scan shift check)
+	$(call expect_rejection,$(SCAN_DIR)/bad/check.txt,$$status,'^FAIL chain 3 ',scan shift check)
+
+# Scan shift through the top
+#
+# Chain k of the top runs on through chain k of u_part0 to u_part7, so the
+# partition's netlist and chain report go in as a block. Both netlists are
+# written afresh on every run, because the databases can be swapped through
+# the variables below. The bad case ties scan_in[5] of u_part4, which cuts
+# chain 5 between u_part3 and u_part4.
+SCAN_TOP_DB ?= $(TOP_DIR)/$(SCAN_STAGE)/$(TOP).odb
+SCAN_TOP_CHAINS ?= $(TOP_DIR)/stitch/chains.rpt
+SCAN_PART_DB ?= $(SCAN_DB)
+SCAN_PART_CHAINS ?= $(SCAN_CHAINS)
+SCAN_TOP_DIR ?= $(CHECKS_DIR)/scan_top_$(SCAN_STAGE)
+SCAN_PART_NETLIST ?= $(SCAN_TOP_DIR)/$(PART).v
+SCAN_TOP_BAD := $(CHECK_CASES)/cut_part_link.sed
+SCAN_TOP_TIMEOUT_S ?= 3600
+SCAN_TOP_SHIFT = $(PYTHON) scripts/scan_shift.py --top $(TOP) --chains $(SCAN_TOP_CHAINS) \
+    --block $(PART)=$(SCAN_PART_NETLIST) --block-chains $(PART)=$(SCAN_PART_CHAINS) --platform $(PLATFORM_DIR) \
+    $(addprefix --macro-model ,$(MACRO_MODELS)) --threads $(CHECK_THREADS) --timeout $(SCAN_TOP_TIMEOUT_S)
+
+# $(call write_netlist,database)
+define write_netlist
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(1) $@.partial > $(basename $@)_netlist.tcl
+	$(PNR_CMD) $(basename $@)_netlist.tcl > $(basename $@)_netlist.log 2>&1 || { tail -20 $(basename $@)_netlist.log; exit 1; }
+	mv $@.partial $@
+endef
+
+# The placed databases are made along with the placed DEF
+$(SCAN_TOP_DIR)/$(TOP).v: private THREADS := $(CHECK_THREADS)
+$(SCAN_TOP_DIR)/$(TOP).v: $(if $(filter $(TOP_DIR)/place/$(TOP).odb,$(SCAN_TOP_DB)),$(TOP_DIR)/place/$(TOP).def,$(SCAN_TOP_DB)) FORCE
+	$(call write_netlist,$(SCAN_TOP_DB))
+
+$(SCAN_TOP_DIR)/$(PART).v: private THREADS := $(CHECK_THREADS)
+$(SCAN_TOP_DIR)/$(PART).v: $(if $(filter $(PART_DIR)/place/$(PART).odb,$(SCAN_PART_DB)),$(PART_DIR)/place/$(PART).def,$(SCAN_PART_DB)) FORCE
+	$(call write_netlist,$(SCAN_PART_DB))
+
+check-scan-top: $(SCAN_TOP_DIR)/$(TOP).v $(SCAN_PART_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_PART_CHAINS)
+	$(SCAN_TOP_SHIFT) --netlist $< --work $(SCAN_TOP_DIR)/good
+	@mkdir -p $(SCAN_TOP_DIR)/bad
+	sed -f $(SCAN_TOP_BAD) $< > $(SCAN_TOP_DIR)/bad/$(TOP).v
+	@! cmp -s $< $(SCAN_TOP_DIR)/bad/$(TOP).v || { echo "$(SCAN_TOP_BAD) changed nothing"; exit 1; }
+	@$(SCAN_TOP_SHIFT) --netlist $(SCAN_TOP_DIR)/bad/$(TOP).v --work $(SCAN_TOP_DIR)/bad/run > $(SCAN_TOP_DIR)/bad/check.txt 2>&1; status=$$?; \
+	$(call expect_rejection,$(SCAN_TOP_DIR)/bad/check.txt,$$status,'^FAIL chain 5 .*after u_part3/',top scan shift check)
 
 # SLVT share of the synthesized netlist and the placed DEF of each level. The
 # top is counted alone and with its partitions placed. The bad cases are a
@@ -62,9 +106,9 @@ check-vt-part: $(SYNTH_DIR)/$(PART)/$(PART).v $(PART_DIR)/place/$(PART).def
 	sed -f $(VT_ALL_SLVT) $(PART_DIR)/place/$(PART).def > $(CHECKS_DIR)/vt_part/all_slvt.def
 	sed -f $(VT_CUT) $(PART_DIR)/place/$(PART).def > $(CHECKS_DIR)/vt_part/cut.def
 	@$(VT_SHARE) --top $(PART) $(CHECKS_DIR)/vt_part/all_slvt.def > $(CHECKS_DIR)/vt_part/all_slvt.txt 2>&1; status=$$?; \
-	$(call expect_failure,$(CHECKS_DIR)/vt_part/all_slvt.txt,$$status,'^FAIL $(PART) all_slvt.def: SLVT 100.00 %',SLVT share check)
+	$(call expect_rejection,$(CHECKS_DIR)/vt_part/all_slvt.txt,$$status,'^FAIL $(PART) all_slvt.def: SLVT 100.00 %',SLVT share check)
 	@$(VT_SHARE) --top $(PART) $(CHECKS_DIR)/vt_part/cut.def > $(CHECKS_DIR)/vt_part/cut.txt 2>&1; status=$$?; \
-	$(call expect_failure,$(CHECKS_DIR)/vt_part/cut.txt,$$status,'^FAIL $(PART) cut.def: ',SLVT share check)
+	$(call expect_rejection,$(CHECKS_DIR)/vt_part/cut.txt,$$status,'^FAIL $(PART) cut.def: ',SLVT share check)
 
 check-vt-top: $(SYNTH_DIR)/$(TOP)/$(TOP).v $(TOP_DIR)/place/$(TOP).def $(PART_DIR)/place/$(PART).def
 	$(VT_SHARE) --top $(TOP) --block $(PART)=$(PART_DIR)/place/$(PART).def $(SYNTH_DIR)/$(TOP)/$(TOP).v $(TOP_DIR)/place/$(TOP).def
@@ -72,7 +116,7 @@ check-vt-top: $(SYNTH_DIR)/$(TOP)/$(TOP).v $(TOP_DIR)/place/$(TOP).def $(PART_DI
 	sed -f $(VT_ALL_SLVT) $(TOP_DIR)/place/$(TOP).def > $(CHECKS_DIR)/vt_top/all_slvt.def
 	@$(VT_SHARE) --top $(TOP) --block $(PART)=$(PART_DIR)/place/$(PART).def $(CHECKS_DIR)/vt_top/all_slvt.def \
 	    > $(CHECKS_DIR)/vt_top/all_slvt.txt 2>&1; status=$$?; \
-	$(call expect_failure,$(CHECKS_DIR)/vt_top/all_slvt.txt,$$status,'^FAIL $(TOP) all_slvt.def: SLVT 100.00 %',SLVT share check)
+	$(call expect_rejection,$(CHECKS_DIR)/vt_top/all_slvt.txt,$$status,'^FAIL $(TOP) all_slvt.def: SLVT 100.00 %',SLVT share check)
 
 # Four-state reset, on the RTL of each level. The bad case drops the reset
 # of det_valid.
@@ -85,7 +129,7 @@ define reset_check
 	$(RESET_CHECK) --design designs/$(1).json --work $(CHECKS_DIR)/reset_$(1)/good
 	@$(RESET_CHECK) --design designs/$(1).json --work $(CHECKS_DIR)/reset_$(1)/bad --mutate $(RESET_BAD) \
 	    > $(CHECKS_DIR)/reset_$(1)/bad.txt 2>&1; status=$$?; \
-	$(call expect_failure,$(CHECKS_DIR)/reset_$(1)/bad.txt,$$status,'^FAIL $(1) det_valid: ',reset X check of $(1))
+	$(call expect_rejection,$(CHECKS_DIR)/reset_$(1)/bad.txt,$$status,'^FAIL $(1) det_valid: ',reset X check of $(1))
 endef
 
 check-reset-part:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Shift simulation of every scan chain of a placed or routed partition."""
+"""Shift simulation of every scan chain of a placed or routed design, through
+the chains of its hardened blocks."""
 
 import argparse
 import gzip
@@ -98,19 +99,29 @@ def read_netlist(path, top):
         master, name, connections = match.groups()
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
-            if net:
+            if net.startswith("{"):
+                bits = [plain(bit) for bit in net.strip("{}").split(",")]
+                for position, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - position}]"] = bit
+            elif net:
                 pins[pin] = plain(net)
         instances[plain(name)] = (master, pins)
     return ports, instances, assigns
 
 
+BLOCK_SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
+
+
 class Tracer:
-    def __init__(self, instances, assigns):
+    # blocks maps the master of a hardened block to its traced chains, each
+    # a (flops, inversions) pair or the reason why it could not be traced
+    def __init__(self, instances, assigns, blocks=None):
         self.instances = instances
+        self.blocks = blocks or {}
         self.loads = {}
         for name, (master, pins) in instances.items():
             for pin, net in pins.items():
-                if pin in ("A", "SI"):
+                if pin in ("A", "SI") or (master in self.blocks and BLOCK_SCAN_IN.match(pin)):
                     self.loads.setdefault(net, []).append((name, pin))
         self.aliases = {}
         for left, right in assigns:
@@ -128,37 +139,62 @@ class Tracer:
                 continue
             seen.add(net)
             if net == output_port:
-                found.append(("port", output_port, inversions))
+                found.append(("port", output_port, inversions, None))
             for alias in self.aliases.get(net, []):
                 pending.append((alias, inversions))
             for name, pin in self.loads.get(net, []):
                 master, pins = self.instances[name]
-                if pin == "SI" and SCAN_FLOP.match(master):
-                    found.append(("flop", name, inversions))
+                if master in self.blocks and BLOCK_SCAN_IN.match(pin):
+                    found.append(("block", name, inversions, pin))
+                elif pin == "SI" and SCAN_FLOP.match(master):
+                    found.append(("flop", name, inversions, pin))
                 elif pin == "A" and BUFFER.match(master) and "Y" in pins:
                     pending.append((pins["Y"], inversions))
                 elif pin == "A" and INVERTER.match(master) and "Y" in pins:
                     pending.append((pins["Y"], inversions + 1))
         return found
 
-    # The flops of one chain in order, and the inversions from input to
-    # output. Every scan flop inverts, because it drives the next from QN.
+    # The flops of one chain in order (a block's as instance/flop), the
+    # inversions from input to output, the design's own flops, and the blocks
+    # passed with their chain and the count of own flops before each. Every
+    # scan flop inverts, because it drives the next from QN.
     def chain(self, input_port, output_port, limit):
         flops = []
+        own = []
+        passed = []
         inversions = 0
         net = input_port
         while len(flops) <= limit:
             found = self.reach(net, output_port)
             if len(found) != 1:
                 where = flops[-1] if flops else input_port
-                names = ", ".join(item[1] for item in found[:3]) or "nothing"
+                names = ", ".join(f"{item[1]}/{item[3]}" if item[0] == "block" else item[1]
+                                  for item in found[:3]) or "nothing"
                 raise CheckError(f"after {where} the chain reaches {len(found)} scan inputs or ports ({names})")
-            kind, name, link_inversions = found[0]
+            kind, name, link_inversions, pin = found[0]
             inversions += link_inversions
             if kind == "port":
-                return flops, inversions
-            flops.append(name)
+                return flops, inversions, own, passed
             master, pins = self.instances[name]
+            if kind == "block":
+                index = int(BLOCK_SCAN_IN.match(pin).group(1))
+                if name in (entry[0] for entry in passed):
+                    raise CheckError(f"the chain enters {name} a second time, at {pin}")
+                segment = self.blocks[master].get(index)
+                if segment is None:
+                    raise CheckError(f"{name}/{pin} starts no chain of {master}")
+                if isinstance(segment, str):
+                    raise CheckError(f"{name} chain {index}: {segment}")
+                block_flops, block_inversions = segment
+                flops += [f"{name}/{flop}" for flop in block_flops]
+                inversions += block_inversions
+                passed.append((name, index, len(own)))
+                if f"scan_out[{index}]" not in pins:
+                    raise CheckError(f"{name}/scan_out[{index}] drives nothing")
+                net = pins[f"scan_out[{index}]"]
+                continue
+            flops.append(name)
+            own.append(name)
             if "QN" not in pins:
                 raise CheckError(f"{name} drives nothing from QN")
             net = pins["QN"]
@@ -371,11 +407,58 @@ def run(command, log, timeout, cwd=None):
         raise CheckError(f"{command[0]} exited {result.returncode}, see {log}:\n" + "\n".join(tail))
 
 
+def first_difference(traced, listed):
+    return next((n for n, (a, b) in enumerate(zip(traced, listed)) if a != b), min(len(traced), len(listed)))
+
+
+def pairs(items, option):
+    result = {}
+    for item in items:
+        master, separator, path = item.partition("=")
+        if not separator or not master or not path:
+            raise CheckError(f"{option} {item!r} is not MASTER=PATH")
+        result[master] = path
+    return result
+
+
+# Chains of a hardened block, traced in its own netlist and held against its
+# chain report. A chain that disagrees is kept as the reason, so that the
+# chains through it fail.
+def read_block(master, netlist, chains):
+    summary, lists = read_chains(chains)
+    ports, instances, assigns = read_netlist(netlist, master)
+    for name in ("scan_in", "scan_out"):
+        if ports.get(name, ("", 0))[1] != len(summary):
+            raise CheckError(f"{chains} lists {len(summary)} chains, {master} has "
+                             f"{ports.get(name, ('', 0))[1]} {name} pins")
+    tracer = Tracer(instances, assigns)
+    segments = {}
+    for index, chain in sorted(summary.items()):
+        try:
+            flops, inversions, own, passed = tracer.chain(f"scan_in[{index}]", f"scan_out[{index}]",
+                                                          chain["length"] + 64)
+        except CheckError as error:
+            segments[index] = f"netlist trace: {error}"
+            continue
+        if len(lists[index]) != chain["length"]:
+            segments[index] = f"table gives {chain['length']} flops, list holds {len(lists[index])}"
+        elif flops != lists[index]:
+            segments[index] = (f"netlist trace differs from the list at position "
+                               f"{first_difference(flops, lists[index])} ({len(flops)} flops traced)")
+        else:
+            segments[index] = (flops, inversions % 2)
+    return summary, instances, segments
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain report of the stitch stage")
     parser.add_argument("--top", default="mdet_part")
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST",
+                        help="netlist of a hardened block that the chains pass through")
+    parser.add_argument("--block-chains", action="append", default=[], metavar="MASTER=CHAINS",
+                        help="chain report of that block")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("--work", required=True)
@@ -388,12 +471,24 @@ def main():
 
     failures = 0
     try:
-        if shutil.which(args.verilator) is None:
-            raise CheckError(f"{args.verilator} not found")
+        for tool in (args.verilator, "make"):
+            if shutil.which(tool) is None:
+                raise CheckError(f"{tool} not found")
         work = Path(args.work).resolve()
         if work.exists():
             shutil.rmtree(work)
         work.mkdir(parents=True)
+
+        # Hardened blocks
+        block_netlists = pairs(args.block, "--block")
+        block_reports = pairs(args.block_chains, "--block-chains")
+        if sorted(block_netlists) != sorted(block_reports):
+            raise CheckError(f"blocks {sorted(block_netlists)} have chain reports for {sorted(block_reports)}")
+        blocks = {}
+        block_instances = {}
+        for master in sorted(block_netlists):
+            blocks[master] = read_block(master, block_netlists[master], block_reports[master])
+            block_instances.update(blocks[master][1])
 
         summary, lists = read_chains(args.chains)
         ports, instances, assigns = read_netlist(args.netlist, args.top)
@@ -406,23 +501,40 @@ def main():
             if chain["clock"] not in PERIODS:
                 raise CheckError(f"chain {index} is on clock {chain['clock']}, which the harness does not drive")
 
+        # Expected length: the design's own flops and the block chain of the
+        # same number in every instance
+        placed = {master: sorted(name for name, (kind, pins) in instances.items() if kind == master)
+                  for master in blocks}
+        expected = {}
+        for index, chain in summary.items():
+            expected[index] = chain["length"]
+            for master, names in placed.items():
+                if not names:
+                    raise CheckError(f"{args.top} holds no instance of {master}")
+                block_summary = blocks[master][0]
+                if index not in block_summary or block_summary[index]["clock"] != chain["clock"]:
+                    raise CheckError(f"chain {index} on {chain['clock']} has no {master} chain on that clock")
+                expected[index] += len(names) * block_summary[index]["length"]
+
         # Structure of each chain
-        tracer = Tracer(instances, assigns)
+        tracer = Tracer(instances, assigns, {master: block[2] for master, block in blocks.items()})
         traced = {}
         for index, chain in sorted(summary.items()):
             try:
-                flops, inversions = tracer.chain(f"scan_in[{index}]", f"scan_out[{index}]", chain["length"] + 64)
-                traced[index] = (flops, inversions % 2)
+                flops, inversions, own, passed = tracer.chain(f"scan_in[{index}]", f"scan_out[{index}]",
+                                                              expected[index] + 64)
+                traced[index] = (own, inversions % 2, passed)
             except CheckError as error:
-                traced[index] = (None, str(error))
+                traced[index] = (None, str(error), None)
 
         # Simulation
         masters = {master for master, pins in instances.values()}
+        masters |= {master for master, pins in block_instances.values()}
         models = write_models(args.platform, masters, work / "cells.v")
         for path in args.macro_model:
             if not Path(path).is_file():
                 raise CheckError(f"no macro model {path}")
-        longest = {clock: max([c["length"] for c in summary.values() if c["clock"] == clock], default=0)
+        longest = {clock: max([expected[index] for index, c in summary.items() if c["clock"] == clock], default=0)
                    for clock in PERIODS}
         cycles = {clock: longest[clock] + 2 * args.window for clock in PERIODS}
         generator = random.Random(args.seed)
@@ -435,14 +547,18 @@ def main():
         harness = work / "scan_shift_tb.sv"
         write_harness(harness, args.top, ports, summary, cycles, work)
 
+        # The C++ is built after Verilator has exited and freed its memory,
+        # which at the top is as much as the three compilers take together
         command = [
-            args.verilator, "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_shift_tb",
-            "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique",
+            args.verilator, "--cc", "--exe", "--main", "--timing", "-j", str(args.threads),
+            "--top-module", "scan_shift_tb", "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique",
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-UNOPTFLAT",
-            "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--Mdir", str(work / "obj"), "-o", "scan_shift_sim",
-            str(harness), str(Path(args.netlist).resolve()),
-        ] + [str(Path(path).resolve()) for path in args.macro_model] + [str(path) for path in models]
+            "--Mdir", str(work / "obj"), "-o", "scan_shift_sim", str(harness), str(Path(args.netlist).resolve()),
+        ] + [str(Path(block_netlists[master]).resolve()) for master in sorted(blocks)]
+        command += [str(Path(path).resolve()) for path in args.macro_model] + [str(path) for path in models]
         run(command, work / "verilate.log", args.timeout)
+        run(["make", "-C", str(work / "obj"), "-f", "Vscan_shift_tb.mk", "-j", str(args.threads),
+             "OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"], work / "build.log", args.timeout)
         run([str(work / "obj" / "scan_shift_sim"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
             work / "simulate.log", args.timeout, cwd=work)
         seen = {clock: read_bits(work / f"{clock}_seen.txt", cycles[clock], len(summary)) for clock in PERIODS}
@@ -451,21 +567,44 @@ def main():
         print("scan shift: FAIL (could not run)")
         return 1
 
+    # Block chains against their reports
+    block_failures = 0
+    for master, (block_summary, block_cells, segments) in sorted(blocks.items()):
+        for index, segment in sorted(segments.items()):
+            if isinstance(segment, str):
+                block_failures += 1
+                print(f"FAIL {master} chain {index} ({block_summary[index]['length']} flops): {segment}")
+            else:
+                print(f"PASS {master} chain {index}: {len(segment[0])} flops traced as listed")
+
     for index, chain in sorted(summary.items()):
         clock = chain["clock"]
-        length = chain["length"]
+        length = expected[index]
         problems = []
-        if len(lists[index]) != length:
-            problems.append(f"table gives {length} flops, list holds {len(lists[index])}")
-        flops, polarity = traced[index]
-        if flops is None:
+        if len(lists[index]) != chain["length"]:
+            problems.append(f"table gives {chain['length']} flops, list holds {len(lists[index])}")
+        own, polarity, passed = traced[index]
+        if own is None:
             problems.append(f"netlist trace: {polarity}")
             polarity = length % 2
-        elif flops != lists[index]:
-            position = next((n for n, (a, b) in enumerate(zip(flops, lists[index])) if a != b),
-                            min(len(flops), len(lists[index])))
-            problems.append(f"netlist trace differs from the list at position {position} "
-                            f"({len(flops)} flops traced)")
+        else:
+            if own != lists[index]:
+                problems.append(f"netlist trace differs from the list at position "
+                                f"{first_difference(own, lists[index])} ({len(own)} flops traced)")
+            for master, names in placed.items():
+                entered = [name for name, number, before in passed if instances[name][0] == master]
+                if sorted(entered) != names:
+                    missing = sorted(set(names) - set(entered))
+                    problems.append(f"the chain passes {len(entered)} of {len(names)} {master} instances"
+                                    + (f", not {', '.join(missing)}" if missing else ""))
+            for name, number, before in passed:
+                if number != index:
+                    problems.append(f"the chain goes on in {name} chain {number}")
+                if before != len(own):
+                    problems.append(f"own flops follow {name}")
+            if passed and chain["output"] != f"{passed[0][0]}/scan_in[{passed[0][1]}]":
+                problems.append(f"the report continues at {chain['output']}, the netlist at "
+                                f"{passed[0][0]}/scan_in[{passed[0][1]}]")
         pattern = [row[index] for row in patterns[clock]]
         output = [row[index] for row in seen[clock]]
         matches = matching_delays(pattern, output, args.window)
@@ -477,14 +616,19 @@ def main():
         if problems:
             failures += 1
             print(f"FAIL chain {index} ({clock}, {length} flops): " + "; ".join(problems))
+        elif passed:
+            route = ", ".join(name for name, number, before in passed)
+            print(f"PASS chain {index} ({clock}): pattern seen {sense} after exactly {length} cycles, "
+                  f"{chain['length']} own flops as stitched, then chain {index} of {route}")
         else:
             print(f"PASS chain {index} ({clock}): pattern seen {sense} after exactly {length} cycles, "
                   f"{length} flops as stitched")
 
-    if failures:
-        print(f"scan shift: FAIL ({failures} of {len(summary)} chains)")
+    if failures or block_failures:
+        blocks_failed = f", {block_failures} block chains" if block_failures else ""
+        print(f"scan shift: FAIL ({failures} of {len(summary)} chains{blocks_failed})")
         return 1
-    print(f"scan shift: PASS ({len(summary)} chains, {sum(c['length'] for c in summary.values())} flops)")
+    print(f"scan shift: PASS ({len(summary)} chains, {sum(expected.values())} flops)")
     return 0
 
 
