@@ -225,8 +225,8 @@ include scripts/flat.mk
 # Whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command on each level, and the own checks. Every step runs, and the target
 # fails at the end if any of them failed.
-SIGNOFF_STEPS := check-floorplan-part check-top-floorplan check-scan-part check-vt-part check-vt-top \
-    check-reset-part check-reset-top flat-timing budget-table
+SIGNOFF_STEPS := check-floorplan-part check-top-floorplan check-scan-part check-scan-top check-vt-part check-vt-top \
+    check-reset-part check-reset-top flat-timing budget-table flat-bad
 
 .PHONY: signoff
 signoff:
@@ -235,6 +235,6 @@ signoff:
 	$(MAKE) final-top || failed="$$failed layout-top"; \
 	signoff run signoff/mdet_part.toml || failed="$$failed signoff-part"; \
 	signoff run signoff/mdet_top.toml || failed="$$failed signoff-top"; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step SCAN_STAGE=final || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every level and own check passed"

@@ -49,9 +49,23 @@ Run it with ``make check-scan-part``. The bad case,
 ``tests/cases/checks/tie_scan_in.sed``, ties ``scan_in[3]`` low at its input
 buffer in a copy of the netlist, and chain 3 must fail.
 
-The check leaves out the top's own chains, capture cycles (``scan_en`` at 0)
-and timing, since the simulation has no delays. Note that the ``ff`` and
-latch models are two-state, so an X on a chain is not seen.
+At the top, chain k runs through the top's own flops of its clock and then
+through chain k of ``u_part0`` to ``u_part7`` to ``scan_out[k]``. ``make
+check-scan-top`` writes both netlists from their databases (``SCAN_STAGE``
+picks the stage, at both levels), takes the partition's netlist and chain
+report as a block, and traces each top chain through the top's flops in the
+order of the top's chain report and then through every instance once. Each
+instance's chains must match the partition's report. A chain's length must
+be the top's flops plus eight times the partition's chain, for example
+1,491 + 8 x 1,540 = 13,811 for chain 0. The bad case,
+``tests/cases/checks/cut_part_link.sed``, ties ``scan_in[5]`` of
+``u_part4`` low, and chain 5 must fail after ``u_part3``. Both netlists
+must come from the same build as their chain reports, since every rebuild
+stitches afresh.
+
+Neither check covers capture cycles (``scan_en`` at 0) or timing, since the
+simulation has no delays. Note that the ``ff`` and latch models are
+two-state, so an X on a chain is not seen.
 
 SLVT share
 ----------
@@ -119,16 +133,24 @@ The design was checked on the placed partition and the placed top.
 Check                        Result                                  Run time
 ===========================  ======================================  ========
 scan shift, partition        9 of 9 chains pass, 12,475 flops        4 min
-SLVT share, partition        3.88 % synthesized, 3.94 % placed       2 s
-SLVT share, top              own cells 0.69 % synthesized and        2 s
-                             4.66 % placed, 3.99 % with the
-                             partitions
+scan shift, top              9 of 9 chains pass, 111,862 flops,      33 min
+                             13,811 to 13,820 on clk, 1,363 on
+                             ring_clk
+SLVT share, partition        2.65 % synthesized, 7.08 % placed       2 s
+                             (run R4)
+SLVT share, top              own cells 0.48 % synthesized and        2 s
+                             3.25 % placed, 6.71 % with the
+                             partitions (run T4)
 reset, partition             8 of 8 items pass                       1 s
 reset, top                   8 of 8 items pass                       1 s
 ===========================  ======================================  ========
 
 Run times are for one run of each script, on a shared machine. The scan
-shift target runs the simulation twice, so it takes about 8 minutes. Every
-bad case was rejected: chain 3 with ``scan_in[3]`` tied, 100 % SLVT at
+shift targets run the simulation twice, so they take about 8 minutes for the
+partition and 67 for the top, most of it in Verilator on the eight copies of
+the partition. The top's run used the placed top of run T2 with the
+partition netlist of run R2 and its chain report. Every
+bad case was rejected: chain 3 with ``scan_in[3]`` tied, chain 5 of the top
+cut at ``u_part4``, 100 % SLVT at
 both levels, the cut component list, and ``det_valid`` X at every sample of
 the partition and at 379 of 400 samples of the top.

@@ -340,21 +340,24 @@ Partition
 ~~~~~~~~~
 
 The outline is derived from the synthesized area by the floorplan stage,
-which writes the derivation to its outline report. For the RTL of commit
-e9eeee1 (run P2) it reads:
+which writes the derivation to its outline report. For the frozen RTL (see
+RTL freeze below, run R4) it reads:
 
 =====================================  ==============
 Item                                   Value
 =====================================  ==============
-Standard cells after synthesis         8,393 um2
+Standard cells after synthesis         8,305 um2
 Scan flops (12,475), added area        909 um2
 Macros (two banks, one RE buffer)      4,365 um2
-Total                                  13,667 um2
-Core at 53% utilization                25,787 um2
-Height for a ratio of 1.5              131.12 um
+Total                                  13,580 um2
+Core at 53% utilization                25,622 um2
+Height for a ratio of 1.5              130.70 um
 Height on the 1.08 + 2.16k grid        130.68 um (484 rows)
-Width, a multiple of 0.432 um          197.42 um
+Width, a multiple of 0.432 um          196.128 um
 =====================================  ==============
+
+The die and the core are the same rectangle, 196.128 x 130.680 um
+(25,630 um2, ratio 1.50:1, 52.98% at the floorplan).
 
 The height rule comes from the flipped copies at the top. A height of an
 even number of 0.27 um rows that is also 24 nm more than a multiple of the
@@ -376,6 +379,21 @@ straps are the partition's power pins. Signals route on M2 to M6. The two
 outermost rows at the south and north edges stay empty and no M6 strap runs
 within 5.4 um of those edges, so that no supply metal reaches past the die
 or over the ring and scan pins.
+
+RTL freeze
+~~~~~~~~~~
+
+The partition's RTL is frozen at commit b149689. Its netlist is the one
+that the whole sign-off runs S3 and S4 judged (55,795 cells), and the
+outline above is fixed with it: die and core 196.128 x 130.680 um. A later
+change to the partition's RTL needs a fault that a bench or a sign-off
+check shows, and is made as an ECO where the netlist allows it. The last
+change before the freeze only made the RTL assertions wait for the first
+reset, and left the netlist the same, bit for bit.
+
+The top's RTL is not frozen. Its spine paths into and out of the
+instances still miss setup at SS, and the change tried for them (run T5)
+did not pay.
 
 Top
 ~~~

@@ -283,6 +283,29 @@ Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The top's own
 flops are put at the head of each chain when the scan chains are inserted in
 the layout. ``scan_en`` and ``scan_mode`` go to every instance.
 
+Layout
+------
+
+The clock ``clk`` enters at the middle of the west edge. A root buffer there
+drives one tap in each band at mid-height, and the wire to the east tap
+crosses the column in the channel between ``u_part3`` and ``u_part4``. The
+tree builder grows a tree under each tap, first on the output of each clock
+gate and then on the taps, so that a tap's tree sees its gated branches'
+latency. The partitions' clock pins hang on the west tree as sinks that are
+reached earlier by the clock tree path of their view (229 to 289 ps at SS).
+
+The taps are balanced by delay buffers ahead of the earlier one: once on
+placement estimates in the clock tree stage, and again on global routes,
+because the west tree's extra delay is mostly wire and the placement
+estimates missed it by about 80 ps. The port budgets count from the mean
+clock arrival, so a gap between the taps turns into hold buffers at FF on
+the west pin registers, which then cost their setup at SS (runs T3 and T4).
+
+Global routing repairs setup only. Hold is repaired, in both modes, in an
+ECO stage on the routed and extracted top, which reroutes only the nets that
+the repair touched. Hold repaired on global routes had put up to 18 buffers
+on each Gram and RE input pin for skew that the detailed wires do not have.
+
 Verification status
 -------------------
 

@@ -319,3 +319,9 @@ well as printing the figures. A run that exceeds a limit fails.
 
 The partition bench does not check ``scan_out``, which the RTL ties to 0 and
 the flow stitches later. Scan mode itself is not exercised by these benches.
+
+The RTL assertions inside the partition (beat holding, correction write
+flag, t0 order, column take) start at the first reset. The top's gate-level
+runs start every register at random, and the partition's RTL stands for
+each instance there, so a check at time 0 failed before any reset had been
+applied (first whole top run, run T3).

@@ -109,3 +109,63 @@ once the flow reaches global and detailed routing.
      - 32 (sampled)
      - 25,799 / 55.9%
      - :doc:`r3_partition_drc`
+   * - R4
+     - 40b7bb4
+     - partition rebuilt from synthesis to GDS and views
+     - +26.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (router)
+     - 25,630 / 54.2%
+     - :doc:`r4_partition_rebuilt`
+   * - S3
+     - b7b4dc4
+     - whole sign-off of R4's layout
+     - +30.8
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (sampled)
+     - 25,630 / 54.2%
+     - :doc:`r4_partition_rebuilt`
+   * - T3
+     - b967846 (top netlist)
+     - top to GDS, hold in an ECO stage
+     - -152.6
+     - -15,279
+     - +11.9 (FF)
+     - 1 edge, free tracks
+     - 0 (router)
+     - 259,900 (die)
+     - :doc:`t3_top_routed`
+   * - F1
+     - b967846 and 40b7bb4
+     - flat timing of T3 with R4
+     - -150.8
+     - -28,040
+     - +3.7 (FF)
+     - routed
+     - routed
+     - as T3
+     - :doc:`f1_flat_routed`
+   * - T4
+     - b967846 (top netlist)
+     - top taps balanced on global routes, to GDS
+     - -95.6
+     - -2,275
+     - +11.4 (FF)
+     - 5 edges, free tracks
+     - 0 (router)
+     - 259,900 (die)
+     - :doc:`t4_top_taps`
+   * - T5
+     - trial RTL, not committed
+     - ingress copies, trial to GDS
+     - -71.4
+     - -3,180
+     - +11.6 (FF)
+     - 3 edges, free tracks
+     - 0 (router)
+     - 259,900 (die)
+     - :doc:`t5_ingress_copies`

@@ -46,4 +46,45 @@ model = ["tests/models/fakeram7_64x256.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after global placement; function mode holds the scan controls low"
+reason = "scan chains are stitched by the flow after global placement, through the top's flops ahead of u_part0's scan inputs; function mode holds the scan controls low"
+
+# Crossings between the core clock and the ring clock, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.enable", "u_ring_node.request"]
+reason = "the handshake's request and acknowledge, and the static enable, each bit through its own sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_read_data"]
+to = ["u_ring_node.payload"]
+reason = "read data is held in the core domain until the synchronized acknowledge loads it into the frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+to = ["u_ring_node.core_read_data", "u_ring_node.errors"]
+reason = "address and write data are held in the ring domain while the synchronized request qualifies them in the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage_n"]
+reason = "the core's synchronized reset enters the ring node's synchronizer, which answers core accesses during a core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage_n"]
+reason = "the core reset pin enters the top's core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage_n"]
+reason = "the ring reset pin enters the top's ring reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+reason = "each instance takes both reset pins into reset synchronizers of its own, whose crossings the partition's own sign-off judges"
