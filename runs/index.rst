@@ -169,3 +169,13 @@ once the flow reaches global and detailed routing.
      - 0 (router)
      - 259,900 (die)
      - :doc:`t5_ingress_copies`
+   * - S4
+     - b149689
+     - whole sign-off of R4's layout, SIGNOFF PASS
+     - +30.8
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (sampled)
+     - 25,630 / 54.2%
+     - :doc:`s4_partition_signoff`
