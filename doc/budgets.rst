@@ -127,10 +127,10 @@ Slacks and totals are in ps, and "ends" counts the violating endpoints.
 =====  ======  =========  =========  ==========  ========  ========  =========
 Mode   Corner  Setup WNS  Setup TNS  Setup ends  Hold WNS  Hold TNS  Hold ends
 =====  ======  =========  =========  ==========  ========  ========  =========
-func       SS     -150.8   -28040.3         546      23.8       0.0          0
-func       FF      153.6        0.0           0       3.7       0.0          0
-shift      SS     3387.0        0.0           0      23.8       0.0          0
-shift      FF     4167.5        0.0           0       3.7       0.0          0
+func       SS      -95.5   -12758.0         741       9.9       0.0          0
+func       FF      163.8        0.0           0       9.3       0.0          0
+shift      SS     3385.5        0.0           0       9.9       0.0          0
+shift      FF     4142.2        0.0           0       9.3       0.0          0
 =====  ======  =========  =========  ==========  ========  ========  =========
 
 Instances
@@ -143,14 +143,14 @@ Mode func:
 ========  ============  ========  =========  ===========  =======  ========
 Instance  Setup inside  Setup in  Setup out  Hold inside  Hold in  Hold out
 ========  ============  ========  =========  ===========  =======  ========
-u_part0           26.4    -150.8       69.1          9.3     43.6      85.8
-u_part1           26.4     -29.2       79.1          9.3     34.0      76.5
-u_part2           26.4       2.7       64.1          9.3     55.7      56.9
-u_part3           26.4     -10.6       44.8          9.3     56.7      72.9
-u_part4           26.4      -3.4      110.9          9.3     60.3      54.8
-u_part5           26.4     -42.3       44.5          9.3     60.5      56.8
-u_part6           26.4      -4.4      120.4          9.3     38.8      41.6
-u_part7           26.4    -103.4      -47.6          9.3     63.1      52.8
+u_part0           26.4     -95.5       82.6          9.3     42.9      42.5
+u_part1           26.4      48.5       65.4          9.3     33.8      39.0
+u_part2           26.4     -13.5      123.0          9.3     73.7      28.0
+u_part3           26.4     -70.7       74.2          9.3     93.4      28.3
+u_part4           26.4     -23.5      118.4          9.3     49.5      28.2
+u_part5           26.4     -59.4       30.8          9.3    102.3      28.9
+u_part6           26.4      17.7      118.7          9.3     75.7      30.0
+u_part7           26.4     -83.2      -53.4          9.3    107.6      29.4
 ========  ============  ========  =========  ===========  =======  ========
 
 Mode shift:
@@ -158,14 +158,14 @@ Mode shift:
 ========  ============  ========  =========  ===========  =======  ========
 Instance  Setup inside  Setup in  Setup out  Hold inside  Hold in  Hold out
 ========  ============  ========  =========  ===========  =======  ========
-u_part0         9122.4    3387.0     9165.1          9.3     43.6      85.8
-u_part1         9122.4    3526.1     9175.1          9.3     34.0      76.5
-u_part2         9122.4    3618.3     9157.6          9.3     55.7      56.9
-u_part3         9122.4    3842.5     9140.8          9.3     56.7      72.9
-u_part4         9122.4    3857.6     9206.4          9.3     60.3      54.8
-u_part5         9122.4    3688.7     9140.5          9.3     60.5      56.8
-u_part6         9122.4    3583.8     9216.4          9.3     38.8      41.6
-u_part7         9122.4    3421.8     4332.5          9.3     63.1      52.8
+u_part0         9122.4    3391.7     9178.6          9.3     42.9      42.5
+u_part1         9122.4    3526.5     9161.4          9.3     33.8      39.0
+u_part2         9122.4    3620.8     9151.5          9.3     73.7      28.0
+u_part3         9122.4    3847.1     9170.2          9.3     93.4      28.3
+u_part4         9122.4    3848.7     9209.7          9.3     49.5      28.2
+u_part5         9122.4    3679.5     9126.8          9.3    102.3      28.9
+u_part6         9122.4    3561.9     9202.7          9.3     75.7      30.0
+u_part7         9122.4    3385.5     4347.1          9.3    107.6      29.4
 ========  ============  ========  =========  ===========  =======  ========
 
 Budgets against the flat run
@@ -183,110 +183,110 @@ Setup (max budgets):
 ============  ========  =====  ======  ======  =====  =====  =====  ======  ===========  ==========  ===
 Group         Instance   Need  Before     Top   Part  After    Top    Part  Flat before  Flat after  Met
 ============  ========  =====  ======  ======  =====  =====  =====  ======  ===========  ==========  ===
-gram inputs    u_part0  497.5     220  -277.5  136.8    630  132.5  -273.2         -1.9        -1.9   no
-gram inputs    u_part1  457.2     220  -237.2  148.5    630  172.8  -261.5         79.9        79.9  yes
-gram inputs    u_part2  519.9     220  -299.9  117.2    630  110.1  -292.8          7.7         7.7  yes
-gram inputs    u_part3  465.3     220  -245.3  140.9    630  164.7  -269.1         38.1        38.1  yes
-gram inputs    u_part4  563.4     220  -343.4  101.9    630   66.6  -308.1         19.3        19.3  yes
-gram inputs    u_part5  609.4     220  -389.4  103.0    630   20.6  -307.0        -28.8       -28.8   no
-gram inputs    u_part6  535.5     220  -315.5  143.1    630   94.5  -266.9          8.5         8.5  yes
-gram inputs    u_part7  539.8     220  -319.8  132.5    630   90.2  -277.5         -2.3        -2.3   no
-gram outputs   u_part0  493.3     140  -353.3  482.2    645  151.7   -22.8        136.2       136.2  yes
-gram outputs   u_part1  421.1     140  -281.1  515.6    645  223.9    10.6        238.8       238.8  yes
-gram outputs   u_part2  459.9     140  -319.9  520.4    645  185.1    15.4        200.5       200.5  yes
-gram outputs   u_part3  442.3     140  -302.3  485.5    645  202.7   -19.5        183.2       183.2  yes
-gram outputs   u_part4  506.5     140  -366.5  499.8    645  138.5    -5.2        144.5       144.5  yes
-gram outputs   u_part5  621.5     140  -481.5  519.0    645   23.5    14.0         44.5        44.5  yes
-gram outputs   u_part6  465.5     140  -325.5  494.9    645  179.5   -10.1        169.4       169.4  yes
-gram outputs   u_part7  537.6     140  -397.6  500.1    645  107.4    -4.9        102.5       102.5  yes
-re inputs      u_part0  654.7     220  -434.7  149.3    675   20.3  -305.7        -35.3       -35.3   no
-re inputs      u_part1  547.7     220  -327.7  148.6    675  127.3  -306.4         60.3        60.3  yes
-re inputs      u_part2  630.7     220  -410.7  157.5    675   44.3  -297.5          2.6         2.6  yes
-re inputs      u_part3  604.4     220  -384.4  136.5    675   70.6  -318.5        -10.7       -10.7   no
-re inputs      u_part4  580.2     220  -360.2  117.8    675   94.8  -337.2         -3.4        -3.4   no
-re inputs      u_part5  638.4     220  -418.4  125.8    675   36.6  -329.2        -42.3       -42.3   no
-re inputs      u_part6  439.4     220  -219.4  164.5    675  235.6  -290.5         56.7        56.7  yes
-re inputs      u_part7  574.9     220  -354.9  151.8    675  100.1  -303.2         16.8        16.8  yes
-re outputs     u_part0  577.5     140  -437.5  506.6    630   52.5    16.6         69.1        69.1  yes
-re outputs     u_part1  419.6     140  -279.6  503.3    630  210.4    13.3        229.3       229.3  yes
-re outputs     u_part2  560.9     140  -420.9  496.4    630   69.1     6.4         84.7        84.7  yes
-re outputs     u_part3  609.9     140  -469.9  509.6    630   20.1    19.6         44.8        44.8  yes
-re outputs     u_part4  501.1     140  -361.1  489.6    630  128.9    -0.4        128.5       128.5  yes
-re outputs     u_part5  587.0     140  -447.0  508.8    630   43.0    18.8         65.7        65.7  yes
-re outputs     u_part6  386.2     140  -246.2  508.9    630  243.8    18.9        268.5       268.5  yes
-re outputs     u_part7  550.3     140  -410.3  509.9    630   79.7    19.9        105.0       105.0  yes
-det inputs     u_part0  280.2     220   -60.2  119.2    310   29.8    29.2         62.9        62.9  yes
-det inputs     u_part1  289.9     220   -69.9  119.6    310   20.1    29.6         50.5        50.5  yes
-det inputs     u_part2  258.2     220   -38.2  111.0    310   51.8    21.0         77.0        77.0  yes
-det inputs     u_part3  287.8     220   -67.8  108.7    310   22.2    18.7         44.5        44.5  yes
-det inputs     u_part4  255.7     220   -35.7  106.7    310   54.3    16.7         75.4        75.4  yes
-det inputs     u_part5  260.1     220   -40.1  108.4    310   49.9    18.4         71.8        71.8  yes
-det inputs     u_part6  190.3     220    29.7  108.1    310  119.7    18.1        141.9       141.9  yes
-det inputs     u_part7  253.0     220   -33.0  108.0    310   57.0    18.0         79.4        79.4  yes
-det outputs    u_part0  519.4     140  -379.4  321.2    540   20.6   -78.8        108.0       108.0  yes
-det outputs    u_part1  271.2     140  -131.2  343.5    540  268.8   -56.5        282.5       282.5  yes
-det outputs    u_part2  481.6     140  -341.6  302.8    540   58.4   -97.2         64.1        64.1  yes
-det outputs    u_part3  324.1     140  -184.1  321.3    540  215.9   -78.7        271.2       271.2  yes
-det outputs    u_part4  479.9     140  -339.9  303.8    540   60.1   -96.2        110.9       110.9  yes
-det outputs    u_part5  342.5     140  -202.5  313.0    540  197.5   -87.0        183.0       183.0  yes
-det outputs    u_part6  336.9     140  -196.9  313.3    540  203.1   -86.7        177.3       177.3  yes
-det outputs    u_part7  474.4     140  -334.4  302.6    540   65.6   -97.4        127.7       127.7  yes
+gram inputs    u_part0  525.2     220  -305.2  138.0    570   44.8  -212.0        -35.7       -35.7   no
+gram inputs    u_part1  454.8     220  -234.8  147.6    570  115.2  -202.4         48.5        48.5  yes
+gram inputs    u_part2  510.1     220  -290.1  113.6    570   59.9  -236.4          1.6         1.6  yes
+gram inputs    u_part3  477.5     220  -257.5  135.0    570   92.5  -215.0         18.7        18.7  yes
+gram inputs    u_part4  491.1     220  -271.1  102.6    570   78.9  -247.4          8.8         8.8  yes
+gram inputs    u_part5  537.7     220  -317.7  100.1    570   32.3  -249.9        -59.0       -59.0   no
+gram inputs    u_part6  545.6     220  -325.6  143.0    570   24.4  -207.0         17.8        17.8  yes
+gram inputs    u_part7  546.2     220  -326.2  130.3    570   23.8  -219.7        -19.0       -19.0   no
+gram outputs   u_part0  544.9     140  -404.9  517.8    630   85.1    27.8        119.8       119.8  yes
+gram outputs   u_part1  444.2     140  -304.2  516.1    630  185.8    26.1        219.0       219.0  yes
+gram outputs   u_part2  409.3     140  -269.3  520.6    630  220.7    30.6        258.2       258.2  yes
+gram outputs   u_part3  336.9     140  -196.9  469.7    630  293.1   -20.3        272.8       272.8  yes
+gram outputs   u_part4  528.8     140  -388.8  494.7    630  101.2     4.7        118.4       118.4  yes
+gram outputs   u_part5  606.3     140  -466.3  480.6    630   23.7    -9.4         30.8        30.8  yes
+gram outputs   u_part6  489.8     140  -349.8  491.2    630  140.2     1.2        141.5       141.5  yes
+gram outputs   u_part7  557.2     140  -417.2  518.7    630   72.8    28.7        106.3       106.3  yes
+re inputs      u_part0  673.4     220  -453.4  145.4    695   21.6  -329.6        -95.5       -95.5   no
+re inputs      u_part1  524.9     220  -304.9  148.2    695  170.1  -326.8         75.8        75.8  yes
+re inputs      u_part2  588.6     220  -368.6  168.7    695  106.4  -306.3         -3.2        -3.2   no
+re inputs      u_part3  612.9     220  -392.9  134.3    695   82.1  -340.7        -70.7       -70.7   no
+re inputs      u_part4  530.2     220  -310.2  118.8    695  164.8  -356.2         10.4        10.4  yes
+re inputs      u_part5  576.8     220  -356.8  122.6    695  118.2  -352.4        -59.4       -59.4   no
+re inputs      u_part6  421.5     220  -201.5  164.1    695  273.5  -310.9         58.9        58.9  yes
+re inputs      u_part7  584.1     220  -364.1  152.3    695  110.9  -322.7        -53.0       -53.0   no
+re outputs     u_part0  562.9     140  -422.9  505.5    585   22.1    60.5         82.6        82.6  yes
+re outputs     u_part1  427.0     140  -287.0  503.4    585  158.0    58.4        222.7       222.7  yes
+re outputs     u_part2  512.4     140  -372.4  496.2    585   72.6    51.2        133.2       133.2  yes
+re outputs     u_part3  564.5     140  -424.5  497.3    585   20.5    52.3         81.6        81.6  yes
+re outputs     u_part4  478.7     140  -338.7  487.2    585  106.3    42.2        148.4       148.4  yes
+re outputs     u_part5  553.5     140  -413.5  509.4    585   31.5    64.4         96.0        96.0  yes
+re outputs     u_part6  359.0     140  -219.0  509.5    585  226.0    64.5        296.3       296.3  yes
+re outputs     u_part7  561.2     140  -421.2  501.3    585   23.8    56.3         88.0        88.0  yes
+det inputs     u_part0  296.9     220   -76.9  108.4    380   83.1   -51.6         35.4        35.4  yes
+det inputs     u_part1  273.6     220   -53.6  106.9    380  106.4   -53.1         57.2        57.2  yes
+det inputs     u_part2  350.4     220  -130.4  113.4    380   29.6   -46.6        -13.5       -13.5   no
+det inputs     u_part3  350.1     220  -130.1  111.8    380   29.9   -48.2        -13.8       -13.8   no
+det inputs     u_part4  355.6     220  -135.6  108.0    380   24.4   -52.0        -23.5       -23.5   no
+det inputs     u_part5  355.3     220  -135.3  108.7    380   24.7   -51.3        -23.1       -23.1   no
+det inputs     u_part6  289.6     220   -69.6  109.7    380   90.4   -50.3         43.8        43.8  yes
+det inputs     u_part7  341.7     220  -121.7  111.7    380   38.3   -48.3         -6.0        -6.0   no
+det outputs    u_part0  467.2     140  -327.2  323.9    490   22.8   -26.1        110.1       110.1  yes
+det outputs    u_part1  191.2     140   -51.2  343.9    490  298.8    -6.1        363.5       363.5  yes
+det outputs    u_part2  432.3     140  -292.3  311.3    490   57.7   -38.7        123.0       123.0  yes
+det outputs    u_part3  263.8     140  -123.8  327.0    490  226.2   -23.0        372.6       372.6  yes
+det outputs    u_part4  401.4     140  -261.4  304.0    490   88.6   -46.0        195.9       195.9  yes
+det outputs    u_part5  375.7     140  -235.7  316.0    490  114.3   -34.0        272.4       272.4  yes
+det outputs    u_part6  309.8     140  -169.8  310.6    490  180.2   -39.4        264.2       264.2  yes
+det outputs    u_part7  400.1     140  -260.1  312.1    490   89.9   -37.9        203.8       203.8  yes
 ============  ========  =====  ======  ======  =====  =====  =====  ======  ===========  ==========  ===
 
 Hold (min budgets):
 
-============  ========  =====  ======  =====  ====  =====  =====  ====  ===========  ==========  ===
-Group         Instance   Need  Before    Top  Part  After    Top  Part  Flat before  Flat after  Met
-============  ========  =====  ======  =====  ====  =====  =====  ====  ===========  ==========  ===
-gram inputs    u_part0   27.9      40  -12.1  95.2     15   12.9  70.2         86.6        86.6  yes
-gram inputs    u_part1   37.1      40   -2.9  98.5     15   22.1  73.5         98.2        98.2  yes
-gram inputs    u_part2   56.1      40   16.1  85.4     15   41.1  60.4        108.0       108.0  yes
-gram inputs    u_part3   52.9      40   12.9  92.1     15   37.9  67.1        115.0       115.0  yes
-gram inputs    u_part4   50.8      40   10.8  70.1     15   35.8  45.1         87.8        87.8  yes
-gram inputs    u_part5   83.8      40   43.8  69.0     15   68.8  44.0        121.8       121.8  yes
-gram inputs    u_part6   78.8      40   38.8  94.5     15   63.8  69.5        139.5       139.5  yes
-gram inputs    u_part7   82.0      40   42.0  90.7     15   67.0  65.7        138.7       138.7  yes
-gram outputs   u_part0  105.7       0  105.7  39.7     25   80.7  64.7        146.3       146.3  yes
-gram outputs   u_part1   43.9       0   43.9  32.6     25   18.9  57.6         76.5        76.5  yes
-gram outputs   u_part2   38.8       0   38.8  34.3     25   13.8  59.3         73.3        73.3  yes
-gram outputs   u_part3   54.1       0   54.1  39.8     25   29.1  64.8         95.4        95.4  yes
-gram outputs   u_part4   77.1       0   77.1  40.1     25   52.1  65.1        117.2       117.2  yes
-gram outputs   u_part5  141.4       0  141.4  34.7     25  116.4  59.7        176.1       176.1  yes
-gram outputs   u_part6   97.8       0   97.8  43.7     25   72.8  68.7        142.7       142.7  yes
-gram outputs   u_part7  142.6       0  142.6  41.2     25  117.6  66.2        184.7       184.7  yes
-re inputs      u_part0   84.0      40   44.0  80.8    -20  104.0  20.8        145.5       145.5  yes
-re inputs      u_part1   -8.5      40  -48.5  76.9    -20   11.5  16.9         34.0        34.0  yes
-re inputs      u_part2   21.4      40  -18.6  78.0    -20   41.4  18.0         75.4        75.4  yes
-re inputs      u_part3   72.6      40   32.6  74.2    -20   92.6  14.2        130.0       130.0  yes
-re inputs      u_part4   35.9      40   -4.1  61.1    -20   55.9   1.1         62.1        62.1  yes
-re inputs      u_part5   77.5      40   37.5  64.1    -20   97.5   4.1        128.7       128.7  yes
-re inputs      u_part6   33.6      40   -6.4  83.7    -20   53.6  23.7         82.6        82.6  yes
-re inputs      u_part7   61.8      40   21.8  82.0    -20   81.8  22.0        126.4       126.4  yes
-re outputs     u_part0  160.4       0  160.4  27.5     10  150.4  37.5        188.8       188.8  yes
-re outputs     u_part1   50.5       0   50.5  28.1     10   40.5  38.1         78.6        78.6  yes
-re outputs     u_part2   86.4       0   86.4  32.2     10   76.4  42.2        120.2       120.2  yes
-re outputs     u_part3  114.5       0  114.5  28.3     10  104.5  38.3        143.6       143.6  yes
-re outputs     u_part4   20.7       0   20.7  32.3     10   10.7  42.3         54.9        54.9  yes
-re outputs     u_part5   71.4       0   71.4  29.9     10   61.4  39.9        101.4       101.4  yes
-re outputs     u_part6   31.0       0   31.0  31.7     10   21.0  41.7         62.7        62.7  yes
-re outputs     u_part7  125.2       0  125.2  30.2     10  115.2  40.2        156.2       156.2  yes
-det inputs     u_part0   37.9      40   -2.1  44.1     10   27.9  14.1         43.7        43.7  yes
-det inputs     u_part1   44.3      40    4.3  43.7     10   34.3  13.7         50.1        50.1  yes
-det inputs     u_part2   43.1      40    3.1  52.6     10   33.1  22.6         55.7        55.7  yes
-det inputs     u_part3   44.7      40    4.7  51.6     10   34.7  21.6         56.7        56.7  yes
-det inputs     u_part4   46.2      40    6.2  54.2     10   36.2  24.2         60.4        60.4  yes
-det inputs     u_part5   45.8      40    5.8  53.3     10   35.8  23.3         60.5        60.5  yes
-det inputs     u_part6   24.0      40  -16.0  54.8     10   14.0  24.8         38.8        38.8  yes
-det inputs     u_part7   48.5      40    8.5  54.6     10   38.5  24.6         63.1        63.1  yes
-det outputs    u_part0   61.8       0   61.8  16.4     -5   66.8  11.4         85.8        85.8  yes
-det outputs    u_part1   60.4       0   60.4  16.2     -5   65.4  11.2         84.1        84.1  yes
-det outputs    u_part2   23.2       0   23.2  21.3     -5   28.2  16.3         56.9        56.9  yes
-det outputs    u_part3   41.3       0   41.3  21.1     -5   46.3  16.1         72.9        72.9  yes
-det outputs    u_part4   27.1       0   27.1  23.8     -5   32.1  18.8         56.2        56.2  yes
-det outputs    u_part5   26.2       0   26.2  20.9     -5   31.2  15.9         56.8        56.8  yes
-det outputs    u_part6    8.4       0    8.4  21.8     -5   13.4  16.8         41.6        41.6  yes
-det outputs    u_part7   19.8       0   19.8  19.5     -5   24.8  14.5         52.8        52.8  yes
-============  ========  =====  ======  =====  ====  =====  =====  ====  ===========  ==========  ===
+============  ========  =====  ======  =====  ====  =====  =====  =====  ===========  ==========  ===
+Group         Instance   Need  Before    Top  Part  After    Top   Part  Flat before  Flat after  Met
+============  ========  =====  ======  =====  ====  =====  =====  =====  ===========  ==========  ===
+gram inputs    u_part0   26.7      40  -13.3  93.9     15   11.7   68.9         81.2        81.2  yes
+gram inputs    u_part1   35.0      40   -5.0  93.3     15   20.0   68.3         97.5        97.5  yes
+gram inputs    u_part2   42.4      40    2.4  86.1     15   27.4   61.1         93.8        93.8  yes
+gram inputs    u_part3   52.0      40   12.0  91.5     15   37.0   66.5        116.7       116.7  yes
+gram inputs    u_part4   41.8      40    1.8  66.4     15   26.8   41.4         78.6        78.6  yes
+gram inputs    u_part5   85.0      40   45.0  71.0     15   70.0   46.0        125.4       125.4  yes
+gram inputs    u_part6   76.1      40   36.1  92.5     15   61.1   67.5        136.6       136.6  yes
+gram inputs    u_part7   86.0      40   46.0  90.9     15   71.0   65.9        142.8       142.8  yes
+gram outputs   u_part0  121.2       0  121.2  32.1     30   91.2   62.1        153.5       153.5  yes
+gram outputs   u_part1   44.9       0   44.9  32.6     30   14.9   62.6         77.5        77.5  yes
+gram outputs   u_part2   53.2       0   53.2  34.5     30   23.2   64.5         87.8        87.8  yes
+gram outputs   u_part3   49.7       0   49.7  46.0     30   19.7   76.0         97.3        97.3  yes
+gram outputs   u_part4   83.1       0   83.1  42.0     30   53.1   72.0        125.1       125.1  yes
+gram outputs   u_part5  132.2       0  132.2  45.2     30  102.2   75.2        177.4       177.4  yes
+gram outputs   u_part6  103.7       0  103.7  45.0     30   73.7   75.0        150.2       150.2  yes
+gram outputs   u_part7  153.0       0  153.0  35.8     30  123.0   65.8        189.1       189.1  yes
+re inputs      u_part0  116.7      40   76.7  78.0    -20  136.7   18.0        177.0       177.0  yes
+re inputs      u_part1   -9.1      40  -49.1  76.8    -20   10.9   16.8         33.8        33.8  yes
+re inputs      u_part2   20.9      40  -19.1  80.3    -20   40.9   20.3         73.7        73.7  yes
+re inputs      u_part3   60.4      40   20.4  74.4    -20   80.4   14.4        112.4       112.4  yes
+re inputs      u_part4   24.1      40  -15.9  59.4    -20   44.1   -0.6         49.5        49.5  yes
+re inputs      u_part5   66.1      40   26.1  60.8    -20   86.1    0.8        117.1       117.1  yes
+re inputs      u_part6   25.1      40  -14.9  83.4    -20   45.1   23.4         75.7        75.7  yes
+re inputs      u_part7   81.1      40   41.1  81.7    -20  101.1   21.7        144.6       144.6  yes
+re outputs     u_part0  157.4       0  157.4  27.9     20  137.4   47.9        186.2       186.2  yes
+re outputs     u_part1   51.4       0   51.4  28.2     20   31.4   48.2         79.7        79.7  yes
+re outputs     u_part2   83.2       0   83.2  32.5     20   63.2   52.5        117.3       117.3  yes
+re outputs     u_part3  109.4       0  109.4  31.7     20   89.4   51.7        142.6       142.6  yes
+re outputs     u_part4   33.1       0   33.1  33.0     20   13.1   53.0         68.0        68.0  yes
+re outputs     u_part5   80.5       0   80.5  30.1     20   60.5   50.1        110.5       110.5  yes
+re outputs     u_part6   31.7       0   31.7  31.9     20   11.7   51.9         63.6        63.6  yes
+re outputs     u_part7  149.3       0  149.3  32.1     20  129.3   52.1        182.7       182.7  yes
+det inputs     u_part0   44.1      40    4.1  49.7     20   24.1   29.7         53.8        53.8  yes
+det inputs     u_part1   34.4      40   -5.6  50.8     20   14.4   30.8         45.2        45.2  yes
+det inputs     u_part2   84.9      40   44.9  51.4     20   64.9   31.4         96.4        96.4  yes
+det inputs     u_part3   81.8      40   41.8  51.7     20   61.8   31.7         93.4        93.4  yes
+det inputs     u_part4   87.6      40   47.6  54.1     20   67.6   34.1        101.8       101.8  yes
+det inputs     u_part5   88.1      40   48.1  53.5     20   68.1   33.5        102.3       102.3  yes
+det inputs     u_part6   70.2      40   30.2  54.6     20   50.2   34.6         84.9        84.9  yes
+det inputs     u_part7   94.9      40   54.9  52.7     20   74.9   32.7        107.6       107.6  yes
+det outputs    u_part0   16.9       0   16.9  16.4    -45   61.9  -28.6         42.5        42.5  yes
+det outputs    u_part1   14.9       0   14.9  16.2    -45   59.9  -28.8         39.0        39.0  yes
+det outputs    u_part2  -10.6       0  -10.6  21.3    -45   34.4  -23.7         28.0        28.0  yes
+det outputs    u_part3  -13.3       0  -13.3  21.8    -45   31.7  -23.2         28.4        28.4  yes
+det outputs    u_part4   -8.7       0   -8.7  24.0    -45   36.3  -21.0         28.2        28.2  yes
+det outputs    u_part5  -20.5       0  -20.5  21.1    -45   24.5  -23.9         28.9        28.9  yes
+det outputs    u_part6  -34.4       0  -34.4  22.1    -45   10.6  -22.9         30.0        30.0  yes
+det outputs    u_part7  -28.4       0  -28.4  19.9    -45   16.6  -25.1         29.4        29.4  yes
+============  ========  =====  ======  =====  ====  =====  =====  =====  ===========  ==========  ===
 
 Proposed budgets
 ~~~~~~~~~~~~~~~~
@@ -302,18 +302,18 @@ path across the levels must change instead.
 ===============  ====================================================  ===  ==========  ========  ====
 Variable                                                        Ports  Now  Worst need  Proposed  Left
 ===============  ====================================================  ===  ==========  ========  ====
-gram_input_max      gram_valid gram_data gram_grp gram_beat gram_slot  220       609.4       630   247
-gram_input_min      gram_valid gram_data gram_grp gram_beat gram_slot   40        27.9        15
-gram_output_max                                            gram_ready  140       621.5       645   232
-gram_output_min                                            gram_ready    0        38.8        25
-re_input_max     re_valid re_mark re_data re_grp re_sc re_sym re_slot  220       654.7       675   202
-re_input_min     re_valid re_mark re_data re_grp re_sc re_sym re_slot   40        -8.5       -20
-re_output_max                                                re_ready  140       609.9       630   247
-re_output_min                                                re_ready    0        20.7        10
-det_input_max                                               det_ready  220       289.9       310   567
-det_input_min                                               det_ready   40        24.0        10
-det_output_max    det_valid det_data det_sinr det_sc det_sym det_slot  140       519.4       540   337
-det_output_min    det_valid det_data det_sinr det_sc det_sym det_slot    0         8.4        -5
+gram_input_max      gram_valid gram_data gram_grp gram_beat gram_slot  220       546.2       570   307
+gram_input_min      gram_valid gram_data gram_grp gram_beat gram_slot   40        26.7        15
+gram_output_max                                            gram_ready  140       606.3       630   247
+gram_output_min                                            gram_ready    0        44.9        30
+re_input_max     re_valid re_mark re_data re_grp re_sc re_sym re_slot  220       673.4       695   182
+re_input_min     re_valid re_mark re_data re_grp re_sc re_sym re_slot   40        -9.1       -20
+re_output_max                                                re_ready  140       564.5       585   292
+re_output_min                                                re_ready    0        31.7        20
+det_input_max                                               det_ready  220       355.6       380   497
+det_input_min                                               det_ready   40        34.4        20
+det_output_max    det_valid det_data det_sinr det_sc det_sym det_slot  140       467.2       490   387
+det_output_min    det_valid det_data det_sinr det_sc det_sym det_slot    0       -34.4       -45
 ===============  ====================================================  ===  ==========  ========  ====
 
 .. end generated by scripts/budget_table.py

@@ -179,3 +179,13 @@ once the flow reaches global and detailed routing.
      - 0 (sampled)
      - 25,630 / 54.2%
      - :doc:`s4_partition_signoff`
+   * - F2
+     - b967846 and b149689
+     - flat timing of T4 with R4
+     - -95.5
+     - -12,758
+     - +9.3 (FF)
+     - routed
+     - routed
+     - as T4
+     - :doc:`f2_flat_taps`
