@@ -1,5 +1,5 @@
-# The bump feed points are written by the top's floorplan stage
-include = ["signoff/mdet_top.limits.toml", "build/mdet_top/floorplan/power_sources.toml"]
+# The bump feed points, as the top's floorplan stage writes them
+include = ["signoff/mdet_top.limits.toml", "signoff/mdet_top_power.toml"]
 patience = 3
 design = "designs/mdet_top.json"
 

@@ -46,8 +46,15 @@ endef
 $(TOP_DIR)/floorplan/inputs.sha256: FORCE
 	$(call top_stamp,$(TOP_COMMON) $(addprefix $(TOP_FLOW)/,floorplan.tcl partitions.tcl power.tcl pins.tcl),$(TOP_SETTINGS))
 
+# The sign-off configuration includes a committed copy of the bump feed
+# points, so that it reads before any layout exists. The floorplan stage
+# fails while that copy differs from what it wrote.
+TOP_POWER_SOURCES := signoff/mdet_top_power.toml
+
 $(TOP_DIR)/floorplan/$(TOP).odb: $(TOP_DIR)/floorplan/inputs.sha256
 	$(call top_stage,$(TOP_FLOW)/floorplan.tcl,floorplan)
+	@cmp -s $(@D)/power_sources.toml $(TOP_POWER_SOURCES) \
+	    || { echo "$(TOP_POWER_SOURCES) differs from $(@D)/power_sources.toml: copy it over"; rm -f $@; exit 1; }
 
 # Scan twins after the floorplan, and the chains stitched by location after
 # global placement
