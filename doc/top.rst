@@ -327,6 +327,16 @@ Synthesis of the whole top, with the partitions as black boxes, gives 36,820
 cells of which 12,066 are registers, and the worst path by its estimate with
 ideal clocks is -33 ps, in the 32-bit counters of the top ring node. In the
 netlist ``gram_valid``, ``re_valid`` and every data input drive one flop
-each, and ``det_ready`` drives three cells. Layout, timing of the laid-out
-top with the new spines, the crossing check and gate-level simulation have
-not been run yet.
+each, and ``det_ready`` drives three cells.
+
+The laid-out top has been through a whole sign-off run (run T6), which
+ends SIGNOFF FAIL with 23 checks passed. The benches, gate-level runs on the
+synthesized and final netlists, coverage, mutants, crossings, LVS, power and
+the electrical checks pass. Setup at SS misses on the spine paths named in
+the layout section, the RTL-to-layout proof leaves seven registers
+undecided, ``u_part0``'s scan inputs differ from the synthesized netlist
+because the flow stitches the top's flops ahead of them, the static drop of
+both levels together exceeds the limit, and the top's wires and vias at the
+instances' edge pins break end-of-line and V4 spacing rules against the
+partition's own metal, which its abstract does not show as it is. Each of
+these stands on the pending list with its figure.

@@ -189,3 +189,13 @@ once the flow reaches global and detailed routing.
      - routed
      - as T4
      - :doc:`f2_flat_taps`
+   * - T6
+     - b149689
+     - whole sign-off of T4's layout, SIGNOFF FAIL
+     - -91.3
+     - -3,394
+     - +11.1 (FF)
+     - 5 edges, free tracks
+     - 82 (sampled), 7,554 router
+     - 259,900 (die)
+     - :doc:`t6_top_signoff`
