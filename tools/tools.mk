@@ -34,7 +34,7 @@ SLOW_LIBRARIES := $(foreach flavour,LVT RVT SLVT, \
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
-.PHONY: synth-part synth-top synth-columns eqcheck-part eqcheck-placed tools-versions
+.PHONY: synth-part synth-top synth-columns eqcheck-part eqcheck-placed equivalence-placed tools-versions
 .DELETE_ON_ERROR:
 .PRECIOUS: $(SYNTH_DIR)/%/sources.f $(SYNTH_DIR)/columns/%/mdet_pkg.sv $(SYNTH_DIR)/columns/%/mdet_part/inputs.sha256
 
@@ -171,6 +171,9 @@ $(EQCHECK_DIR)/mdet_part_placed/passed: $(EQCHECK_DIR)/mdet_part_placed/inputs.s
 	$(call run_eqcheck,placed mdet_part)
 
 eqcheck-placed: $(EQCHECK_DIR)/mdet_part_placed/passed
+
+# The same under a name that does not tie the callers to the tool
+equivalence-placed: eqcheck-placed
 
 tools-versions:
 	@echo "$(GATESYN_VERSION)"
