@@ -127,7 +127,7 @@ register whose other branches load a constant can still go unseen.
 Results
 -------
 
-The design was checked on the placed partition and the placed top.
+The design was checked on the partition of run R4 and the top of run T4.
 
 ===========================  ======================================  ========
 Check                        Result                                  Run time
@@ -148,8 +148,10 @@ reset, top                   8 of 8 items pass                       1 s
 Run times are for one run of each script, on a shared machine. The scan
 shift targets run the simulation twice, so they take about 8 minutes for the
 partition and 67 for the top, most of it in Verilator on the eight copies of
-the partition. The top's run used the placed top of run T2 with the
-partition netlist of run R2 and its chain report. Every
+the partition. The first top run used the placed top of run T2 with
+the partition netlist of run R2 and its chain report; both scan checks
+were then run on the final databases of runs T4 and R4 (``SCAN_STAGE=final``,
+as ``make signoff`` runs them), with the same results. Every
 bad case was rejected: chain 3 with ``scan_in[3]`` tied, chain 5 of the top
 cut at ``u_part4``, 100 % SLVT at
 both levels, the cut component list, and ``det_valid`` X at every sample of
