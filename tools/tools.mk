@@ -6,6 +6,8 @@ SIMULATOR ?= poppy
 PNR_EXE ?= laypnr
 THREADS ?= 4
 PNR_CMD ?= $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
+PNR_SETTINGS ?= tools/pnr_settings.tcl
+export PNR_SETTINGS
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
