@@ -15,6 +15,12 @@ set clock_sink_cluster_diameter 30
 set hold_margin 5
 set setup_margin 0
 
+# Options of the router's own for hold repair, read from the tool settings
+set hold_repair_options {}
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
+
 # Trunk of clk: the root and the band taps stand this far from the west
 # edge and from the column. Delay buffers of one size balance the two taps'
 # trees, each worth about clock_pad_step ps at SS.

@@ -131,7 +131,7 @@ report_clock_tree_balance $dir tree
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -147,7 +147,7 @@ set problems [concat [require_constrained $dir] [macro_problems] [supply_problem
 # Shift mode takes its inputs at 0 ps and runs at 10 ns, so it needs hold
 # repair of its own
 read_shift_constraints
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,12 +5,17 @@ source [file join $flow_dir scan.tcl]
 source [file join $flow_dir $block procs.tcl]
 source [file join $flow_dir $block clock.tcl]
 source [file join $flow_dir $block route.tcl]
-set dir [stage_dir eco]
+# The stage runs in rounds, one session each, because a session cannot go
+# back to function mode once shift mode is read (ECO_FROM and ECO_TO name
+# the stage read and the one written)
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+set dir [stage_dir $eco_to]
 foreach name {summary.rpt clock.rpt clock_balance.rpt partition_paths.rpt partition_paths_full.rpt drc.rpt} {
   file delete [file join $dir $name]
 }
 
-load_clocked_top_stage route {SS FF} extracted
+load_clocked_top_stage $eco_from {SS FF} extracted
 set_routing_layers -signal $signal_layers -clock $clock_routing_layers
 set block_db [ord::get_db_block]
 report_corner_timing $dir routed
@@ -45,13 +50,13 @@ unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_case_analysis 0 [get_ports $scan_enable_port]
 report_corner_timing $dir "repaired func"
 
 # Shift mode takes its inputs at 0 ps and needs hold repair of its own
 read_shift_constraints
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 
@@ -91,7 +96,7 @@ global_route -end_incremental -verbose
 
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -droute_time_limit $route_time_limit -output_drc [file join $dir drc.rpt] -verbose 1
-save_stage eco
+save_stage $eco_to
 write_def [file join $dir $block.def]
 
 set violations [router_violations [file join $dir drc.rpt]]
