@@ -27,7 +27,8 @@ Module              Function
                     request and acknowledge crossing (shared with the partition)
 ``port_slice``      two-entry input register whose ready also closes on a low
                     enable (shared with the partition)
-``stream_slice``    two-entry register slice with a registered ready
+``stream_slice``    two-entry register slice with a registered ready, which
+                    also gives its next state
 ``pin_slice``       plain pin register and three-entry queue of an input port
 ``capture_slice``   one-entry register for the results of one instance
 ``output_slice``    ``stream_slice`` with its output register behind a clock
@@ -120,6 +121,31 @@ cycle. The stage keeps a taken flag for each and retires the marker only when
 all three have it. Gram beats and REs use separate slices in every stage, so
 a Gram beat waiting for a bank never holds up the RE stream.
 
+The partition spends about 520 ps of the 904 ps cycle behind its
+``gram_valid`` and ``re_valid`` pins. A valid decoded from the stage's
+output register leaves the top an inverter, the buffer tree of the group
+bits and a gate or two, and in run T6 these paths missed setup by up to
+91 ps at SS. Each instance's valid is therefore a flop of its own that drives
+only the pin. It loads the decode of the next state that the stage's slice
+gives, that is the next ``out_valid``, group and marker bits, together with
+the next taken flag for REs. The flops of instance ``i`` hold the following
+in every cycle.
+
+=================  ============================================================
+Pin                Value
+=================  ============================================================
+``gram_valid``     a Gram beat is on offer and its group is ``i`` modulo 8
+``re_valid``       an RE or marker is on offer, it is a marker or its group is
+                   ``i`` modulo 8, and instance ``i`` has not taken it yet
+=================  ============================================================
+
+Assertions in the ingress spine compare each flop with this decode of the
+stage's output in every cycle after the first reset, so every testbench run
+checks the retiming. The data, group, beat, slot and marker wires come
+straight from the stage's output register and are shared by the pair. They
+also feed the spine's own ready logic, but a copy for each instance added
+about 9,200 cells in a trial (run T5), so they are not copied.
+
 Egress spine
 ------------
 
@@ -129,6 +155,13 @@ instance's outputs in every cycle that ready is high, whether or not
 ``det_valid`` is. The instance's ``det_valid`` therefore only sets the full
 flag. This works because an instance keeps its outputs unchanged until they
 are taken, and ready is high only when the register holds nothing.
+
+The ready flop also drives the enables of the 370 data flops, and the
+partition spends about 520 ps of the cycle behind its ``det_ready`` pin. The
+pin therefore gets a copy of the ready flop (``pin_ready``) that drives
+nothing else, while the original (``entry_free``) keeps the enables. The
+two are equal in every cycle and synthesis may join equal flops, so the
+copy carries a ``keep`` attribute.
 
 The egress spine has one merge stage per pair. Stage ``m`` takes the
 captured results of instances ``2m`` and ``2m + 1`` and the stream from stage
@@ -329,11 +362,15 @@ core clocks slower and faster than the ring clock. The top with the
 partition RTL of this revision was run for the latency table above. These
 runs used scratch benches that are not part of the repository.
 
-Synthesis of the whole top, with the partitions as black boxes, gives 36,820
-cells of which 12,066 are registers, and the worst path by its estimate with
-ideal clocks is -33 ps, in the 32-bit counters of the top ring node. In the
+Synthesis of the whole top, with the partitions as black boxes, gives 37,439
+cells of which 12,090 are registers, and the worst path by its estimate with
+ideal clocks is -30 ps, in the 32-bit counters of the top ring node. In the
 netlist ``gram_valid``, ``re_valid`` and every data input drive one flop
-each, and ``det_ready`` drives three cells.
+each, and the ``det_ready`` port drives three cells. Each instance's ``gram_valid``,
+``re_valid`` and ``det_ready`` pin is driven by a flop of its own through one
+inverter, and that flop drives nothing else. The valid flops and ready
+copies added 24 registers and 619 cells (36,820 cells and 12,066 registers
+before).
 
 The laid-out top has been through a whole sign-off run (run T6), which
 ends SIGNOFF FAIL with 23 checks passed. The benches, gate-level runs on the
@@ -345,4 +382,6 @@ because the flow stitches the top's flops ahead of them, the static drop of
 both levels together exceeds the limit, and the top's wires and vias at the
 instances' edge pins break end-of-line and V4 spacing rules against the
 partition's own metal, which its abstract does not show as it is. Each of
-these stands on the pending list with its figure.
+these stands on the pending list with its figure. That layout was built
+before the partition pins got flops of their own and has not been redone
+since.

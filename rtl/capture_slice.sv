@@ -17,23 +17,32 @@ module capture_slice #(
 );
 
     logic full_next;
+    logic entry_free;
 
-    assign full_next = (in_valid && in_ready) || (out_valid && !out_ready);
+    // The partition spends most of the cycle behind its ready pin, so the pin
+    // gets a flop that drives nothing else. Keep it from being joined with
+    // entry_free.
+    (* keep *) logic pin_ready;
+
+    assign full_next = (in_valid && entry_free) || (out_valid && !out_ready);
+    assign in_ready = pin_ready;
 
     // Occupancy
     always_ff @(posedge clk) begin
         if (reset) begin
             out_valid <= 1'b0;
-            in_ready <= 1'b0;
+            entry_free <= 1'b0;
+            pin_ready <= 1'b0;
         end else begin
             out_valid <= full_next;
-            in_ready <= !full_next;
+            entry_free <= !full_next;
+            pin_ready <= !full_next;
         end
     end
 
     // Data
     always_ff @(posedge clk) begin
-        if (in_ready) begin
+        if (entry_free) begin
             out_data <= in_data;
         end
     end

@@ -136,14 +136,16 @@ module egress_spine (
                 stream_slice #(
                     .WIDTH ($bits(result_t))
                 ) u_merge (
-                    .clk       (clk),
-                    .reset     (reset),
-                    .in_valid  (request != 3'b000),
-                    .in_ready  (stage_in_ready[m]),
-                    .in_data   (merged),
-                    .out_valid (stage_out_valid[m]),
-                    .out_ready (stage_out_ready[m]),
-                    .out_data  (stage_out[m])
+                    .clk        (clk),
+                    .reset      (reset),
+                    .in_valid   (request != 3'b000),
+                    .in_ready   (stage_in_ready[m]),
+                    .in_data    (merged),
+                    .out_valid  (stage_out_valid[m]),
+                    .out_ready  (stage_out_ready[m]),
+                    .out_data   (stage_out[m]),
+                    .next_valid (),
+                    .next_data  ()
                 );
             end else begin : g_port
                 output_slice #(

@@ -203,14 +203,16 @@ module ingress_spine (
     stream_slice #(
         .WIDTH ($bits(re_head_t))
     ) u_re_head (
-        .clk       (clk),
-        .reset     (reset),
-        .in_valid  (re_port_valid),
-        .in_ready  (re_port_ready),
-        .in_data   (re_head_in),
-        .out_valid (head_valid),
-        .out_ready (head_ready),
-        .out_data  (head)
+        .clk        (clk),
+        .reset      (reset),
+        .in_valid   (re_port_valid),
+        .in_ready   (re_port_ready),
+        .in_data    (re_head_in),
+        .out_valid  (head_valid),
+        .out_ready  (head_ready),
+        .out_data   (head),
+        .next_valid (),
+        .next_data  ()
     );
 
     logic        re_slot_known;
@@ -250,6 +252,16 @@ module ingress_spine (
         end
     end
 
+    // The checks below start at the first reset, since the state before it
+    // is arbitrary
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Events, registered before they reach the counters
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -278,49 +290,65 @@ module ingress_spine (
             gram_beat_t gram_out;
             logic       gram_out_valid;
             logic       gram_out_ready;
+            gram_beat_t gram_next;
+            logic       gram_next_valid;
             logic       gram_to_even;
             logic       gram_to_odd;
             re_beat_t   re_out;
             logic       re_out_valid;
             logic       re_out_ready;
+            re_beat_t   re_next;
+            logic       re_next_valid;
             logic       re_to_even;
             logic       re_to_odd;
             logic       even_done;
             logic       odd_done;
             logic       taken_even;
             logic       taken_odd;
+            logic       offer_even;
+            logic       offer_odd;
+            logic       taken_even_next;
+            logic       taken_odd_next;
+            logic       gram_valid_even;
+            logic       gram_valid_odd;
+            logic       re_valid_even;
+            logic       re_valid_odd;
 
             stream_slice #(
                 .WIDTH ($bits(gram_beat_t))
             ) u_gram_stage (
-                .clk       (clk),
-                .reset     (reset),
-                .in_valid  (gram_stage_in_valid[k]),
-                .in_ready  (gram_stage_in_ready[k]),
-                .in_data   (gram_stage_in[k]),
-                .out_valid (gram_out_valid),
-                .out_ready (gram_out_ready),
-                .out_data  (gram_out)
+                .clk        (clk),
+                .reset      (reset),
+                .in_valid   (gram_stage_in_valid[k]),
+                .in_ready   (gram_stage_in_ready[k]),
+                .in_data    (gram_stage_in[k]),
+                .out_valid  (gram_out_valid),
+                .out_ready  (gram_out_ready),
+                .out_data   (gram_out),
+                .next_valid (gram_next_valid),
+                .next_data  (gram_next)
             );
 
             stream_slice #(
                 .WIDTH ($bits(re_beat_t))
             ) u_re_stage (
-                .clk       (clk),
-                .reset     (reset),
-                .in_valid  (re_stage_in_valid[k]),
-                .in_ready  (re_stage_in_ready[k]),
-                .in_data   (re_stage_in[k]),
-                .out_valid (re_out_valid),
-                .out_ready (re_out_ready),
-                .out_data  (re_out)
+                .clk        (clk),
+                .reset      (reset),
+                .in_valid   (re_stage_in_valid[k]),
+                .in_ready   (re_stage_in_ready[k]),
+                .in_data    (re_stage_in[k]),
+                .out_valid  (re_out_valid),
+                .out_ready  (re_out_ready),
+                .out_data   (re_out),
+                .next_valid (re_next_valid),
+                .next_data  (re_next)
             );
 
             // Gram dealing
             assign gram_to_even = gram_out.group[2:0] == EVEN;
             assign gram_to_odd = gram_out.group[2:0] == ODD;
-            assign part_gram_valid[EVEN] = gram_out_valid && gram_to_even;
-            assign part_gram_valid[ODD] = gram_out_valid && gram_to_odd;
+            assign part_gram_valid[EVEN] = gram_valid_even;
+            assign part_gram_valid[ODD] = gram_valid_odd;
             assign pair_gram_data[k] = gram_out.data;
             assign pair_gram_grp[k] = gram_out.group[5:3];
             assign pair_gram_beat[k] = gram_out.beat;
@@ -329,8 +357,10 @@ module ingress_spine (
             // RE dealing, markers go to both instances and on north
             assign re_to_even = re_out.mark || re_out.group[2:0] == EVEN;
             assign re_to_odd = re_out.mark || re_out.group[2:0] == ODD;
-            assign part_re_valid[EVEN] = re_out_valid && re_to_even && !taken_even;
-            assign part_re_valid[ODD] = re_out_valid && re_to_odd && !taken_odd;
+            assign offer_even = re_out_valid && re_to_even && !taken_even;
+            assign offer_odd = re_out_valid && re_to_odd && !taken_odd;
+            assign part_re_valid[EVEN] = re_valid_even;
+            assign part_re_valid[ODD] = re_valid_odd;
             assign even_done = !re_to_even || taken_even || part_re_ready[EVEN];
             assign odd_done = !re_to_odd || taken_odd || part_re_ready[ODD];
             assign pair_re_mark[k] = re_out.mark;
@@ -368,13 +398,49 @@ module ingress_spine (
             end
 
             // A marker stays until every consumer has taken it
+            assign taken_even_next = !(re_out_valid && re_out_ready) && (taken_even || (offer_even && part_re_ready[EVEN]));
+            assign taken_odd_next = !(re_out_valid && re_out_ready) && (taken_odd || (offer_odd && part_re_ready[ODD]));
+
             always_ff @(posedge clk) begin
-                if (reset || (re_out_valid && re_out_ready)) begin
+                if (reset) begin
                     taken_even <= 1'b0;
                     taken_odd <= 1'b0;
                 end else begin
-                    taken_even <= taken_even || (part_re_valid[EVEN] && part_re_ready[EVEN]);
-                    taken_odd <= taken_odd || (part_re_valid[ODD] && part_re_ready[ODD]);
+                    taken_even <= taken_even_next;
+                    taken_odd <= taken_odd_next;
+                end
+            end
+
+            // Partition valids
+            //
+            // The partition spends most of the cycle behind its valid pins,
+            // so each pin is driven by a flop of its own that drives nothing
+            // else. The flop decodes the slices' next state, and the checks
+            // below hold it to the decode of their output.
+            always_ff @(posedge clk) begin
+                if (reset) begin
+                    gram_valid_even <= 1'b0;
+                    gram_valid_odd <= 1'b0;
+                    re_valid_even <= 1'b0;
+                    re_valid_odd <= 1'b0;
+                end else begin
+                    gram_valid_even <= gram_next_valid && gram_next.group[2:0] == EVEN;
+                    gram_valid_odd <= gram_next_valid && gram_next.group[2:0] == ODD;
+                    re_valid_even <= re_next_valid && (re_next.mark || re_next.group[2:0] == EVEN) && !taken_even_next;
+                    re_valid_odd <= re_next_valid && (re_next.mark || re_next.group[2:0] == ODD) && !taken_odd_next;
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (!reset && checks_armed) begin
+                    assert (gram_valid_even == (gram_out_valid && gram_to_even))
+                        else $error("Gram valid of instance %0d out of step with stage %0d", EVEN, k + 1);
+                    assert (gram_valid_odd == (gram_out_valid && gram_to_odd))
+                        else $error("Gram valid of instance %0d out of step with stage %0d", ODD, k + 1);
+                    assert (re_valid_even == offer_even)
+                        else $error("RE valid of instance %0d out of step with stage %0d", EVEN, k + 1);
+                    assert (re_valid_odd == offer_odd)
+                        else $error("RE valid of instance %0d out of step with stage %0d", ODD, k + 1);
                 end
             end
         end

@@ -3,6 +3,8 @@
 // the one beat that arrives while the output is stalled. in_ready is its own
 // flop and also marks the skid register empty. It is low in reset and for
 // the first cycle after, which is the state with neither entry in use.
+// next_valid and next_data give the output's state for the next cycle, for
+// registers that decode it a cycle ahead.
 module stream_slice #(
     parameter int WIDTH = 1
 ) (
@@ -13,7 +15,9 @@ module stream_slice #(
     input  logic [WIDTH-1:0] in_data,
     output logic             out_valid,
     input  logic             out_ready,
-    output logic [WIDTH-1:0] out_data
+    output logic [WIDTH-1:0] out_data,
+    output logic             next_valid,
+    output logic [WIDTH-1:0] next_data
 );
 
     logic [WIDTH-1:0] skid_data;
@@ -40,6 +44,10 @@ module stream_slice #(
             in_ready <= out_free;
         end
     end
+
+    // Next state
+    assign next_valid = !reset && (in_ready && out_free ? in_valid : out_valid);
+    assign next_data = load_input ? in_data : load_skid ? skid_data : out_data;
 
     // Data
     always_ff @(posedge clk) begin
