@@ -126,12 +126,14 @@ estimate_parasitics -placement
 report_corner_timing $dir tree
 report_clock_tree_balance $dir tree
 
-# Repair at SS and FF. The scan enable is freed, so that shift paths get
-# their hold repair too.
+# Setup repair at SS, with the scan enable freed as in the later stages.
+# Hold is left to the ECO stage on extracted wires: the buffers that hold
+# repair put on placement estimates here left the pin registers 67 to 91 ps
+# of hold slack at FF on the final wires and cost them up to 125 ps of setup
+# at SS.
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -144,13 +146,7 @@ report_stage_timing $dir
 set problems [concat [require_constrained $dir] [macro_problems] [supply_problems] [scan_enable_problems $dir] \
                 [report_partition_paths $dir func]]
 
-# Shift mode takes its inputs at 0 ps and runs at 10 ns, so it needs hold
-# repair of its own
 read_shift_constraints
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 report_corner_timing $dir shift
 report_stage_area $dir
 report_utilization $dir
