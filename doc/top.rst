@@ -339,7 +339,7 @@ ECO stage on the routed and extracted top, which reroutes only the nets that
 the repair touched. Hold repaired on global routes had put up to 18 buffers
 on each Gram and RE input pin for skew that the detailed wires do not have.
 
-The ECO stage runs twice, the second round on the first one's new wires.
+The ECO stage runs three times, each round on the wires of the one before.
 Hold repair there mends only the ends that miss the 5 ps margin. By default
 the router also pads ends that meet it narrowly, which on the routed top of
 run T6 took 5,142 buffers for 271 failing ends and left the Gram port

@@ -150,16 +150,22 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha256
 $(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb FORCE
 	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/eco.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
 
-# Two rounds, a session each: the second mends what the first round's new
-# cells and wires cost. One such round gained 28 ps of setup at SS.
+# Three rounds, a session each: each later round mends what the round
+# before cost with its new cells and wires. On the routed top the second
+# round took setup at SS from -26.1 to -16.5 ps and the third to -7.2 ps.
 $(TOP_DIR)/eco1/$(TOP).odb: export ECO_FROM := route
 $(TOP_DIR)/eco1/$(TOP).odb: export ECO_TO := eco1
 $(TOP_DIR)/eco1/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
 	$(call top_stage,$(TOP_FLOW)/eco.tcl,eco)
 
-$(TOP_DIR)/eco/$(TOP).odb: export ECO_FROM := eco1
+$(TOP_DIR)/eco2/$(TOP).odb: export ECO_FROM := eco1
+$(TOP_DIR)/eco2/$(TOP).odb: export ECO_TO := eco2
+$(TOP_DIR)/eco2/$(TOP).odb: $(TOP_DIR)/eco1/$(TOP).odb
+	$(call top_stage,$(TOP_FLOW)/eco.tcl,eco)
+
+$(TOP_DIR)/eco/$(TOP).odb: export ECO_FROM := eco2
 $(TOP_DIR)/eco/$(TOP).odb: export ECO_TO := eco
-$(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco1/$(TOP).odb
+$(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco2/$(TOP).odb
 	$(call top_stage,$(TOP_FLOW)/eco.tcl,eco)
 
 $(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/eco/$(TOP).odb FORCE
@@ -203,7 +209,7 @@ $(TOP_DIR)/final/report.txt: $(TOP_DIR)/final/modes.rpt $(TOP_DIR)/grt/modes.rpt
 	{ echo "Setup and hold by stage, mode and corner (ps)"; \
 	  cat $(TOP_DIR)/cts/modes.rpt $(TOP_DIR)/grt/modes.rpt $(TOP_DIR)/final/modes.rpt; \
 	  echo; echo "Global route"; cat $(TOP_DIR)/grt/overflow.rpt; \
-	  echo; echo "ECO"; cat $(TOP_DIR)/eco1/summary.rpt $(TOP_DIR)/eco/summary.rpt; \
+	  echo; echo "ECO"; cat $(TOP_DIR)/eco1/summary.rpt $(TOP_DIR)/eco2/summary.rpt $(TOP_DIR)/eco/summary.rpt; \
 	  echo; echo "Scan chains"; sed -n '1,/^$$/p' $(TOP_DIR)/stitch/chains.rpt; \
 	  echo "Spine paths at the partitions, final"; \
 	  cat $(foreach mode,$(TOP_MODES),$(TOP_DIR)/final/$(mode)/partition_paths.rpt); \
