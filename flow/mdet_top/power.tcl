@@ -7,9 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump grid
 # Bumps sit on a square grid of bump_pitch, centred on the die and at least
-# one pad width inside it. VDD and VSS alternate like a checkerboard, and
-# each bump row and column gets a VDD and a VSS strap on M8 and M9 that both
-# lie under its pads.
+# one pad width inside it. VDD and VSS alternate like a checkerboard. The M8
+# and M9 meshes repeat every mesh_pitch, which divides the bump pitch, so
+# that each bump row and column has a VDD and a VSS strap under its pads.
 proc bump_positions {extent} {
   global bump_pitch bump_pad
   set count [expr {int(floor(($extent - 2 * $bump_pad) / $bump_pitch)) + 1}]
@@ -20,6 +20,9 @@ proc bump_positions {extent} {
   }
   return $positions
 }
+if {abs($bump_pitch / $mesh_pitch - round($bump_pitch / $mesh_pitch)) > 1e-6} {
+  error "mesh pitch $mesh_pitch um does not divide the bump pitch $bump_pitch um"
+}
 set bump_columns [bump_positions $die_width]
 set bump_rows [bump_positions $die_height]
 set mesh_shift [expr {($mesh_spacing + $mesh_width) / 2.0}]
@@ -27,18 +30,18 @@ set mesh_shift [expr {($mesh_spacing + $mesh_width) / 2.0}]
 # Offsets count from the core to the first strap's centre, VDD first, so
 # that each pair straddles its bumps
 proc mesh_offset {first origin} {
-  global mesh_shift bump_pitch
+  global mesh_shift mesh_pitch
   set offset [expr {$first - $origin - $mesh_shift}]
-  return [expr {$offset - floor($offset / $bump_pitch) * $bump_pitch}]
+  return [expr {$offset - floor($offset / $mesh_pitch) * $mesh_pitch}]
 }
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer $strap_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [mesh_offset [lindex $bump_rows 0] $core_inset] -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [mesh_offset [lindex $bump_columns 0] 0.0] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 # pdngen's stock V6 arrays stand 34 nm apart where the deck wants 45, so

@@ -65,8 +65,12 @@ set strap_width 0.544
 set strap_spacing 1.056
 set strap_pitch 10.80
 set strap_offset 2.0
-set mesh_width 1.6
-set mesh_spacing 4.0
+# M8 and M9 carry no signals, so their mesh is dense: pairs every 8 um at
+# the layers' 2 um maximum width. Pairs every 40 um, under the bump rows and
+# columns alone, dropped 3.8% (VDD) and 4.7% (VSS) over the whole top.
+set mesh_width 2.0
+set mesh_spacing 2.0
+set mesh_pitch 8.0
 set bump_pitch 40.0
 set bump_pad 16.0
 set cut_pitch_m6_m7 0.078
