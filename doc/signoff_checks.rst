@@ -49,16 +49,17 @@ Run it with ``make check-scan-part``. The bad case,
 ``tests/cases/checks/tie_scan_in.sed``, ties ``scan_in[3]`` low at its input
 buffer in a copy of the netlist, and chain 3 must fail.
 
-At the top, chain k runs through the top's own flops of its clock and then
-through chain k of ``u_part0`` to ``u_part7`` to ``scan_out[k]``. ``make
-check-scan-top`` writes both netlists from their databases (``SCAN_STAGE``
-picks the stage, at both levels), takes the partition's netlist and chain
-report as a block, and traces each top chain through the top's flops in the
-order of the top's chain report and then through every instance once. Each
-instance's chains must match the partition's report. A chain's length must
-be the top's flops plus eight times the partition's chain, for example
-1,491 + 8 x 1,540 = 13,811 for chain 0. The bad case,
-``tests/cases/checks/cut_part_link.sed``, ties ``scan_in[5]`` of
+At the top, chain k runs from ``scan_in[k]`` through chain k of ``u_part0``
+to ``u_part7`` and then through the top's own flops of its clock to
+``scan_out[k]``. ``make check-scan-top`` writes both netlists from their
+databases (``SCAN_STAGE`` picks the stage, at both levels), takes the
+partition's netlist and chain report as a block, and traces each top chain
+through every instance once and then through the top's flops in the order of
+the top's chain report. The top's flops must follow the ``u_part7`` pin that
+the report names, and each instance's chains must match the partition's
+report. A chain's length must be eight times the partition's chain plus the
+top's flops, for example 8 x 1,540 + 1,491 = 13,811 for chain 0. The bad
+case, ``tests/cases/checks/cut_part_link.sed``, ties ``scan_in[5]`` of
 ``u_part4`` low, and chain 5 must fail after ``u_part3``. Both netlists
 must come from the same build as their chain reports, since every rebuild
 stitches afresh.

@@ -295,8 +295,8 @@ The detector has two modes. In ``func`` the scan controls are 0. In
 onto ``clk`` and ``ring_clk``, and ``scan_en`` is 1, so the detector has no
 clock multiplexer of its own. Nine scan chains per level are stitched by the
 flow: chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``. At the top, chain
-``k`` runs through the top's own registers and then through ``u_part0`` to
-``u_part7``.
+``k`` runs through ``u_part0`` to ``u_part7`` and then through the top's own
+registers.
 
 Signals cross between the clocks only inside the ring nodes:
 

@@ -313,8 +313,20 @@ Connection                Source
 ========================  =================================================
 
 Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The top's own
-flops are put at the head of each chain when the scan chains are inserted in
-the layout. ``scan_en`` and ``scan_mode`` go to every instance.
+flops are put at the tail of each chain, between ``u_part7.scan_out`` and
+``scan_out``, when the scan chains are inserted in the layout, so the
+instances' scan inputs stay connected as synthesized. ``scan_en`` and
+``scan_mode`` go to every instance.
+
+Both ends of the top's part of a chain lie in the north-east, at
+``u_part7``'s scan outputs (which face the channel below it) and at the
+``scan_out`` pins, but half of the top's flops are in the ingress spine in
+the west band. The links are timed in function mode as well, so each chain
+starts and ends on the free flop nearest its pin, and the rest of a clock's
+flops are dealt in lanes that take the same rank along every 5.4 um band of
+one side of the column. Every lane therefore reaches the north end of its
+side, and the longest link, from the west band back to the north-east, is
+about 420 um.
 
 Layout
 ------
@@ -377,11 +389,13 @@ ends SIGNOFF FAIL with 23 checks passed. The benches, gate-level runs on the
 synthesized and final netlists, coverage, mutants, crossings, LVS, power and
 the electrical checks pass. Setup at SS misses on the spine paths named in
 the layout section, the RTL-to-layout proof leaves seven registers
-undecided, ``u_part0``'s scan inputs differ from the synthesized netlist
-because the flow stitches the top's flops ahead of them, the static drop of
-both levels together exceeds the limit, and the top's wires and vias at the
-instances' edge pins break end-of-line and V4 spacing rules against the
-partition's own metal, which its abstract does not show as it is. Each of
-these stands on the pending list with its figure. That layout was built
-before the partition pins got flops of their own and has not been redone
-since.
+undecided, the static drop of both levels together exceeds the limit, and
+the top's wires and vias at the instances' edge pins break end-of-line and
+V4 spacing rules against the partition's own metal, which its abstract does
+not show as it is. Each of these stands on the pending list with its
+figure. In that run ``u_part0``'s scan inputs also differed from the
+synthesized netlist, because the flow then stitched the top's flops ahead
+of ``u_part0``. With the top's flops after ``u_part7``, the equivalence
+check, run on its own, proves all 3,600 macro inputs equal to the
+synthesized netlist. The whole sign-off has not been run again on that
+layout.

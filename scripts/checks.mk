@@ -51,8 +51,9 @@ check-scan-part: $(SCAN_DIR)/$(PART).v
 
 # Scan shift through the top
 #
-# Chain k of the top runs on through chain k of u_part0 to u_part7, so the
-# partition's netlist and chain report go in as a block. Both netlists are
+# Chain k of the top runs through chain k of u_part0 to u_part7 and then
+# through the top's own flops, so the partition's netlist and chain report go
+# in as a block. Both netlists are
 # written afresh on every run, because the databases can be swapped through
 # the variables below. The bad case ties scan_in[5] of u_part4, which cuts
 # chain 5 between u_part3 and u_part4.

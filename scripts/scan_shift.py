@@ -32,23 +32,29 @@ def plain(name):
     return name.replace("\\", "").strip()
 
 
-# Stitched chain list
+# Stitched chain list. A design with hardened blocks names in its follows
+# column the block pin after which its own flops come.
 def read_chains(path):
     summary = {}
     lists = {}
     current = None
     with open(path) as handle:
         lines = handle.read().splitlines()
-    if not lines or not lines[0].split()[:3] == ["chain", "clock", "flops"]:
+    header = lines[0].split() if lines else []
+    if header[:5] == ["chain", "clock", "flops", "input", "output"]:
+        columns = ["input", "output"]
+    elif header[:6] == ["chain", "clock", "flops", "input", "follows", "output"]:
+        columns = ["input", "follows", "output"]
+    else:
         raise CheckError(f"{path}: no chain table on the first line")
     for number, line in enumerate(lines[1:], start=2):
         if not line.strip():
             break
         fields = line.split()
-        if len(fields) < 6 or not fields[0].isdigit() or not fields[2].isdigit():
+        if len(fields) < 4 + len(columns) or not fields[0].isdigit() or not fields[2].isdigit():
             raise CheckError(f"{path}:{number}: cannot read chain table line {line!r}")
-        summary[int(fields[0])] = {"clock": fields[1], "length": int(fields[2]),
-                                   "input": fields[3], "output": fields[4]}
+        summary[int(fields[0])] = {"clock": fields[1], "length": int(fields[2]), "follows": None}
+        summary[int(fields[0])].update(zip(columns, fields[3:]))
     for number, line in enumerate(lines, start=1):
         header = re.match(r"^chain (\d+)$", line)
         if header:
@@ -156,7 +162,7 @@ class Tracer:
 
     # The flops of one chain in order (a block's as instance/flop), the
     # inversions from input to output, the design's own flops, and the blocks
-    # passed with their chain and the count of own flops before each. Every
+    # passed with their chain and the count of own flops ahead of each. Every
     # scan flop inverts, because it drives the next from QN.
     def chain(self, input_port, output_port, limit):
         flops = []
@@ -600,11 +606,14 @@ def main():
             for name, number, before in passed:
                 if number != index:
                     problems.append(f"the chain goes on in {name} chain {number}")
-                if before != len(own):
-                    problems.append(f"own flops follow {name}")
-            if passed and chain["output"] != f"{passed[0][0]}/scan_in[{passed[0][1]}]":
-                problems.append(f"the report continues at {chain['output']}, the netlist at "
-                                f"{passed[0][0]}/scan_in[{passed[0][1]}]")
+                if before != 0:
+                    problems.append(f"{before} own flops come ahead of {name}")
+            if passed and chain["follows"] != f"{passed[-1][0]}/scan_out[{passed[-1][1]}]":
+                problems.append(f"the report has the own flops follow {chain['follows']}, the netlist "
+                                f"{passed[-1][0]}/scan_out[{passed[-1][1]}]")
+            if not passed and chain["follows"] is not None:
+                problems.append(f"the report has the own flops follow {chain['follows']}, which the chain "
+                                f"does not pass")
         pattern = [row[index] for row in patterns[clock]]
         output = [row[index] for row in seen[clock]]
         matches = matching_delays(pattern, output, args.window)
@@ -619,7 +628,7 @@ def main():
         elif passed:
             route = ", ".join(name for name, number, before in passed)
             print(f"PASS chain {index} ({clock}): pattern seen {sense} after exactly {length} cycles, "
-                  f"{chain['length']} own flops as stitched, then chain {index} of {route}")
+                  f"chain {index} of {route}, then {chain['length']} own flops as stitched")
         else:
             print(f"PASS chain {index} ({clock}): pattern seen {sense} after exactly {length} cycles, "
                   f"{length} flops as stitched")

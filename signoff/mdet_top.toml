@@ -46,7 +46,7 @@ model = ["tests/models/fakeram7_64x256.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after global placement, through the top's flops ahead of u_part0's scan inputs; function mode holds the scan controls low"
+reason = "scan chains are stitched by the flow after global placement, through the top's flops between u_part7's scan outputs and the scan_out ports; function mode holds the scan controls low"
 
 # Crossings between the core clock and the ring clock, and the reset pins
 [[crossing]]

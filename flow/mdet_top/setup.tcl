@@ -80,8 +80,9 @@ set cut_pitch_m8_m9 0.114
 set tap_distance 25
 
 # Scan
-# Chains 0 to 7 are on clk and chain 8 on ring_clk. The top's own flops head
-# each chain, which goes on into u_part0's scan_in of the same index.
+# Chains 0 to 7 are on clk and chain 8 on ring_clk. Each chain passes the
+# instances first, and the top's own flops follow u_part7's scan_out of the
+# same index.
 set scan_clocks {clk clk clk clk clk clk clk clk ring_clk}
 set asynchronous_inputs {rst_n ring_rst_n}
 set scan_enable_port scan_en

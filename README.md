@@ -57,11 +57,11 @@ Closed:
 - The partition, from synthesis to GDS and timing views: every check of
   its whole sign-off run passes (run S4) and it ends SIGNOFF PASS.
 - The top, from synthesis to the merged GDS with the eight partitions: scan
-  through the top's flops and all instances, clock trunk and trees, global
-  and detailed routing with no violations by its own router, hold met in
-  both modes after an ECO stage (run T4), and its whole sign-off run (T6),
-  in which the benches, gate-level runs, coverage, mutants, crossings, LVS,
-  power and electrical checks pass.
+  through all instances and then the top's flops, clock trunk and trees,
+  global and detailed routing with no violations by its own router, hold
+  met in both modes after an ECO stage (run T4), and its whole sign-off run
+  (T6), in which the benches, gate-level runs, coverage, mutants,
+  crossings, LVS, power and electrical checks pass.
 - Flat timing of both levels with extracted wires, and the port budget
   table with the budgets before and after the proposed rebudget (runs F1
   and F2).
@@ -83,9 +83,10 @@ Open (each with its figure in `signoff/pending` and the run records):
 - Top DRC and router check at the instances' edge pins: the partition's
   abstract shows its own metal near the pins as obstructions and no cuts,
   so the top's wires and V4 cuts end too close to it.
-- The top's RTL-to-layout proof leaves 7 registers undecided, and the
-  equivalence checks see u_part0's nine scan inputs rewired by the flow,
-  which stitches the top's flops ahead of u_part0.
+- The top's RTL-to-layout proof leaves 7 registers undecided (run T6). The
+  flow now stitches the top's flops after u_part7, so the equivalence check
+  proves u_part0's scan inputs as synthesized. The RTL-to-layout proof has
+  not been run again on that layout.
 - Flat timing misses setup at SS by up to 95.5 ps (run F2), on the same
   spine paths and through the reset pin's scan bypass into the instances.
   The rebudget that the table proposes was not taken, because no split of
