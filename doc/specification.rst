@@ -391,9 +391,12 @@ check shows, and is made as an ECO where the netlist allows it. The last
 change before the freeze only made the RTL assertions wait for the first
 reset, and left the netlist the same, bit for bit.
 
-The top's RTL is not frozen. Its spine paths into and out of the
-instances still miss setup at SS, and the change tried for them (run T5)
-did not pay.
+The top's RTL is frozen at commit b3c20be, the last change that its
+layout called for: the partitions' valid and ready pins are driven by flops
+of their own, which took the worst setup path at SS from -91.3 ps (run T6)
+to within the ECO stage's reach. Its netlist has 37,439 cells, of which
+12,090 are registers. The same rule as for the partition holds for later
+changes.
 
 Top
 ~~~
