@@ -127,10 +127,10 @@ Slacks and totals are in ps, and "ends" counts the violating endpoints.
 =====  ======  =========  =========  ==========  ========  ========  =========
 Mode   Corner  Setup WNS  Setup TNS  Setup ends  Hold WNS  Hold TNS  Hold ends
 =====  ======  =========  =========  ==========  ========  ========  =========
-func       SS      -95.5   -12758.0         741       9.9       0.0          0
-func       FF      163.8        0.0           0       9.3       0.0          0
-shift      SS     3385.5        0.0           0       9.9       0.0          0
-shift      FF     4142.2        0.0           0       9.3       0.0          0
+func       SS     -139.2   -10856.6         313     -18.8     -97.6         14
+func       FF      134.8        0.0           0      -4.6      -8.8          3
+shift      SS     3223.2        0.0           0     -18.8     -97.6         14
+shift      FF     4046.7        0.0           0      -4.6      -8.8          3
 =====  ======  =========  =========  ==========  ========  ========  =========
 
 Instances
@@ -143,14 +143,14 @@ Mode func:
 ========  ============  ========  =========  ===========  =======  ========
 Instance  Setup inside  Setup in  Setup out  Hold inside  Hold in  Hold out
 ========  ============  ========  =========  ===========  =======  ========
-u_part0           26.4     -95.5       82.6          9.3     42.9      42.5
-u_part1           26.4      48.5       65.4          9.3     33.8      39.0
-u_part2           26.4     -13.5      123.0          9.3     73.7      28.0
-u_part3           26.4     -70.7       74.2          9.3     93.4      28.3
-u_part4           26.4     -23.5      118.4          9.3     49.5      28.2
-u_part5           26.4     -59.4       30.8          9.3    102.3      28.9
-u_part6           26.4      17.7      118.7          9.3     75.7      30.0
-u_part7           26.4     -83.2      -53.4          9.3    107.6      29.4
+u_part0           26.4    -139.2       11.4          9.3     -2.4      10.4
+u_part1           26.4     -19.8      121.8          9.3     54.1       5.6
+u_part2           26.4      48.2       84.8          9.3     53.6       5.0
+u_part3           26.4      27.0       97.0          9.3     70.4       5.0
+u_part4           26.4      68.5      124.5          9.3     58.4       5.4
+u_part5           26.4       6.2       25.2          9.3     69.5       5.7
+u_part6           26.4     -33.4      119.3          9.3     77.7       5.0
+u_part7           26.4    -100.3       76.4          9.3     81.4       5.5
 ========  ============  ========  =========  ===========  =======  ========
 
 Mode shift:
@@ -158,14 +158,14 @@ Mode shift:
 ========  ============  ========  =========  ===========  =======  ========
 Instance  Setup inside  Setup in  Setup out  Hold inside  Hold in  Hold out
 ========  ============  ========  =========  ===========  =======  ========
-u_part0         9122.4    3391.7     9178.6          9.3     42.9      42.5
-u_part1         9122.4    3526.5     9161.4          9.3     33.8      39.0
-u_part2         9122.4    3620.8     9151.5          9.3     73.7      28.0
-u_part3         9122.4    3847.1     9170.2          9.3     93.4      28.3
-u_part4         9122.4    3848.7     9209.7          9.3     49.5      28.2
-u_part5         9122.4    3679.5     9126.8          9.3    102.3      28.9
-u_part6         9122.4    3561.9     9202.7          9.3     75.7      30.0
-u_part7         9122.4    3385.5     4347.1          9.3    107.6      29.4
+u_part0         9122.4    3713.6     9107.4          9.3     -2.4      10.4
+u_part1         9122.4    3801.1     9217.8          9.3     54.1       5.6
+u_part2         9122.4    3886.6     9180.8          9.3     53.6       5.0
+u_part3         9122.4    3978.7     9193.0          9.3     70.4       5.0
+u_part4         9122.4    3872.2     9220.5          9.3     58.4       5.4
+u_part5         9122.4    3711.0     9121.2          9.3     69.5       5.7
+u_part6         9122.4    3619.1     9198.9          9.3     77.7       5.0
+u_part7         9122.4    3522.0     4338.1          9.3     81.4       5.5
 ========  ============  ========  =========  ===========  =======  ========
 
 Budgets against the flat run
@@ -183,54 +183,54 @@ Setup (max budgets):
 ============  ========  =====  ======  ======  =====  =====  =====  ======  ===========  ==========  ===
 Group         Instance   Need  Before     Top   Part  After    Top    Part  Flat before  Flat after  Met
 ============  ========  =====  ======  ======  =====  =====  =====  ======  ===========  ==========  ===
-gram inputs    u_part0  525.2     220  -305.2  138.0    570   44.8  -212.0        -35.7       -35.7   no
-gram inputs    u_part1  454.8     220  -234.8  147.6    570  115.2  -202.4         48.5        48.5  yes
-gram inputs    u_part2  510.1     220  -290.1  113.6    570   59.9  -236.4          1.6         1.6  yes
-gram inputs    u_part3  477.5     220  -257.5  135.0    570   92.5  -215.0         18.7        18.7  yes
-gram inputs    u_part4  491.1     220  -271.1  102.6    570   78.9  -247.4          8.8         8.8  yes
-gram inputs    u_part5  537.7     220  -317.7  100.1    570   32.3  -249.9        -59.0       -59.0   no
-gram inputs    u_part6  545.6     220  -325.6  143.0    570   24.4  -207.0         17.8        17.8  yes
-gram inputs    u_part7  546.2     220  -326.2  130.3    570   23.8  -219.7        -19.0       -19.0   no
-gram outputs   u_part0  544.9     140  -404.9  517.8    630   85.1    27.8        119.8       119.8  yes
-gram outputs   u_part1  444.2     140  -304.2  516.1    630  185.8    26.1        219.0       219.0  yes
-gram outputs   u_part2  409.3     140  -269.3  520.6    630  220.7    30.6        258.2       258.2  yes
-gram outputs   u_part3  336.9     140  -196.9  469.7    630  293.1   -20.3        272.8       272.8  yes
-gram outputs   u_part4  528.8     140  -388.8  494.7    630  101.2     4.7        118.4       118.4  yes
-gram outputs   u_part5  606.3     140  -466.3  480.6    630   23.7    -9.4         30.8        30.8  yes
-gram outputs   u_part6  489.8     140  -349.8  491.2    630  140.2     1.2        141.5       141.5  yes
-gram outputs   u_part7  557.2     140  -417.2  518.7    630   72.8    28.7        106.3       106.3  yes
-re inputs      u_part0  673.4     220  -453.4  145.4    695   21.6  -329.6        -95.5       -95.5   no
-re inputs      u_part1  524.9     220  -304.9  148.2    695  170.1  -326.8         75.8        75.8  yes
-re inputs      u_part2  588.6     220  -368.6  168.7    695  106.4  -306.3         -3.2        -3.2   no
-re inputs      u_part3  612.9     220  -392.9  134.3    695   82.1  -340.7        -70.7       -70.7   no
-re inputs      u_part4  530.2     220  -310.2  118.8    695  164.8  -356.2         10.4        10.4  yes
-re inputs      u_part5  576.8     220  -356.8  122.6    695  118.2  -352.4        -59.4       -59.4   no
-re inputs      u_part6  421.5     220  -201.5  164.1    695  273.5  -310.9         58.9        58.9  yes
-re inputs      u_part7  584.1     220  -364.1  152.3    695  110.9  -322.7        -53.0       -53.0   no
-re outputs     u_part0  562.9     140  -422.9  505.5    585   22.1    60.5         82.6        82.6  yes
-re outputs     u_part1  427.0     140  -287.0  503.4    585  158.0    58.4        222.7       222.7  yes
-re outputs     u_part2  512.4     140  -372.4  496.2    585   72.6    51.2        133.2       133.2  yes
-re outputs     u_part3  564.5     140  -424.5  497.3    585   20.5    52.3         81.6        81.6  yes
-re outputs     u_part4  478.7     140  -338.7  487.2    585  106.3    42.2        148.4       148.4  yes
-re outputs     u_part5  553.5     140  -413.5  509.4    585   31.5    64.4         96.0        96.0  yes
-re outputs     u_part6  359.0     140  -219.0  509.5    585  226.0    64.5        296.3       296.3  yes
-re outputs     u_part7  561.2     140  -421.2  501.3    585   23.8    56.3         88.0        88.0  yes
-det inputs     u_part0  296.9     220   -76.9  108.4    380   83.1   -51.6         35.4        35.4  yes
-det inputs     u_part1  273.6     220   -53.6  106.9    380  106.4   -53.1         57.2        57.2  yes
-det inputs     u_part2  350.4     220  -130.4  113.4    380   29.6   -46.6        -13.5       -13.5   no
-det inputs     u_part3  350.1     220  -130.1  111.8    380   29.9   -48.2        -13.8       -13.8   no
-det inputs     u_part4  355.6     220  -135.6  108.0    380   24.4   -52.0        -23.5       -23.5   no
-det inputs     u_part5  355.3     220  -135.3  108.7    380   24.7   -51.3        -23.1       -23.1   no
-det inputs     u_part6  289.6     220   -69.6  109.7    380   90.4   -50.3         43.8        43.8  yes
-det inputs     u_part7  341.7     220  -121.7  111.7    380   38.3   -48.3         -6.0        -6.0   no
-det outputs    u_part0  467.2     140  -327.2  323.9    490   22.8   -26.1        110.1       110.1  yes
-det outputs    u_part1  191.2     140   -51.2  343.9    490  298.8    -6.1        363.5       363.5  yes
-det outputs    u_part2  432.3     140  -292.3  311.3    490   57.7   -38.7        123.0       123.0  yes
-det outputs    u_part3  263.8     140  -123.8  327.0    490  226.2   -23.0        372.6       372.6  yes
-det outputs    u_part4  401.4     140  -261.4  304.0    490   88.6   -46.0        195.9       195.9  yes
-det outputs    u_part5  375.7     140  -235.7  316.0    490  114.3   -34.0        272.4       272.4  yes
-det outputs    u_part6  309.8     140  -169.8  310.6    490  180.2   -39.4        264.2       264.2  yes
-det outputs    u_part7  400.1     140  -260.1  312.1    490   89.9   -37.9        203.8       203.8  yes
+gram inputs    u_part0  533.7     220  -313.7  130.4    600   66.3  -249.6         32.3        32.3  yes
+gram inputs    u_part1  481.9     220  -261.9  145.3    600  118.1  -234.7        133.1       133.1  yes
+gram inputs    u_part2  493.7     220  -273.7  125.6    600  106.3  -254.4         96.4        96.4  yes
+gram inputs    u_part3  497.8     220  -277.8  136.5    600  102.2  -243.5        120.2       120.2  yes
+gram inputs    u_part4  540.9     220  -320.9  144.9    600   59.1  -235.1         89.2        89.2  yes
+gram inputs    u_part5  544.1     220  -324.1  101.9    600   55.9  -278.1         41.2        41.2  yes
+gram inputs    u_part6  573.5     220  -353.5  113.7    600   26.5  -266.3          4.2         4.2  yes
+gram inputs    u_part7  577.8     220  -357.8  137.0    600   22.2  -243.0         20.6        20.6  yes
+gram outputs   u_part0  525.0     140  -385.0  492.4    625  100.0     7.4        121.2       121.2  yes
+gram outputs   u_part1  423.7     140  -283.7  510.4    625  201.3    25.4        235.5       235.5  yes
+gram outputs   u_part2  516.0     140  -376.0  482.6    625  109.0    -2.4        122.6       122.6  yes
+gram outputs   u_part3  478.4     140  -338.4  496.1    625  146.6    11.1        170.4       170.4  yes
+gram outputs   u_part4  449.0     140  -309.0  513.7    625  176.0    28.7        204.7       204.7  yes
+gram outputs   u_part5  603.6     140  -463.6  495.0    625   21.4    10.0         45.1        45.1  yes
+gram outputs   u_part6  480.7     140  -340.7  504.5    625  144.3    19.5        163.8       163.8  yes
+gram outputs   u_part7  494.1     140  -354.1  493.3    625  130.9     8.3        139.7       139.7  yes
+re inputs      u_part0  656.9     220  -436.9  149.7    680   23.1  -310.3         -3.2        -3.2   no
+re inputs      u_part1  538.3     220  -318.3  160.6    680  141.7  -299.4         95.8        95.8  yes
+re inputs      u_part2  597.5     220  -377.5  137.5    680   82.5  -322.5         48.2        48.2  yes
+re inputs      u_part3  601.7     220  -381.7  143.7    680   78.3  -316.3         27.0        27.0  yes
+re inputs      u_part4  549.7     220  -329.7  156.0    680  130.3  -304.0         77.6        77.6  yes
+re inputs      u_part5  603.3     220  -383.3  124.9    680   76.7  -335.1          6.2         6.2  yes
+re inputs      u_part6  504.5     220  -284.5  154.7    680  175.5  -305.3         73.5        73.5  yes
+re inputs      u_part7  659.3     220  -439.3  154.4    680   20.7  -305.6          6.3         6.3  yes
+re outputs     u_part0  643.9     140  -503.9  510.0    665   21.1   -15.0         11.4        11.4  yes
+re outputs     u_part1  474.8     140  -334.8  502.0    665  190.2   -23.0        175.2       175.2  yes
+re outputs     u_part2  566.5     140  -426.5  511.3    665   98.5   -13.7         84.8        84.8  yes
+re outputs     u_part3  536.8     140  -396.8  493.8    665  128.2   -31.2         97.0        97.0  yes
+re outputs     u_part4  479.9     140  -339.9  493.9    665  185.1   -31.1        153.9       153.9  yes
+re outputs     u_part5  625.6     140  -485.6  510.8    665   39.4   -14.2         25.2        25.2  yes
+re outputs     u_part6  449.2     140  -309.2  506.9    665  215.8   -18.1        197.7       197.7  yes
+re outputs     u_part7  574.9     140  -434.9  511.2    665   90.1   -13.8         76.3        76.3  yes
+det inputs     u_part0  306.7     220   -86.7  107.1    330   23.3    -2.9         25.5        25.5  yes
+det inputs     u_part1  234.1     220   -14.1  117.9    330   95.9     7.9        107.2       107.2  yes
+det inputs     u_part2  283.4     220   -63.4  108.1    330   46.6    -1.9         49.8        49.8  yes
+det inputs     u_part3  270.6     220   -50.6  112.7    330   59.4     2.7         66.8        66.8  yes
+det inputs     u_part4  267.0     220   -47.0  111.8    330   63.0     1.8         68.5        68.5  yes
+det inputs     u_part5  273.5     220   -53.5  114.9    330   56.5     4.9         65.9        65.9  yes
+det inputs     u_part6  289.4     220   -69.4  116.6    330   40.6     6.6         51.0        51.0  yes
+det inputs     u_part7  300.9     220   -80.9  110.0    330   29.1     0.0         33.3        33.3  yes
+det outputs    u_part0  429.4     140  -289.4  314.0    450   20.6     4.0        147.0       147.0  yes
+det outputs    u_part1  136.9     140     3.1  347.0    450  313.1    37.0        414.3       414.3  yes
+det outputs    u_part2  418.9     140  -278.9  324.9    450   31.1    14.9        148.9       148.9  yes
+det outputs    u_part3  305.7     140  -165.7  322.3    450  144.3    12.3        316.9       316.9  yes
+det outputs    u_part4  364.5     140  -224.5  306.8    450   85.5    -3.2        188.7       188.7  yes
+det outputs    u_part5  362.2     140  -222.2  327.2    450   87.8    17.2        255.5       255.5  yes
+det outputs    u_part6  285.4     140  -145.4  327.1    450  164.6    17.1        291.1       291.1  yes
+det outputs    u_part7  366.9     140  -226.9  331.4    450   83.1    21.4        218.5       218.5  yes
 ============  ========  =====  ======  ======  =====  =====  =====  ======  ===========  ==========  ===
 
 Hold (min budgets):
@@ -238,54 +238,54 @@ Hold (min budgets):
 ============  ========  =====  ======  =====  ====  =====  =====  =====  ===========  ==========  ===
 Group         Instance   Need  Before    Top  Part  After    Top   Part  Flat before  Flat after  Met
 ============  ========  =====  ======  =====  ====  =====  =====  =====  ===========  ==========  ===
-gram inputs    u_part0   26.7      40  -13.3  93.9     15   11.7   68.9         81.2        81.2  yes
-gram inputs    u_part1   35.0      40   -5.0  93.3     15   20.0   68.3         97.5        97.5  yes
-gram inputs    u_part2   42.4      40    2.4  86.1     15   27.4   61.1         93.8        93.8  yes
-gram inputs    u_part3   52.0      40   12.0  91.5     15   37.0   66.5        116.7       116.7  yes
-gram inputs    u_part4   41.8      40    1.8  66.4     15   26.8   41.4         78.6        78.6  yes
-gram inputs    u_part5   85.0      40   45.0  71.0     15   70.0   46.0        125.4       125.4  yes
-gram inputs    u_part6   76.1      40   36.1  92.5     15   61.1   67.5        136.6       136.6  yes
-gram inputs    u_part7   86.0      40   46.0  90.9     15   71.0   65.9        142.8       142.8  yes
-gram outputs   u_part0  121.2       0  121.2  32.1     30   91.2   62.1        153.5       153.5  yes
-gram outputs   u_part1   44.9       0   44.9  32.6     30   14.9   62.6         77.5        77.5  yes
-gram outputs   u_part2   53.2       0   53.2  34.5     30   23.2   64.5         87.8        87.8  yes
-gram outputs   u_part3   49.7       0   49.7  46.0     30   19.7   76.0         97.3        97.3  yes
-gram outputs   u_part4   83.1       0   83.1  42.0     30   53.1   72.0        125.1       125.1  yes
-gram outputs   u_part5  132.2       0  132.2  45.2     30  102.2   75.2        177.4       177.4  yes
-gram outputs   u_part6  103.7       0  103.7  45.0     30   73.7   75.0        150.2       150.2  yes
-gram outputs   u_part7  153.0       0  153.0  35.8     30  123.0   65.8        189.1       189.1  yes
-re inputs      u_part0  116.7      40   76.7  78.0    -20  136.7   18.0        177.0       177.0  yes
-re inputs      u_part1   -9.1      40  -49.1  76.8    -20   10.9   16.8         33.8        33.8  yes
-re inputs      u_part2   20.9      40  -19.1  80.3    -20   40.9   20.3         73.7        73.7  yes
-re inputs      u_part3   60.4      40   20.4  74.4    -20   80.4   14.4        112.4       112.4  yes
-re inputs      u_part4   24.1      40  -15.9  59.4    -20   44.1   -0.6         49.5        49.5  yes
-re inputs      u_part5   66.1      40   26.1  60.8    -20   86.1    0.8        117.1       117.1  yes
-re inputs      u_part6   25.1      40  -14.9  83.4    -20   45.1   23.4         75.7        75.7  yes
-re inputs      u_part7   81.1      40   41.1  81.7    -20  101.1   21.7        144.6       144.6  yes
-re outputs     u_part0  157.4       0  157.4  27.9     20  137.4   47.9        186.2       186.2  yes
-re outputs     u_part1   51.4       0   51.4  28.2     20   31.4   48.2         79.7        79.7  yes
-re outputs     u_part2   83.2       0   83.2  32.5     20   63.2   52.5        117.3       117.3  yes
-re outputs     u_part3  109.4       0  109.4  31.7     20   89.4   51.7        142.6       142.6  yes
-re outputs     u_part4   33.1       0   33.1  33.0     20   13.1   53.0         68.0        68.0  yes
-re outputs     u_part5   80.5       0   80.5  30.1     20   60.5   50.1        110.5       110.5  yes
-re outputs     u_part6   31.7       0   31.7  31.9     20   11.7   51.9         63.6        63.6  yes
-re outputs     u_part7  149.3       0  149.3  32.1     20  129.3   52.1        182.7       182.7  yes
-det inputs     u_part0   44.1      40    4.1  49.7     20   24.1   29.7         53.8        53.8  yes
-det inputs     u_part1   34.4      40   -5.6  50.8     20   14.4   30.8         45.2        45.2  yes
-det inputs     u_part2   84.9      40   44.9  51.4     20   64.9   31.4         96.4        96.4  yes
-det inputs     u_part3   81.8      40   41.8  51.7     20   61.8   31.7         93.4        93.4  yes
-det inputs     u_part4   87.6      40   47.6  54.1     20   67.6   34.1        101.8       101.8  yes
-det inputs     u_part5   88.1      40   48.1  53.5     20   68.1   33.5        102.3       102.3  yes
-det inputs     u_part6   70.2      40   30.2  54.6     20   50.2   34.6         84.9        84.9  yes
-det inputs     u_part7   94.9      40   54.9  52.7     20   74.9   32.7        107.6       107.6  yes
-det outputs    u_part0   16.9       0   16.9  16.4    -45   61.9  -28.6         42.5        42.5  yes
-det outputs    u_part1   14.9       0   14.9  16.2    -45   59.9  -28.8         39.0        39.0  yes
-det outputs    u_part2  -10.6       0  -10.6  21.3    -45   34.4  -23.7         28.0        28.0  yes
-det outputs    u_part3  -13.3       0  -13.3  21.8    -45   31.7  -23.2         28.4        28.4  yes
-det outputs    u_part4   -8.7       0   -8.7  24.0    -45   36.3  -21.0         28.2        28.2  yes
-det outputs    u_part5  -20.5       0  -20.5  21.1    -45   24.5  -23.9         28.9        28.9  yes
-det outputs    u_part6  -34.4       0  -34.4  22.1    -45   10.6  -22.9         30.0        30.0  yes
-det outputs    u_part7  -28.4       0  -28.4  19.9    -45   16.6  -25.1         29.4        29.4  yes
+gram inputs    u_part0   38.3      40   -1.7  93.3     15   23.3   68.3         93.2        93.2  yes
+gram inputs    u_part1   41.1      40    1.1  91.4     15   26.1   66.4        100.4       100.4  yes
+gram inputs    u_part2   26.2      40  -13.8  83.5     15   11.2   58.5         84.2        84.2  yes
+gram inputs    u_part3   29.3      40  -10.7  80.2     15   14.3   55.2         80.9        80.9  yes
+gram inputs    u_part4   41.0      40    1.0  95.8     15   26.0   70.8         99.6        99.6  yes
+gram inputs    u_part5   77.9      40   37.9  74.9     15   62.9   49.9        119.3       119.3  yes
+gram inputs    u_part6   89.9      40   49.9  74.8     15   74.9   49.8        145.0       145.0  yes
+gram inputs    u_part7  101.4      40   61.4  75.6     15   86.4   50.6        163.8       163.8  yes
+gram outputs   u_part0  117.9       0  117.9  41.5     25   92.9   66.5        159.4       159.4  yes
+gram outputs   u_part1   37.0       0   37.0  39.0     25   12.0   64.0         76.0        76.0  yes
+gram outputs   u_part2   82.4       0   82.4  44.7     25   57.4   69.7        127.3       127.3  yes
+gram outputs   u_part3   40.5       0   40.5  42.0     25   15.5   67.0         82.5        82.5  yes
+gram outputs   u_part4   75.0       0   75.0  37.5     25   50.0   62.5        112.5       112.5  yes
+gram outputs   u_part5   82.6       0   82.6  41.9     25   57.6   66.9        124.5       124.5  yes
+gram outputs   u_part6   97.3       0   97.3  41.0     25   72.3   66.0        139.1       139.1  yes
+gram outputs   u_part7  114.5       0  114.5  43.3     25   89.5   68.3        159.2       159.2  yes
+re inputs      u_part0  119.1      40   79.1  76.8     10  109.1   46.8        194.0       194.0  yes
+re inputs      u_part1   44.6      40    4.6  75.1     10   34.6   45.1         98.7        98.7  yes
+re inputs      u_part2   22.9      40  -17.1  67.2     10   12.9   37.2         53.6        53.6  yes
+re inputs      u_part3   74.1      40   34.1  75.8     10   64.1   45.8        135.2       135.2  yes
+re inputs      u_part4   32.2      40   -7.8  85.0     10   22.2   55.0         86.0        86.0  yes
+re inputs      u_part5  109.9      40   69.9  67.5     10   99.9   37.5        151.9       151.9  yes
+re inputs      u_part6   39.4      40   -0.6  68.1     10   29.4   38.1         91.0        91.0  yes
+re inputs      u_part7   90.6      40   50.6  64.6     10   80.6   34.6        155.8       155.8  yes
+re outputs     u_part0  135.9       0  135.9  30.0     10  125.9   40.0        166.0       166.0  yes
+re outputs     u_part1   22.9       0   22.9  32.3     10   12.9   42.3         55.2        55.2  yes
+re outputs     u_part2  109.2       0  109.2  29.7     10   99.2   39.7        138.9       138.9  yes
+re outputs     u_part3   97.6       0   97.6  33.8     10   87.6   43.8        131.3       131.3  yes
+re outputs     u_part4   38.6       0   38.6  33.2     10   28.6   43.2         71.8        71.8  yes
+re outputs     u_part5   98.3       0   98.3  31.2     10   88.3   41.2        130.4       130.4  yes
+re outputs     u_part6   44.6       0   44.6  31.9     10   34.6   41.9         76.5        76.5  yes
+re outputs     u_part7  127.7       0  127.7  30.4     10  117.7   40.4        158.1       158.1  yes
+det inputs     u_part0   75.4      40   35.4  55.4     30   45.4   45.4         90.9        90.9  yes
+det inputs     u_part1   44.7      40    4.7  49.5     30   14.7   39.5         54.1        54.1  yes
+det inputs     u_part2   65.0      40   25.0  54.9     30   35.0   44.9         79.8        79.8  yes
+det inputs     u_part3   58.8      40   18.8  51.6     30   28.8   41.6         70.4        70.4  yes
+det inputs     u_part4   47.1      40    7.1  51.4     30   17.1   41.4         58.5        58.5  yes
+det inputs     u_part5   58.2      40   18.2  51.3     30   28.2   41.3         69.5        69.5  yes
+det inputs     u_part6   66.7      40   26.7  51.0     30   36.7   41.0         77.7        77.7  yes
+det inputs     u_part7   66.7      40   26.7  54.7     30   36.7   44.7         81.5        81.5  yes
+det outputs    u_part0  -16.7       0  -16.7  19.6    -50   33.3  -30.4         10.4        10.4  yes
+det outputs    u_part1  -37.6       0  -37.6  19.5    -50   12.4  -30.5          5.6         5.6  yes
+det outputs    u_part2  -30.3       0  -30.3  21.7    -50   19.7  -28.3          5.0         5.0  yes
+det outputs    u_part3  -32.2       0  -32.2  20.5    -50   17.8  -29.5          5.0         5.0  yes
+det outputs    u_part4  -26.2       0  -26.2  22.3    -50   23.8  -27.7          6.3         6.3  yes
+det outputs    u_part5  -36.6       0  -36.6  21.9    -50   13.4  -28.1          5.7         5.7  yes
+det outputs    u_part6  -34.3       0  -34.3  19.9    -50   15.7  -30.1          5.0         5.0  yes
+det outputs    u_part7  -31.8       0  -31.8  21.1    -50   18.2  -28.9          5.5         5.5  yes
 ============  ========  =====  ======  =====  ====  =====  =====  =====  ===========  ==========  ===
 
 Proposed budgets
@@ -302,18 +302,18 @@ path across the levels must change instead.
 ===============  ====================================================  ===  ==========  ========  ====
 Variable                                                        Ports  Now  Worst need  Proposed  Left
 ===============  ====================================================  ===  ==========  ========  ====
-gram_input_max      gram_valid gram_data gram_grp gram_beat gram_slot  220       546.2       570   307
-gram_input_min      gram_valid gram_data gram_grp gram_beat gram_slot   40        26.7        15
-gram_output_max                                            gram_ready  140       606.3       630   247
-gram_output_min                                            gram_ready    0        44.9        30
-re_input_max     re_valid re_mark re_data re_grp re_sc re_sym re_slot  220       673.4       695   182
-re_input_min     re_valid re_mark re_data re_grp re_sc re_sym re_slot   40        -9.1       -20
-re_output_max                                                re_ready  140       564.5       585   292
-re_output_min                                                re_ready    0        31.7        20
-det_input_max                                               det_ready  220       355.6       380   497
-det_input_min                                               det_ready   40        34.4        20
-det_output_max    det_valid det_data det_sinr det_sc det_sym det_slot  140       467.2       490   387
-det_output_min    det_valid det_data det_sinr det_sc det_sym det_slot    0       -34.4       -45
+gram_input_max      gram_valid gram_data gram_grp gram_beat gram_slot  220       577.8       600   277
+gram_input_min      gram_valid gram_data gram_grp gram_beat gram_slot   40        26.2        15
+gram_output_max                                            gram_ready  140       603.6       625   252
+gram_output_min                                            gram_ready    0        37.0        25
+re_input_max     re_valid re_mark re_data re_grp re_sc re_sym re_slot  220       659.3       680   197
+re_input_min     re_valid re_mark re_data re_grp re_sc re_sym re_slot   40        22.9        10
+re_output_max                                                re_ready  140       643.9       665   212
+re_output_min                                                re_ready    0        22.9        10
+det_input_max                                               det_ready  220       306.7       330   547
+det_input_min                                               det_ready   40        44.7        30
+det_output_max    det_valid det_data det_sinr det_sc det_sym det_slot  140       429.4       450   427
+det_output_min    det_valid det_data det_sinr det_sc det_sym det_slot    0       -37.6       -50
 ===============  ====================================================  ===  ==========  ========  ====
 
 .. end generated by scripts/budget_table.py
