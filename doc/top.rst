@@ -349,7 +349,9 @@ the west pin registers, which then cost their setup at SS (runs T3 and T4).
 Global routing repairs setup only. Hold is repaired, in both modes, in an
 ECO stage on the routed and extracted top, which reroutes only the nets that
 the repair touched. Hold repaired on global routes had put up to 18 buffers
-on each Gram and RE input pin for skew that the detailed wires do not have.
+on each Gram and RE input pin for skew that the detailed wires do not have,
+and on placement estimates after the tree it left the pin registers 67 to
+91 ps of hold slack at FF, so the tree stage repairs setup only as well.
 
 The ECO stage runs three times, each round on the wires of the one before.
 Hold repair there mends only the ends that miss the 5 ps margin. By default
@@ -384,18 +386,9 @@ inverter, and that flop drives nothing else. The valid flops and ready
 copies added 24 registers and 619 cells (36,820 cells and 12,066 registers
 before).
 
-The laid-out top has been through a whole sign-off run (run T6), which
-ends SIGNOFF FAIL with 23 checks passed. The benches, gate-level runs on the
-synthesized and final netlists, coverage, mutants, crossings, LVS, power and
-the electrical checks pass. Setup at SS misses on the spine paths named in
-the layout section, the RTL-to-layout proof leaves seven registers
-undecided, the static drop of both levels together exceeds the limit, and
-the top's wires and vias at the instances' edge pins break end-of-line and
-V4 spacing rules against the partition's own metal, which its abstract does
-not show as it is. Each of these stands on the pending list with its
-figure. In that run ``u_part0``'s scan inputs also differed from the
-synthesized netlist, because the flow then stitched the top's flops ahead
-of ``u_part0``. With the top's flops after ``u_part7``, the equivalence
-check, run on its own, proves all 3,600 macro inputs equal to the
-synthesized netlist. The whole sign-off has not been run again on that
-layout.
+The laid-out top has been through two whole sign-off runs. T6 failed on
+the instances' edge pins, the static drop, the RTL-to-layout proof and
+timing. Run T7, on the frozen RTL, passes every check but timing: setup at
+SS misses by 40.2 ps, mostly at the RE input ports, and hold by up to
+21.0 ps where the partitions' results enter the egress capture registers.
+Both stand on the pending list with their figures.

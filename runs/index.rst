@@ -199,3 +199,23 @@ once the flow reaches global and detailed routing.
      - 82 (sampled), 7,554 router
      - 259,900 (die)
      - :doc:`t6_top_signoff`
+   * - T7
+     - b3c20be
+     - whole sign-off of the top on its frozen RTL, SIGNOFF FAIL (timing)
+     - -40.2
+     - -602
+     - -21.0 (FF)
+     - 6 edges, free tracks
+     - 0 (sampled), 0 router
+     - 259,900 (die)
+     - :doc:`t7_top_frozen`
+   * - F3
+     - b3c20be and b149689
+     - flat timing of T7 with R4
+     - -139.2
+     - -10,857
+     - -18.8 (SS)
+     - routed
+     - routed
+     - as T7
+     - :doc:`f3_flat_frozen`

@@ -17,17 +17,17 @@ mdet_part,wire_length_um,407483
 mdet_top,bench_latency_cycles,139
 mdet_top,bench_latency_min_cycles,139
 mdet_top,bench_symbol_cycles,39463
-mdet_top,cell_area_um2,9498.58
+mdet_top,cell_area_um2,8870.72
 mdet_top,core_area_um2,259646
 mdet_top,die_area_um2,259900
-mdet_top,excepted_endpoints,1362
+mdet_top,excepted_endpoints,1410
 mdet_top,exceptions,12
-mdet_top,hold_slack_ns,0.011137
+mdet_top,hold_slack_ns,-0.021008
 mdet_top,latency_spread_cycles,0
 mdet_top,max_delays_ns,10.904
 mdet_top,period_ns,0.904
-mdet_top,power_mw,436.83
-mdet_top,setup_slack_ns,-0.091307
-mdet_top,synth_cells,36812
-mdet_top,timed_endpoints,56194
-mdet_top,wire_length_um,1.49677e+06
+mdet_top,power_mw,436.609
+mdet_top,setup_slack_ns,-0.040156
+mdet_top,synth_cells,37431
+mdet_top,timed_endpoints,56290
+mdet_top,wire_length_um,1.50449e+06

@@ -16,82 +16,87 @@ results: 24 SRAMs in all.
 
 <img src="doc/images/mdet_top_routed.png" alt="mdet_top routed" width="240">
 
-*`mdet_top` after routing (run T4), 235.0 x 1,105.9 um: the column of eight
+*`mdet_top` after routing (run T7), 235.0 x 1,105.9 um: the column of eight
 instances, the ingress band west of it and the egress band east of it.*
 
 **Status: the partition is signed off, the top is not.** The partition's
-whole run S4 ends SIGNOFF PASS. The top's whole run T6 ends SIGNOFF FAIL on
-IR drop, DRC and the router's check at the instances' edge pins, and the
-RTL-to-layout proof, with setup at SS and one equivalence item open. The
-figures below come from commit 9f00ef8 (runs S4, T6 and F2) unless a row
-names another run.
+whole run S4 ends SIGNOFF PASS. The top's whole run T7, on its frozen RTL,
+ends SIGNOFF OPEN: 28 checks pass, DRC, the router's check, IR drop and the
+RTL-to-layout proof among them, and only timing stays open on its pending
+row. Setup at SS misses by 40.2 ps at 60 endpoints, most of them Gram and
+RE input ports, and hold by up to 21.0 ps at the registers that capture the
+partitions' results. The figures below come from commit 11dbb7c (runs S4,
+T7 and F3) unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup, partition | 904 ps at SS | +30.8 ps slack | S4, whole sign-off |
 | Hold, partition | >= 0 at FF | +9.1 ps | S4 |
-| Core clock, setup, top | 904 ps at SS | -91.3 ps slack, 147 of 27,699 endpoints | T6, whole sign-off |
-| Hold, top | >= 0 at FF | +11.1 ps, met in both modes | T6 |
-| Flat timing, both levels | setup and hold met | -95.5 ps setup at SS (741 ends), hold +9.3 ps | F2, on the layouts of S4 and T6 |
+| Core clock, setup, top | 904 ps at SS | -40.2 ps slack, 60 of 27,747 endpoints: 46 input ports, 13 RE pins of the instances (-12.3 ps), u_part0's det_ready (-32.3 ps) | T7, whole sign-off |
+| Hold, top | >= 0 at every corner | -21.0 ps at FF, -19.5 ps at TT, -13.4 ps at SS, partition results into the egress capture registers | T7 |
+| Flat timing, both levels | setup and hold met | -139.2 ps setup at SS through the reset bypass, -3.2 ps on every other pin; hold -18.8 ps at RE port registers | F3, on the layouts of S4 and T7 |
 | RE interval, partition | <= 96 cycles | 63 | S4, partition bench `workload` |
-| Symbol time, top | <= 42,535 cycles | 39,463 | T6, top bench `workload` |
+| Symbol time, top | <= 42,535 cycles | 39,463 | T7, top bench `workload` |
 | Latency, partition | <= 180 cycles | 130 | S4, partition bench `latency` |
-| Latency, top, every instance | <= 188, spread 0 | 139 for all eight | T6, top bench `latency` |
-| SLVT share | <= 25% per level | partition 2.7% synthesized, 7.1% placed; top with partitions 6.7% placed | `make check-vt-part check-vt-top` on R4 and T4 |
+| Latency, top, every instance | <= 188, spread 0 | 139 for all eight | T7, top bench `latency` |
+| SLVT share | <= 25% per level | partition 2.7% synthesized, 7.1% placed; top 4.7% placed, 6.8% with its partitions | `make check-vt-part check-vt-top` on R4 and T7 |
 | Partition outline | ~1.5:1, 53% | 196.128 x 130.680 um, 1.50:1, 52.98% at the floorplan, 54.2% placed | R4, `make check-floorplan-part` |
-| Cells, partition / top | 52,000 / 28,000 planned | 55,795 / 36,820 after synthesis | R4 / T4 |
-| Static IR drop | 0.75% / 2.25% | partition passes; top 3.76% (VDD) and 4.67% (VSS), read for both levels together | S4 / T6 |
-| Power, workload | | 51.1 mW a partition, 437 mW the top with its eight | S4 / T6 |
-| DRC and router check, top | none | 82 V4 spacing markers (sampled), 7,554 end-of-line markers, all at the instances' edge pins | T6 |
+| Cells, partition / top | 52,000 / 28,000 planned | 55,795 / 37,439 after synthesis | R4 / T7 |
+| Static IR drop | 0.75% / 2.25% | partition passes; top 1.55% | S4 / T7 |
+| Power, workload | | 51.1 mW a partition, 436.6 mW the top with its eight | S4 / T7 |
+| DRC and router check, top | none | none in the sampled windows, none from the router's check | T7 |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface, model and review record in `doc/`.
-- The partition's RTL is frozen (specification, section RTL freeze), with
-  its outline of 196.128 x 130.680 um.
+- RTL freeze of both levels (specification, section RTL freeze): the
+  partition at b149689 with its outline of 196.128 x 130.680 um, the top at
+  b3c20be.
 - Full RTL of both levels; both benches pass every run, with line and
   branch coverage above 90% at both levels (the coverage check runs in CI)
   and the mutant bars met.
 - The partition, from synthesis to GDS and timing views: every check of
-  its whole sign-off run passes (run S4) and it ends SIGNOFF PASS.
+  its whole sign-off run passes (run S4) and it ends SIGNOFF PASS. Its
+  abstract gives the edge pins their own metal and shows every cut near the
+  edges.
 - The top, from synthesis to the merged GDS with the eight partitions: scan
   through all instances and then the top's flops, clock trunk and trees,
   global and detailed routing with no violations by its own router, hold
-  met in both modes after an ECO stage (run T4), and its whole sign-off run
-  (T6), in which the benches, gate-level runs, coverage, mutants,
-  crossings, LVS, power and electrical checks pass.
+  repaired in an ECO stage of three rounds, and its whole sign-off run (T7),
+  in which every check but timing passes: benches, gate-level runs,
+  coverage, mutants, both equivalence proofs, crossings, LVS, DRC in the
+  sampled windows, the router's check, IR drop, power and the electrical
+  checks.
 - Flat timing of both levels with extracted wires, and the port budget
-  table with the budgets before and after the proposed rebudget (runs F1
-  and F2).
-- Own checks, all passing and each seen to reject its bad case: scan shift
-  through every chain of the partition and of the top with its eight
-  instances, the four-state reset check, the SLVT share, the floorplan
-  checks of both levels (utilization, outline, channels, pins on tracks).
+  table with the budgets before and after the proposed rebudget (runs F1 to
+  F3).
+- Own checks, all passing on the final databases and each seen to reject
+  its bad case: scan shift through every chain of the partition and of the
+  top with its eight instances (9 chains, 111,886 flops), the four-state
+  reset check, the SLVT share, the floorplan checks of both levels
+  (utilization, outline, channels, pins on tracks).
 
 Open (each with its figure in `signoff/pending` and the run records):
 
-- Top setup at SS: -91.3 ps at 147 endpoints, on the paths from the
-  ingress stages into the partitions' inputs and at the Gram and RE pins
-  behind their hold buffers. Per-instance copies of the ingress registers
-  were tried and not taken (run T5).
-- Top IR drop: 3.76% (VDD) and 4.67% (VSS), read for both levels together,
-  against the top's 2.25% and the requirements' 3% in all. The top's grid
-  is too sparse: a denser grid read 1.95% and 2.46% in a trial but cost
-  setup (run T6, grid trial), and is not in the flow.
-- Top DRC and router check at the instances' edge pins: the partition's
-  abstract shows its own metal near the pins as obstructions and no cuts,
-  so the top's wires and V4 cuts end too close to it.
-- The top's RTL-to-layout proof leaves 7 registers undecided (run T6). The
-  flow now stitches the top's flops after u_part7, so the equivalence check
-  proves u_part0's scan inputs as synthesized. The RTL-to-layout proof has
-  not been run again on that layout.
-- Flat timing misses setup at SS by up to 95.5 ps (run F2), on the same
-  spine paths and through the reset pin's scan bypass into the instances.
-  The rebudget that the table proposes was not taken, because no split of
-  the cycle closes the 13 input groups with negative flat slack.
-- The top's RTL is not frozen.
+- Top setup at SS: -40.2 ps at 60 endpoints, 46 of them Gram and RE input
+  ports, the rest spine paths into the instances within 32.3 ps. The placer
+  draws some port registers up to 360 um from their pins towards the queues
+  they feed, and holding them near the pins crowded the west band until
+  routing failed (run T7, trials).
+- Top hold at FF, TT and SS: -21.0 ps, on the partitions' result pins into
+  the egress capture registers. The router's timer reads these 27 ps better
+  than the sign-off, because it takes the early derate on the capture clock,
+  which here leaves the partitions' clock at the root. Repairing the east
+  tree's registers against a larger hold uncertainty closed hold to
+  -0.8 ps in a trial but took 14,796 buffers and left setup at -33.5 ps, so
+  it is not in the flow (run T7, trials).
+- Flat timing misses setup at SS by 139.2 ps through the partition's reset
+  bypass, whose OA222 consensus term case analysis cannot remove, and hold
+  at 14 RE port registers (run F3). The rebudget that the table proposes
+  was not taken: the partition's side of the input paths would miss it by
+  up to 335 ps, while the present split meets flat timing on the spine.
 - The specification's planned cell counts are twice its own estimates
   (`lock_cells` in `signoff/pending`).
 
