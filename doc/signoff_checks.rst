@@ -58,7 +58,7 @@ through every instance once and then through the top's flops in the order of
 the top's chain report. The top's flops must follow the ``u_part7`` pin that
 the report names, and each instance's chains must match the partition's
 report. A chain's length must be eight times the partition's chain plus the
-top's flops, for example 8 x 1,540 + 1,491 = 13,811 for chain 0. The bad
+top's flops, for example 8 x 1,540 + 1,494 = 13,814 for chain 0. The bad
 case, ``tests/cases/checks/cut_part_link.sed``, ties ``scan_in[5]`` of
 ``u_part4`` low, and chain 5 must fail after ``u_part3``. Both netlists
 must come from the same build as their chain reports, since every rebuild
@@ -128,20 +128,20 @@ register whose other branches load a constant can still go unseen.
 Results
 -------
 
-The design was checked on the partition of run R4 and the top of run T4.
+The design was checked on the partition of run R4 and the top of run T7.
 
 ===========================  ======================================  ========
 Check                        Result                                  Run time
 ===========================  ======================================  ========
 scan shift, partition        9 of 9 chains pass, 12,475 flops        4 min
-scan shift, top              9 of 9 chains pass, 111,862 flops,      33 min
-                             13,811 to 13,820 on clk, 1,363 on
+scan shift, top              9 of 9 chains pass, 111,886 flops,      33 min
+                             13,814 to 13,823 on clk, 1,363 on
                              ring_clk
 SLVT share, partition        2.65 % synthesized, 7.08 % placed       2 s
                              (run R4)
-SLVT share, top              own cells 0.48 % synthesized and        2 s
-                             3.25 % placed, 6.71 % with the
-                             partitions (run T4)
+SLVT share, top              own cells 0.52 % synthesized and        2 s
+                             4.66 % placed, 6.84 % with the
+                             partitions (run T7)
 reset, partition             8 of 8 items pass                       1 s
 reset, top                   8 of 8 items pass                       1 s
 ===========================  ======================================  ========
@@ -151,9 +151,11 @@ shift targets run the simulation twice, so they take about 8 minutes for the
 partition and 67 for the top, most of it in Verilator on the eight copies of
 the partition. The first top run used the placed top of run T2 with
 the partition netlist of run R2 and its chain report; both scan checks
-were then run on the final databases of runs T4 and R4 (``SCAN_STAGE=final``,
-as ``make signoff`` runs them), with the same results. Every
+were then run on the final databases of runs T4 and R4, and the top's again
+on that of run T7 (``SCAN_STAGE=final``, as ``make signoff`` runs them, 66
+minutes with its bad case), with the same results. Every
 bad case was rejected: chain 3 with ``scan_in[3]`` tied, chain 5 of the top
 cut at ``u_part4``, 100 % SLVT at
 both levels, the cut component list, and ``det_valid`` X at every sample of
-the partition and at 379 of 400 samples of the top.
+the partition and at 378 of 400 samples of the top (379 on the top of run
+T4).
