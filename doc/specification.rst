@@ -393,8 +393,8 @@ reset, and left the netlist the same, bit for bit.
 
 The top's RTL is frozen at commit b3c20be, the last change that its
 layout called for: the partitions' valid and ready pins are driven by flops
-of their own, which took the worst setup path at SS from -91.3 ps (run T6)
-to within the ECO stage's reach. Its netlist has 37,439 cells, of which
+of their own, which took the worst of those paths at SS from -91.3 ps
+(run T6) to -32.3 ps (run T7). Its netlist has 37,439 cells, of which
 12,090 are registers. The same rule as for the partition holds for later
 changes.
 
