@@ -148,7 +148,9 @@ Run               What it checks                                                
 ``drops``         subcarriers 3,276 and 4,095, an RE whose matrix never came
                   (held until the Gram stream moves on, with a later RE of the
                   same instance held behind it), a matrix for group 46,
-                  ``drop_count`` and every error bit, RW1C
+                  ``drop_count`` and every error bit, RW1C, and slot-0 REs
+                  that the top passes on while their bank goes to slot 2,
+                  which must stay at the instances' heads
 ``ring_reset``    as at the partition, with slot-1 Gram beats in flight; REs
                   held in the top drain once the partitions are enabled again,
                   while the top stays closed
@@ -245,15 +247,19 @@ when a run fails or hangs. Each level draws 30 faults over all modules and
 Level      All modules          Control logic
 =========  ===================  ===================
 Partition  27 of 30             18 of 20
-Top        27 of 30             19 of 20
+Top        28 of 30             19 of 20
 =========  ===================  ===================
 
-Three survivors were answered with new stimulus. At the partition, a marker
+Four survivors were answered with new stimulus. At the partition, a marker
 with random fields seldom named a group that was ready in its slot count's
 bank, so a marker taken as an RE went unseen (``slots`` now names one). At
 the top, no run filled an RE buffer across the same entry twice, and no run
 sent one instance two matrices of different slot counts back to back
-(``bursts`` does both).
+(``bursts`` does both). A fourth, at the top, let an instance take an RE
+whose bank another slot count owned. It had been listed as unobservable,
+but slot-0 REs that the top passes on after slot 1's marker, followed by
+slot 2's matrices in the same bank, show it as an unexpected result
+(``drops`` now ends that way).
 
 The other survivors change nothing that the specification defines at the
 ports. They stay listed here with the reason.
@@ -281,11 +287,6 @@ Partition  ``last_pick`` of                Only the start of the round-robin sea
 Partition  ``v_write`` of                  ``v`` takes one word during reset, and every
            ``group_correction`` resets to  column rewrites all 16 words of ``v`` before
            1                               it reads them.
-Top        ``head_ready`` of               A marker releases every bank that its slot
-           ``series_ctrl`` ignores the     count does not own, and the top hands an
-           bank owner                      instance its matrices in order, so the bank of
-                                           an RE's slot count is owned by that count or
-                                           free while the RE waits at the head.
 Top        Bit 13 of the quotient mask of  The mask is ``2^W - 1`` with ``W`` = 16, 24 or
            ``diag_recip`` stuck at 1       25, so bit 13 is always set.
 Top        Column take of ``series_ctrl``  Context B runs one vector over three of its

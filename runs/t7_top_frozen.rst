@@ -122,3 +122,12 @@ path of the west tree, at the cost of 14,796 buffers and 7 ps more setup
 miss (72 endpoints, 745 ps in all). Raised only at the capture registers
 and the ring node, the reroute left a path at -177.5 ps in the flow. Neither
 is in the flow.
+
+After the run, one of the four mutants that survived in the top's draw got
+a new stimulus at the end of the bench's ``drops`` run (slot-0 REs held at
+the instances' heads once slot 2 takes their bank). With it,
+``--only design,bench,gatesim,coverage,mutants`` passed on the same layout:
+bench 15 of 15, gate-level 22 of 22, and 28 of 30 mutants caught over all
+modules (27 in the run above), 19 of 20 in control logic. The other three
+survivors change nothing at the ports, as the verification document
+explains.

@@ -13,6 +13,10 @@ module mdet_top_tb;
     localparam int    RING_TIMEOUT    = 400;
     localparam int    MAX_ERRORS      = 20;
 
+    // From a group's last Gram beat until an RE waiting for the group is
+    // surely out, about twice the correction and latency (1,800 cycles)
+    localparam int    BANK_WAIT       = 4000;
+
     // Reset release to first transfer: two synchronizer flops, two enable
     // synchronizer flops, the ready flop and the transfer edge, plus two
     // cycles of margin for a registered input stage.
@@ -544,7 +548,7 @@ module mdet_top_tb;
             send_matrix(slot, group);
     endtask
 
-    // An RE that must come back, or one that the top must drop
+    // An RE that must come back, or one that must not
     task automatic send_re_from(logic [287:0] re_line_value, logic [383:0] det_line_value, bit expect_result);
         re_entry_t entry;
         entry.mark = 1'b0;
@@ -1118,6 +1122,21 @@ module mdet_top_tb;
         ring_check(0, REG_ERRORS, 32'h0);
         for (int i = 0; i < 8; i++)
             ring_check(i + 1, REG_PART_ERRORS, 32'h0);
+
+        // Slot-0 REs whose bank then goes to slot 2 wait at the head. Bank 0
+        // is free since slot 1's marker, and the top still has slot 0's
+        // matrices in its mask, so it passes the REs on.
+        for (int group = 0; group < 8; group++)
+            send_re_dropped(re_line(0, group, 4));
+        wait_inputs_drained(2000, "slot 0 REs ahead of slot 2");
+
+        // The slot-0 marker must reach the instances before slot 2's beats,
+        // because it would otherwise release bank 0 from slot 2 again.
+        wait_cycles(200);
+        send_matrices(2, 0, 7);
+        wait_inputs_drained(2000, "slot 2 matrices in bank 0");
+        wait_cycles(BANK_WAIT);
+        check_counters(5 + 2 + 16 + 8, 15 + 16 + 8, 3, 32'h0);
     endtask
 
     task automatic run_ring_reset();
