@@ -40,3 +40,8 @@ max = 96
 [[goal]]
 figure = "bench_latency_cycles"
 max = 180
+
+# Outline ceiling: the frozen outline of 196.128 x 130.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 25630.1

@@ -64,9 +64,16 @@ ir_drop_pct = 2.25
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# A slot of 552,960 cycles carries 13 data symbols and one set of
+# corrections for the next slot's matrices on the busiest instance.
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 42535
+
+[[goal]]
+figure = "slot_cycles"
+value = "13 * bench_symbol_cycles + bench_correction_cycles"
+max = 552960
 
 [[goal]]
 figure = "bench_latency_cycles"
