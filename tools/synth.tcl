@@ -58,6 +58,13 @@ set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 puts "clock gates kept: [llength $clock_gates]"
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
+# The reset bypass select of reset_sync stays a cell of its own, so that
+# scan_mode's case analysis removes the rst_n arc in function mode.
+set bypass_cells [get_cells -hierarchical -quiet -filter "ref_name =~ OA22x2*"]
+puts "reset bypass cells kept: [llength $bypass_cells]"
+if {[llength $bypass_cells] == 0} { error "no reset bypass cell found" }
+set_dont_touch $bypass_cells
+
 # SLVT must stay within a quarter of the cells. At the default price of 0.04
 # a trial block took 38% SLVT, and at 0.15 it took 19% for 2% more cells.
 set_layout_estimate -figures {leak_price 0.15}
