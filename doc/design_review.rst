@@ -150,3 +150,52 @@ Second review
        completes core accesses with status "unavailable" meanwhile. The
        master keeps one frame outstanding.
      - Partition and top bench runs ``ring``.
+
+Changes after the freeze
+------------------------
+
+The two faults below were found after both levels had been frozen, by the
+reading of the symbol limit against the requirements and by flat timing.
+Each changed the RTL after its freeze (specification, section RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The top's symbol limit of 42,535 cycles was measured on a symbol
+       during which the next slot's corrections run, so the corrections
+       were charged to each of the 13 symbols of a slot. Two columns miss
+       it (52,931 cycles, top bench run at two columns), although the
+       busiest instance needs 13 x 432 x 84 + 6 x 16 x 84 = 479,808 of the
+       slot's 552,960 cycles (87%). Three columns were taken for this alone, at 52,310
+       cells against 46,462 for two at the first synthesis, and ended at
+       55,795 cells, above the partition's figure of 52,000.
+     - medium
+     - ``MAC_COLUMNS`` is 2. The top's limits give the symbol alone, on
+       loaded matrices with no Gram traffic (at most 42,535 cycles), and
+       the slot as 13 symbols and one slot's corrections (at most 552,960
+       cycles).
+     - Partition bench run ``workload`` at two columns (RE interval 84
+       cycles) and the bench runs at two columns of both levels. The top
+       bench's symbol and correction figures come with run T8, and
+       the partition's whole sign-off with run S5.
+   * - Flat timing of both routed levels (run F3) misses setup at SS by
+       139.2 ps over 313 ends, on paths from the ``rst_n`` pin through the
+       partition's reset bypass into ``u_part0``, ``u_part1``, ``u_part6``
+       and ``u_part7``. Synthesis had folded the bypass multiplexer into an
+       OA222 consensus term of the logic behind it, which case analysis on
+       ``scan_mode`` cannot switch off, so the ``rst_n`` arc stayed live in
+       function mode.
+     - medium
+     - The bypass select of ``reset_sync`` is an OA22 library cell in the
+       RTL, which synthesis keeps whole, so that ``scan_mode`` at 0 removes
+       the ``rst_n`` arc. ``reset_sync`` is shared, so the change applies
+       at both levels, at the top after its RTL freeze.
+     - The synthesis at two columns keeps both bypass cells at each level.
+       Bench runs at two columns of both levels (``core_reset`` and
+       ``ring_reset`` among them), and the sign-off runs S5 and
+       T8. Flat timing has not been run on the new netlists.

@@ -166,12 +166,40 @@ Gram read to the fed-back term must close within the other vector's slot, and
 a pair of vectors takes ``6 L`` cycles. Correction vectors run in pairs
 ``a(k)`` (slot A) with ``e(k)`` (slot B).
 
-A slot is 552,960 cycles. The busiest instance holds six groups and receives
-432 REs per symbol, so it needs ``13 x 432 x 3L + 6 x 16 x 3L`` cycles a slot:
-479,808 (87%) at two columns and 359,856 (65%) at three.
+The partition has two columns (``MAC_COLUMNS`` in ``mdet_pkg``, chosen as
+described in Cell count). Each column then serves four rows
+(``ROWS_PER_COLUMN``), a product slot is 28 cycles (``SLOT_CYCLES``), and a
+new vector can start every 84 cycles. The partition bench measures an RE
+interval of 84 cycles (bench run at two columns).
 
-The number of columns is set in ``mdet_pkg`` and chosen from the cell count
-at the first synthesis (see Cell count).
+The requirements ask for one RE per 96 cycles per instance, enough for 13
+data symbols per slot. This is a budget for the whole slot, which lasts
+552,960 cycles (0.5 ms). The busiest instance holds six groups, receives 432
+REs per symbol and runs 16 correction vectors for each of its groups once a
+slot, so at two columns it needs
+
+    13 x 432 x 84 + 6 x 16 x 84 = 471,744 + 8,064 = 479,808 cycles
+
+a slot, 87% of it. At 96 cycles per vector the same work would take 548,352
+cycles (99%).
+
+The top's limits check this budget with two figures of the top bench:
+
+=============================  =============================================
+Figure                         Measured
+=============================  =============================================
+``bench_symbol_cycles``        one full data symbol of all 46 groups, on
+                               loaded matrices and with no Gram traffic
+``bench_correction_cycles``    from the first Gram beat of one slot's 46
+                               matrices, sent at full rate with no RE
+                               traffic, until the last group of the busiest
+                               instance is ready
+=============================  =============================================
+
+``bench_symbol_cycles`` must be at most 42,535, a thirteenth of the slot, and
+``slot_cycles = 13 x bench_symbol_cycles + bench_correction_cycles`` at most
+552,960. The top bench measures SYMBOL cycles for a symbol and CORRECTION
+cycles for the corrections (run T8).
 
 Latency
 -------
@@ -184,8 +212,9 @@ partition and 188 at the top. The top adds nine cycles for every instance,
 and ten for the first RE of a new slot count, so the top's limit holds while
 the partition stays at or below 178 cycles.
 
-At three columns the partition bench measures 130 cycles and the top bench
-139 for each of the eight instances. The breakdown by pipeline stage is in
+At two columns the partition bench measures 165 cycles and the top bench
+174 for each of the eight instances (bench runs at two columns). The
+breakdown by pipeline stage is in
 the partition design document, section Pipeline and latency, and the top's
 share is in the top design document, section Latency.
 
@@ -225,6 +254,12 @@ The count advances once per slot that carries data.
   clear and the Gram stream has moved to a later slot count (one or two
   counts ahead, modulo 4).
 
+Matrix to ready group
+---------------------
+
+A group becomes ready at most READY_BOUND cycles after beat 15 of its matrix
+is transferred at the partition's pins.
+
 Settings and the enable
 -----------------------
 
@@ -245,7 +280,9 @@ each must stay low for at least three cycles of its running clock. Each
 clock edge, and every other flop resets synchronously from its output. No port
 accepts a transfer while the logic behind it is in reset, and no output
 changes except on a clock edge. In ``scan_mode`` the synchronizers are
-bypassed and the pin drives the reset directly.
+bypassed and the pin drives the reset directly. The bypass select is one
+OA22 library cell that synthesis keeps whole, so that case analysis on
+``scan_mode`` removes the arc from the reset pin in function mode.
 
 A reset of one domain alone clears only that domain. A core reset clears the
 banks, the RE buffer, the engine, the output buffer, the counters and the
@@ -266,6 +303,9 @@ Top port budgets                    RE 407 ps, Gram 452 ps,         sign-off ``s
                                     results 362 ps, ring 4 ns
 RE interval, partition              at most 96 cycles               partition bench, ``workload``
 Symbol time, top                    at most 42,535 cycles           top bench, ``workload``
+Slot time, top                      13 symbols and one slot's       top bench, symbol and
+                                    corrections in at most          correction figures
+                                    552,960 cycles
 Latency, partition and top          at most 180 and 188 cycles,     benches, ``latency``
                                     equal for every instance
 SLVT cells                          at most 25% at each level       ``make check-vt-part``,
@@ -310,8 +350,8 @@ Signals cross between the clocks only inside the ring nodes:
 Cell count
 ----------
 
-The number of MAC columns was chosen from the cell count at the first
-synthesis of the full partition (commit 119e13f, slow corner, before scan):
+The first synthesis of the full partition (commit 119e13f, slow corner,
+before scan) gave these sizes for each column count:
 
 =====  ======  =========  ==============  =====================
 ``C``  Cells   Registers  Cell area um2   RE interval, latency
@@ -321,17 +361,102 @@ synthesis of the full partition (commit 119e13f, slow corner, before scan):
 4      59,411  11,911     8,590           54, 112 cycles
 =====  ======  =========  ==============  =====================
 
-The requirements estimate about 26,000 cells per partition, and no column
-count comes near it. Most of the difference is registers: the 64-entry tag
-FIFO, the term and ``xhat`` registers of both contexts, the correction's
-accumulators, the two-entry input slices and the output buffer. The
-specification's planned size is 52,000 cells, which matches three columns.
+The requirements plan two columns and estimate about 26,000 cells for the
+partition and 14,000 for the top. Two columns are both the planned count and
+the nearest to that estimate. The partition nevertheless had three columns
+until commit FREEZE_COMMIT, because the top's symbol limit was then measured
+on a symbol during which the next slot's corrections ran. That charged the
+corrections to every one of the 13 symbols, and two columns missed it: the
+top bench measured such a symbol at 52,931 cycles against 42,535 (bench run
+at two columns). The limit is now the budget per slot given in Schedule and
+rates, of which the schedule of two columns takes 87%, so we use two.
 
-We use three columns. At two columns the busiest instance needs 36,288
-cycles for the REs of a symbol and 8,064 for the next slot's corrections,
-which go first, so a symbol with the next slot's matrices arriving takes
-about 44,500 cycles against the 42,535 that the specification allows. At
-three columns it takes about 33,400, and the slot load is 65%.
+The synthesis at two columns (slow corner, before scan) gives the planned
+size:
+
+=========  ======  =========  ==========  ============  ==============
+Level      Cells   Registers  Area um2    Requirements  Limits
+=========  ======  =========  ==========  ============  ==============
+Partition  49,767  11,652     11,747.7    about 26,000  52,000
+Top        37,512  12,090     6,010.7     about 14,000  28,000
+=========  ======  =========  ==========  ============  ==============
+
+The partition's area includes its three SRAMs. Its standard cells take
+7,478.4 um2. The top counts each of its eight partitions as one cell.
+
+The limits' cell figures are ceilings at twice the requirements' estimates,
+and synthesis must stay within 1.5 times these figures, which is 78,000
+cells for the partition and 42,000 for the top. Both levels are within that.
+The partition is also below its own figure, while the top is 34% above its
+own. Against the estimates themselves the partition is 1.9 times as large
+and the top 2.7 times.
+
+Most of the difference is registers: in the partition the 64-entry tag FIFO,
+the term and ``xhat`` registers of both contexts, the correction's
+accumulators, the two-entry input slices and the output buffer, and at the
+top the pin and capture registers of the two spines. The tables below break
+the netlists down by RTL instance. They are generated by
+``scripts/unit_cells.py`` from the netlists of the synthesis at two columns,
+for example::
+
+    python3 scripts/unit_cells.py --top mdet_part \
+        --results build/synth/mdet_part/results.txt build/synth/mdet_part/mdet_part.v
+
+Registers, clock gates, macros, the reset bypass cells and the top's
+partition instances keep their RTL instance name in the netlist and are
+counted under its first part. Synthesis numbers every other cell, so the
+script counts such a cell with the unit whose named cells it drives,
+directly or through other numbered cells. A cell that drives named cells of
+several units is counted as shared. The script fails if its totals differ
+from the synthesis results.
+
+.. begin generated by scripts/unit_cells.py
+
+Partition:
+
+=========================  ======  =========
+Unit                        Cells  Registers
+=========================  ======  =========
+``u_term_accum``           11,854      2,427
+``u_group_correction``     11,786      2,689
+``u_cmac_array``           10,370      1,650
+``u_det_output``            5,838      1,611
+``u_re_buffer``             3,404      1,708
+``u_re_port``               1,618        559
+``u_ring_node``             1,109        306
+``u_gram_store``              952        191
+``u_gram_port``               828        277
+``u_diag_recip``              741        140
+``u_series_ctrl``             261         90
+``u_core_reset``                5          2
+``u_ring_reset``                5          2
+shared by several units       784          0
+driving output ports only     212          0
+Total                      49,767     11,652
+=========================  ======  =========
+
+Top:
+
+=============================================  ======  =========
+Unit                                            Cells  Registers
+=============================================  ======  =========
+``u_egress_spine``                             18,246      5,960
+``u_ingress_spine``                            16,162      5,858
+``u_ring_node``                                 1,011        268
+``mdet_part`` instances and their input cells     153          0
+``u_core_reset_sync``                               5          2
+``u_ring_reset_sync``                               5          2
+shared by several units                         1,560          0
+driving output ports only                         370          0
+Total                                          37,512     12,090
+=============================================  ======  =========
+
+.. end generated by scripts/unit_cells.py
+
+The term accumulator and the correction are the largest units of the
+partition, with their multipliers and the registers of both contexts, and
+the two-column MAC array comes third. At the top the two spines hold 34,408
+of the cells and 11,818 of the registers.
 
 Floorplan
 ---------
@@ -341,23 +466,24 @@ Partition
 
 The outline is derived from the synthesized area by the floorplan stage,
 which writes the derivation to its outline report. For the frozen RTL (see
-RTL freeze below, run R4) it reads:
+RTL freeze below), on the netlist of the synthesis at two columns, it
+reads:
 
 =====================================  ==============
 Item                                   Value
 =====================================  ==============
-Standard cells after synthesis         8,305 um2
-Scan flops (12,475), added area        909 um2
+Standard cells after synthesis         7,478 um2
+Scan flops (11,648), added area        849 um2
 Macros (two banks, one RE buffer)      4,365 um2
-Total                                  13,580 um2
-Core at 53% utilization                25,622 um2
-Height for a ratio of 1.5              130.70 um
-Height on the 1.08 + 2.16k grid        130.68 um (484 rows)
-Width, a multiple of 0.432 um          196.128 um
+Total                                  12,693 um2
+Core at 53% utilization                23,948 um2
+Height for a ratio of 1.5              126.354 um
+Height on the 1.08 + 2.16k grid        126.360 um (468 rows)
+Width, a multiple of 0.432 um          189.648 um
 =====================================  ==============
 
-The die and the core are the same rectangle, 196.128 x 130.680 um
-(25,630 um2, ratio 1.50:1, 52.98% at the floorplan).
+The die and the core are the same rectangle, 189.648 x 126.360 um
+(23,964 um2, ratio 1.50:1, 52.97% at the floorplan).
 
 The height rule comes from the flipped copies at the top. A height of an
 even number of 0.27 um rows that is also 24 nm more than a multiple of the
@@ -383,20 +509,29 @@ or over the ring and scan pins.
 RTL freeze
 ~~~~~~~~~~
 
-The partition's RTL is frozen at commit b149689. Its netlist is the one
-that the whole sign-off runs S3 and S4 judged (55,795 cells), and the
-outline above is fixed with it: die and core 196.128 x 130.680 um. A later
-change to the partition's RTL needs a fault that a bench or a sign-off
-check shows, and is made as an ECO where the netlist allows it. The last
-change before the freeze only made the RTL assertions wait for the first
-reset, and left the netlist the same, bit for bit.
+The partition's RTL is frozen at commit FREEZE_COMMIT, with two MAC columns
+and the reset bypass as a cell of its own (see Resets). The synthesis at two
+columns maps it to 49,767 cells, and the outline above is fixed with it: die
+and core 189.648 x 126.360 um (23,964 um2). The sign-off runs S5 and
+T8 judge this netlist. A later change to the partition's RTL needs a
+fault that a bench or a sign-off check shows, and is made as an ECO where
+the netlist allows it.
+
+The partition was first frozen at commit b149689, with three columns and an
+outline of 196.128 x 130.680 um (25,630 um2), which the whole sign-off runs
+S3 and S4 judged (55,795 cells). Both changes since then answer faults
+described in the design review record, section Changes after the freeze:
+the column count, and the reset bypass that flat timing run F3 found.
 
 The top's RTL is frozen at commit b3c20be, the last change that its
 layout called for: the partitions' valid and ready pins are driven by flops
 of their own, which took the worst of those paths at SS from -91.3 ps
-(run T6) to -32.3 ps (run T7). Its netlist has 37,439 cells, of which
-12,090 are registers. The same rule as for the partition holds for later
-changes.
+(run T6) to -32.3 ps (run T7). Its netlist then had 37,439 cells, of which
+12,090 were registers. ``reset_sync`` is shared by both levels, so the reset
+bypass change of commit FREEZE_COMMIT also changes the top's two reset
+synchronizers after its freeze. The top's own RTL is otherwise unchanged,
+and the synthesis at two columns maps it to 37,512 cells, 12,090 of them
+registers. The same rule as for the partition holds for later changes.
 
 Top
 ~~~
@@ -407,7 +542,10 @@ The ingress spine's cells lie in a band west of the column and the egress
 spine's in a band east of it. Each band is as wide as its edge pins need
 (418 Gram and RE ports and 372 result ports at 24.3 pins per um on M3 and
 M5), 19.44 um. With the partition of run P2 the die is 238.0 x 1,105.9 um,
-and the top's 4,333 um2 of cells fill about 11% of the band rows. The RE and
+and the top's 4,333 um2 of cells fill about 11% of the band rows. The
+outline of commit FREEZE_COMMIT makes each instance 6.48 um narrower and
+4.32 um shorter than the outline of the first freeze, and the top's die for
+it is the one of run T8. The RE and
 Gram ports enter at the south end of the west band and the results leave at
 the north end of the east band. The clocks, resets and test controls enter
 at the middle of the west edge, which halves the longest run to the end

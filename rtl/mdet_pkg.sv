@@ -2,7 +2,7 @@
 package mdet_pkg;
 
     // Complex MAC columns of the series engine (2, 3 or 4)
-    parameter int MAC_COLUMNS = 3;
+    parameter int MAC_COLUMNS = 2;
 
     localparam int LAYERS = 8;
     localparam int ROWS_PER_COLUMN = (LAYERS + MAC_COLUMNS - 1) / MAC_COLUMNS;

@@ -16,6 +16,28 @@ module reset_sync (
         second_stage_n <= first_stage_n;
     end
 
-    assign reset = scan_mode ? !rst_n : !second_stage_n;
+    // Test bypass: reset = scan_mode ? !rst_n : !second_stage_n.
+    //
+    // The select is a library cell of its own, kept whole by synthesis, so
+    // that it cannot be folded into a consensus term of the logic it drives.
+    // As OA22, (scan_mode | !second_stage_n) & (!scan_mode | !rst_n): with
+    // scan_mode held low, the second OR is constant 1 and case analysis
+    // removes the arc from rst_n (flat timing run F3 found the folded form's
+    // rst_n arc live in function mode).
+    logic scan_mode_n;
+    logic stage_reset;
+    logic pin_reset;
+
+    assign scan_mode_n = !scan_mode;
+    assign stage_reset = !second_stage_n;
+    assign pin_reset = !rst_n;
+
+    OA22x2_ASAP7_75t_R u_bypass (
+        .A1 (scan_mode),
+        .A2 (stage_reset),
+        .B1 (scan_mode_n),
+        .B2 (pin_reset),
+        .Y  (reset)
+    );
 
 endmodule
