@@ -20,10 +20,23 @@ set m6_skipped [expr {int(ceil(($edge_row_margin - $m6_offset + $m6_width / 2) /
 set m6_offset [expr {$m6_offset + $m6_skipped * $m6_pitch}]
 set m6_pairs [expr {int(($core_height - $edge_row_margin - $m6_offset + $m6_width / 2 - $m6_pair) / $m6_pitch + 1e-6) + 1}]
 
+# M5 straps
+# The pattern stops a clearance short of the east edge. At a width of
+# 189.648 um the last pair of the plain pattern ended 36 nm from the edge and
+# hemmed in the det pins on M4 (194 violations left by the router).
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.300
+set m5_edge_clearance 1.0
+set m5_pair [expr {2 * $m5_width + $m5_spacing}]
+set m5_pairs [expr {int(($core_width - $m5_edge_clearance - $m5_offset + $m5_width / 2 - $m5_pair) / $m5_pitch + 1e-6) + 1}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset $m5_offset -number_of_straps $m5_pairs
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset $m6_offset -number_of_straps $m6_pairs
 add_pdn_connect -grid core -layers {M1 M2}
