@@ -45,17 +45,22 @@ def read_ports(path, top):
     return ports
 
 
-# The clock gate cell: the kit's own model and the primitive that it uses,
-# copied out at run time
-def write_clock_gate(platform, path):
+# The cells that the RTL instantiates (the clock gate and the reset bypass
+# select): the kit's own models and the primitive that they use, copied out
+# at run time
+def write_cell_models(platform, path):
     source = Path(platform) / "verilog" / "stdcell"
     sequential = (source / "asap7sc7p5t_SEQ_RVT_TT_220101.v").read_text()
     buffers = (source / "asap7sc7p5t_INVBUF_RVT_TT_201020.v").read_text()
+    complex_cells = (source / "asap7sc7p5t_OA_RVT_TT_201020.v").read_text()
     cell = re.search(r"^module ICGx1_ASAP7_75t_R\b.*?^endmodule", sequential, re.M | re.S)
     latch = re.search(r"^primitive altos_latch\b.*?^endprimitive", buffers, re.M | re.S)
     if not cell or not latch:
         raise CheckError(f"no ICGx1_ASAP7_75t_R model with its latch in {source}")
-    path.write_text("`timescale 1ns/10ps\n" + latch.group(0) + "\n\n" + cell.group(0) + "\n")
+    bypass = re.search(r"^module OA22x2_ASAP7_75t_R\b.*?^endmodule", complex_cells, re.M | re.S)
+    if not bypass:
+        raise CheckError(f"no OA22x2_ASAP7_75t_R model in {source}")
+    path.write_text("`timescale 1ns/10ps\n" + latch.group(0) + "\n\n" + cell.group(0) + "\n\n" + bypass.group(0) + "\n")
 
 
 def write_harness(path, top, ports):
@@ -220,8 +225,8 @@ def main():
                 raise CheckError(f"{script} changed nothing in {original}")
             files[files.index(original)] = str(copy)
 
-        clock_gate = work / "icg_model.v"
-        write_clock_gate(args.platform, clock_gate)
+        clock_gate = work / "cell_models.v"
+        write_cell_models(args.platform, clock_gate)
         for path in args.macro_model:
             if not Path(path).is_file():
                 raise CheckError(f"no macro model {path}")
