@@ -33,6 +33,8 @@ Result monitor       drives ``det_ready`` (always high or with random stalls),
                      unchanged
 Scoreboard           the expected results in RE transfer order, each marked
                      with its instance
+Ready check          times every result against the ready bound of its
+                     instance (see Ready bound below)
 Ring master          one process that sends a frame of three beats and waits
                      for it, with one frame outstanding
 Reset monitor        checks that the ports are quiet while each domain is in
@@ -101,7 +103,8 @@ Run               What it checks                                                
                   afterwards, counters cleared, ring registers kept
 ``ring_reset``    ring reset in mid-traffic, a frame lost during it, inputs
                   closed until the enable is written again, accepted REs
-                  finish, ring registers cleared, core counters kept
+                  finish, ring registers cleared, core counters kept, then a
+                  ring reset in scan mode whose first frame must be answered
 ``backpressure``  random gaps on both inputs, 30% ``det_ready`` stalls, slot
                   counts 0, 1, 2, 3, 0 with random sets of groups and the Gram
                   stream queued ahead (plusarg ``seed``, seeds 1 and 2 pass)
@@ -132,9 +135,10 @@ Top bench
 ================  ==============================================================  ==========================
 Run               What it checks                                                  Figure
 ================  ==============================================================  ==========================
-``workload``      slot 0's 46 matrices, then all 3,276 REs of one symbol while    ``symbol_cycles``
-                  slot 1's matrices arrive, counters of the top and of every      (limit 42,535)
-                  instance
+``workload``      slot 0's 46 matrices at full rate with one RE of every group    ``correction_cycles``,
+                  waiting for them, an isolated RE for each instance, all 3,276   ``symbol_cycles``
+                  REs of one symbol on the loaded matrices, then slot 1's         (limits 42,535 and, with
+                  matrices, counters of the top and of every instance             the slot, 552,960)
 ``latency``       three isolated REs for each instance after a warm-up, with      ``latency_cycles`` (limit
                   the same gaps for every instance                                188), ``latency_min_cycles``
 ``partial_band``  slot 0 on groups 0 to 3 only, a full slot 1, an empty slot,
@@ -190,13 +194,92 @@ pins.
     smallest of those eight values (``latency_min_cycles``). Both must be
     equal.
 
+``correction_cycles``
+    The top workload run sends slot 0's 46 matrices at full rate with no RE
+    traffic, and one RE of every group right behind them. Each instance gets
+    its REs last group first, so its RE queue stays put until that group is
+    ready. A group counts as ready from the first cycle at which an RE of it,
+    offered at the RE port, would come back after the isolated latency alone.
+    The waiting RE is taken in the cycle its group becomes ready, so its
+    result leaves one isolated latency after that moment, and the run
+    measures that latency on every instance right afterwards. The figure is
+    the time from the first beat's transfer to the moment at which the
+    busiest instance's last group is ready. The other REs of each instance
+    must follow its first one at most 168 cycles apart (two RE intervals),
+    which shows that no other group of the instance was still being
+    corrected.
+
 ``symbol_cycles``
     From the first edge at which RE 0 of the symbol is offered to the
-    transfer of the last of its 3,276 results. RE 0 is offered as soon as the
-    last beat of slot 0's matrices has transferred, so the figure contains
-    most of slot 0's corrections as well as all of slot 1's, which arrive
-    during the symbol. It is therefore harsher than the slot budget of the
-    specification, in which one set of corrections is shared by 13 symbols.
+    transfer of the last of its 3,276 results. The run sends the symbol
+    once every group is corrected and with no Gram traffic.
+
+The specification's slot figure is 13 symbols and one set of corrections,
+``13 x symbol_cycles + correction_cycles``, at most 552,960 cycles. The
+sign-off forms it from the two figures, and the workload run also fails on
+its own when the sum passes the limit.
+
+Ready bound
+-----------
+
+The specification bounds how long a matrix takes to become usable. Each
+matrix adds at most 2,500 cycles of correction to its instance, counted from
+its last beat at the pins, and an instance corrects one group at a time. Both
+benches keep, for each instance, a time ``R`` by which every matrix sent to
+it so far is surely corrected. For each matrix whose 16 beats transfer in
+order, with its last beat at cycle ``t``, ``R`` becomes ``max(R, t) + 2,500``.
+
+The last beat is a sound start even for a matrix whose bank another slot
+count still owns. Its first beat then waits in the partition, and the ports
+behind it take at most 3 more beats at the partition and 14 at the top
+(for pair 3, measured in a scratch run), so the sixteenth beat cannot
+pass the pins before the first one is written. At the top a matrix whose
+last beat passes while its instance is disabled waits in the ingress spine,
+and the bench counts it from the moment its instance is enabled again.
+
+A late group shows at the ports only through an RE that waits for it. Every
+result must therefore be offered (``det_valid`` high) within ``L + 84 + 64``
+cycles of the latest of three times: its RE's transfer, the previous result
+of its instance and the instance's ``R``. ``L`` is the latency limit of the
+level, 84 cycles is one RE interval (the longest wait for a take slot once
+nothing else is due), and 64 cycles cover queueing in the spines and the RE
+head. At the top the deadline also grows by one cycle for every result
+transferred and every cycle of ``det_ready`` low since the RE's transfer,
+because results of other instances share the egress spine.
+
+The top leaves a result untimed in these cases, and times the rest.
+
+======================================================  ===========================================
+Case                                                    Reason
+======================================================  ===========================================
+An earlier RE waited at the RE head for its matrix      none; the RE is timed from the last beat
+                                                        that let such an RE go
+An earlier RE is one that the top drops after a wait,   the wait ends at a Gram beat of a later
+or one that stays at its instance's head                slot count, which the bench does not time
+An instance held 60 or more REs during the RE's life    a full RE buffer stalls the ingress spine
+                                                        for every instance
+The RE's instance was disabled during its life          the RE may wait in the ingress spine
+======================================================  ===========================================
+
+Each run prints how many results it timed, and a run that loaded matrices
+but timed none fails. In the function runs so_part_fn and so_top_fn every
+partition run timed all its results. The top timed all results in its
+latency, partial_band, backpressure, ring and enable runs, and in the others
+left untimed 3,276 of 3,330 (workload, the symbol with full RE buffers), 47
+of 104 (core_reset), 2 of 23 (drops), 51 of 96 (ring_reset) and 144 of 174
+(bursts). The least margin of a timed result was 159 cycles, where a
+result's own latency sets its deadline.
+
+The check was seen to fail in two scratch runs that are not kept. With the
+bound lowered to 2,000 cycles in both benches, the partition's workload,
+latency and early_re runs and the top's workload run failed. With the RTL
+divider held 40 cycles longer in every division (about 960 cycles more for
+each group), the unchanged benches failed the partition's workload, latency,
+early_re and errors runs and the top's latency and workload runs, for
+example::
+
+    ERROR: result slot 0 sym 0 sc 0 offered 396 cycles after its ready bound: instance 0
+      had its matrices corrected by cycle 11485 at the latest, and its RE was sent at cycle 8962
 
 Design review findings
 ----------------------
@@ -210,7 +293,8 @@ Finding                           Covered by
 Partial-band slot deadlock        top ``partial_band`` (slot 3 after slot 1 in
                                   bank 1, with groups 0 to 3 only in slot 0),
                                   partition ``slots``
-Side words not ready              partition ``early_re``
+Side words not ready              partition ``early_re``, and the ready check
+                                  of every run
 SINR formula                      every run, through ``det_sinr`` compared bit
                                   for bit, and the ``errors`` run for the gain
                                   flag
@@ -241,12 +325,13 @@ The sign-off's mutation check draws single-bit faults in the RTL (an
 inverted or stuck operator, condition, constant or register, or a lost
 reset) and runs every run of the bench on each of them. A fault is caught
 when a run fails or hangs. Each level draws 30 faults over all modules and
-20 more in control logic, and the bars are 85% and 70%.
+20 more in control logic, and the bars are 85% and 70%. The counts below
+are those of the function runs so_part_fn and so_top_fn.
 
 =========  ===================  ===================
 Level      All modules          Control logic
 =========  ===================  ===================
-Partition  27 of 30             18 of 20
+Partition  @PART_ALL@ of 30             @PART_CTRL@ of 20
 Top        28 of 30             19 of 20
 =========  ===================  ===================
 
@@ -259,7 +344,12 @@ sent one instance two matrices of different slot counts back to back
 whose bank another slot count owned. It had been listed as unobservable,
 but slot-0 REs that the top passes on after slot 1's marker, followed by
 slot 2's matrices in the same bank, show it as an unexpected result
-(``drops`` now ends that way).
+(``drops`` now ends that way). A fifth, at the partition, held the ring
+logic in reset for as long as ``scan_mode`` was high (``scan_mode_n`` of the
+ring reset's ``reset_sync`` stuck at 1). No run had set ``scan_mode``, and
+the partition's ``ring_reset`` run now ends with a ring reset in scan mode,
+whose first frame must be answered because the pin then drives the reset
+directly.
 
 The other survivors change nothing that the specification defines at the
 ports. They stay listed here with the reason.
@@ -269,10 +359,9 @@ Level      Fault                           Why no run can fail
 =========  ==============================  ==============================================
 Partition  Loop of ``diag_recip`` ends at  Each division that runs the loop ends one
            ``count == 0``                  cycle later with the same quotient, so a group
-                                           becomes ready about 24 cycles later. The
-                                           specification bounds no correction time, and
-                                           the interval and symbol figures keep their
-                                           margins.
+                                           becomes ready about 24 cycles later. That is
+                                           far inside the ready bound, and the interval
+                                           and symbol figures keep their margins.
 Partition  ``request_write`` of            The flag is loaded again by every core access
            ``ring_node`` toggled by each   before its request rises, and the core side
            ring register access            reads it only while that request is up.
@@ -288,25 +377,39 @@ Partition  ``v_write`` of                  ``v`` takes one word during reset, an
            ``group_correction`` resets to  column rewrites all 16 words of ``v`` before
            1                               it reads them.
 Top        Bit 13 of the quotient mask of  The mask is ``2^W - 1`` with ``W`` = 16, 24 or
-           ``diag_recip`` stuck at 1       25, so bit 13 is always set.
+           ``diag_recip`` stuck at 1       25, so bit 13 is always set. ``W`` comes only
+                                           from the correction, which asks for these
+                                           three widths in every state.
 Top        Column take of ``series_ctrl``  Context B runs one vector over three of its
            ignores ``busy[1]``             slots and is freed before the take cycle of
                                            the next, so ``busy[1]`` is low at every
-                                           column take.
-Top        ``FINAL_SINR_WAIT`` arm loads   The ``dinv`` and ``inv_mu`` divisions also
-           ``sinr`` of                     write ``sinr``, but each layer's own SINR
-           ``group_correction`` in every   division rewrites it before the SINR word is
-           state                           written.
+                                           column take. Not in the draw of so_top_fn.
+Top        ``FINAL_SINR_WAIT`` arm loads   A division ends only in the three states that
+           ``sinr`` of                     wait for it, so the ``dinv`` and ``inv_mu``
+           ``group_correction`` in every   divisions may also write ``sinr``. Each
+           state                           layer's own SINR division rewrites it before
+                                           the SINR word is written.
+Top        ``scan_mode_n`` of             In function mode the ring logic of
+           ``u_part0``'s ring reset stuck  ``u_part0`` leaves reset as the pin rises,
+           at 0                            two ring cycles early. Frames reach it only
+                                           through the top's ring node, which is still
+                                           in reset then and passes a frame on three
+                                           cycles after it takes the first beat. In
+                                           scan mode both forms follow the pin.
 =========  ==============================  ==============================================
+
+An equivalence proof of the first and third of these was tried on the
+correction and its divider alone, from reset (mode ``reset``), against the
+RTL with the fault written in. @EQ_RESULT@
 
 Notes and limits
 ----------------
 
 The run budgets are set so that all runs of one bench take less than 40
-seconds together. On the RTL the sign-off measured 3.0 seconds for the
-partition runs and 23.8 seconds for the top runs, of which the top's
-``bursts`` run takes 1.8. The workload runs are therefore shorter than a
-slot: the partition sends 160 REs and the top one symbol. For the same reason
+seconds together. On the RTL the sign-off measured @PART_SIM@ seconds for the
+partition runs (so_part_fn) and 24.1 seconds for the top runs (so_top_fn).
+The workload runs are therefore shorter than a slot: the partition sends 160
+REs and the top one set of corrections and one symbol. For the same reason
 the top's ring run reaches every register kind through some nodes rather than
 every register through every node, because a frame through nine nodes costs a
 few hundred core cycles.
@@ -315,11 +418,13 @@ A Gram beat for a bank owned by another slot count may be taken by the
 registered input of the partition before ``gram_ready`` falls. The partition
 bench allows 4 such beats and fails on the fifth.
 
-The benches check the specification's latency and rate limits themselves as
-well as printing the figures. A run that exceeds a limit fails.
+The benches check the specification's latency, rate, symbol and slot limits
+and the ready bound themselves, as well as printing the figures. A run that
+exceeds a limit fails.
 
 The partition bench does not check ``scan_out``, which the RTL ties to 0 and
-the flow stitches later. Scan mode itself is not exercised by these benches.
+the flow stitches later. Scan mode is set only in the partition's
+``ring_reset`` run, for the reset bypass, and scan shifting is not exercised.
 
 The RTL assertions inside the partition (beat holding, correction write
 flag, t0 order, column take) start at the first reset. The top's gate-level

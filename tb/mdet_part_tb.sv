@@ -22,6 +22,14 @@ module mdet_part_tb;
     // bank owned by another slot count
     localparam int    GRAM_SKID       = 4;
 
+    // Ready bound: every matrix adds READY_BOUND cycles of correction, counted
+    // from its last beat at the pins. A result is due one take wait and one
+    // latency after the latest of its RE's transfer, the previous result and
+    // the time by which the matrices are corrected, plus a margin.
+    localparam int    READY_BOUND     = 2500;
+    localparam int    TAKE_WAIT       = 84;
+    localparam int    PATH_MARGIN     = 64;
+
     // Local group l of this bench carries the matrices and REs of group
     // PART_GROUPS[l] of the test vectors.
     localparam int PART_GROUPS [8] = '{3, 9, 15, 21, 27, 33, 39, 45};
@@ -158,6 +166,7 @@ module mdet_part_tb;
         int           key;
         int           unit;
         logic [383:0] expected;
+        longint       sent;
     } expect_t;
 
     typedef struct {
@@ -213,6 +222,17 @@ module mdet_part_tb;
     longint rst_rise_cycle = -1;
     longint ring_rise_cycle = -1;
     bit     flushed = 1'b0;
+
+    // Ready bound state
+    longint ready_by = 0;
+    longint result_last = 0;
+    int     order_group = -1;
+    int     order_slot = 0;
+    int     order_next = 0;
+    longint det_offer = 0;
+    int     ready_checked = 0;
+    longint ready_margin = -1;
+    bit     matrices_loaded = 1'b0;
 
     // Ring master state
     logic [15:0] ring_tx [$];
@@ -370,6 +390,7 @@ module mdet_part_tb;
         // Transfers at the rising edge just passed
         if (gram_valid && gram_ready_seen) begin
             gram_log.push_back('{gram_now.slot, gram_now.grp, gram_now.beat, cycle});
+            track_gram(gram_now.slot, int'(gram_now.grp), int'(gram_now.beat));
             gram_transfers++;
             gram_last_cycle = cycle;
             gram_valid = 1'b0;
@@ -412,6 +433,9 @@ module mdet_part_tb;
             re_queue.delete();
             if (rst_low_edges >= 3 && !flushed) begin
                 expect_queue.delete();
+                ready_by = 0;
+                result_last = cycle;
+                order_group = -1;
                 flushed = 1'b1;
             end
         end else begin
@@ -455,6 +479,10 @@ module mdet_part_tb;
         else
             det_ready = 1'b1;
 
+        // A result is offered from the edge after it first shows
+        if (det_valid && rst_n && !(det_valid_seen && !det_ready_seen))
+            det_offer = cycle + 1;
+
         gram_ready_seen = gram_ready;
         re_ready_seen = re_ready;
         det_valid_seen = det_valid && rst_n;
@@ -485,6 +513,7 @@ module mdet_part_tb;
         item.key = key;
         item.unit = instance_of(entry.sc);
         item.expected = entry.expected;
+        item.sent = cycle;
         expect_queue.push_back(item);
         re_sent_cycle[key] = cycle;
     endtask
@@ -515,6 +544,7 @@ module mdet_part_tb;
             fail($sformatf("result %s arrived where %s was due", tag_text(key), tag_text(head.key)));
             return;
         end
+        check_ready(head);
         if (result[351:256] !== head.expected[351:256])
             fail($sformatf("result %s: det_sinr %h, expected %h", tag_text(key),
                            result[351:256], head.expected[351:256]));
@@ -526,6 +556,48 @@ module mdet_part_tb;
             latency_instance_log.push_back(index);
         end
     endtask
+
+    //------------------------------------------------------------------
+    // Ready bound
+
+    // Mirrors the matrix order rule: beats 0 to 15 of one group and slot
+    // count in a row
+    function automatic void track_gram(logic [1:0] slot, int group, int beat);
+        if (beat == 0) begin
+            order_group = group;
+            order_slot = int'(slot);
+            order_next = 1;
+        end else if (group == order_group && int'(slot) == order_slot && beat == order_next) begin
+            order_next++;
+        end else begin
+            order_group = -1;
+        end
+        if (beat == 15 && order_group == group) begin
+            if (ready_by < cycle)
+                ready_by = cycle;
+            ready_by += READY_BOUND;
+            matrices_loaded = 1'b1;
+            order_group = -1;
+        end
+    endfunction
+
+    function automatic void check_ready(expect_t item);
+        longint start;
+        longint bound;
+        start = item.sent;
+        if (result_last > start)
+            start = result_last;
+        if (ready_by > start)
+            start = ready_by;
+        bound = start + LATENCY_LIMIT + TAKE_WAIT + PATH_MARGIN;
+        if (det_offer > bound)
+            fail($sformatf("result %s offered %0d cycles after its ready bound: the matrices were corrected by cycle %0d at the latest, and its RE was sent at cycle %0d",
+                           tag_text(item.key), det_offer - bound, ready_by, item.sent));
+        if (ready_margin < 0 || bound - det_offer < ready_margin)
+            ready_margin = bound - det_offer;
+        ready_checked++;
+        result_last = cycle;
+    endfunction
 
     //------------------------------------------------------------------
     // Stimulus
@@ -1062,6 +1134,24 @@ module mdet_part_tb;
             send_re(re_line(1, PART_GROUPS[l], 1), l);
         wait_results(30000, "slot 1 after the ring reset");
         check_counters(112, 16, 32'h0);
+
+        // In scan mode the pin drives the ring reset directly, so the frame
+        // sent in the first ring cycle after the pin rises is answered. In
+        // function mode the synchronizer still holds the node in reset then.
+        ring_write(0, REG_SCRATCH, 32'h5CA7_0001);
+        scan_mode = 1'b1;
+        ring_reset_assert();
+        repeat (3) @(posedge ring_clk);
+        ring_reset_release();
+        ring_frame(ring_header(0, 1'b0, ST_REQUEST, REG_SCRATCH), 32'hFFFF_FFFF, returned,
+                   back_header, back_data);
+        if (!returned)
+            fail("first frame after a ring reset in scan mode was lost");
+        else if (back_header !== ring_header(0, 1'b0, ST_DONE, REG_SCRATCH) || back_data !== 32'h0)
+            fail($sformatf("first frame after a ring reset in scan mode returned %h %h", back_header, back_data));
+        scan_mode = 1'b0;
+        ring_check(0, REG_CONTROL, 32'h0);
+        check_counters(112, 16, 32'h0);
     endtask
 
     task automatic run_backpressure();
@@ -1469,6 +1559,9 @@ module mdet_part_tb;
         wait_cycles(50);
         if (expected_left() != 0)
             fail($sformatf("%0d results missing at the end", expected_left()));
+        $display("ready bound: %0d results checked, least margin %0d cycles", ready_checked, ready_margin);
+        if (matrices_loaded && ready_checked == 0)
+            fail("matrices were loaded but no result was checked against the ready bound");
         finish_bench();
     end
 

@@ -10,6 +10,7 @@ module mdet_top_tb;
     localparam real   RING_PERIOD_NS  = 8.0;
     localparam int    LATENCY_LIMIT   = 188;
     localparam int    SYMBOL_LIMIT    = 42535;
+    localparam int    SLOT_LIMIT      = 552960;
     localparam int    RING_TIMEOUT    = 400;
     localparam int    MAX_ERRORS      = 20;
 
@@ -21,6 +22,19 @@ module mdet_top_tb;
     // synchronizer flops, the ready flop and the transfer edge, plus two
     // cycles of margin for a registered input stage.
     localparam int    ACCEPT_BOUND    = 8;
+
+    // Ready bound: every matrix adds READY_BOUND cycles of correction to its
+    // instance, counted from its last beat at the pins. A result is due one
+    // take wait and one latency after the latest of its RE's transfer, the
+    // previous result of its instance and the time by which that instance's
+    // matrices are corrected, plus a margin for the spines.
+    localparam int    READY_BOUND     = 2500;
+    localparam int    TAKE_WAIT       = 84;
+    localparam int    PATH_MARGIN     = 64;
+
+    // An instance that holds this many REs may have a full RE buffer, which
+    // stalls the ingress spine for every instance
+    localparam int    CROWD_LIMIT     = 60;
 
     // Ring addresses, top node (hop 0) and partitions (hops 1 to 8)
     localparam logic [7:0] REG_SCRATCH = 8'h00;
@@ -152,6 +166,11 @@ module mdet_top_tb;
         int           key;
         int           unit;
         logic [383:0] expected;
+        longint       sent;
+        bit           timed;
+        bit           held;
+        longint       results_before;
+        longint       stalls_before;
     } expect_t;
 
     typedef struct {
@@ -207,6 +226,42 @@ module mdet_top_tb;
     longint rst_rise_cycle = -1;
     longint ring_rise_cycle = -1;
     bit     flushed = 1'b0;
+
+    // Ready bound state. An RE sent while an earlier one waits at the RE
+    // head of the ingress spine for its matrix is timed from the latest
+    // matrix that let such an RE go. An RE sent behind one that the top
+    // drops after a wait, or behind one held at its instance for good, is
+    // not timed.
+    typedef struct {
+        longint sent;
+        int     slot;
+        int     group;
+        bit     dropped;
+    } hold_t;
+
+    longint ready_by [INSTANCES] = '{default: 0};
+    longint result_last [INSTANCES] = '{default: 0};
+    bit     part_enabled [INSTANCES] = '{default: 1'b0};
+    longint closed_from [INSTANCES] = '{default: 0};
+    longint closed_last [INSTANCES] = '{default: 0};
+    int     outstanding [INSTANCES] = '{default: 0};
+    longint stuck_since [INSTANCES] = '{default: -1};
+    longint matrix_log [INSTANCES][$];
+    hold_t  holds [$];
+    bit     mask_seen [4][46];
+    int     gram_last_slot = -1;
+    int     order_group = -1;
+    int     order_slot = 0;
+    int     order_next = 0;
+    longint head_release = 0;
+    longint crowded_last = -1;
+    longint stall_cycles = 0;
+    longint det_offer = 0;
+    longint result_at [int];
+    int     ready_checked = 0;
+    longint ready_margin = -1;
+    int     ready_unchecked = 0;
+    bit     matrices_loaded = 1'b0;
 
     // Ring master state
     logic [15:0] ring_tx [$];
@@ -364,6 +419,7 @@ module mdet_top_tb;
         // Transfers at the rising edge just passed
         if (gram_valid && gram_ready_seen) begin
             gram_log.push_back('{gram_now.slot, gram_now.grp, gram_now.beat, cycle});
+            track_gram(gram_now.slot, int'(gram_now.grp), int'(gram_now.beat));
             gram_transfers++;
             gram_last_cycle = cycle;
             gram_valid = 1'b0;
@@ -378,6 +434,14 @@ module mdet_top_tb;
         end
         if (det_valid_seen && det_ready_seen)
             take_result(det_held);
+        if (det_valid_seen && !det_ready_seen)
+            stall_cycles++;
+        foreach (outstanding[i]) begin
+            if (outstanding[i] >= CROWD_LIMIT)
+                crowded_last = cycle;
+            if (!part_enabled[i])
+                closed_last[i] = cycle;
+        end
 
         // Outputs held while stalled
         if (det_valid_seen && !det_ready_seen && !core_quiet() && rst_n) begin
@@ -406,6 +470,7 @@ module mdet_top_tb;
             re_queue.delete();
             if (rst_low_edges >= 3 && !flushed) begin
                 expect_queue.delete();
+                clear_ready_model();
                 flushed = 1'b1;
             end
         end else begin
@@ -449,6 +514,10 @@ module mdet_top_tb;
         else
             det_ready = 1'b1;
 
+        // A result is offered from the edge after it first shows
+        if (det_valid && rst_n && !(det_valid_seen && !det_ready_seen))
+            det_offer = cycle + 1;
+
         gram_ready_seen = gram_ready;
         re_ready_seen = re_ready;
         det_valid_seen = det_valid && rst_n;
@@ -471,14 +540,32 @@ module mdet_top_tb;
             marker_slot_log.push_back(entry.slot);
             return;
         end
-        if (!entry.expect_result)
+        if (!entry.expect_result) begin
+            // Dropped at the RE head only after a wait, or passed on and
+            // held at the head of its instance for good
+            if (entry.sc < 12'd3276) begin
+                holds.push_back('{cycle, int'(entry.slot), int'(entry.sc) / 72, 1'b1});
+                stuck_since[instance_of(entry.sc)] = cycle;
+            end
             return;
+        end
         key = tag_key(entry.slot, entry.sym, entry.sc);
         item.key = key;
         item.unit = instance_of(entry.sc);
         item.expected = entry.expected;
+        item.sent = cycle;
+        item.timed = stuck_since[item.unit] < 0;
+        item.held = holds.size() != 0;
+        foreach (holds[i])
+            if (holds[i].dropped)
+                item.timed = 1'b0;
+        item.results_before = results;
+        item.stalls_before = stall_cycles;
         expect_queue.push_back(item);
         re_sent_cycle[key] = cycle;
+        outstanding[item.unit]++;
+        if (!mask_seen[entry.slot][int'(entry.sc) / 72])
+            holds.push_back('{cycle, int'(entry.slot), int'(entry.sc) / 72, 1'b0});
     endtask
 
     task automatic take_result(logic [369:0] result);
@@ -507,6 +594,8 @@ module mdet_top_tb;
             fail($sformatf("result %s arrived where %s was due", tag_text(key), tag_text(head.key)));
             return;
         end
+        result_at[key] = cycle;
+        check_ready(head);
         if (result[351:256] !== head.expected[351:256])
             fail($sformatf("result %s: det_sinr %h, expected %h", tag_text(key),
                            result[351:256], head.expected[351:256]));
@@ -518,6 +607,124 @@ module mdet_top_tb;
             latency_instance_log.push_back(index);
         end
     endtask
+
+    //------------------------------------------------------------------
+    // Ready bound
+
+    function automatic void clear_ready_model();
+        foreach (ready_by[i]) begin
+            ready_by[i] = 0;
+            result_last[i] = cycle;
+            outstanding[i] = 0;
+            stuck_since[i] = -1;
+            matrix_log[i].delete();
+        end
+        holds.delete();
+        head_release = 0;
+        foreach (mask_seen[s, g])
+            mask_seen[s][g] = 1'b0;
+        gram_last_slot = -1;
+        order_group = -1;
+    endfunction
+
+    // Mirrors the top's matrix order check: beats 0 to 15 of one group and
+    // slot count in a row, beats of groups out of range left aside
+    function automatic void track_gram(logic [1:0] slot, int group, int beat);
+        if (int'(slot) != gram_last_slot) begin
+            for (int g = 0; g < 46; g++)
+                mask_seen[slot][g] = 1'b0;
+            gram_last_slot = int'(slot);
+        end
+        if (group >= 46)
+            return;
+        if (beat == 0) begin
+            order_group = group;
+            order_slot = int'(slot);
+            order_next = 1;
+        end else if (group == order_group && int'(slot) == order_slot && beat == order_next) begin
+            order_next++;
+        end else begin
+            order_group = -1;
+        end
+        if (beat == 15 && order_group == group) begin
+            matrix_in(group % 8, int'(slot), group);
+            order_group = -1;
+        end
+    endfunction
+
+    // A matrix for a closed instance waits in the spine, and its correction
+    // is counted when the instance opens again.
+    function automatic void matrix_in(int unit, int slot, int group);
+        matrix_log[unit].push_back(cycle);
+        if (part_enabled[unit]) begin
+            if (ready_by[unit] < cycle)
+                ready_by[unit] = cycle;
+            ready_by[unit] += READY_BOUND;
+        end
+        matrices_loaded = 1'b1;
+        mask_seen[slot][group] = 1'b1;
+        for (int i = holds.size() - 1; i >= 0; i--)
+            if (!holds[i].dropped && holds[i].slot == slot && holds[i].group == group) begin
+                holds.delete(i);
+                head_release = cycle;
+            end
+    endfunction
+
+    function automatic void part_closing(int unit);
+        if (part_enabled[unit])
+            closed_from[unit] = cycle;
+        part_enabled[unit] = 1'b0;
+    endfunction
+
+    // Matrices that reached the spine up to PATH_MARGIN cycles before the
+    // instance closed may still be waiting there
+    function automatic void part_opened(int unit);
+        int late = 0;
+        if (part_enabled[unit])
+            return;
+        part_enabled[unit] = 1'b1;
+        foreach (matrix_log[unit][i])
+            if (matrix_log[unit][i] >= closed_from[unit] - PATH_MARGIN)
+                late++;
+        if (ready_by[unit] < cycle)
+            ready_by[unit] = cycle;
+        ready_by[unit] += late * READY_BOUND;
+    endfunction
+
+    function automatic void check_ready(expect_t item);
+        longint start;
+        longint bound;
+        outstanding[item.unit]--;
+        if (item.timed && crowded_last < item.sent && closed_last[item.unit] < item.sent) begin
+            start = item.sent;
+            if (item.held && head_release > start)
+                start = head_release;
+            if (result_last[item.unit] > start)
+                start = result_last[item.unit];
+            if (ready_by[item.unit] > start)
+                start = ready_by[item.unit];
+            bound = start + LATENCY_LIMIT + TAKE_WAIT + PATH_MARGIN
+                    + (results - 1 - item.results_before) + (stall_cycles - item.stalls_before);
+            if (det_offer > bound)
+                fail($sformatf("result %s offered %0d cycles after its ready bound: instance %0d had its matrices corrected by cycle %0d at the latest, and its RE was sent at cycle %0d",
+                               tag_text(item.key), det_offer - bound, item.unit, ready_by[item.unit], item.sent));
+            if (ready_margin < 0 || bound - det_offer < ready_margin)
+                ready_margin = bound - det_offer;
+            ready_checked++;
+        end else begin
+            ready_unchecked++;
+        end
+        result_last[item.unit] = cycle;
+
+        // Whatever was sent ahead of this RE has left the RE head
+        for (int i = holds.size() - 1; i >= 0; i--)
+            if (holds[i].sent < item.sent) begin
+                holds.delete(i);
+                head_release = cycle;
+            end
+        if (stuck_since[item.unit] >= 0 && stuck_since[item.unit] < item.sent)
+            stuck_since[item.unit] = -1;
+    endfunction
 
     //------------------------------------------------------------------
     // Stimulus
@@ -661,6 +868,8 @@ module mdet_top_tb;
     task automatic ring_reset_assert();
         @(posedge ring_clk);
         ring_rst_n_request = 1'b0;
+        for (int i = 0; i < INSTANCES; i++)
+            part_closing(i);
     endtask
 
     task automatic ring_reset_release();
@@ -798,6 +1007,10 @@ module mdet_top_tb;
     task automatic ring_access(int hop, bit write, logic [7:0] address, logic [31:0] data,
                                logic [1:0] status, logic [31:0] expected, logic [31:0] mask,
                                output logic [31:0] value);
+        bit control;
+        control = write && hop >= 1 && hop <= INSTANCES && address == REG_CONTROL;
+        if (control && !data[0])
+            part_closing(hop - 1);
         ring_request_header = ring_header(hop, write, ST_REQUEST, address);
         ring_request_data = data;
         ring_request_status = status;
@@ -805,6 +1018,8 @@ module mdet_top_tb;
         ring_request_mask = mask;
         ring_send(1'b1);
         value = ring_back_data;
+        if (control && data[0] && ring_returned)
+            part_opened(hop - 1);
     endtask
 
     task automatic ring_write(int hop, logic [7:0] address, logic [31:0] data, logic [1:0] status = ST_DONE);
@@ -855,30 +1070,93 @@ module mdet_top_tb;
     endtask
 
     task automatic run_workload();
+        int     first_log;
+        longint first_beat;
         longint first_offer;
-        longint last;
-        int symbol_cycles;
+        longint previous;
+        longint ready_at [8];
+        int     latency [8];
+        int     key;
+        int     last_group;
+        int     busiest;
+        int     correction_cycles;
+        int     symbol_cycles;
+        longint slot_cycles;
         configure_all();
-        send_matrices(0, 0, 45);
-        wait_inputs_drained(5000, "slot 0 matrices");
 
-        // One symbol with slot 1's matrices on the Gram port meanwhile
+        // Slot 0's matrices at full rate. One RE of every group waits for
+        // it, and every instance gets its REs last group first, so that its
+        // RE queue stays put until that group is ready.
+        first_log = gram_log.size();
+        send_matrices(0, 0, 45);
+        for (int group = 45; group >= 0; group--)
+            send_re(re_line(0, group, 0));
+        wait_results(40000, "slot 0 corrections");
+        first_beat = gram_log[first_log].at;
+
+        // The other groups of an instance were ready by then, so their REs
+        // follow the first one at the RE interval
+        for (int i = 0; i < 8; i++) begin
+            previous = -1;
+            for (int group = 45; group >= 0; group--) begin
+                if (group % 8 != i)
+                    continue;
+                key = tag_key(2'd0, 4'd0, 12'(72 * group));
+                if (previous < 0)
+                    ready_at[i] = result_at[key];
+                else if (result_at[key] - previous > 2 * TAKE_WAIT)
+                    fail($sformatf("group %0d was not ready when the last group of instance %0d was: its result came %0d cycles after the one ahead",
+                                   group, i, result_at[key] - previous));
+                previous = result_at[key];
+            end
+        end
+
+        // Isolated latency of each instance, on its last group
+        for (int i = 0; i < 8; i++) begin
+            last_group = i + 8 * ((45 - i) / 8);
+            send_re(re_line(0, last_group, 1));
+            wait_results(3000, "isolated RE");
+            key = tag_key(2'd0, 4'd0, 12'(72 * last_group + 1));
+            latency[i] = int'(result_at[key] - re_sent_cycle[key]);
+        end
+
+        // A group is ready from the cycle at which an RE of it, offered at
+        // the RE port, would come back after the isolated latency alone
+        busiest = 0;
+        for (int i = 0; i < 8; i++) begin
+            ready_at[i] -= latency[i];
+            $display("instance %0d: last group ready %0d cycles after the first beat", i, ready_at[i] - first_beat);
+            if (ready_at[i] > ready_at[busiest])
+                busiest = i;
+        end
+        correction_cycles = int'(ready_at[busiest] - first_beat);
+        $display("FIGURE correction_cycles %0d", correction_cycles);
+
+        // One symbol on the loaded matrices, with no Gram traffic
+        re_first_offer = -1;
+        result_cycles.delete();
         for (int line = 0; line < 3276; line++)
             send_re(line);
-        send_matrices(1, 0, 45);
         @(posedge clk);
         while (!re_valid) @(posedge clk);
         first_offer = re_first_offer;
         wait_results(80000, "one symbol");
-        last = result_cycles[result_cycles.size() - 1];
-        symbol_cycles = int'(last - first_offer);
+        symbol_cycles = int'(result_cycles[result_cycles.size() - 1] - first_offer);
         $display("FIGURE symbol_cycles %0d", symbol_cycles);
         if (symbol_cycles > SYMBOL_LIMIT)
             fail($sformatf("symbol took %0d cycles, more than the limit of %0d", symbol_cycles, SYMBOL_LIMIT));
+        slot_cycles = 13 * longint'(symbol_cycles) + correction_cycles;
+        if (slot_cycles > SLOT_LIMIT)
+            fail($sformatf("13 symbols and one set of corrections take %0d cycles, more than the slot of %0d",
+                           slot_cycles, SLOT_LIMIT));
+
+        // Slot 1's matrices into the other bank
+        send_matrices(1, 0, 45);
+        wait_inputs_drained(5000, "slot 1 matrices");
         wait_cycles(20);
-        check_counters(3276, 92, 0, 32'h0);
+        check_counters(46 + 8 + 3276, 92, 0, 32'h0);
         for (int i = 0; i < 8; i++) begin
-            ring_check(i + 1, REG_RECOUNT, 32'(instance_res(i)));
+            ring_check(i + 1, REG_RECOUNT, 32'(instance_groups(i) + 1 + instance_res(i)));
             ring_check(i + 1, REG_MXCOUNT, 32'(2 * instance_groups(i)));
             ring_check(i + 1, REG_PART_ERRORS, 32'h0);
         end
@@ -1431,6 +1709,10 @@ module mdet_top_tb;
         wait_cycles(50);
         if (expected_left() != 0)
             fail($sformatf("%0d results missing at the end", expected_left()));
+        $display("ready bound: %0d results checked, %0d not timed, least margin %0d cycles",
+                 ready_checked, ready_unchecked, ready_margin);
+        if (matrices_loaded && ready_checked == 0)
+            fail("matrices were loaded but no result was checked against the ready bound");
         finish_bench();
     end
 
