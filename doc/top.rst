@@ -331,20 +331,57 @@ about 420 um.
 Layout
 ------
 
-The clock ``clk`` enters at the middle of the west edge. A root buffer there
-drives one tap in each band at mid-height, and the wire to the east tap
-crosses the column in the channel between ``u_part3`` and ``u_part4``. The
-tree builder grows a tree under each tap, first on the output of each clock
-gate and then on the taps, so that a tap's tree sees its gated branches'
-latency. The partitions' clock pins hang on the west tree as sinks that are
-reached earlier by the clock tree path of their view (229 to 289 ps at SS).
+The Gram and RE ports enter at the south end of the west band and the
+results leave at the north end of the east band. Each band is as wide as its
+ports need on every second track of M3 and M5 (24.3 pins a um), 19.44 um.
+The port registers are not held at their pins: the placer draws them north
+towards the queues they feed, which stand near the column's middle with the
+RE head, because the head serves the stages of all four pairs. An ingress
+area below the column that held the port registers, queues, head and masks
+was tried in run T8's trials and left open, since the wires between those
+registers and the stages crowd the band's south end (the T8 run record gives
+the figures).
 
-The taps are balanced by delay buffers ahead of the earlier one: once on
-placement estimates in the clock tree stage, and again on global routes,
-because the west tree's extra delay is mostly wire and the placement
-estimates missed it by about 80 ps. The port budgets count from the mean
-clock arrival, so a gap between the taps turns into hold buffers at FF on
-the west pin registers, which then cost their setup at SS (runs T3 and T4).
+Global placement draws some cells over the column, and the detailed placer
+then puts each into the nearer band. Before legalization each such cell goes
+to the band that holds most of its neighbours.
+
+The clock ``clk`` enters at the middle of the west edge,
+and a balanced trunk runs up the west band to one tap per instance, level
+with the instance's ``clk`` pin. The root drives two buffers two instance
+pitches away, each of those two more one pitch away, and each of those two
+taps half a pitch away, so every tap lies 3.5 pitches of wire and the same
+number of buffers from the root. Segments longer than 90 um get repeaters.
+
+Each tap drives three buffers: one beside it for its instance's ``clk`` pin,
+and one in each band for the tree of that band's registers in the
+instance's zone (the rows from the middle of the channel below the instance
+to the middle of the one above). The registers that exchange data with an
+instance through combinational logic only (its pin, capture and ready
+registers) hang on that instance's tap wherever they stand, so that they
+share the trunk with the instance's own registers down to the tap. The tree
+builder grows only the band trees. The east band's buffer is fed over the
+column, since the channels keep no rows for repeaters, and a zone tree that
+crossed the column grew 10 to 12 levels deep.
+
+The partition's registers are reached at its ``clk`` pin plus the clock tree
+path of its view, the mean of the min and max arcs (about 255 ps at SS).
+Delay buffers go ahead of the earlier branches of each zone until the mean
+arrival of each band tree and the partition's register arrival agree within
+22 ps, and then ahead of the earlier taps until every zone agrees with the
+latest. A tolerance of half a buffer (about 20 ps at SS, up to 40 ahead of a
+trunk buffer) let a buffer overshoot into a new gap as large, and the zones
+did not settle. The balance is done on placement estimates in the clock tree
+stage and again on global routes.
+
+The skew between an instance's registers and the top's registers that
+exchange data with it is checked on the final layout at SS and FF
+(``make check-clock-skew``, own checks document). The instance's registers
+count at its ``clk`` pin plus the mean of its view's two clock tree arcs.
+Each top register may then stand 47 ps from that figure: the band trees'
+skew target (25 ps) and the balance tolerance (22 ps). On the layout of run
+T7 the check finds the capture and stage registers up to 67 ps after their
+instances at SS.
 
 Global routing repairs setup only. Hold is repaired, in both modes, in an
 ECO stage on the routed and extracted top, which reroutes only the nets that

@@ -21,10 +21,20 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
   source $::env(PNR_SETTINGS)
 }
 
-# Trunk of clk: the root and the band taps stand this far from the west
-# edge and from the column. Delay buffers of one size balance the two taps'
-# trees, each worth about clock_pad_step ps at SS.
+# Trunk of clk: the root stands this far from the west edge and the taps
+# this far from the column. Trunk segments longer than clock_trunk_segment um
+# get repeaters, about 20 ps of wire at SS on M5. Delay buffers of one size
+# balance the taps' trees, each worth about clock_pad_step ps at SS.
 set trunk_tap_inset 4.0
+set clock_trunk_segment 90.0
 set clock_pad_buffer BUFx4f
 set clock_pad_step 20.0
-set clock_pad_limit 40
+set clock_pad_limit 60
+# A branch is padded while it is this much (ps) behind the latest of its
+# zone. Above half of the largest delay of one pad (40 ps at SS ahead of a
+# trunk buffer), so that a pad cannot overshoot into a new gap as large: at
+# 15 ps the zones did not settle within 40 rounds.
+set clock_pad_tolerance 22.0
+
+# Input slew (ps) at which the partition view's clock tree path is read
+set clock_view_slew 30.0

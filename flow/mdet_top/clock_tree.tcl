@@ -14,18 +14,17 @@ estimate_parasitics -placement
 report_corner_timing $dir placed
 
 # Trunk of clk
-# Left to itself, the tree builder reaches the east band around the north
-# end of the column, which made the whole tree about 1.2 ns deep. The trunk
-# is therefore built here: a root buffer beside the clk pin drives one tap
-# in each band at mid-height, and the wire to the east tap crosses the
-# column in the channel between u_part3 and u_part4, which is free on every
-# layer. The builder then grows a tree under each tap.
-set column [[lindex [part_instances] 0] getBBox]
-set column_centre [expr {([$column xMin] + [$column xMax]) / 2}]
-set trunk_y [expr {[[[lindex [part_instances] 3] getBBox] yMax] + [dbu [expr {$part_channel / 2}]]}]
+# A balanced binary trunk runs up the west band from a root level with the
+# column's middle to one tap per instance, level with that instance's clk
+# pin: the root drives two buffers two instance pitches away, each of them
+# two more one pitch away, and each of those two taps half a pitch away, so
+# every tap is 3.5 pitches of wire and the same number of buffers from the
+# root. Segments longer than clock_trunk_segment get repeaters at equal
+# steps.
+set block_db [ord::get_db_block]
 set flavour [lindex [split [[[lindex [insts_of_master SDF*] 0] getMaster] getName] _] end]
 set trunk_master [[ord::get_db] findMaster ${clock_root_buffer}_ASAP7_75t_$flavour]
-set block_db [ord::get_db_block]
+set trunk_x [expr {[[[lindex [part_instances] 0] getBBox] xMin] - [dbu $trunk_tap_inset]}]
 
 proc trunk_buffer {name input x y} {
   set buffer [odb::dbInst_create $::block_db $::trunk_master $name]
@@ -38,31 +37,118 @@ proc trunk_buffer {name input x y} {
   return $buffer
 }
 
-set clock_port_net [port_net clk]
-set root [trunk_buffer clock_trunk_root $clock_port_net [dbu $trunk_tap_inset] $trunk_y]
-set trunk_net [[output_iterm $root] getNet]
-set west_tap [trunk_buffer clock_trunk_west $trunk_net [dbu [expr {2 * $trunk_tap_inset}]] $trunk_y]
-set east_tap [trunk_buffer clock_trunk_east $trunk_net [expr {[$column xMax] + [dbu $trunk_tap_inset]}] $trunk_y]
+# A buffer at y, driven from the net at from_y through repeaters
+proc trunk_segment {name input from_y y} {
+  set steps [expr {int(ceil(abs($y - $from_y) / [dbu $::clock_trunk_segment] - 1e-9))}]
+  set net $input
+  for {set step 1} {$step < $steps} {incr step} {
+    set repeater_y [expr {round($from_y + ($y - $from_y) * double($step) / $steps)}]
+    set net [[output_iterm [trunk_buffer ${name}_repeater_$step $net $::trunk_x $repeater_y]] getNet]
+  }
+  return [trunk_buffer $name $net $::trunk_x $y]
+}
 
-# Sinks east of the column's centre line go to the east tap, the rest and
-# every partition to the west tap
-set sinks [dict create west 0 east 0]
+set parts [part_instances]
+set tap_y {}
+foreach inst $parts {
+  set box [[$inst findITerm clk] getBBox]
+  lappend tap_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set clock_port_net [port_net clk]
+set root_y [expr {round(([lindex $tap_y 0] + [lindex $tap_y end]) / 2.0)}]
+set root [trunk_buffer clock_trunk_root $clock_port_net [dbu $trunk_tap_inset] $root_y]
+set taps {}
+foreach half {0 1} {
+  set half_taps [lrange $tap_y [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set half_y [expr {round(([lindex $half_taps 0] + [lindex $half_taps end]) / 2.0)}]
+  set half_buffer [trunk_segment clock_trunk_$half [[output_iterm $root] getNet] $root_y $half_y]
+  foreach quarter {0 1} {
+    set quarter_taps [lrange $half_taps [expr {2 * $quarter}] [expr {2 * $quarter + 1}]]
+    set quarter_y [expr {round(([lindex $quarter_taps 0] + [lindex $quarter_taps end]) / 2.0)}]
+    set quarter_buffer [trunk_segment clock_trunk_$half$quarter [[output_iterm $half_buffer] getNet] $half_y $quarter_y]
+    foreach y $quarter_taps {
+      set index [expr {4 * $half + 2 * $quarter + [llength $taps] % 2}]
+      lappend taps [trunk_segment clock_tap_$index [[output_iterm $quarter_buffer] getNet] $quarter_y $y]
+    }
+  }
+}
+
+# Zones: each tap takes its instance and every top register from the middle
+# of the channel below the instance to the middle of the channel above, in
+# both bands. The ingress area falls to u_part0's tap and the egress area to
+# u_part7's.
+set zone_tops {}
+foreach inst [lrange $parts 0 end-1] {
+  lappend zone_tops [expr {[[$inst getBBox] yMax] + [dbu [expr {$part_channel / 2}]]}]
+}
+proc zone_of {y} {
+  set index 0
+  foreach top $::zone_tops {
+    if {$y < $top} {
+      return $index
+    }
+    incr index
+  }
+  return $index
+}
+# Each tap drives three buffers: one beside it for its instance's clk pin,
+# and one in each band at the same height for the tree of that band's
+# registers in the zone. The tree builder grows only the band trees, so the
+# instance's pin is reached early by the partition's own tree, and the
+# branches are then padded to the same register arrival. The east root is
+# fed over the column: the channels keep no rows for repeaters, and a zone
+# tree that crossed the column grew 10 to 12 levels deep.
+set column_box [[lindex $parts 0] getBBox]
+set east_x [expr {[$column_box xMax] + [dbu $trunk_tap_inset]}]
+set column_centre [expr {([$column_box xMin] + [$column_box xMax]) / 2}]
+set part_buffers {}
+set zone_roots {}
+foreach tap $taps {
+  set index [string range [$tap getName] [string length clock_tap_] end]
+  lassign [$tap getLocation] x y
+  set tap_net [[output_iterm $tap] getNet]
+  lappend part_buffers [trunk_buffer clock_part_$index $tap_net [expr {$x + [dbu [expr {$trunk_tap_inset / 2}]]}] $y]
+  lappend zone_roots [list [trunk_buffer clock_zone_${index}_west $tap_net $x [expr {$y + [dbu 2.0]}]] \
+                          [trunk_buffer clock_zone_${index}_east $tap_net $east_x $y]]
+}
+# The registers that exchange data with an instance hang on its tap
+# wherever they stand, so that they share the trunk with the instance's own
+# registers down to the tap. The rest go by their zone.
+set owners [interface_registers]
+set sinks {}
+set owned 0
 foreach iterm [$clock_port_net getITerms] {
   set inst [$iterm getInst]
   if {$inst eq $root} {
     continue
   }
-  lassign [$inst getLocation] x y
-  set side [expr {![[$inst getMaster] isBlock] && $x > $column_centre ? "east" : "west"}]
-  set tap [expr {$side eq "east" ? $east_tap : $west_tap}]
+  if {[[$inst getMaster] isBlock]} {
+    set zone [lsearch -exact $parts $inst]
+    set driver [lindex $part_buffers $zone]
+  } else {
+    lassign [$inst getLocation] x y
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $owners $name]} {
+      set zone [dict get $owners $name]
+      incr owned
+    } else {
+      set zone [zone_of $y]
+    }
+    set driver [lindex $zone_roots $zone [expr {$x > $column_centre}]]
+  }
   $iterm disconnect
-  $iterm connect [[output_iterm $tap] getNet]
-  dict incr sinks $side
+  $iterm connect [[output_iterm $driver] getNet]
+  dict incr sinks $zone
 }
 set report [open [file join $dir trunk.rpt] w]
-puts $report [format "trunk at y %.3f um, root at x %.3f, taps at x %.3f and %.3f" [um $trunk_y] $trunk_tap_inset \
-  [expr {2 * $trunk_tap_inset}] [um [expr {[$column xMax] + [dbu $trunk_tap_inset]}]]]
-puts $report "sinks: [dict get $sinks west] west (partitions included), [dict get $sinks east] east"
+puts $report [format "trunk at x %.3f um, root at y %.3f um, segments of at most %.1f um" [um $trunk_x] [um $root_y] \
+  $clock_trunk_segment]
+puts $report "registers that exchange data with an instance, on its tap: $owned"
+foreach tap $taps {
+  set index [string range [$tap getName] [string length clock_tap_] end]
+  puts $report [format "%-12s y %9.3f um, %5d sinks" [$tap getName] [um [lindex [$tap getLocation] 1]] \
+    [expr {[dict exists $sinks $index] ? [dict get $sinks $index] : 0}]]
+}
 
 # Clock gates under the taps
 # The tree builder leaves the net behind a clock gate as it stands unless
@@ -73,7 +159,7 @@ puts $report "sinks: [dict get $sinks west] west (partitions included), [dict ge
 # Built in one call, the gate counted as a plain sink and its flops were
 # clocked about 190 ps late.
 set gated_nets {}
-foreach tap [list $west_tap $east_tap] {
+foreach tap [concat {*}$zone_roots] {
   lassign [clock_sinks_under $tap] flops partitions gates
   foreach gate $gates {
     set gated_net [[output_iterm $gate] getNet]
@@ -86,10 +172,11 @@ close $report
 detailed_placement
 
 # Trees
-# Each partition's clock pin is a sink whose insertion delay is the clock
-# tree path of its view (about 340 ps at SS for clk). The tree builder
-# balances the top's flops against the flops behind that pin, so the pins
-# are reached that much earlier.
+# The zone trees are built, and each zone's branch is padded against its
+# partition's: the partition's registers are reached at its clk pin plus the
+# clock tree path of its view (about 255 ps at SS), and the earlier branch
+# gets delay buffers until the two agree within half a buffer. The taps are
+# then padded to the latest zone.
 set buffers {}
 foreach size $clock_buffer_sizes {
   lappend buffers ${size}_ASAP7_75t_$flavour
@@ -100,17 +187,17 @@ set tree_options [list -buf_list $buffers -root_buf ${clock_root_buffer}_ASAP7_7
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 }
-set tree_nets [list [[output_iterm $west_tap] getNet] [[output_iterm $east_tap] getNet] [port_net ring_clk]]
+set tree_nets [list [port_net ring_clk]]
+foreach zone_root [concat {*}$zone_roots] {
+  lappend tree_nets [[output_iterm $zone_root] getNet]
+}
 clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
 global_connect
 detailed_placement
 estimate_parasitics -placement
 report_tap_arrivals $dir built
 
-# The two trees are balanced apart. The earlier one gets delay buffers
-# ahead of its tap until the mean arrivals of the top's flops under each
-# tap agree within half a buffer.
-set padding [balance_taps $west_tap $east_tap placement]
+set padding [balance_zones placement]
 global_connect
 detailed_placement
 estimate_parasitics -placement

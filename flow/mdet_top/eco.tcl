@@ -48,6 +48,20 @@ set places_before [cell_places]
 # Function mode, with the scan enable freed as in the earlier stages
 unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
+
+# The zones once more, on the extracted wires of the routed top, in the
+# first round only. Balanced on global routes, the top's registers of run
+# T8 stood 23 to 54 ps (mean of each instance) before their instances'
+# registers at SS on the final wires.
+if {$eco_from eq "route"} {
+  set report [open [file join $dir trunk.rpt] w]
+  puts $report "Zones on extracted wires, late arrivals at SS"
+  set padding [pad_zones_once $report]
+  close $report
+  set summary [open [file join $dir summary.rpt] a]
+  puts $summary "delay buffers ahead of zone branches and taps: $padding"
+  close $summary
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

@@ -19,12 +19,10 @@ global_route -verbose -congestion_report_file [file join $dir congestion.rpt]
 estimate_parasitics -global_routing
 report_corner_timing $dir routed
 
-# The trunk taps again, on global routes. Balanced on placement estimates,
-# the west tree's flops were 79 ps behind the east's at SS on global routes
-# and 89 ps once extracted, and the delay buffers then needed at FF for hold
-# on the input pins cost their setup at SS.
-set block_db [ord::get_db_block]
-set padding [balance_taps [$block_db findInst clock_trunk_west] [$block_db findInst clock_trunk_east] global_routing]
+# The trunk taps again, on global routes. In the two-tap trunk of run T7,
+# trees balanced on placement estimates differed by 79 ps at SS on global
+# routes, and the delay buffers then needed at FF for hold cost setup at SS.
+set padding [balance_zones global_routing]
 global_connect
 report_tap_arrivals $dir "balanced on global routes with $padding more delay buffers"
 report_corner_timing $dir "taps balanced"

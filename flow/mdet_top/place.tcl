@@ -20,6 +20,59 @@ set egress_cap [create_blockage -region [list $column_east [um [$first_part yMin
 buffer_ports
 global_placement -timing_driven -density $placement_density
 
+# Cells over the column go to the band that holds most of their neighbours.
+# Global placement draws some cells over the column, and the detailed placer
+# then puts each into the nearer band: in run T8's trials a few ingress
+# registers and a data inverter landed in the east band, 200 um from their
+# loads, and their paths missed by up to 580 ps at placement. A region for
+# each spine's band instead left the detailed placer no room for the
+# unnamed logic.
+set column_low [$first_part xMin]
+set column_high [$first_part xMax]
+set column_centre [expr {($column_low + $column_high) / 2}]
+set moved 0
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  if {$x + $width <= $column_low || $x >= $column_high || $y < [$first_part yMin] || $y > [$last_part yMax]} {
+    continue
+  }
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] found other_x other_y
+      if {!$found} {
+        lassign [$other_inst getLocation] other_x other_y
+      }
+      if {$other_x < $column_centre} {
+        incr west
+      } else {
+        incr east
+      }
+    }
+  }
+  if {$west >= $east} {
+    $inst setLocation [expr {$column_low - $width - [dbu $band_halo]}] $y
+  } else {
+    $inst setLocation [expr {$column_high + [dbu $band_halo]}] $y
+  }
+  incr moved
+}
+puts "cells moved from over the column to a band: $moved"
+
 odb::dbBlockage_destroy $egress_cap
 
 source [file join $flow_dir $block scan_stitch.tcl]

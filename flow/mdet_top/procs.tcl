@@ -13,6 +13,22 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $names]
 }
 
+# A name matches a pattern list if it matches a pattern and none of the
+# patterns that start with !
+proc matches_patterns {name patterns} {
+  set found 0
+  foreach pattern $patterns {
+    if {[string index $pattern 0] eq "!"} {
+      if {[string match [string range $pattern 1 end] $name]} {
+        return 0
+      }
+    } elseif {[string match $pattern $name]} {
+      set found 1
+    }
+  }
+  return $found
+}
+
 proc part_instances {} {
   set found {}
   foreach inst [insts_of_master $::part_master] {
@@ -252,65 +268,254 @@ proc mean_flop_arrival {buffer} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# The top's registers that exchange data with each instance, through
+# combinational logic only: a dict from register name to instance index. A
+# register that meets more than one instance stays with the lowest index.
+proc interface_registers {} {
+  set owners [dict create]
+  set index 0
+  foreach inst [part_instances] {
+    set name [$inst getName]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[lsearch -exact {clk ring_clk} [get_property $pin lib_pin_name]] < 0} {
+        lappend inputs $pin
+      }
+    }
+    set registers {}
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach register [lsort -unique $registers] {
+      set register [string map {\\ {}} $register]
+      if {[string match u_part* $register] || [dict exists $owners $register]} {
+        continue
+      }
+      dict set owners $register $index
+    }
+    incr index
+  }
+  return $owners
+}
+
+proc trunk_taps {} {
+  set taps {}
+  for {set index 0} {$index < $::part_count} {incr index} {
+    set tap [[ord::get_db_block] findInst clock_tap_$index]
+    if {$tap eq "NULL"} {
+      error "no trunk tap clock_tap_$index"
+    }
+    lappend taps $tap
+  }
+  return $taps
+}
 proc report_tap_arrivals {dir label} {
   set report [open [file join $dir trunk.rpt] a]
   puts $report "\n$label, late arrivals at SS (ps)"
-  puts $report [format "%-18s %-10s %6s %8s %8s %8s" tap sinks count min mean max]
-  foreach name {clock_trunk_west clock_trunk_east} {
-    set buffer [[ord::get_db_block] findInst $name]
-    lassign [clock_sinks_under $buffer] flops partitions
-    foreach kind {flops partitions} {
-      set values [clock_arrivals [set $kind]]
+  puts $report [format "%-20s %6s %8s %8s %8s %10s %8s" root flops min mean max "part regs" skew]
+  foreach roots [zone_roots] inst [part_instances] {
+    set regs [expr {[lindex [clock_arrivals [list [$inst getName]/clk]] 0] + [view_clock_insertion]}]
+    foreach zone_root $roots {
+      set values [clock_arrivals [lindex [clock_sinks_under $zone_root] 0]]
       if {[llength $values] == 0} {
+        puts $report [format "%-20s %6d" [$zone_root getName] 0]
         continue
       }
-      puts $report [format "%-18s %-10s %6d %8.1f %8.1f %8.1f" $name $kind [llength $values] \
-        [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-        [tcl::mathfunc::max {*}$values]]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $report [format "%-20s %6d %8.1f %8.1f %8.1f %10.1f %8.1f" [$zone_root getName] [llength $values] \
+        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] $regs [expr {$mean - $regs}]]
     }
   }
   close $report
 }
 
-# Delay buffers ahead of the earlier trunk tap, until the mean arrivals of
-# the top's flops under the two taps agree within half a buffer. The
-# parasitics are estimated from the placement, or from global routes, which
-# are then updated for each new buffer.
-proc balance_taps {west_tap east_tap parasitics} {
-  set block_db [ord::get_db_block]
-  set flavour [lindex [split [[$west_tap getMaster] getName] _] end]
-  set pad_master [[ord::get_db] findMaster ${::clock_pad_buffer}_ASAP7_75t_$flavour]
-  set first 0
-  while {[$block_db findInst clock_trunk_pad_$first] ne "NULL"} {
-    incr first
+# The clock tree path of the partition's SS view at its clk pin, the mean of
+# the min and max arcs (rise) at clock_view_slew ps
+proc view_clock_insertion {} {
+  if {[info exists ::view_clock_insertion]} {
+    return $::view_clock_insertion
   }
+  set path [file join $::env(PART_VIEWS) ${::part_master}_SS.lib]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"clk\")" $text]
+  if {$start < 0} {
+    error "no clk pin in $path"
+  }
+  set arcs [dict create]
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $start]
+    if {$at < 0} {
+      error "no $type arc at clk in $path"
+    }
+    if {![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+      error "no cell_rise table of $type in $path"
+    }
+    set template_at [string first "lu_table_template($template)" $text]
+    if {$template_at < 0 || ![regexp -start $template_at {index_1\("([^"]*)"\)} $text -> index]} {
+      error "no template $template in $path"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set slew $::clock_view_slew
+    set value [lindex $delays end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      if {$slew <= $high} {
+        set fraction [expr {($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $delays [expr {$i - 1}]] + $fraction * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}]
+        break
+      }
+    }
+    dict set arcs $type $value
+  }
+  set ::view_clock_insertion [expr {([dict get $arcs min_clock_tree_path] + [dict get $arcs max_clock_tree_path]) / 2.0}]
+  return $::view_clock_insertion
+}
+
+proc zone_roots {} {
+  set found {}
+  for {set index 0} {$index < $::part_count} {incr index} {
+    set roots {}
+    foreach side {west east} {
+      set inst [[ord::get_db_block] findInst clock_zone_${index}_$side]
+      if {$inst eq "NULL"} {
+        error "no zone root clock_zone_${index}_$side"
+      }
+      lappend roots $inst
+    }
+    lappend found $roots
+  }
+  return $found
+}
+proc part_buffers {} {
+  set found {}
+  for {set index 0} {$index < $::part_count} {incr index} {
+    set inst [[ord::get_db_block] findInst clock_part_$index]
+    if {$inst eq "NULL"} {
+      error "no partition clock buffer clock_part_$index"
+    }
+    lappend found $inst
+  }
+  return $found
+}
+
+# One delay buffer ahead of a clock buffer's input
+proc pad_ahead {buffer} {
+  set block_db [ord::get_db_block]
+  set flavour [lindex [split [[$buffer getMaster] getName] _] end]
+  set pad_master [[ord::get_db] findMaster ${::clock_pad_buffer}_ASAP7_75t_$flavour]
+  set index 0
+  while {[$block_db findInst clock_trunk_pad_$index] ne "NULL"} {
+    incr index
+  }
+  set name clock_trunk_pad_$index
+  set input [input_iterm $buffer A]
+  set pad [odb::dbInst_create $block_db $pad_master $name]
+  set pad_net [odb::dbNet_create $block_db ${name}_out]
+  $pad_net setSigType CLOCK
+  [input_iterm $pad A] connect [$input getNet]
+  [output_iterm $pad] connect $pad_net
+  $input disconnect
+  $input connect $pad_net
+  lassign [$buffer getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+}
+
+# Delay buffers counted once from the extracted wires of the routed top, in
+# each zone ahead of the branches that stand clock_pad_tolerance or more
+# before the latest, and then ahead of the taps, each pad taken as
+# clock_pad_step. Arrivals are late ones at SS. Returns the number of pads.
+proc pad_zones_once {report} {
+  set pads [dict create]
+  set targets {}
+  foreach roots [zone_roots] part_buffer [part_buffers] inst [part_instances] {
+    set regs [expr {[lindex [clock_arrivals [list [$inst getName]/clk]] 0] + [view_clock_insertion]}]
+    set branches [list $part_buffer $regs]
+    foreach zone_root $roots {
+      if {[llength [lindex [clock_sinks_under $zone_root] 0]] > 0} {
+        lappend branches $zone_root [mean_flop_arrival $zone_root]
+      }
+    }
+    set target [tcl::mathfunc::max {*}[dict values $branches]]
+    lappend targets $target
+    dict for {buffer arrival} $branches {
+      puts $report [format "%-22s %8.1f ps, %6.1f before the zone's latest" [$buffer getName] $arrival [expr {$target - $arrival}]]
+      if {$target - $arrival >= $::clock_pad_tolerance} {
+        dict set pads $buffer [expr {round(($target - $arrival) / $::clock_pad_step)}]
+      }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$targets]
+  foreach tap [trunk_taps] target $targets {
+    if {$latest - $target >= $::clock_pad_tolerance} {
+      dict set pads $tap [expr {round(($latest - $target) / $::clock_pad_step)}]
+    }
+  }
+  set count 0
+  dict for {buffer number} $pads {
+    for {set pad 0} {$pad < $number} {incr pad} {
+      pad_ahead $buffer
+      incr count
+    }
+    puts $report "[$buffer getName]: $number delay buffers ahead"
+  }
+  return $count
+}
+
+# Delay buffers until, in each zone, the mean arrivals of the top's flops
+# under each band root and the partition's register arrival agree within
+# clock_pad_tolerance with the latest of them, and then until every zone
+# agrees with the latest zone
+proc balance_zones {parasitics} {
   set padding 0
   for {set round 0} {$round < $::clock_pad_limit} {incr round} {
-    set gap [expr {[mean_flop_arrival $west_tap] - [mean_flop_arrival $east_tap]}]
-    if {abs($gap) < $::clock_pad_step / 2.0} {
+    set early {}
+    set targets {}
+    foreach roots [zone_roots] part_buffer [part_buffers] inst [part_instances] {
+      set branches [list $part_buffer [expr {[lindex [clock_arrivals [list [$inst getName]/clk]] 0] + [view_clock_insertion]}]]
+      foreach zone_root $roots {
+        if {[llength [lindex [clock_sinks_under $zone_root] 0]] > 0} {
+          lappend branches $zone_root [mean_flop_arrival $zone_root]
+        }
+      }
+      set target [tcl::mathfunc::max {*}[dict values $branches]]
+      lappend targets $target
+      dict for {buffer arrival} $branches {
+        if {$target - $arrival >= $::clock_pad_tolerance} {
+          lappend early $buffer
+        }
+      }
+    }
+    if {[llength $early] == 0} {
+      set latest [tcl::mathfunc::max {*}$targets]
+      foreach tap [trunk_taps] target $targets {
+        if {$latest - $target >= $::clock_pad_tolerance} {
+          lappend early $tap
+        }
+      }
+    }
+    if {[llength $early] == 0} {
       return $padding
     }
-    set early [expr {$gap > 0 ? $east_tap : $west_tap}]
     if {$parasitics eq "global_routing"} {
       global_route -start_incremental
     }
-    set name clock_trunk_pad_[expr {$first + $padding}]
-    set tap_input [input_iterm $early A]
-    set pad [odb::dbInst_create $block_db $pad_master $name]
-    set pad_net [odb::dbNet_create $block_db ${name}_out]
-    $pad_net setSigType CLOCK
-    [input_iterm $pad A] connect [$tap_input getNet]
-    [output_iterm $pad] connect $pad_net
-    $tap_input disconnect
-    $tap_input connect $pad_net
-    lassign [$early getLocation] x y
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    incr padding
+    foreach buffer $early {
+      pad_ahead $buffer
+      incr padding
+    }
     if {$parasitics eq "global_routing"} {
       global_route -end_incremental
     }
     estimate_parasitics -$parasitics
   }
-  error "the trees under the trunk taps still differ by [format %.1f $gap] ps after $padding delay buffers"
+  error "the zones are still apart after $padding delay buffers"
 }

@@ -27,7 +27,7 @@ set macro_derate 0.10
 # Partitions
 set part_master mdet_part
 set part_count 8
-set planned_part_outline {193.104 128.520}
+set planned_part_outline {189.648 126.360}
 set part_channel 5.40
 set instance_grid 2.16
 set channel_base 1.08
