@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: ci ci-flow floorplan-part place-part check-floorplan-part cts-part route-part final-part views-part eco-part FORCE
+.PHONY: ci ci-flow floorplan-part place-part check-floorplan-part run-floorplan-part cts-part route-part final-part views-part eco-part FORCE
 
 ci: ci-flow
 
@@ -39,6 +39,11 @@ endef
 # Partition layout
 PART := mdet_part
 PART_DIR := build/$(PART)
+
+# Every layout tool of the partition runs on exactly eight threads, so that
+# a run repeats the signed-off layout
+PART_THREADS := 8
+$(PART_DIR)/%: override THREADS := $(PART_THREADS)
 PART_NETLIST ?= build/synth/$(PART)/$(PART).v
 PART_SDC ?= constraints/$(PART).sdc
 PART_FLOW := flow/$(PART)
@@ -202,14 +207,14 @@ place-part: $(PART_DIR)/place/$(PART).def $(PART_DIR)/place/$(PART).png $(PART_D
 # Own floorplan check, on the placed partition and on a bad case that it must
 # reject: the placed DEF with one result pin moved to the wrong edge
 FLOORPLAN_BAD := tests/cases/floorplan_bad/move_pin.sed
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --setup $(PART_FLOW)/setup.tcl
 
 check-floorplan-part: $(PART_DIR)/place/$(PART).def
-	$(PYTHON) scripts/check_floorplan.py --def $< --setup $(PART_FLOW)/setup.tcl
+	$(FLOORPLAN_CHECK) --def $<
 	@mkdir -p $(PART_DIR)/floorplan_bad
 	sed -f $(FLOORPLAN_BAD) $< > $(PART_DIR)/floorplan_bad/$(PART).def
 	@! cmp -s $< $(PART_DIR)/floorplan_bad/$(PART).def || { echo "$(FLOORPLAN_BAD) changed nothing"; exit 1; }
-	@$(PYTHON) scripts/check_floorplan.py --def $(PART_DIR)/floorplan_bad/$(PART).def \
-	    --setup $(PART_FLOW)/setup.tcl > $(PART_DIR)/floorplan_bad/check.txt 2>&1; status=$$?; \
+	@$(FLOORPLAN_CHECK) --def $(PART_DIR)/floorplan_bad/$(PART).def > $(PART_DIR)/floorplan_bad/check.txt 2>&1; status=$$?; \
 	grep "^FAIL" $(PART_DIR)/floorplan_bad/check.txt; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL pins: .*det_valid: not on the east edge' $(PART_DIR)/floorplan_bad/check.txt \
 	    && ! grep -q '^FAIL parse' $(PART_DIR)/floorplan_bad/check.txt; then \
@@ -218,15 +223,22 @@ check-floorplan-part: $(PART_DIR)/place/$(PART).def
 	    echo "floorplan check did not reject the bad case for its pin (exit $$status)"; exit 1; \
 	fi
 
+# The check alone, on the placed DEF as it stands. It makes nothing first, so
+# that a sign-off fault can damage that DEF in a copy of the build.
+run-floorplan-part:
+	$(FLOORPLAN_CHECK) --def $(PART_DIR)/place/$(PART).def
+
 ci-flow: $(PART_DIR)/place/$(PART).def check-floorplan-part
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk
+include scripts/clock_skew.mk
 
 # Whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command on each level, and the own checks. Every step runs, and the target
 # fails at the end if any of them failed.
 SIGNOFF_STEPS := check-floorplan-part check-top-floorplan check-scan-part check-scan-top check-vt-part check-vt-top \
-    check-reset-part check-reset-top flat-timing budget-table flat-bad
+    check-reset-part check-reset-top check-clock-skew flat-timing budget-table flat-bad
 
 .PHONY: signoff
 signoff:

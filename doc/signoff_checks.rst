@@ -1,10 +1,11 @@
 Manul-DET own checks
 ====================
 
-Besides the sign-off command, three checks of our own look at the
+Besides the sign-off command, four checks of our own look at the
 partition ``mdet_part`` and the top ``mdet_top``: a shift simulation of the
-partition's scan chains, the share of SLVT cells at each level, and a
-four-state simulation of each level's reset. Each check prints one ``PASS``
+partition's scan chains, the share of SLVT cells at each level, a
+four-state simulation of each level's reset, and the clock skew between each
+instance and the top's registers that exchange data with it. Each check prints one ``PASS``
 or ``FAIL`` line per item and a closing line, and exits 1 on any failure.
 A missing tool, file or report line, a parse error or a time-out is a
 failure, never a pass. Every make target then runs its check on a bad case
@@ -125,6 +126,107 @@ register known before its reset acts. With ``det_ready`` at 1, the bad case
 passed for that reason, so ``det_ready`` is held at 0. A missing reset on a
 register whose other branches load a constant can still go unseen.
 
+Clock skew at the instances
+---------------------------
+
+The top's registers that exchange data with an instance must be clocked
+close to that instance's own registers, or the spine paths into and out of
+the instance pay the difference in setup or hold. ``make check-clock-skew``
+measures this on the final top with ``scripts/check_clock_skew.tcl``, in one
+session for SS and one for FF. Each session reads the corner's standard-cell
+libraries, the partition's timing view of that corner, the top's final
+netlist and SPEF and its SDC in function mode. The final stage writes one
+SPEF, which serves both corners, because ASAP7 has one set of extraction
+rules.
+
+The registers are found in the timing graph, through combinational cells
+only: forward from the instance's outputs that ``clk`` launches to the
+``D`` pins of the top's ``clk`` registers, and back from its inputs to the
+registers that launch them. Scan inputs, ports and other instances that
+the walks reach are counted in the report and not checked. On the top of
+run T7 every instance has 805 such registers (804 for ``u_part6`` and
+``u_part7``, whose stage has no ``taken_north``):
+
+==============================================  =====  ===========================================
+Registers                                       Count  Exchange
+==============================================  =====  ===========================================
+capture ``out_data``                            370    take the results
+capture ``out_valid`` and ``entry_free``        2      take ``det_valid``
+capture ``pin_ready``                           1      drives ``det_ready``, takes ``det_valid``
+stage ``u_re_stage.out_data``                   281    278 drive the RE pins, all take the ready
+stage ``u_gram_stage.out_data``                 140    137 drive the Gram pins, all take the ready
+``gram_valid_*`` and ``re_valid_*``             4      the instance's own two drive its valid pins
+stage ``in_ready``, ``out_valid``, ``taken_*``  7      take the ready pins
+==============================================  =====  ===========================================
+
+The stage registers belong to the pair's ingress stage and count for both
+instances of the pair.
+
+A top register's clock arrival is the mean of its early and late propagated
+arrivals. The SDC's derates are dropped first, because the check is about
+the tree and the derates are part of the timing margin. An instance's
+registers arrive at its clock pin's arrival plus the clock tree path of the
+view, whose ``min_clock_tree_path`` and ``max_clock_tree_path`` tables are
+looked up at the pin's slew and averaged. The skew is the top register's
+arrival less the instance's. Every register whose skew lies outside the
+bound fails its instance, and the bound must be given
+(``CLOCK_SKEW_BOUND_PS``) from the Manul-DET top design. The
+report also names the last clock cell that each register shares with its
+instance (``clocks part at``), so that a register on the wrong tap shows.
+
+A missing or unreadable input, a view of the wrong corner or without both
+arcs, an unannotated net on a measured clock path, an instance without
+registers or a missing arrival fails the check. The bad case,
+``tests/cases/checks/slow_part_clock.sed``, puts a 100 kohm resistor ahead
+of every instance's clock pin in a copy of the SPEF, and every instance
+must fail at both corners with its registers early.
+
+The midpoint of the two arcs is not the mean of the partition's registers.
+In flat run F3 the mean arrival of each instance's 12,323 registers was
+13.6 ps (SS) and 6.7 ps (FF) below it, at every instance, so the skews read
+that much low against the partition's own mean. With the derates kept, the
+late arrival of a top register against the early end of its instance (min
+arc) reads +125 to +182 ps at SS on the top of run T7.
+
+Faults in the sign-off
+----------------------
+
+Every bad case above, and the three of the flat timing and budget scripts,
+is also a ``[[fault]]`` of the sign-off configuration of its level. The
+fault's build damages one input in the sign-off's copy of the build with the
+same sed script, and its command is a ``run-*`` make target that runs the
+check once on the files as they stand. These targets make nothing first,
+because a rule that remade the damaged file, or the layout behind it, would
+hide the damage. The sign-off then expects the check to pass on the clean
+copy and to fail with the message below on the damaged one.
+
+======================  =====  ======================  ===================================
+Fault                   Level  Command                 Message
+======================  =====  ======================  ===================================
+pin on the wrong edge   part   ``run-floorplan-part``  ``det_valid: not on the east edge``
+scan input tied         part   ``run-scan-part``       ``FAIL chain 3``
+every cell SLVT         part   ``run-vt-part``         ``mdet_part.def: SLVT 100.00 %``
+component list cut      part   ``run-vt-part``         ``cannot read 'PINS``
+no reset of det_valid   part   ``run-reset-part``      ``mdet_part det_valid: X or Z``
+partition off the grid  top    ``run-top-floorplan``   ``u_part5-u_part6``
+scan link cut           top    ``run-scan-top``        ``netlist trace: after u_part3/``
+every cell SLVT         top    ``run-vt-top``          ``mdet_top.def: SLVT 100.00 %``
+no reset of det_valid   top    ``run-reset-top``       ``mdet_top det_valid: X or Z``
+missing net             top    ``run-flat-session``    ``driven nets without parasitics``
+unlinked                top    ``run-flat-session``    ``mdet_top does not link``
+budgets                 top    ``run-budget-table``    ``no budget det_output_min``
+partition clock late    top    ``run-clock-skew``      ``before the instance``
+======================  =====  ======================  ===================================
+
+The reset faults need only the RTL and run in every whole sign-off run. The
+others need the layout and are planted at a release only, and the flat and
+budget faults also need the flat run of the same build (``make
+flat-timing``), so they belong to the top. Scan shift runs here on the
+netlists that the final stage writes, without fill and tap cells, where
+``make check-scan-part`` writes its own from the database. At the top the two
+scan runs take about as long as ``make check-scan-top``.
+
+
 Results
 -------
 
@@ -144,6 +246,9 @@ SLVT share, top              own cells 0.52 % synthesized and        2 s
                              partitions (run T7)
 reset, partition             8 of 8 items pass                       1 s
 reset, top                   8 of 8 items pass                       1 s
+clock skew, top              SS: 7 of 8 instances fail a trial       28 s
+                             bound of 40 ps (+13.4 to +67.1 ps),
+                             FF passes (-16.1 to +26.4 ps), run T7
 ===========================  ======================================  ========
 
 Run times are for one run of each script, on a shared machine. The scan
@@ -159,3 +264,8 @@ cut at ``u_part4``, 100 % SLVT at
 both levels, the cut component list, and ``det_valid`` X at every sample of
 the partition and at 378 of 400 samples of the top (379 on the top of run
 T4).
+
+The clock skew check ran on the top of run T7 against the partition views
+of run R4 (``make check-clock-skew CLOCK_SKEW_BOUND_PS=40``, 55 seconds with
+its bad case on two threads). Its bad case failed every instance at both
+corners, with skews of -171 to -223 ps at SS and -220 to -261 ps at FF.

@@ -10,6 +10,7 @@ MACRO_MODELS := tests/models/fakeram7_64x256.sv $(PLATFORM_DIR)/verilog/fakeram_
 CHECK_CASES := tests/cases/checks
 
 .PHONY: check-scan-part check-scan-top check-vt-part check-vt-top check-reset-part check-reset-top
+.PHONY: run-scan-part run-scan-top run-vt-part run-vt-top run-reset-part run-reset-top
 
 # $(call expect_rejection,log,exit status,pattern,what): the bad case must end
 # with exit 1, must not have failed to run, and must fail for its own reason
@@ -101,7 +102,11 @@ VT_SHARE = $(PYTHON) scripts/vt_share.py --limit $(SLVT_LIMIT_PCT)
 VT_ALL_SLVT := $(CHECK_CASES)/all_slvt.sed
 VT_CUT := $(CHECK_CASES)/cut_components.sed
 
-check-vt-part: $(SYNTH_DIR)/$(PART)/$(PART).v $(PART_DIR)/place/$(PART).def
+VT_PART_FILES := $(SYNTH_DIR)/$(PART)/$(PART).v $(PART_DIR)/place/$(PART).def
+VT_TOP_FILES := $(SYNTH_DIR)/$(TOP)/$(TOP).v $(TOP_DIR)/place/$(TOP).def
+VT_TOP_SHARE = $(VT_SHARE) --top $(TOP) --block $(PART)=$(PART_DIR)/place/$(PART).def
+
+check-vt-part: $(VT_PART_FILES)
 	$(VT_SHARE) --top $(PART) $^
 	@mkdir -p $(CHECKS_DIR)/vt_part
 	sed -f $(VT_ALL_SLVT) $(PART_DIR)/place/$(PART).def > $(CHECKS_DIR)/vt_part/all_slvt.def
@@ -111,12 +116,11 @@ check-vt-part: $(SYNTH_DIR)/$(PART)/$(PART).v $(PART_DIR)/place/$(PART).def
 	@$(VT_SHARE) --top $(PART) $(CHECKS_DIR)/vt_part/cut.def > $(CHECKS_DIR)/vt_part/cut.txt 2>&1; status=$$?; \
 	$(call expect_rejection,$(CHECKS_DIR)/vt_part/cut.txt,$$status,'^FAIL $(PART) cut.def: ',SLVT share check)
 
-check-vt-top: $(SYNTH_DIR)/$(TOP)/$(TOP).v $(TOP_DIR)/place/$(TOP).def $(PART_DIR)/place/$(PART).def
-	$(VT_SHARE) --top $(TOP) --block $(PART)=$(PART_DIR)/place/$(PART).def $(SYNTH_DIR)/$(TOP)/$(TOP).v $(TOP_DIR)/place/$(TOP).def
+check-vt-top: $(VT_TOP_FILES) $(PART_DIR)/place/$(PART).def
+	$(VT_TOP_SHARE) $(VT_TOP_FILES)
 	@mkdir -p $(CHECKS_DIR)/vt_top
 	sed -f $(VT_ALL_SLVT) $(TOP_DIR)/place/$(TOP).def > $(CHECKS_DIR)/vt_top/all_slvt.def
-	@$(VT_SHARE) --top $(TOP) --block $(PART)=$(PART_DIR)/place/$(PART).def $(CHECKS_DIR)/vt_top/all_slvt.def \
-	    > $(CHECKS_DIR)/vt_top/all_slvt.txt 2>&1; status=$$?; \
+	@$(VT_TOP_SHARE) $(CHECKS_DIR)/vt_top/all_slvt.def > $(CHECKS_DIR)/vt_top/all_slvt.txt 2>&1; status=$$?; \
 	$(call expect_rejection,$(CHECKS_DIR)/vt_top/all_slvt.txt,$$status,'^FAIL $(TOP) all_slvt.def: SLVT 100.00 %',SLVT share check)
 
 # Four-state reset, on the RTL of each level. The bad case drops the reset
@@ -140,3 +144,33 @@ check-reset-part:
 check-reset-top:
 	@mkdir -p $(CHECKS_DIR)/reset_$(TOP)
 	$(call reset_check,$(TOP))
+
+# Single runs for the sign-off faults
+#
+# Each target runs its check once, on the files as they stand, and exits 1
+# when the check fails. None of them makes anything first: a fault damages
+# one input in a copy of the build, and a rule that remade it, or remade the
+# layout behind it, would hide the damage. Scan shift takes the netlists that
+# the final stage writes, with the chain reports of the same build.
+RUN_DIR := $(CHECKS_DIR)/run
+RUN_PART_NETLIST ?= $(PART_DIR)/final/$(PART).v
+RUN_TOP_NETLIST ?= $(TOP_DIR)/final/$(TOP).v
+
+run-scan-part:
+	$(SCAN_SHIFT) --netlist $(RUN_PART_NETLIST) --work $(RUN_DIR)/scan_part
+
+run-scan-top: SCAN_PART_NETLIST = $(RUN_PART_NETLIST)
+run-scan-top:
+	$(SCAN_TOP_SHIFT) --netlist $(RUN_TOP_NETLIST) --work $(RUN_DIR)/scan_top
+
+run-vt-part:
+	$(VT_SHARE) --top $(PART) $(VT_PART_FILES)
+
+run-vt-top:
+	$(VT_TOP_SHARE) $(VT_TOP_FILES)
+
+run-reset-part:
+	$(RESET_CHECK) --design designs/$(PART).json --work $(RUN_DIR)/reset_$(PART)
+
+run-reset-top:
+	$(RESET_CHECK) --design designs/$(TOP).json --work $(RUN_DIR)/reset_$(TOP)

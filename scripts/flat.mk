@@ -32,7 +32,7 @@ endif
 
 FLAT_INPUTS := $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SDC) scripts/flat_timing.tcl
 
-.PHONY: flat-timing budget-table flat-bad
+.PHONY: flat-timing budget-table flat-bad run-flat-session run-budget-table
 
 $(FLAT_DIR)/placed/mdet_top.v $(FLAT_DIR)/placed/mdet_top.spef &: $(TOP_PLACED_DB) scripts/flat_timing.tcl
 	@mkdir -p $(@D)
@@ -112,3 +112,19 @@ flat-bad: $(FLAT_INPUTS)
 	    > $(FLAT_BAD_DIR)/budgets/table.log 2>&1; echo $$? > $(FLAT_BAD_DIR)/budgets.status
 	$(call expect_failure,budgets,$(FLAT_BAD_DIR)/budgets/table.log,no budget det_output_min)
 	@cmp -s doc/budgets.rst $(FLAT_BAD_DIR)/budgets/budgets.rst || { echo "the rejected table still rewrote its document"; exit 1; }
+
+# Single runs for the sign-off faults: one session in function mode at SS,
+# and the budget table, each on the inputs as they stand and without making
+# them first. The table writes a copy of its document, not the one in doc/.
+FLAT_RUN_DIR := $(FLAT_DIR)/run
+
+run-flat-session:
+	@mkdir -p $(FLAT_RUN_DIR)
+	$(call flat_session,func,SS,$(FLAT_RUN_DIR),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_TOP_NETLIST)) \
+	    || { tail -5 $(FLAT_RUN_DIR)/func_SS.log; exit 1; }
+	tail -3 $(FLAT_RUN_DIR)/func_SS.log
+
+run-budget-table:
+	@mkdir -p $(FLAT_RUN_DIR)
+	cp doc/budgets.rst $(FLAT_RUN_DIR)/budgets.rst
+	$(BUDGET_TABLE) --flat $(FLAT_DIR) --sdc constraints/mdet_part.sdc --doc $(FLAT_RUN_DIR)/budgets.rst

@@ -98,3 +98,43 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
 reason = "with scan_mode at 0 the core flops take the synchronized reset; the pin reaches them only through the scan-mode bypass of reset_sync, which synthesis maps into one OA222 with a consensus term, so the trace cannot see it held off"
+
+# Own checks, each on a damaged copy of its input. Every command runs its
+# check once on the build as it stands and makes nothing first.
+[[fault]]
+name = "floorplan_pin_on_wrong_edge"
+build = "sed -i -f tests/cases/floorplan_bad/move_pin.sed build/mdet_part/place/mdet_part.def"
+command = "make run-floorplan-part"
+says = "det_valid: not on the east edge"
+needs = ["build/mdet_part/place/mdet_part.def"]
+release = true
+
+[[fault]]
+name = "scan_input_tied"
+build = "sed -i -f tests/cases/checks/tie_scan_in.sed build/mdet_part/final/mdet_part.v"
+command = "make run-scan-part"
+says = "FAIL chain 3"
+needs = ["build/mdet_part/final/mdet_part.v", "build/mdet_part/stitch/chains.rpt"]
+release = true
+
+[[fault]]
+name = "placed_cells_all_slvt"
+build = "sed -i -f tests/cases/checks/all_slvt.sed build/mdet_part/place/mdet_part.def"
+command = "make run-vt-part"
+says = "mdet_part.def: SLVT 100.00 %"
+needs = ["build/synth/mdet_part/mdet_part.v", "build/mdet_part/place/mdet_part.def"]
+release = true
+
+[[fault]]
+name = "component_list_cut"
+build = "sed -i -f tests/cases/checks/cut_components.sed build/mdet_part/place/mdet_part.def"
+command = "make run-vt-part"
+says = "cannot read 'PINS"
+needs = ["build/synth/mdet_part/mdet_part.v", "build/mdet_part/place/mdet_part.def"]
+release = true
+
+[[fault]]
+name = "det_valid_without_reset"
+build = "sed -i -f tests/cases/checks/det_valid_no_reset.sed rtl/det_output.sv"
+command = "make run-reset-part"
+says = "mdet_part det_valid: X or Z"

@@ -88,3 +88,67 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
 reason = "each instance takes both reset pins into reset synchronizers of its own, whose crossings the partition's own sign-off judges"
+
+# Own checks, each on a damaged copy of its input. Every command runs its
+# check once on the build as it stands and makes nothing first. The flat
+# timing and budget faults need the flat run of this build (make flat-timing).
+[[fault]]
+name = "partition_off_grid"
+build = "sed -i -f tests/cases/top_floorplan_bad/shift_partition.sed build/mdet_top/place/mdet_top.def"
+command = "make run-top-floorplan"
+says = "u_part5-u_part6"
+needs = ["build/mdet_top/place/mdet_top.def", "build/mdet_part/final/mdet_part.lef"]
+release = true
+
+[[fault]]
+name = "scan_link_cut"
+build = "sed -i -f tests/cases/checks/cut_part_link.sed build/mdet_top/final/mdet_top.v"
+command = "make run-scan-top"
+says = "netlist trace: after u_part3/"
+needs = ["build/mdet_top/final/mdet_top.v", "build/mdet_top/stitch/chains.rpt", "build/mdet_part/final/mdet_part.v", "build/mdet_part/stitch/chains.rpt"]
+release = true
+
+[[fault]]
+name = "placed_cells_all_slvt"
+build = "sed -i -f tests/cases/checks/all_slvt.sed build/mdet_top/place/mdet_top.def"
+command = "make run-vt-top"
+says = "mdet_top.def: SLVT 100.00 %"
+needs = ["build/synth/mdet_top/mdet_top.v", "build/mdet_top/place/mdet_top.def", "build/mdet_part/place/mdet_part.def"]
+release = true
+
+[[fault]]
+name = "det_valid_without_reset"
+build = "sed -i -f tests/cases/checks/det_valid_no_reset.sed rtl/det_output.sv"
+command = "make run-reset-top"
+says = "mdet_top det_valid: X or Z"
+
+[[fault]]
+name = "flat_net_without_parasitics"
+build = "sed -i -f tests/cases/flat_bad/drop_net.sed build/mdet_part/final/mdet_part.spef"
+command = "make run-flat-session TOP_SOURCE=final"
+says = "driven nets without parasitics"
+needs = ["build/mdet_part/final/mdet_part.v", "build/mdet_part/final/mdet_part.spef", "build/mdet_top/final/mdet_top.v", "build/mdet_top/final/mdet_top.spef"]
+release = true
+
+[[fault]]
+name = "flat_top_unlinked"
+build = "sed -i -f tests/cases/flat_bad/unknown_cell.sed build/mdet_top/final/mdet_top.v"
+command = "make run-flat-session TOP_SOURCE=final"
+says = "mdet_top does not link"
+needs = ["build/mdet_part/final/mdet_part.v", "build/mdet_part/final/mdet_part.spef", "build/mdet_top/final/mdet_top.v", "build/mdet_top/final/mdet_top.spef"]
+release = true
+
+[[fault]]
+name = "budget_missing"
+build = "sed -i -f tests/cases/flat_bad/drop_budget.sed constraints/mdet_part.sdc"
+command = "make run-budget-table"
+says = "no budget det_output_min"
+release = true
+
+[[fault]]
+name = "partition_clock_late"
+build = "sed -i -f tests/cases/checks/slow_part_clock.sed build/mdet_top/final/mdet_top.spef"
+command = "make run-clock-skew"
+says = "before the instance"
+needs = ["build/mdet_top/final/mdet_top.v", "build/mdet_top/final/mdet_top.spef", "build/mdet_part/final/mdet_part_SS.lib", "build/mdet_part/final/mdet_part_FF.lib"]
+release = true

@@ -23,7 +23,7 @@ TOP_COMMON := flow/common.tcl flow/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl p
     $(PART_LEF) $(PART_LIBS) $(PNR_SETTINGS)
 TOP_SETTINGS := $(PNR_CMD) $(PLATFORM_DIR) $(TOP_THREADS)
 
-.PHONY: floorplan-top place-top check-top-floorplan cts-top route-top final-top
+.PHONY: floorplan-top place-top check-top-floorplan run-top-floorplan cts-top route-top final-top
 
 # Stamp of a stage's inputs, rewritten only when their content changes
 define top_stamp
@@ -111,6 +111,10 @@ check-top-floorplan: $(TOP_DIR)/place/$(TOP).def
 	else \
 	    echo "top floorplan check did not reject the bad case for its partition (exit $$status)"; exit 1; \
 	fi
+
+# The check alone, on the placed DEF as it stands, for the sign-off fault
+run-top-floorplan:
+	$(TOP_CHECK) --def $(TOP_DIR)/place/$(TOP).def
 
 # Clock tree, routing and the final layout
 #

@@ -1,0 +1,4 @@
+# A 100 kohm resistor ahead of every partition's clock pin in a top SPEF, which makes each instance's clock a few hundred ps late
+/^\*RES/,/^\*END/{
+  /:clk /s/ [^ ]*$/ 100000/
+}
