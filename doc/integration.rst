@@ -1,0 +1,476 @@
+Manul-DET integration guide
+===========================
+
+Manul-DET is delivered as one hard block, ``mdet_top``, a column of eight
+``mdet_part`` instances between an ingress band on the west and an egress
+band on the east. The chip sees only the top's ports, which are those of the
+Manul-DET interface specification: two input streams (Gram matrices and REs)
+and one result stream on the core clock, a register ring on its own clock,
+nine scan chains and the two supplies. The block is fed from bumps over its
+own M8 and M9 mesh and routes its signals on M2 to M7, so no chip wiring
+may cross it.
+
+This guide gives what the chip needs to place, connect, clock, reset, test
+and power the block, and what is not yet signed off. Figures name the run
+that made them. Runs R4 and S4 are the partition's layout and its whole
+sign-off, T7 is the top's layout and sign-off, and H1 is the hand-off that
+``make handoff`` wrote from those two layouts. The release hand-off is
+|RELEASE:run|. A figure that the release run will replace is written as a
+placeholder, and the placeholders are listed at the end.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=NAME`` writes ``build/handoff`` from the final
+databases of both levels (``build/mdet_part/final`` and
+``build/mdet_top/final``, or the folders named by ``HANDOFF_PART_FINAL`` and
+``HANDOFF_TOP_FINAL``). ``MANIFEST`` lists every file with its size, sha256,
+run and commit, and the sha256 of both databases. The target fails if a
+file is missing, empty or not of its format, or if the folder holds a file
+that it does not list.
+
+==============================  ==========================================================
+File                            Contents
+==============================  ==========================================================
+``gds/mdet_top.gds``            the top with the partition's layout in all eight instances
+``gds/mdet_part.gds``           the partition
+``lef/mdet_top.lef``            the top's abstract
+``lef/mdet_part.lef``           the partition's abstract, as its flow wrote it
+``lib/NAME_SS.lib`` (TT, FF)    timing views, one corner each
+``netlist/NAME.v``              final netlist without taps, fill or supplies
+``netlist/NAME.pg.v``           final netlist with supply pins and taps, without fill
+``spef/NAME.spef``              parasitics, one set for every corner
+``sdc/NAME_func.sdc`` (shift)   constraints of one mode, as signed off
+``reports/mdet_top_clocks_*``   insertion delay and skew of the top at each corner
+==============================  ==========================================================
+
+The SRAMs (``fakeram_256x128`` twice and ``fakeram7_64x256`` once in each
+partition) are empty cells in both GDS files, because the kit ships only
+their abstracts. The chip's memories must be merged in their place, and DRC
+and LVS of the merged layout are the chip's.
+
+The SPEF comes from the router's extraction with the platform's rules,
+which have one corner, so the same file serves SS, TT and FF. On run H1 both
+SPEF files and both netlists were byte for byte those of the flow's final
+stage. The timing views of the top are written one corner a session from
+the top's SDC without its ``set_driving_cell`` commands, because with
+several corners loaded the fast view would get the slow clock-to-output, and
+the clock port's driver would be counted into every arc. The partition's views
+are its flow's own (``make views-part``), written one corner a session
+without the clock port's driver. A partition view written by the hand-off's
+own session from the layout of run R4 came out the same, byte for byte.
+Each view carries the block's minimum and maximum clock tree paths.
+
+The top's abstract comes from the writer of the partition's
+(``flow/views.tcl``): every pin with its own metal, the cuts near the edges,
+and each layer closed beyond 0.5 um from the edges. Its supply pins are its
+M9 straps, and M9 is closed over the die's interior as well, under those
+straps, as every layer in use is. The chip reaches the straps through the
+bumps above them and needs no M9 wiring there, but a tool that checks access
+to the supply pins may flag them.
+
+Each SDC is the committed one (the sign-off configuration of each level
+names it for both modes) as the timer held it after reading it on the final
+layout with propagated clocks. The mode is fixed, every budget names its
+reference pin, and nothing is sourced, so the file reads in any tool that
+takes SDC. The hand-off reads each file back on the same design and fails
+if a name in it matches nothing. The exception reasons stay in the
+committed SDC. The files are written at SS, so each budget's reference pin
+is the register whose clock arrives at the mean at SS. At FF that pin lies
+2.0 ps from the mean of its corner (run H1), where the sign-off would pick
+another pin.
+
+Pins and budgets
+----------------
+
+The pins stand on the die edge, 0.2 um deep, on every second free track of
+their layers, and are spread evenly over their span.
+
+=====================================  ======  ==========  ============================================
+Ports                                  Edge    Layers      Place
+                                               offered
+=====================================  ======  ==========  ============================================
+``gram_*``, ``re_*``                   south   M5 and M3   across the west band, 1 um in from its ends
+``det_*``                              north   M5 and M3   across the east band, 1 um in from its ends
+``ring_in_*``, ``scan_in``             south   M5 and M3   a 10 um span from 1 um east of the column's
+                                                           west edge, under ``u_part0``
+``ring_out_*``, ``scan_out``           north   M5 and M3   over the span of ``u_part7``'s own ring and
+                                                           scan outputs
+clocks, resets, ``scan_en``,           west    M4          within 1.5 um of the die's mid-height
+``scan_mode``
+=====================================  ======  ==========  ============================================
+
+The table below is read from the hand-off's abstract and function-mode SDC
+by ``scripts/integration_tables.py``. Budgets are in ps and count from the
+mean clock arrival at the top's registers, whose value at each corner is in
+the clock table further on. An input's max budget is the latest that the
+chip's data may reach the pin after that clock edge, and its min budget the
+earliest that it may change there. An output's max budget is the time that
+the chip needs after the pin, and its min budget the chip's hold
+requirement. For example, the top delivers a ``det_*`` output at most
+904 - 27 - 362 = 515 ps after the mean arrival. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loads 4 fF in the sign-off.
+
+.. begin generated by scripts/integration_tables.py (pins)
+
+Hand-off run H1, from ``lef/mdet_top.lef`` (235.008 x 1105.920 um) and ``sdc/mdet_top_func.sdc``.
+
+=============  ====  ============  ======  ========================  =============  ===================  ====================
+Interface      Pins  Edge          Layers  Span, um                  Clock          Input max / min, ps  Output max / min, ps
+=============  ====  ============  ======  ========================  =============  ===================  ====================
+Gram input     142   south         M3/M5   1.017 to 6.876            clk            452 / 0              452 / 0
+RE input       276   south         M3/M5   6.921 to 18.396           clk            407 / 0              407 / 0
+Result output  372   north         M3/M5   216.585 to 233.964        clk            362 / 0              362 / 0
+Ring input     17    south         M3      20.601 to 26.793          ring_clk       4000 / 0
+Ring output    17    north         M3/M5   125.757 to 180.156        ring_clk                            4000 / 0
+Scan input     9     south         M3      27.153 to 30.249          clk, ring_clk  450 to 4000 / 0
+Scan output    9     north         M3/M5   183.516 to 210.717        clk, ring_clk                       450 to 4000 / 0
+Clocks         2     west          M4      553.692 to 554.268        clk, ring_clk  clock
+Resets         2     west          M4      552.732 to 553.212        clk, ring_clk  0 / 0
+Test controls  2     west          M4      551.676 to 552.156        clk            0 / 0
+Supplies       2     over the die  M9      29 VDD and 28 VSS straps
+=============  ====  ============  ======  ========================  =============  ===================  ====================
+
+.. end generated by scripts/integration_tables.py (pins)
+
+The budgets are the specification's (section Targets): 452 ps for the Gram
+stream, 407 ps for REs, 362 ps for results and 4 ns for the ring. In
+function mode the scan links keep half of their clock's period on each side
+(450 ps on ``clk``, 4 ns on ``ring_clk``). In shift mode every port has
+5 ns. The resets are asynchronous, so their input delay counts from the
+ideal clock edge, and in function mode their path to the synchronizers is
+held within 904 ps (``set_max_delay -ignore_clock_latency``), with no hold
+check. ``scan_en`` and ``scan_mode`` are held at 0 in function mode and at 1
+in shift mode.
+
+Clocks
+------
+
+=============  ==========================  ======================================
+Clock          Period                      Use
+=============  ==========================  ======================================
+``clk``        904 ps (1.10592 GHz)        everything but the ring registers
+``ring_clk``   8 ns                        ring registers and the ring side of
+                                           each of the nine ring nodes
+shift clock    10 ns, on both clock ports  scan shift, from the chip's test clock
+                                           controller
+=============  ==========================  ======================================
+
+``clk`` and ``ring_clk`` are asynchronous and may come from unrelated
+sources. They meet only inside the ring nodes, through two-flop
+synchronizers and a request and acknowledge handshake, and the SDC bounds
+each crossing by 904 ps with no hold check. The block has no clock
+multiplexer, so in shift mode the chip drives the shift clock onto ``clk``
+and ``ring_clk``. Both clocks must run while a reset is asserted.
+
+Inside the block, in run T7, a root buffer beside the ``clk`` pin drives one
+tap in each band at mid-height, and the trunk to the east tap crosses the
+column in the channel between ``u_part3`` and ``u_part4``. The partitions'
+clock pins hang on the west tree, reached earlier by their own tree paths.
+``ring_clk`` has one tree from its pin. The tree of the release layout is
+described in the top design document, section Layout, and the table below
+is rewritten from each hand-off.
+
+The clock table is read by ``scripts/integration_tables.py`` from the
+hand-off's clock reports, which the timing view sessions write at each
+corner, from the clock pin without a driving cell. Latencies count the 5%
+derates (late for the latest, early for the earliest), and a partition's
+clock pin counts with its own tree path, so the earliest and latest sinks
+include the partitions' registers. The port budgets count from the mean
+register arrival, so the chip's tree must reach the ``clk`` pin earlier than
+the chip's own flops by about that amount, which clocks the top's registers
+together with the chip's. The spread is the difference between the latest
+and earliest sink, and the setup skew is that of the worst pair of a timed
+path, with the setup uncertainty and the pessimism removal included.
+
+.. begin generated by scripts/integration_tables.py (clocks)
+
+Hand-off run H1, in ps, from ``reports/mdet_top_clocks_*.rpt``.
+
+============  ======  =====================  ========  ======  ======  ==========
+Clock         Corner  Mean register arrival  Earliest  Latest  Spread  Setup skew
+============  ======  =====================  ========  ======  ======  ==========
+``clk``       SS      733.4                  629.7     810.5   180.8   198.3
+``clk``       TT      527.3                  456.6     582.5   125.9   142.8
+``clk``       FF      408.9                  357.1     458.2   101.1   112.0
+``ring_clk``  SS      557.7                  516.9     723.3   206.3   228.5
+``ring_clk``  TT      409.0                  377.9     544.0   166.1   189.5
+``ring_clk``  FF      322.6                  297.1     437.2   140.2   164.3
+============  ======  =====================  ========  ======  ======  ==========
+
+``clk`` at SS is earliest at ``u_part5/clk`` and latest at ``u_egress_spine.g_part[7].u_capture.out_data[236]$_DFFE_PP_/CLK``.
+``ring_clk`` at SS is earliest at ``u_ring_node.request_address[1]$_DFFE_PP_/CLK`` and latest at ``u_ring_reset_sync.first_stage_n$_DFF_P_/CLK``.
+
+.. end generated by scripts/integration_tables.py (clocks)
+
+The sign-off of run T7 reported clock arrivals of 765.2 ps (SS), 553.6 ps
+(TT) and 431.7 ps (FF) for ``clk`` and 603.7 ps for ``ring_clk`` at SS, 23
+to 46 ps above the table's. It counts the top's own registers only, not the
+partitions', and drives the clock pins through a ``BUFx4_ASAP7_75t_R``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous at the pins, and each must stay low for at least
+three cycles of its running clock (the Manul-DET specification, section
+Resets). The top and each of the eight instances take both pins into
+``reset_sync`` cells of their own. Each is two plain flops, so that the
+reset asserts and releases on a clock edge and every other flop resets
+synchronously. The reset of a domain therefore acts from the third rising
+edge after its pin falls, and ends at the second rising edge after it rises,
+or the third when the rise lands close to an edge. The nine synchronizers
+of a domain may release one cycle apart. In ``scan_mode`` they are bypassed
+and the pins drive the resets directly.
+
+At power-up the chip holds both pins low with both clocks running, releases
+them in either order, and then sets up the block over the ring: ``lambda`` in
+each of the eight partitions (hops 1 to 8), then the enable bit of
+``control`` at all nine nodes (hops 0 to 8). The block comes out of reset
+disabled, and the correction samples ``lambda`` when it starts a group, so
+``lambda`` must be written before the first matrix.
+
+=================  ================================================  ================================================
+Reset              Cleared                                           Kept
+=================  ================================================  ================================================
+``rst_n`` alone    The top's spines, queues, masks and slot counts,  ``scratch``, ``control`` (the enable) and
+                   each instance's banks, RE buffer, engine and      ``lambda``. The ring keeps running and answers
+                   output buffer, and every counter and error flag.  core registers with status 2 and data 0 while
+                   Work in flight is lost, and a matrix cut by the   it sees the reset.
+                   reset never counts.
+``ring_rst_n``     ``scratch``, ``control`` and ``lambda`` at every  The core's work, counters and error flags.
+alone              node, and frames in flight. The enable falls, so  Accepted REs finish and their results leave,
+                   ``gram_ready`` and ``re_ready`` fall and every    and beats held in the top wait until the
+                   instance closes its inputs.                       instances are enabled again.
+=================  ================================================  ================================================
+
+After a ring reset ``lambda`` is 0 in every partition and must be written
+again before the enables. The ring side sees a core reset through a
+synchronizer on ``ring_clk``, so to be seen there for certain ``rst_n`` must
+stay low for at least two ``ring_clk`` cycles (16 ns). A shorter core reset
+inside a ring access may go unseen, and the core then performs the access
+again after the reset (the top design document, section Crossing). Core
+resets are not expected during ring accesses.
+
+In the first cycle after a core reset ends, ``gram_ready`` and ``re_ready``
+are low and no beat is taken. Both ready flops and the enable's
+synchronizer are reset, so ready rises at the third edge after the reset
+ends if the enable is set, which is the fifth edge after ``rst_n`` rises
+(sixth when the rise lands close to an edge). A beat offered from the first
+cycle waits at the pins and transfers within eight cycles of the pin rising,
+as the interface specification (section Result output) states. ``det_valid``
+is low, so ``det_ready`` has no effect. The ring node's input register has
+no enable, so it takes a beat from the first ``ring_clk`` edge after the
+ring reset ends. The first beat of a frame is therefore safe from the fourth
+``ring_clk`` edge after ``ring_rst_n`` rises. An earlier frame may be lost
+whole, and the master sends it again. The ``core_reset`` and ``ring_reset``
+runs of both benches check the ports during and after each reset, as the
+Manul-DET verification document describes in section Resets.
+
+Register ring
+-------------
+
+The ring carries frames of three beats on consecutive ``ring_clk`` cycles,
+as the Manul-DET interface specification describes in section Ring, with the
+registers of each node in sections Partition registers and Top registers.
+The top's node is hop 0 and ``u_part0`` to ``u_part7`` are hops 1 to 8, so a
+frame from ``ring_in`` passes nine nodes before it leaves at ``ring_out``.
+The master keeps one frame outstanding. A node forwards a frame after all
+three beats, and one that executes a core register access holds the frame
+until the core answers through the handshake. A lost frame does not come
+back, and the master sends it again.
+
+Scan
+----
+
+Nine chains run through the block. Chain ``k`` starts at ``scan_in[k]``,
+passes chain ``k`` of ``u_part0`` to ``u_part7`` in that order, then the
+top's own flops of its clock, and ends at ``scan_out[k]``
+(``flow/mdet_top/setup.tcl``, ``flow/mdet_top/scan_stitch.tcl``). Chains 0 to
+7 are on ``clk`` and chain 8 on ``ring_clk``. Every flop is on a chain
+except the two of each reset synchronizer. The ASAP7 scan flop drives the
+next stage from ``QN``, so every stage inverts and a chain of odd length
+delivers its data inverted.
+
+=======  ==========  ========================  ==========  =======  =========
+Chain    Clock       Each partition (R4)       Top (T7)    Length   Output
+=======  ==========  ========================  ==========  =======  =========
+0, 1     ``clk``     1,540                     1,494       13,814   true
+2        ``clk``     1,540                     1,495       13,815   inverted
+3, 4     ``clk``     1,540                     1,494       13,814   true
+5        ``clk``     1,540                     1,495       13,815   inverted
+6        ``clk``     1,540                     1,494       13,814   true
+7        ``clk``     1,541                     1,495       13,823   inverted
+8        ring_clk    154                       131         1,363    inverted
+=======  ==========  ========================  ==========  =======  =========
+
+The lengths are those of the chain reports of runs R4 and T7, and the shift
+check of our own passed all nine chains, 111,886 flops, on those final
+databases. The release's chains are |RELEASE:scan_lengths|.
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1 and the shift clock runs on
+both clock ports at 10 ns. ``scan_mode`` bypasses the reset synchronizers,
+so the tester drives the resets through ``rst_n`` and ``ring_rst_n``
+directly. Every port has a 5 ns budget on its own clock in that mode. In
+function mode both controls are 0. Capture with ``scan_mode`` at 1 and
+``scan_en`` at 0 is not a timed mode of either SDC.
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.63 V (SS),
+0.70 V (TT) and 0.77 V (FF). It is fed from bumps over its M9 straps
+(``flow/mdet_top/power.tcl``, with the sizes in ``flow/mdet_top/setup.tcl``):
+
+===========================  ================================================
+Level                        Grid
+===========================  ================================================
+M9 and M8                    mesh of VDD and VSS pairs every 8 um, each strap
+                             2 um wide and 2 um from its pair, VDD first,
+                             with no signals
+M7                           straps 0.544 um wide every 10.8 um, joined to
+                             the partitions' M6 straps where they cross
+M1 and M2                    rails along the rows
+Bumps                        a 40 um grid centred on the die, at least one
+                             16 um pad inside the edges, VDD and VSS in a
+                             checkerboard, with a strap of each net under
+                             every bump row and column
+===========================  ================================================
+
+The IR check feeds each bump at three points 6 um apart on its own net's M9
+strap. The floorplan stage writes these points, and
+``signoff/mdet_top_power.toml`` holds the copy that the sign-off reads:
+162 bumps, 81 of each net, in run T7. The release's grid has
+|RELEASE:bump_count| bumps.
+
+The specification shares the static IR-drop limit as 0.75% of the supply in
+the partition and 2.25% at the top. The partition passed its share in run
+S4 (the figure was not recorded, |RELEASE:part_ir_drop| in the release). The
+top's worst drop was 1.55% (10.9 mV) in run T7, |RELEASE:top_ir_drop| in
+the release.
+
+=============================  ==========  =====================
+Power on the workload          Run         Value
+=============================  ==========  =====================
+one partition                  S4          51.1 mW
+the top with its eight         T7          436.6 mW
+of which the eight partitions  T7          409.0 mW
+=============================  ==========  =====================
+
+The SRAMs' power is the 6 mW per ``fakeram_256x128`` and 5 mW per
+``fakeram7_64x256`` that the partition's limits assume (17 mW a partition,
+136 mW for the 24 SRAMs), together with what their Liberty states. Power and
+IR drop are therefore estimates until the chip's memories replace them. The
+release's figures are |RELEASE:part_power| and |RELEASE:top_power|.
+
+Reusing the partition
+---------------------
+
+``mdet_part`` can be placed by other designs under the rules that the top's
+floorplan follows (``flow/mdet_top/setup.tcl``, ``floorplan.tcl`` and
+``partitions.tcl``) and that ``make check-top-floorplan`` checks on the
+placed top.
+
+* Orientations are ``R0`` and ``MX`` (DEF ``N`` and ``FS``) only. In the top,
+  ``u_part0`` is at the south and every second copy is flipped, so that each
+  pair's Gram pins face their shared channel.
+* The outline's height is 1.08 + 2.16 k um (an even number of 0.27 um rows,
+  24 nm over a multiple of the 48 nm M4 pitch) and its width a multiple of
+  0.432 um. Every origin lies on the 2.16 um grid (``instance_grid``) in x and
+  y. Together these keep the rows and the M4 tracks of a flipped copy on the
+  host's, and every west and east M4 pin on a host track.
+* Channels between copies are 1.08 + 2.16 k um and at most 12 um
+  (``channel_base``, ``channel_limit``). The top uses 5.40 um
+  (``part_channel``). Rows stop 1.08 um short of the column on the west and
+  east, and the channels hold no rows (tap cell halos ``band_halo`` and
+  ``channel_halo``).
+* The abstract closes M1 to M6 over the partition except within 0.5 um of
+  its edges, where it shows the real shapes: each pin with its own metal, and
+  the cuts of the wires and cells near the edges
+  (``flow/views.tcl``). The host routes to the pins at the edges, keeps its
+  own cuts clear of those, and crosses the partition only above M6. The top
+  crosses on M7, and M8 and M9 carry supplies only.
+* The partition's M6 straps are its supply pins. No M6 strap comes within
+  5.4 um of its south and north edges, and its two outermost rows are empty.
+  The host's straps must cross the M6 straps and connect to them, as the top's
+  M7 straps do with a cut pitch of 0.078 um (``cut_pitch_m6_m7``).
+* The data pins are on M4 on the west (inputs) and east (outputs) edges, the
+  ring and scan pins on M5 on the south (in) and north (out) edges, and the
+  clocks, resets and test controls at the west edge's midpoint.
+* The partition's outline is |RELEASE:part_outline| in the release. It is the
+  outcome of its own floorplan stage, so a host must take it from the
+  abstract.
+
+Estimates and open items
+------------------------
+
+The kit's SRAM models have a typical view only. They serve every corner with
+a 10% derate, so the following rest on them and are estimates: the timing of
+every path into and out of an SRAM inside the partition (the partition's
+sign-off slack and its views' minimum period and pulse widths), the flat
+timing of both levels, and the SRAMs' power and with it the IR drop. The
+partition's ports are all registered, so the top's port budgets and the
+paths between the instances and the spines do not pass an SRAM.
+
+Not signed off, from ``signoff/pending`` and the run records:
+
+========================  =====================================================
+Item                      State
+========================  =====================================================
+Top timing                Run T7 ends SIGNOFF OPEN. Setup at SS misses by
+                          40.2 ps at 60 of 27,747 endpoints (46 Gram and RE
+                          input ports, 13 spine paths into the instances'
+                          RE pins and ``det_ready`` into ``u_part0``). Hold
+                          misses by 21.0 ps at FF, 19.5 ps at TT and 13.4 ps
+                          at SS, almost all at the egress capture registers.
+                          The SS view of hand-off H1 states a minimum period
+                          of 907.1 ps.
+Flat timing               Run F3 misses setup at SS by 139.2 ps through the
+                          partition's reset bypass, and hold by 18.8 ps at 14
+                          RE port registers.
+Budget split              The rebudget that run F3 proposes was not taken.
+Cell counts               The specification's planned counts are twice its
+                          own estimates (``lock_cells``).
+========================  =====================================================
+
+Not covered by either sign-off: DRC outside the sampled windows (533 of the
+top's 2,664 windows in run T7, 56 of the partition's 280 in run S4), antenna
+rules (ASAP7 has none), and scan capture. The release's verdicts
+are |RELEASE:part_verdict| for the partition and |RELEASE:top_verdict| for
+the top, with setup and hold of |RELEASE:top_slack|.
+
+Release figures
+---------------
+
+The release run fills these placeholders, and the tables between the
+generated markers above are rewritten by ``make integration-tables
+HANDOFF_RUN=NAME`` after its ``make handoff``.
+
+==========================  ===========================================================
+Placeholder                 Source
+==========================  ===========================================================
+``|RELEASE:run|``           the release hand-off's ``HANDOFF_RUN``
+``|RELEASE:part_outline|``  the partition's floorplan report
+``|RELEASE:scan_lengths|``  the chain reports of both levels and the top's shift check
+``|RELEASE:bump_count|``    ``signoff/mdet_top_power.toml``
+``|RELEASE:part_ir_drop|``  the partition's sign-off, figure ``ir_drop_pct``
+``|RELEASE:top_ir_drop|``   the top's sign-off, figure ``ir_drop_pct``
+``|RELEASE:part_power|``    the partition's sign-off, figure ``power_mw``
+``|RELEASE:top_power|``     the top's sign-off, figure ``power_mw``
+``|RELEASE:part_verdict|``  the partition's sign-off verdict
+``|RELEASE:top_verdict|``   the top's sign-off verdict
+``|RELEASE:top_slack|``     the top's sign-off, figures ``setup_slack_ns`` and
+                            ``hold_slack_ns``
+==========================  ===========================================================
+
+.. |RELEASE:run| replace:: (release run)
+.. |RELEASE:part_outline| replace:: (release run)
+.. |RELEASE:scan_lengths| replace:: (release run)
+.. |RELEASE:bump_count| replace:: (release run)
+.. |RELEASE:part_ir_drop| replace:: (release run)
+.. |RELEASE:top_ir_drop| replace:: (release run)
+.. |RELEASE:part_power| replace:: (release run)
+.. |RELEASE:top_power| replace:: (release run)
+.. |RELEASE:part_verdict| replace:: (release run)
+.. |RELEASE:top_verdict| replace:: (release run)
+.. |RELEASE:top_slack| replace:: (release run)

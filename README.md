@@ -107,13 +107,16 @@ Everything is rebuilt from the committed files:
     make final-part views-part   # synthesis to GDS and views of mdet_part
     make final-top               # the top, on the partition's views
     make signoff                 # both levels, both sign-off runs, every own check
+    make handoff HANDOFF_RUN=R   # GDS, LEF, Liberty, netlists, SPEF, SDC into build/handoff
     bash .ci/run                 # the continuous-integration checks
 
 `make signoff` also runs `make flat-timing budget-table` and the own checks
 (`check-scan-part`, `check-scan-top`, `check-vt-*`, `check-reset-*`,
-`check-floorplan-part`, `check-top-floorplan`). `.ci/run` installs its
-packages and ends with a line `N passed, N failed`. Build output goes under
-`build/`.
+`check-floorplan-part`, `check-top-floorplan`). `make handoff` writes the
+views that the chip takes from the final databases of both levels, with a
+`MANIFEST`, and `make integration-tables` then rewrites the pin and clock
+tables of `doc/integration.rst` from them. `.ci/run` installs its packages
+and ends with a line `N passed, N failed`. Build output goes under `build/`.
 
 The project needs the machine's sign-off command, `signoff`, which judges
 each level (`signoff run signoff/mdet_part.toml`,
@@ -126,7 +129,7 @@ also says which tool runs each step.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, partition and top design, model, verification, design review, own checks, budgets |
+| `doc/` | specification, interface, partition and top design, model, verification, design review, own checks, budgets, integration guide |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the two self-checking testbenches |
 | `model/` | bit-true reference model, error-floor study, vector generator |
