@@ -198,8 +198,9 @@ Figure                         Measured
 
 ``bench_symbol_cycles`` must be at most 42,535, a thirteenth of the slot, and
 ``slot_cycles = 13 x bench_symbol_cycles + bench_correction_cycles`` at most
-552,960. The top bench measures SYMBOL cycles for a symbol and CORRECTION
-cycles for the corrections (run T8).
+552,960. The top bench measures 37,794 cycles for a symbol and 12,731 for
+the corrections (on instance 5), so a slot takes 504,053 cycles (bench runs
+at two columns, and run T8).
 
 Latency
 -------
@@ -257,8 +258,25 @@ The count advances once per slot that carries data.
 Matrix to ready group
 ---------------------
 
-A group becomes ready at most READY_BOUND cycles after beat 15 of its matrix
-is transferred at the partition's pins.
+An instance corrects one group at a time and starts the next pending group
+within two cycles. Each accepted matrix adds at most 2,500 cycles of
+correction, counted from the transfer of its beat 15 at the pins of the
+level (or from the moment its instance is enabled again, if it was disabled
+then). Over an instance's matrices in order, R = max(R, t) + 2,500, and
+every group is ready by the R that counts all of its instance's matrices
+accepted until then. A single matrix is therefore ready within 2,500
+cycles, and n matrices sent back to back within n x 2,500 cycles of the
+first one's last beat.
+
+The figure follows from the correction at two columns. With no RE traffic a
+group takes 2,092 cycles: 2 to pick it, 224 for the eight diagonal
+reciprocals, 2 for the ``dinv`` writes, 1,453 for the 16 vectors and the
+pipeline behind the last one, 408 for the eight SINR divisions and 3 for
+the final writes. RE traffic adds up to 167 cycles while the first vector
+waits for its take slot and 72 for 12 bank accesses behind the engine's
+reads, and the path from the pins up to 10 cycles at the partition and 50
+at the top, 2,381 at most. Both benches assert the bound on every result
+whose RE waited for its group.
 
 Settings and the enable
 -----------------------
@@ -364,7 +382,7 @@ before scan) gave these sizes for each column count:
 The requirements plan two columns and estimate about 26,000 cells for the
 partition and 14,000 for the top. Two columns are both the planned count and
 the nearest to that estimate. The partition nevertheless had three columns
-until commit FREEZE_COMMIT, because the top's symbol limit was then measured
+until commit 40b2ce6, because the top's symbol limit was then measured
 on a symbol during which the next slot's corrections ran. That charged the
 corrections to every one of the 13 symbols, and two columns missed it: the
 top bench measured such a symbol at 52,931 cycles against 42,535 (bench run
@@ -509,7 +527,7 @@ or over the ring and scan pins.
 RTL freeze
 ~~~~~~~~~~
 
-The partition's RTL is frozen at commit FREEZE_COMMIT, with two MAC columns
+The partition's RTL is frozen at commit 40b2ce6, with two MAC columns
 and the reset bypass as a cell of its own (see Resets). The synthesis at two
 columns maps it to 49,767 cells, and the outline above is fixed with it: die
 and core 189.648 x 126.360 um (23,964 um2). The sign-off runs S5 and
@@ -528,7 +546,7 @@ layout called for: the partitions' valid and ready pins are driven by flops
 of their own, which took the worst of those paths at SS from -91.3 ps
 (run T6) to -32.3 ps (run T7). Its netlist then had 37,439 cells, of which
 12,090 were registers. ``reset_sync`` is shared by both levels, so the reset
-bypass change of commit FREEZE_COMMIT also changes the top's two reset
+bypass change of commit 40b2ce6 also changes the top's two reset
 synchronizers after its freeze. The top's own RTL is otherwise unchanged,
 and the synthesis at two columns maps it to 37,512 cells, 12,090 of them
 registers. The same rule as for the partition holds for later changes.
@@ -543,7 +561,7 @@ spine's in a band east of it. Each band is as wide as its edge pins need
 (418 Gram and RE ports and 372 result ports at 24.3 pins per um on M3 and
 M5), 19.44 um. With the partition of run P2 the die is 238.0 x 1,105.9 um,
 and the top's 4,333 um2 of cells fill about 11% of the band rows. The
-outline of commit FREEZE_COMMIT makes each instance 6.48 um narrower and
+outline of commit 40b2ce6 makes each instance 6.48 um narrower and
 4.32 um shorter than the outline of the first freeze, and the top's die for
 it is the one of run T8. The RE and
 Gram ports enter at the south end of the west band and the results leave at

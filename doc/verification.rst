@@ -136,9 +136,9 @@ Top bench
 Run               What it checks                                                  Figure
 ================  ==============================================================  ==========================
 ``workload``      slot 0's 46 matrices at full rate with one RE of every group    ``correction_cycles``,
-                  waiting for them, an isolated RE for each instance, all 3,276   ``symbol_cycles``
-                  REs of one symbol on the loaded matrices, then slot 1's         (limits 42,535 and, with
-                  matrices, counters of the top and of every instance             the slot, 552,960)
+                  waiting for them, an isolated RE for each instance, all 3,276   ``symbol_cycles`` (limit
+                  REs of one symbol on the loaded matrices, then slot 1's         42,535), slot (limit
+                  matrices, counters of the top and of every instance             552,960)
 ``latency``       three isolated REs for each instance after a warm-up, with      ``latency_cycles`` (limit
                   the same gaps for every instance                                188), ``latency_min_cycles``
 ``partial_band``  slot 0 on groups 0 to 3 only, a full slot 1, an empty slot,
@@ -219,6 +219,18 @@ The specification's slot figure is 13 symbols and one set of corrections,
 sign-off forms it from the two figures, and the workload run also fails on
 its own when the sum passes the limit.
 
+=========================  ========  =========================================
+Figure                     Cycles    Run
+=========================  ========  =========================================
+``correction_cycles``      12,731    so_top_fn (instance 5, six groups)
+``symbol_cycles``          37,794    so_top_fn (limit 42,535)
+slot, 13 symbols and one   504,053   so_top_goals, goals check (limit 552,960,
+set of corrections                   91% used)
+``latency_cycles``         174, 165  so_top_fn and so_part_fn (limits 188 and
+                                     180)
+``re_interval_cycles``     84        so_part_fn (limit 96)
+=========================  ========  =========================================
+
 Ready bound
 -----------
 
@@ -247,13 +259,13 @@ head. At the top the deadline also grows by one cycle for every result
 transferred and every cycle of ``det_ready`` low since the RE's transfer,
 because results of other instances share the egress spine.
 
-The top leaves a result untimed in these cases, and times the rest.
+An RE sent while an earlier one waits at the top's RE head for its matrix
+is timed from the last beat that let such an RE go. The top leaves a result
+untimed in the following cases and times the rest.
 
 ======================================================  ===========================================
 Case                                                    Reason
 ======================================================  ===========================================
-An earlier RE waited at the RE head for its matrix      none; the RE is timed from the last beat
-                                                        that let such an RE go
 An earlier RE is one that the top drops after a wait,   the wait ends at a Gram beat of a later
 or one that stays at its instance's head                slot count, which the bench does not time
 An instance held 60 or more REs during the RE's life    a full RE buffer stalls the ingress spine
@@ -267,8 +279,12 @@ partition run timed all its results. The top timed all results in its
 latency, partial_band, backpressure, ring and enable runs, and in the others
 left untimed 3,276 of 3,330 (workload, the symbol with full RE buffers), 47
 of 104 (core_reset), 2 of 23 (drops), 51 of 96 (ring_reset) and 144 of 174
-(bursts). The least margin of a timed result was 159 cycles, where a
-result's own latency sets its deadline.
+(bursts). The least margin of a timed result was 159 cycles at the top and
+163 at the partition. In a scratch run with probes inside the partitions (not
+kept), a single matrix took 2,096 cycles at the partition and 2,113 at the
+top from its last beat to its group being ready, and no group took more than
+2,238 cycles from the start of its correction. A correction about a fifth
+slower than now therefore fails the check.
 
 The check was seen to fail in two scratch runs that are not kept. With the
 bound lowered to 2,000 cycles in both benches, the partition's workload,
@@ -331,7 +347,7 @@ are those of the function runs so_part_fn and so_top_fn.
 =========  ===================  ===================
 Level      All modules          Control logic
 =========  ===================  ===================
-Partition  @PART_ALL@ of 30             @PART_CTRL@ of 20
+Partition  27 of 30             18 of 20
 Top        28 of 30             19 of 20
 =========  ===================  ===================
 
@@ -389,7 +405,7 @@ Top        ``FINAL_SINR_WAIT`` arm loads   A division ends only in the three sta
            ``group_correction`` in every   divisions may also write ``sinr``. Each
            state                           layer's own SINR division rewrites it before
                                            the SINR word is written.
-Top        ``scan_mode_n`` of             In function mode the ring logic of
+Top        ``scan_mode_n`` of              In function mode the ring logic of
            ``u_part0``'s ring reset stuck  ``u_part0`` leaves reset as the pin rises,
            at 0                            two ring cycles early. Frames reach it only
                                            through the top's ring node, which is still
@@ -400,13 +416,15 @@ Top        ``scan_mode_n`` of             In function mode the ring logic of
 
 An equivalence proof of the first and third of these was tried on the
 correction and its divider alone, from reset (mode ``reset``), against the
-RTL with the fault written in. @EQ_RESULT@
+RTL with the fault written in. Both trials ended without an answer after
+15 minutes (no relation between the registers found), so neither fault is
+proved equivalent, and the reasons above are arguments only.
 
 Notes and limits
 ----------------
 
 The run budgets are set so that all runs of one bench take less than 40
-seconds together. On the RTL the sign-off measured @PART_SIM@ seconds for the
+seconds together. On the RTL the sign-off measured 3.6 seconds for the
 partition runs (so_part_fn) and 24.1 seconds for the top runs (so_top_fn).
 The workload runs are therefore shorter than a slot: the partition sends 160
 REs and the top one set of corrections and one symbol. For the same reason
