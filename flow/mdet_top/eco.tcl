@@ -58,6 +58,7 @@ if {$eco_from eq "route"} {
   puts $report "Zones on extracted wires, late arrivals at SS"
   set padding [pad_zones_once $report]
   close $report
+  global_connect
   set summary [open [file join $dir summary.rpt] a]
   puts $summary "delay buffers ahead of zone branches and taps: $padding"
   close $summary
