@@ -71,9 +71,18 @@ if {![info exists ::skip_clock_driver] || !$::skip_clock_driver} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_load 4 [all_outputs]
 
+# The budgets count from the layout's mean clock arrival. A flat run, which
+# also loads the partitions' registers, names a register of the top's own in
+# port_reference_pin, so that it counts from the same arrival as the top's
+# sign-off and not from a mean over the partitions' earlier registers.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set ring_clock [at_mean_arrival ring_clk]
+foreach {name clock} {core_clock clk ring_clock ring_clk} {
+    if {[info exists ::port_reference_pin($clock)]} {
+        set $name [list -clock $clock -reference_pin [get_pins $::port_reference_pin($clock)]]
+    } else {
+        set $name [at_mean_arrival $clock]
+    }
+}
 
 # Port lists
 set gram_inputs  [get_ports {gram_valid gram_data gram_grp gram_beat gram_slot}]
