@@ -63,9 +63,12 @@ if {$eco_from eq "route"} {
   puts $summary "delay buffers ahead of zone branches and taps: $padding"
   close $summary
 }
+# Rerouting the touched nets cost 29 to 55 ps of setup at SS against the
+# estimate of the round before, so both repairs keep this much setup slack
+set eco_setup_margin 25
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin {*}$hold_repair_options
 set_case_analysis 0 [get_ports $scan_enable_port]
 report_corner_timing $dir "repaired func"
 
