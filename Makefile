@@ -233,6 +233,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/clock_skew.mk
+include scripts/formal.mk
 
 # Whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command on each level, and the own checks. Every step runs, and the target

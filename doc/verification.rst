@@ -395,16 +395,18 @@ Partition  ``v_write`` of                  ``v`` takes one word during reset, an
 Top        Bit 13 of the quotient mask of  The mask is ``2^W - 1`` with ``W`` = 16, 24 or
            ``diag_recip`` stuck at 1       25, so bit 13 is always set. ``W`` comes only
                                            from the correction, which asks for these
-                                           three widths in every state.
+                                           three widths in every state. Proved (see
+                                           Proofs of three survivors).
 Top        Column take of ``series_ctrl``  Context B runs one vector over three of its
-           ignores ``busy[1]``             slots and is freed before the take cycle of
-                                           the next, so ``busy[1]`` is low at every
-                                           column take. Not in the draw of so_top_fn.
+           ignores ``busy[1]``             slots and is freed in cycle 9 of the slot
+                                           that takes the next, so ``busy[1]`` is low
+                                           at every column take. Proved. Not in the
+                                           draw of so_top_fn.
 Top        ``FINAL_SINR_WAIT`` arm loads   A division ends only in the three states that
            ``sinr`` of                     wait for it, so the ``dinv`` and ``inv_mu``
            ``group_correction`` in every   divisions may also write ``sinr``. Each
            state                           layer's own SINR division rewrites it before
-                                           the SINR word is written.
+                                           the SINR word is written. Proved.
 Top        ``scan_mode_n`` of              In function mode the ring logic of
            ``u_part0``'s ring reset stuck  ``u_part0`` leaves reset as the pin rises,
            at 0                            two ring cycles early. Frames reach it only
@@ -414,11 +416,114 @@ Top        ``scan_mode_n`` of              In function mode the ring logic of
                                            scan mode both forms follow the pin.
 =========  ==============================  ==============================================
 
-An equivalence proof of the first and third of these was tried on the
+Proofs of three survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An equivalence proof of the mask and SINR faults was first tried on the
 correction and its divider alone, from reset (mode ``reset``), against the
 RTL with the fault written in. Both trials ended without an answer after
-15 minutes (no relation between the registers found), so neither fault is
-proved equivalent, and the reasons above are arguments only.
+15 minutes (no relation between the registers found).
+
+These three faults now have property proofs instead, run with SymbiYosys and
+the slang frontend of Yosys on the RTL as it stands. Each proof starts from
+reset and closes by k-induction. Its properties are bound from outside the
+RTL, by a wrapper module or a ``bind``, and every invariant that the
+induction needs is an assertion as well, so it is proved with the rest. A
+proof places its fault in a copy of the RTL in its work folder, with a sed
+script from ``tests/formal``, and stops with an error unless the script
+changed the expected number of lines. The sed scripts are our reading of each
+fault from its description, since the files of the mutation check are not
+used.
+
+==============  ==================================  =====================  ===========  ========
+Fault           Property                            Modules                Depth        Run time
+==============  ==================================  =====================  ===========  ========
+Mask bit 13     ``divide_width`` is 16, 24 or 25    ``group_correction``   2 (k = 2)    1 s
+                in every state, before reset too
+Mask bit 13     Same ``done`` and, from the first   two ``diag_recip``,    24 (k = 1)   37 s
+                division end on, the same           one with the fault
+                ``quotient`` with and without the
+                fault. ``width_q`` is 16, 24 or 25
+                while a division runs, and mask
+                bit 13 is set in the last loop
+                cycle.
+Column take     ``busy[1]`` is low whenever         ``series_ctrl``,       48 (k = 38)  4 s
+                ``take_slot``, ``target`` and       ``cmac_array``,
+                ``column_pending`` are high         ``term_accum``
+SINR load       Every port the same with and        two                    2 (k = 2)    148 s
+                without the fault                   ``group_correction``,
+                                                    each with its
+                                                    ``diag_recip``
+==============  ==================================  =====================  ===========  ========
+
+Depth and ``k`` are in core cycles. The column proof needs the long
+induction because the last row of context B's third slot takes 38 cycles
+from its launch to the cycle that frees B. The invariants place each
+context's progress (``started``) in the slots of the six-slot round, and
+with two columns B is freed no later than cycle 9 of slot 2, twelve cycles
+before the take. The SINR proof asserts that the two copies agree on every
+register but ``sinr``, that the divider runs or has just ended only in
+``DIAG_DIVIDE``, ``FINAL_MU_WAIT`` and ``FINAL_SINR_WAIT``, that ``sinr`` of
+every layer below ``layer`` agrees in the final states, and that all of
+``sinr`` agrees from ``WRITE_INV_MU`` to ``FINISH``.
+
+The inputs are left free, apart from the assumptions below.
+
+==================================  ===============================================
+Assumption                          Reason
+==================================  ===============================================
+Reset in the first cycle            The state before the first reset is
+                                    arbitrary, as for the RTL's own checks.
+Divider ``width`` is 16, 24 or 25   In ``mdet_part`` the width comes from the
+(mask miter only)                   correction alone, and the first mask proof
+                                    shows that it asks for no other.
+Both SINR copies power up alike     They stand for one chip with and without the
+                                    fault, so only the fault may set them apart.
+Term vectors of the MAC columns     Cutting the data loop between the term unit
+free (column proof only)            and the MAC columns can only add behaviour.
+==================================  ===============================================
+
+Each proof has bad cases that must fail on a named assertion, with a
+counterexample from reset.
+
+===============  ==============================================  ==========================
+Proof            Bad case                                        Outcome
+===============  ==============================================  ==========================
+Width            The ``inv_mu`` division asks for 12 bits        FAIL, ``width_listed``,
+                                                                 step 0, 1 s
+Mask miter       Bit 13 of the mask stuck at 0                   FAIL, ``quotient_equal``,
+                                                                 step 19, 36 s
+Column take      ``busy[1]`` comes out of reset high             FAIL,
+                                                                 ``b_free_at_column_take``,
+                                                                 step 85, 14 s
+SINR miter       The ``DIAG_DIVIDE`` arm's ``layer`` count in    FAIL, ``ports_equal``,
+                 every state, which moves the bank address       step 1, 6 s
+SINR miter       The fault itself, with ``sinr`` claimed equal   FAIL,
+                 in every state                                  ``sinr_every_state``,
+                                                                 step 1, 28 s
+===============  ==============================================  ==========================
+
+``make prove-mutants`` runs all of these one after another, with two solver
+processes at most, and fails unless every proof ends PASS and every bad case
+fails as listed. An undecided proof, a time-out (600 s each) or an error is a
+failure. The target is not part of CI. The run times above are from one run
+of the target on the RTL of commit 2780e20.
+
+The proofs have these limits.
+
+* The clock gate cell is replaced by a model, and the flops behind each gate
+  are moved to the core clock with the gate's enable as their clock enable.
+  The cell samples its enable while the clock is low, so such a flop takes its
+  input at exactly the edges where the enable was high. In the column proof
+  the gated flops of the term unit hold data only and are removed with it.
+* The column proof holds for ``MAC_COLUMNS`` = 2 only, the value that was
+  signed off. It stops with an error for any other value, because the cycle
+  that frees a context depends on the column count.
+* The column proof leaves out the t0 assertion of ``mac_column``, which would
+  need invariants of the t0 unit that were not written. The bench still
+  checks it. The take assertion of ``series_ctrl`` stays in and is proved.
+* The SINR proof runs with z3. With yices its base case did not get past the
+  second cycle in 10 minutes, held up by the multipliers of the two copies.
 
 Notes and limits
 ----------------

@@ -108,6 +108,7 @@ Everything is rebuilt from the committed files:
     make final-top               # the top, on the partition's views
     make signoff                 # both levels, both sign-off runs, every own check
     make handoff HANDOFF_RUN=R   # GDS, LEF, Liberty, netlists, SPEF, SDC into build/handoff
+    make prove-mutants           # proofs for three surviving faults of the mutation check
     bash .ci/run                 # the continuous-integration checks
 
 `make signoff` also runs `make flat-timing budget-table` and the own checks
@@ -121,9 +122,10 @@ and ends with a line `N passed, N failed`. Build output goes under `build/`.
 The project needs the machine's sign-off command, `signoff`, which judges
 each level (`signoff run signoff/mdet_part.toml`,
 `signoff run signoff/mdet_top.toml`); only its SIGNOFF PASS counts as signed
-off. It also needs the open tools on the machine (OpenROAD, Yosys,
-Verilator, KLayout) and the four tools named in `tools/README.rst`, which
-also says which tool runs each step.
+off. It also needs the open tools on the machine (OpenROAD, Yosys with its
+slang frontend, SymbiYosys with yices and z3, Verilator, KLayout) and the
+four tools named in `tools/README.rst`, which also says which tool runs each
+step.
 
 ## Layout of the repository
 
@@ -133,7 +135,7 @@ also says which tool runs each step.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the two self-checking testbenches |
 | `model/` | bit-true reference model, error-floor study, vector generator |
-| `tests/` | generated vectors (`cases/`), the RE buffer's model, bad inputs of own checks |
+| `tests/` | generated vectors (`cases/`), the RE buffer's model, bad inputs of own checks, proofs of surviving faults (`formal/`) |
 | `constraints/` | SDC of both levels |
 | `flow/` | layout scripts per stage and block |
 | `scripts/` | own checks, flat timing and the budget table |
