@@ -374,6 +374,18 @@ trunk buffer) let a buffer overshoot into a new gap as large, and the zones
 did not settle. The balance is done on placement estimates in the clock tree
 stage and again on global routes.
 
+The first ECO round pads the zones once more on the extracted wires of the
+routed top, against SS and FF at once. The east band's zone roots are fed
+over the column, and on the routed top of run T9 those zones stood 28 to
+42 ps before their instance's registers at SS but 8 to 21 ps after them at
+FF, while the west zones kept the same sign at both corners. A zone padded
+at SS alone therefore stands late at FF. The round reads the arrivals at FF
+from a session with that corner alone, measures a delay buffer at both
+corners from those already in the trunk (27.3 ps at SS and 13.2 ps at FF on
+that top, against the 20 ps that the earlier stages assume), and puts ahead
+of each branch the number of buffers that leaves the larger of its two gaps
+smallest.
+
 The skew between an instance's registers and the top's registers that
 exchange data with it is checked on the final layout at SS and FF
 (``make check-clock-skew``, own checks document). The instance's registers
@@ -391,7 +403,11 @@ and on placement estimates after the tree it left the pin registers 67 to
 91 ps of hold slack at FF, so the tree stage repairs setup only as well.
 
 The ECO stage runs three times, each round on the wires of the one before.
-Hold repair there mends only the ends that miss the 5 ps margin. By default
+Hold repair there mends only the ends that miss the 5 ps margin. Both
+repairs keep 25 ps of setup slack at SS, because the repair times the nets
+that it adds or changes without wires until they are routed, and on the top
+of run T9 the reroute that followed each round took 29 to 55 ps of setup
+from what the round had reported. By default
 the router also pads ends that meet it narrowly, which on the routed top of
 run T6 took 5,142 buffers for 271 failing ends and left the Gram port
 registers 58 ps of hold slack at FF, bought with 150 ps of setup at SS.

@@ -52,11 +52,14 @@ global_route -start_incremental
 # The zones once more, on the extracted wires of the routed top, in the
 # first round only. Balanced on global routes, the top's registers of run
 # T8 stood 23 to 54 ps (mean of each instance) before their instances'
-# registers at SS on the final wires.
+# registers at SS on the final wires. Balanced at SS alone on the extracted
+# wires (run T9), they stood up to 57 ps after them at FF, so the buffers
+# are counted against both corners.
 if {$eco_from eq "route"} {
+  source [file join $dir arrivals_FF.tcl]
   set report [open [file join $dir trunk.rpt] w]
-  puts $report "Zones on extracted wires, late arrivals at SS"
-  set padding [pad_zones_once $report]
+  puts $report "Zones on extracted wires, late arrivals at SS and FF"
+  set padding [pad_zones_once $report $fast_arrivals]
   close $report
   global_connect
   set summary [open [file join $dir summary.rpt] a]

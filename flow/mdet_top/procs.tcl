@@ -333,13 +333,13 @@ proc report_tap_arrivals {dir label} {
   close $report
 }
 
-# The clock tree path of the partition's SS view at its clk pin, the mean of
-# the min and max arcs (rise) at clock_view_slew ps
-proc view_clock_insertion {} {
-  if {[info exists ::view_clock_insertion]} {
-    return $::view_clock_insertion
+# The clock tree path of the partition's view at a corner at its clk pin, the
+# mean of the min and max arcs (rise) at clock_view_slew ps
+proc view_clock_insertion {{corner SS}} {
+  if {[info exists ::view_clock_insertion($corner)]} {
+    return $::view_clock_insertion($corner)
   }
-  set path [file join $::env(PART_VIEWS) ${::part_master}_SS.lib]
+  set path [file join $::env(PART_VIEWS) ${::part_master}_$corner.lib]
   set channel [open $path]
   set text [read $channel]
   close $channel
@@ -375,8 +375,8 @@ proc view_clock_insertion {} {
     }
     dict set arcs $type $value
   }
-  set ::view_clock_insertion [expr {([dict get $arcs min_clock_tree_path] + [dict get $arcs max_clock_tree_path]) / 2.0}]
-  return $::view_clock_insertion
+  set ::view_clock_insertion($corner) [expr {([dict get $arcs min_clock_tree_path] + [dict get $arcs max_clock_tree_path]) / 2.0}]
+  return $::view_clock_insertion($corner)
 }
 
 proc zone_roots {} {
@@ -429,45 +429,128 @@ proc pad_ahead {buffer} {
   $pad setPlacementStatus PLACED
 }
 
-# Delay buffers counted once from the extracted wires of the routed top, in
-# each zone ahead of the branches that stand clock_pad_tolerance or more
-# before the latest, and then ahead of the taps, each pad taken as
-# clock_pad_step. Arrivals are late ones at SS. Returns the number of pads.
-proc pad_zones_once {report} {
-  set pads [dict create]
-  set targets {}
+# Late arrivals of the balanced branches with one corner loaded: each
+# partition's register arrival, the mean of the top's flops under each zone
+# root, and the mean delay of the delay buffers already in the trunk
+proc branch_arrivals {corner} {
+  set arrivals [dict create]
   foreach roots [zone_roots] part_buffer [part_buffers] inst [part_instances] {
-    set regs [expr {[lindex [clock_arrivals [list [$inst getName]/clk]] 0] + [view_clock_insertion]}]
-    set branches [list $part_buffer $regs]
+    dict set arrivals [$part_buffer getName] \
+      [expr {[lindex [clock_arrivals [list [$inst getName]/clk]] 0] + [view_clock_insertion $corner]}]
     foreach zone_root $roots {
       if {[llength [lindex [clock_sinks_under $zone_root] 0]] > 0} {
-        lappend branches $zone_root [mean_flop_arrival $zone_root]
-      }
-    }
-    set target [tcl::mathfunc::max {*}[dict values $branches]]
-    lappend targets $target
-    dict for {buffer arrival} $branches {
-      puts $report [format "%-22s %8.1f ps, %6.1f before the zone's latest" [$buffer getName] $arrival [expr {$target - $arrival}]]
-      if {$target - $arrival >= $::clock_pad_tolerance} {
-        dict set pads $buffer [expr {round(($target - $arrival) / $::clock_pad_step)}]
+        dict set arrivals [$zone_root getName] [mean_flop_arrival $zone_root]
       }
     }
   }
-  set latest [tcl::mathfunc::max {*}$targets]
-  foreach tap [trunk_taps] target $targets {
-    if {$latest - $target >= $::clock_pad_tolerance} {
-      dict set pads $tap [expr {round(($latest - $target) / $::clock_pad_step)}]
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_trunk_pad_* [$inst getName]]} {
+      set pins [list [$inst getName]/A [$inst getName]/Y]
+      set values {}
+      foreach pin $pins {
+        lappend values [get_property [get_pins $pin] arrival_max_rise]
+      }
+      lappend delays [expr {[lindex $values 1] - [lindex $values 0]}]
     }
   }
-  set count 0
-  dict for {buffer number} $pads {
-    for {set pad 0} {$pad < $number} {incr pad} {
+  if {[llength $delays] == 0} {
+    error "no delay buffer in the trunk to measure"
+  }
+  dict set arrivals pad_step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  return $arrivals
+}
+
+# Number of delay buffers that leaves the smaller of the two corners' gaps
+# the larger: the top's band trees carry more wire than the partition's tree,
+# so a branch balanced at SS alone stands late at FF
+proc pad_count {gap_slow step_slow gap_fast step_fast} {
+  set best 0
+  set best_error [expr {max(abs($gap_slow), abs($gap_fast))}]
+  for {set count 1} {$count <= $::clock_pad_limit} {incr count} {
+    set error [expr {max(abs($gap_slow - $count * $step_slow), abs($gap_fast - $count * $step_fast))}]
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Delay buffers counted once from the extracted wires of the routed top, in
+# each zone ahead of the branches that stand before the latest, and then
+# ahead of the taps, so that the worse of the two corners' gaps is smallest.
+# The slow arrivals come from this session, the fast ones from a session of
+# their own (fast, a dict of branch_arrivals FF). Returns the number of pads.
+proc pad_zones_once {report fast} {
+  set slow [branch_arrivals SS]
+  set step_slow [dict get $slow pad_step]
+  set step_fast [dict get $fast pad_step]
+  puts $report [format "delay buffer: %.1f ps at SS, %.1f ps at FF" $step_slow $step_fast]
+  set pads [dict create]
+  set zone_latest {}
+  foreach roots [zone_roots] part_buffer [part_buffers] {
+    set names [list [$part_buffer getName]]
+    foreach zone_root $roots {
+      if {[dict exists $slow [$zone_root getName]]} {
+        lappend names [$zone_root getName]
+      }
+    }
+    set latest [lindex $names 0]
+    foreach name $names {
+      if {[dict get $slow $name] > [dict get $slow $latest]} {
+        set latest $name
+      }
+    }
+    lappend zone_latest $latest
+    foreach name $names {
+      set gap_slow [expr {[dict get $slow $latest] - [dict get $slow $name]}]
+      set gap_fast [expr {[dict get $fast $latest] - [dict get $fast $name]}]
+      set count [pad_count $gap_slow $step_slow $gap_fast $step_fast]
+      puts $report [format "%-22s SS %8.1f ps, %6.1f before %s; FF %8.1f ps, %6.1f before; %d pads" \
+        $name [dict get $slow $name] $gap_slow $latest [dict get $fast $name] $gap_fast $count]
+      if {$count > 0} {
+        dict set pads $name $count
+      }
+    }
+  }
+
+  # Each zone then stands at its latest branch plus that branch's pads
+  set zone_slow {}
+  set zone_fast {}
+  foreach latest $zone_latest {
+    set count [expr {[dict exists $pads $latest] ? [dict get $pads $latest] : 0}]
+    lappend zone_slow [expr {[dict get $slow $latest] + $count * $step_slow}]
+    lappend zone_fast [expr {[dict get $fast $latest] + $count * $step_fast}]
+  }
+  set last 0
+  for {set index 1} {$index < [llength $zone_slow]} {incr index} {
+    if {[lindex $zone_slow $index] > [lindex $zone_slow $last]} {
+      set last $index
+    }
+  }
+  foreach tap [trunk_taps] arrival_slow $zone_slow arrival_fast $zone_fast {
+    set gap_slow [expr {[lindex $zone_slow $last] - $arrival_slow}]
+    set gap_fast [expr {[lindex $zone_fast $last] - $arrival_fast}]
+    set count [pad_count $gap_slow $step_slow $gap_fast $step_fast]
+    puts $report [format "%-22s SS %6.1f ps, FF %6.1f ps before the latest zone; %d pads" \
+      [$tap getName] $gap_slow $gap_fast $count]
+    if {$count > 0} {
+      dict set pads [$tap getName] $count
+    }
+  }
+
+  set block_db [ord::get_db_block]
+  set total 0
+  dict for {name count} $pads {
+    set buffer [$block_db findInst $name]
+    for {set pad 0} {$pad < $count} {incr pad} {
       pad_ahead $buffer
-      incr count
+      incr total
     }
-    puts $report "[$buffer getName]: $number delay buffers ahead"
+    puts $report "$name: $count delay buffers ahead"
   }
-  return $count
+  return $total
 }
 
 # Delay buffers until, in each zone, the mean arrivals of the top's flops

@@ -152,14 +152,21 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.sha256
 
 # Hold and the last setup misses are repaired on the routed top
 $(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/eco.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
+	$(call top_stamp,$(TOP_COMMON) $< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/zone_arrivals.tcl $(TOP_CLOCK) $(TOP_ROUTE),$(TOP_SETTINGS))
 
 # Three rounds, a session each: each later round mends what the round
 # before cost with its new cells and wires. On the routed top the second
 # round took setup at SS from -26.1 to -16.5 ps and the third to -7.2 ps.
+# The first round pads the zones against both corners, and reads the
+# arrivals at FF from a session with that corner alone
+$(TOP_DIR)/eco1/arrivals_FF.tcl: export ECO_FROM := route
+$(TOP_DIR)/eco1/arrivals_FF.tcl: export ECO_TO := eco1
+$(TOP_DIR)/eco1/arrivals_FF.tcl: $(TOP_DIR)/eco/inputs.sha256
+	$(call top_stage,$(TOP_FLOW)/zone_arrivals.tcl,arrivals)
+
 $(TOP_DIR)/eco1/$(TOP).odb: export ECO_FROM := route
 $(TOP_DIR)/eco1/$(TOP).odb: export ECO_TO := eco1
-$(TOP_DIR)/eco1/$(TOP).odb: $(TOP_DIR)/eco/inputs.sha256
+$(TOP_DIR)/eco1/$(TOP).odb: $(TOP_DIR)/eco1/arrivals_FF.tcl
 	$(call top_stage,$(TOP_FLOW)/eco.tcl,eco)
 
 $(TOP_DIR)/eco2/$(TOP).odb: export ECO_FROM := eco1
