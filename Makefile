@@ -239,7 +239,7 @@ include scripts/formal.mk
 # command on each level, and the own checks. Every step runs, and the target
 # fails at the end if any of them failed.
 SIGNOFF_STEPS := check-floorplan-part check-top-floorplan check-scan-part check-scan-top check-vt-part check-vt-top \
-    check-reset-part check-reset-top check-clock-skew flat-timing budget-table flat-bad
+    check-reset-part check-reset-top check-clock-skew flat-timing budget-table instance-table flat-bad
 
 .PHONY: signoff
 signoff:

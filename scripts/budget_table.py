@@ -244,7 +244,7 @@ def read_instances(flat):
     return worst
 
 
-def generated(flat, sdc_path, sdc, rows, proposal, setup_margin, hold_margin):
+def generated(flat, sdc_path, sdc, rows, proposal, setup_margin, hold_margin, run):
     budgets, groups, period, setup_uncertainty, hold_uncertainty = sdc
     out = []
     summary = flat / "summary.rpt"
@@ -252,10 +252,11 @@ def generated(flat, sdc_path, sdc, rows, proposal, setup_margin, hold_margin):
     source = re.match(r"top: (final|placed), parasitics (extracted|estimated)$", first)
     if not source:
         raise BudgetError(f"{summary} does not name the top's source")
+    subject = f"The flat run {run}" if run else "This run"
     if source.group(1) == "final":
-        out.append("This run took the final top, with its extracted parasitics.")
+        out.append(f"{subject} took the final top, with its extracted parasitics.")
     else:
-        out.append("This run took the placed top, with its wires estimated from the placement and its clock")
+        out.append(f"{subject} took the placed top, with its wires estimated from the placement and its clock")
         out.append("nets ideal, so every path that touches the top is an estimate.")
     out.append("")
 
@@ -361,12 +362,13 @@ def main():
     parser.add_argument("--doc", required=True, help="document whose generated section is rewritten")
     parser.add_argument("--setup-margin", type=float, default=20.0)
     parser.add_argument("--hold-margin", type=float, default=10.0)
+    parser.add_argument("--run", help="name of the flat run, such as F4, for the document")
     arguments = parser.parse_args()
     try:
         sdc = read_sdc(arguments.sdc)
         rows, proposal = build_rows(arguments.flat, sdc, arguments.setup_margin, arguments.hold_margin)
         text = generated(arguments.flat, arguments.sdc, sdc, rows, proposal, arguments.setup_margin,
-                         arguments.hold_margin)
+                         arguments.hold_margin, arguments.run)
         write_doc(arguments.doc, text)
     except (BudgetError, OSError) as error:
         print(f"budget table: {error}", file=sys.stderr)

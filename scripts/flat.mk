@@ -32,7 +32,7 @@ endif
 
 FLAT_INPUTS := $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SDC) scripts/flat_timing.tcl
 
-.PHONY: flat-timing budget-table flat-bad run-flat-session run-budget-table
+.PHONY: flat-timing budget-table instance-table flat-bad run-flat-session run-budget-table
 
 $(FLAT_DIR)/placed/mdet_top.v $(FLAT_DIR)/placed/mdet_top.spef &: $(TOP_PLACED_DB) scripts/flat_timing.tcl
 	@mkdir -p $(@D)
@@ -74,9 +74,26 @@ BUDGET_MARGIN_SETUP ?= 20
 BUDGET_MARGIN_HOLD ?= 10
 BUDGET_TABLE = $(PYTHON) scripts/budget_table.py --setup-margin $(BUDGET_MARGIN_SETUP) --hold-margin $(BUDGET_MARGIN_HOLD)
 
+# The tables in doc/budgets.rst name the run that made them (FLAT_RUN_NAME=F4)
+FLAT_RUN_NAME ?=
+
+define need_run_name
+	@test -n "$(FLAT_RUN_NAME)" || { echo "$@ needs FLAT_RUN_NAME, the name of the flat run for the document"; exit 1; }
+endef
+
 budget-table: $(FLAT_DIR)/summary.rpt scripts/budget_table.py constraints/mdet_part.sdc
-	$(BUDGET_TABLE) --flat $(FLAT_DIR) --sdc constraints/mdet_part.sdc --doc doc/budgets.rst > $(FLAT_DIR)/budgets.txt \
-	    || { cat $(FLAT_DIR)/budgets.txt; exit 1; }
+	$(need_run_name)
+	$(BUDGET_TABLE) --flat $(FLAT_DIR) --sdc constraints/mdet_part.sdc --doc doc/budgets.rst --run $(FLAT_RUN_NAME) \
+	    > $(FLAT_DIR)/budgets.txt || { cat $(FLAT_DIR)/budgets.txt; exit 1; }
+	@echo "doc/budgets.rst rewritten from $(FLAT_DIR)"
+
+# Setup and hold of each instance and kind of path, from all four sessions
+INSTANCE_TABLE = $(PYTHON) scripts/instance_table.py
+
+instance-table: $(FLAT_DIR)/summary.rpt scripts/instance_table.py
+	$(need_run_name)
+	$(INSTANCE_TABLE) --flat $(FLAT_DIR) --run $(FLAT_RUN_NAME) --doc doc/budgets.rst > $(FLAT_DIR)/instances.txt \
+	    || { cat $(FLAT_DIR)/instances.txt; exit 1; }
 	@echo "doc/budgets.rst rewritten from $(FLAT_DIR)"
 
 # Bad inputs, each of which must stop its script with the expected message
@@ -94,7 +111,7 @@ define expect_failure
 endef
 
 flat-bad: $(FLAT_INPUTS)
-	@mkdir -p $(FLAT_BAD_DIR)/missing_net $(FLAT_BAD_DIR)/unlinked $(FLAT_BAD_DIR)/budgets
+	@mkdir -p $(FLAT_BAD_DIR)/missing_net $(FLAT_BAD_DIR)/unlinked $(FLAT_BAD_DIR)/budgets $(FLAT_BAD_DIR)/instances
 	sed -f $(FLAT_BAD)/drop_net.sed $(FLAT_PART_SPEF) > $(FLAT_BAD_DIR)/mdet_part.spef
 	@! cmp -s $(FLAT_PART_SPEF) $(FLAT_BAD_DIR)/mdet_part.spef || { echo "drop_net.sed changed nothing"; exit 1; }
 	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/missing_net,$(FLAT_PART_NETLIST),$(FLAT_BAD_DIR)/mdet_part.spef,$(FLAT_TOP_NETLIST)); \
@@ -112,6 +129,16 @@ flat-bad: $(FLAT_INPUTS)
 	    > $(FLAT_BAD_DIR)/budgets/table.log 2>&1; echo $$? > $(FLAT_BAD_DIR)/budgets.status
 	$(call expect_failure,budgets,$(FLAT_BAD_DIR)/budgets/table.log,no budget det_output_min)
 	@cmp -s doc/budgets.rst $(FLAT_BAD_DIR)/budgets/budgets.rst || { echo "the rejected table still rewrote its document"; exit 1; }
+	@for session in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)/$(corner))); do \
+	    mkdir -p $(FLAT_BAD_DIR)/instances/$$session && cp $(FLAT_DIR)/$$session/instances.rpt $(FLAT_BAD_DIR)/instances/$$session/ || exit 1; \
+	done
+	sed -f $(FLAT_BAD)/cut_instances.sed $(FLAT_DIR)/func/SS/instances.rpt > $(FLAT_BAD_DIR)/instances/func/SS/instances.rpt
+	@! cmp -s $(FLAT_DIR)/func/SS/instances.rpt $(FLAT_BAD_DIR)/instances/func/SS/instances.rpt || { echo "cut_instances.sed changed nothing"; exit 1; }
+	cp doc/budgets.rst $(FLAT_BAD_DIR)/instances/budgets.rst
+	-$(INSTANCE_TABLE) --flat $(FLAT_BAD_DIR)/instances --run bad --doc $(FLAT_BAD_DIR)/instances/budgets.rst \
+	    > $(FLAT_BAD_DIR)/instances/table.log 2>&1; echo $$? > $(FLAT_BAD_DIR)/instances.status
+	$(call expect_failure,instances,$(FLAT_BAD_DIR)/instances/table.log,no rows of u_part5)
+	@cmp -s doc/budgets.rst $(FLAT_BAD_DIR)/instances/budgets.rst || { echo "the rejected table still rewrote its document"; exit 1; }
 
 # Single runs for the sign-off faults: one session in function mode at SS,
 # and the budget table, each on the inputs as they stand and without making

@@ -36,11 +36,11 @@ proc cell_pins {net direction} {
   return $found
 }
 
-# Mean arrival of the rising clock edge at the registers of one instance, of all
-# partitions or of the top alone; the SRAMs are no sinks of a tree
-proc register_clock_arrival {clock where} {
-  set sum 0.0
-  set count 0
+# Arrival of the rising clock edge, midway between early and late, at each
+# register of one instance, of all partitions or of the top alone. SRAMs and
+# clock gates are no sinks of a tree.
+proc register_clock_arrivals {clock where} {
+  set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set in_partition [regexp {^u_part\d+/} $name]
@@ -49,7 +49,12 @@ proc register_clock_arrival {clock where} {
       top { set wanted [expr {!$in_partition}] }
       default { set wanted [string match $where/* $name] }
     }
-    if {!$wanted || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {!$wanted} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]
+        || [get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
       continue
     }
     set early [get_property $pin arrival_min_rise]
@@ -57,13 +62,33 @@ proc register_clock_arrival {clock where} {
     if {$early eq "" || $late eq ""} {
       continue
     }
-    set sum [expr {$sum + ($early + $late) / 2.0}]
-    incr count
+    dict set arrivals $name [expr {($early + $late) / 2.0}]
   }
-  if {$count == 0} {
+  if {[dict size $arrivals] == 0} {
     fail "no registers of $where on $clock"
   }
-  return [list [expr {$sum / $count}] $count]
+  return $arrivals
+}
+
+proc register_clock_arrival {clock where} {
+  set arrivals [register_clock_arrivals $clock $where]
+  return [list [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}] [dict size $arrivals]]
+}
+
+# The top's register nearest the mean arrival of the top's registers, the
+# first name in order on a tie
+proc reference_register {clock} {
+  set arrivals [register_clock_arrivals $clock top]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set chosen {}
+  foreach name [lsort [dict keys $arrivals]] {
+    set offset [expr {abs([dict get $arrivals $name] - $mean)}]
+    if {$chosen eq {} || $offset < $nearest} {
+      set chosen $name
+      set nearest $offset
+    }
+  }
+  return [list $chosen [dict get $arrivals $chosen] $mean [dict size $arrivals]]
 }
 
 proc read_corner_libraries {} {
@@ -244,10 +269,34 @@ if {$top_parasitics eq "estimated"} {
 }
 
 # Constraints
-set ::clock_tree_built 1
+#
+# The port budgets count from a register of the top's own, the one nearest
+# the mean clock arrival of the top's registers, as in the top's sign-off.
+# That needs propagated clocks under the SDC's derates, so the SDC is read
+# twice. The first read takes the clocks as ideal (the placed top's interim
+# clocks too), so that no port delay gets a reference pin, because an input
+# delay with one can't be replaced. The second names the chosen registers in
+# port_reference_pin.
 set sdc [readable [setting SDC]]
+if {[all_clocks] ne {}} {
+  unset_propagated_clock [all_clocks]
+}
+set ::clock_tree_built 0
 if {[catch {read_sdc $sdc} message]} {
   fail "cannot read $sdc: $message"
+}
+set_propagated_clock [all_clocks]
+
+set references {}
+foreach clock {clk ring_clk} {
+  lassign [reference_register $clock] pin arrival mean count
+  set ::port_reference_pin($clock) $pin
+  lappend references $clock $pin $arrival $mean $count
+}
+
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc again: $message"
 }
 set_propagated_clock [all_clocks]
 
@@ -266,6 +315,10 @@ set hold_wns [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
 set summary [format "%-5s %-2s  setup wns %9.1f tns %12.1f ends %6d   hold wns %8.1f tns %10.1f ends %6d" \
   $mode $corner $setup_wns $setup_tns [violating_endpoints max] $hold_wns $hold_tns [violating_endpoints min]]
+foreach {clock pin arrival mean count} $references {
+  append summary [format "\n%s %s  %s budgets from %s at %.1f ps, mean of %d top registers %.1f ps" \
+    $mode $corner $clock $pin $arrival $count $mean]
+}
 if {$interim_latency ne {}} {
   append summary "\n$mode $corner  top clock nets ideal, top registers clocked at the partitions' mean arrival:"
   foreach {name latency} $interim_latency {
@@ -359,21 +412,38 @@ close $report
 # cells behind its input pins disabled, which cuts every path from outside,
 # and those arcs are enabled again at once. A slack of "-" means that no
 # such path is timed.
-proc worst_path {side args} {
+#
+# Each kind gets its worst path and the total and count of its violating
+# endpoints, each endpoint at its worst slack within the kind.
+proc kind_timing {side args} {
   set worst {}
-  set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
-  foreach path $paths {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
     set slack [get_property $path slack]
     if {$worst eq {} || $slack < [lindex $worst 0]} {
       set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
   }
-  return $worst
+
+  set violations {}
+  if {$worst ne {} && [lindex $worst 0] < 0} {
+    foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 {*}$args] {
+      set slack [get_property $path slack]
+      set end [get_full_name [get_property $path endpoint]]
+      if {$slack < 0 && (![dict exists $violations $end] || $slack < [dict get $violations $end])} {
+        dict set violations $end $slack
+      }
+    }
+  }
+  return [list $worst [tcl::mathop::+ 0.0 {*}[dict values $violations]] [dict size $violations]]
 }
 
+set kinds {inside entering leaving}
 set report [open [file join $out_dir instances.tsv] w]
 set paths_report [open [file join $out_dir instance_paths.rpt] w]
+set table [open [file join $out_dir instances.rpt] w]
 puts $report "instance\tclass\tside\tslack\tstartpoint\tendpoint"
+puts $table [format "%-8s  %-8s  %9s  %10s  %10s  %9s  %10s  %9s" \
+  instance kind setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends]
 foreach instance $instances {
   set cells [get_cells $instance/*]
   set inputs {}
@@ -388,7 +458,7 @@ foreach instance $instances {
     }
   }
   foreach side {max min} {
-    foreach class {entering leaving inside} {
+    foreach class $kinds {
       switch $class {
         entering { set arguments [list -through $inputs -to $cells] }
         leaving { set arguments [list -from $cells -through $outputs] }
@@ -397,7 +467,7 @@ foreach instance $instances {
       if {$class eq "inside"} {
         set_disable_timing $input_loads($instance)
       }
-      set worst [worst_path $side {*}$arguments]
+      lassign [kind_timing $side {*}$arguments] worst tns($class,$side) ends($class,$side)
       if {$side eq "max" && $class ne "inside"} {
         with_output_to_variable text {
           report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -format full_clock_expanded \
@@ -409,15 +479,22 @@ foreach instance $instances {
         unset_disable_timing $input_loads($instance)
       }
       if {$worst eq {}} {
+        set wns($class,$side) -
         puts $report "$instance\t$class\t$side\t-\t-\t-"
         continue
       }
       lassign $worst slack start end
+      set wns($class,$side) [format %.1f $slack]
       puts $report [format "%s\t%s\t%s\t%.1f\t%s\t%s" $instance $class $side $slack $start $end]
     }
+  }
+  foreach class $kinds {
+    puts $table [format "%-8s  %-8s  %9s  %10.1f  %10d  %9s  %10.1f  %9d" $instance $class \
+      $wns($class,max) $tns($class,max) $ends($class,max) $wns($class,min) $tns($class,min) $ends($class,min)]
   }
 }
 close $report
 close $paths_report
+close $table
 
 puts "flat timing $mode $corner: [expr {[clock seconds] - $started}] s"

@@ -1,0 +1,2 @@
+# Drops the rows of u_part5 from a session's instance table
+/^u_part5 /d

@@ -106,18 +106,20 @@ Everything is rebuilt from the committed files:
 
     make final-part views-part   # synthesis to GDS and views of mdet_part
     make final-top               # the top, on the partition's views
-    make signoff                 # both levels, both sign-off runs, every own check
+    make signoff FLAT_RUN_NAME=F # both levels, both sign-off runs, every own check
     make handoff HANDOFF_RUN=R   # GDS, LEF, Liberty, netlists, SPEF, SDC into build/handoff
     make prove-mutants           # proofs for three surviving faults of the mutation check
     bash .ci/run                 # the continuous-integration checks
 
-`make signoff` also runs `make flat-timing budget-table` and the own checks
-(`check-scan-part`, `check-scan-top`, `check-vt-*`, `check-reset-*`,
-`check-floorplan-part`, `check-top-floorplan`). `make handoff` writes the
-views that the chip takes from the final databases of both levels, with a
-`MANIFEST`, and `make integration-tables` then rewrites the pin and clock
-tables of `doc/integration.rst` from them. `.ci/run` installs its packages
-and ends with a line `N passed, N failed`. Build output goes under `build/`.
+`make signoff` also runs `make flat-timing budget-table instance-table`,
+whose tables in `doc/budgets.rst` name the flat run `FLAT_RUN_NAME`, and the
+own checks (`check-scan-part`, `check-scan-top`, `check-vt-*`,
+`check-reset-*`, `check-floorplan-part`, `check-top-floorplan`).
+`make handoff` writes the views that the chip takes from the final databases
+of both levels, with a `MANIFEST`, and `make integration-tables` then
+rewrites the pin and clock tables of `doc/integration.rst` from them.
+`.ci/run` installs its packages and ends with a line `N passed, N failed`.
+Build output goes under `build/`.
 
 The project needs the machine's sign-off command, `signoff`, which judges
 each level (`signoff run signoff/mdet_part.toml`,
