@@ -19,6 +19,13 @@ SYNTH_SUMMARY := tools/synth_summary.py
 EQCHECK_TEMPLATE := tools/eqcheck_job.yaml.in
 SLVT_LIMIT_PCT ?= 25
 
+# Synthesis runs on a fixed number of threads for each level, whatever
+# target asks for it, because the partition's layout targets set THREADS to
+# eight for everything they depend on, and a stamp that followed THREADS
+# would then start synthesis again from a plain make
+SYNTH_THREADS_mdet_part := 8
+SYNTH_THREADS_mdet_top := 4
+
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 PART_SOURCES ?= $(call design_files,mdet_part)
 TOP_SOURCES ?= $(call design_files,mdet_top)
@@ -57,10 +64,10 @@ FORCE:
 
 # Partition and top
 $(SYNTH_DIR)/mdet_part/inputs.sha256: FORCE
-	$(call content_stamp,$(PART_SOURCES) $(SYNTH_SCRIPT) constraints/mdet_part.sdc,$(GATESYN_VERSION) $(THREADS) $(SLOW_LIBRARIES))
+	$(call content_stamp,$(PART_SOURCES) $(SYNTH_SCRIPT) constraints/mdet_part.sdc,$(GATESYN_VERSION) $(SYNTH_THREADS_mdet_part) $(SLOW_LIBRARIES))
 
 $(SYNTH_DIR)/mdet_top/inputs.sha256: FORCE
-	$(call content_stamp,$(TOP_SOURCES) $(SYNTH_SCRIPT) constraints/mdet_top.sdc,$(GATESYN_VERSION) $(THREADS) $(SLOW_LIBRARIES))
+	$(call content_stamp,$(TOP_SOURCES) $(SYNTH_SCRIPT) constraints/mdet_top.sdc,$(GATESYN_VERSION) $(SYNTH_THREADS_mdet_top) $(SLOW_LIBRARIES))
 
 $(SYNTH_DIR)/%/sources.f: $(SYNTH_DIR)/%/inputs.sha256
 	printf '%s\n' $(if $(filter mdet_top,$*),$(TOP_SOURCES),$(PART_SOURCES)) > $@
@@ -68,7 +75,7 @@ $(SYNTH_DIR)/%/sources.f: $(SYNTH_DIR)/%/inputs.sha256
 # run_synthesis(top, sdc, black boxes)
 define run_synthesis
 	rm -rf $(@D)/stages
-	GATESYN_CACHE=$(SYNTH_DIR)/liberty_cache $(GATESYN) $(SYNTH_SCRIPT) $(1) $(@D) $(2) $(@D)/sources.f $(THREADS) $(3) \
+	GATESYN_CACHE=$(SYNTH_DIR)/liberty_cache $(GATESYN) $(SYNTH_SCRIPT) $(1) $(@D) $(2) $(@D)/sources.f $(SYNTH_THREADS_$(1)) $(3) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	python3 $(SYNTH_SUMMARY) --limit-slvt $(SLVT_LIMIT_PCT) $(@D) > $(@D)/summary.txt || { cat $(@D)/summary.txt; rm -f $@; exit 1; }
 	cat $(@D)/summary.txt
@@ -88,7 +95,7 @@ synth-top: $(SYNTH_DIR)/mdet_top/mdet_top.v
 # Column counts
 #
 # Each count gets a run-time copy of the package with MAC_COLUMNS replaced.
-# The runs follow one another, so that no more than THREADS threads run.
+# The runs follow one another, so that no more than SYNTH_THREADS_mdet_part threads run.
 COLUMN_COUNTS := 2 3 4
 COLUMNS_DIR := $(SYNTH_DIR)/columns
 
@@ -99,7 +106,7 @@ $(COLUMNS_DIR)/%/mdet_pkg.sv: $(PACKAGE)
 	mv $@.new $@
 
 $(COLUMNS_DIR)/%/mdet_part/inputs.sha256: $(COLUMNS_DIR)/%/mdet_pkg.sv FORCE
-	$(call content_stamp,$(COLUMNS_DIR)/$*/mdet_pkg.sv $(filter-out $(PACKAGE),$(PART_SOURCES)) $(SYNTH_SCRIPT) constraints/mdet_part.sdc,$(GATESYN_VERSION) $(THREADS) $(SLOW_LIBRARIES))
+	$(call content_stamp,$(COLUMNS_DIR)/$*/mdet_pkg.sv $(filter-out $(PACKAGE),$(PART_SOURCES)) $(SYNTH_SCRIPT) constraints/mdet_part.sdc,$(GATESYN_VERSION) $(SYNTH_THREADS_mdet_part) $(SLOW_LIBRARIES))
 
 $(COLUMNS_DIR)/%/mdet_part/mdet_part.v: $(COLUMNS_DIR)/%/mdet_part/inputs.sha256
 	printf '%s\n' $(patsubst $(PACKAGE),$(COLUMNS_DIR)/$*/mdet_pkg.sv,$(PART_SOURCES)) > $(@D)/sources.f
