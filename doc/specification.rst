@@ -530,8 +530,9 @@ RTL freeze
 The partition's RTL is frozen at commit 40b2ce6, with two MAC columns
 and the reset bypass as a cell of its own (see Resets). The synthesis at two
 columns maps it to 49,767 cells, and the outline above is fixed with it: die
-and core 189.648 x 126.360 um (23,964 um2). The sign-off runs S5 and
-T8 judge this netlist. A later change to the partition's RTL needs a
+and core 189.648 x 126.360 um (23,964 um2). The whole sign-off runs S5 and
+S6 judge this netlist, and S6 ends SIGNOFF PASS. The top of run T11 places
+it eight times. A later change to the partition's RTL needs a
 fault that a bench or a sign-off check shows, and is made as an ECO where
 the netlist allows it.
 

@@ -392,8 +392,11 @@ exchange data with it is checked on the final layout at SS and FF
 count at its ``clk`` pin plus the mean of its view's two clock tree arcs.
 Each top register may then stand 47 ps from that figure: the band trees'
 skew target (25 ps) and the balance tolerance (22 ps). On the layout of run
-T7 the check finds the capture and stage registers up to 67 ps after their
-instances at SS.
+T7, before the clock was designed this way, the check found the capture and
+stage registers up to 67 ps after their instances at SS. On the final top of
+run T11 it passes at FF (-22.5 to +45.7 ps) and misses at SS by 0.7 ps,
+where 20 of the registers that exchange data with ``u_part7`` stand
+47.7 ps before its registers.
 
 Global routing repairs setup only. Hold is repaired, in both modes, in an
 ECO stage on the routed and extracted top, which reroutes only the nets that

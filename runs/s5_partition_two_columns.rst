@@ -51,3 +51,26 @@ The record is renewed by a whole run with ``--record`` on the same layout
 and the new benches (run S6). Not covered by S5, as its notes say: the DRC
 deck ran on 50 of the die's 247 windows; the SRAMs' timing and power come
 from their typical views and Liberty only; ASAP7 has no antenna rules.
+
+S6: the record run
+------------------
+
+The partition was rebuilt from synthesis on a new machine with the flow of
+commit 2780e20 and came out with the same figures as S5 (49,767 cells,
+setup +12.2 ps and hold +8.9 ps by the flow's final report). The whole
+``signoff run signoff/mdet_part.toml --record -j 6`` then took 29 minutes
+and ended::
+
+    PASS  slack        36 of 36 items passed, 630 s
+    PASS  drc          3 of 3 items passed, 1562 s
+    PASS  mutants      2 of 2 items passed, 1738 s
+    PASS  faults       1 of 1 items passed, 2 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mdet_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures are those of S5 in the table above, with mutants at 27 of 30
+(90%), lines 100% and branches 99.1%, and IR drop 0.46% (3.2 mV). The new
+benches assert the matrix-to-ready bound of 2,500 cycles, and the faults of
+the partition's own checks are each seen to fail. The same limits as S5 were
+left unchecked: 50 of 247 DRC windows, the SRAMs' typical-only views, and no
+antenna rules in the kit.
