@@ -101,15 +101,45 @@ proc zone_of {y} {
 set column_box [[lindex $parts 0] getBBox]
 set east_x [expr {[$column_box xMax] + [dbu $trunk_tap_inset]}]
 set column_centre [expr {([$column_box xMin] + [$column_box xMax]) / 2}]
+#
+#
+# The wire over the column can take no repeater, and it can cross only in a
+# channel or beyond the end instances, where M6 is free. Fed from the tap's
+# own net at the tap's height, it ran up the band to the nearest channel and
+# back, about 330 um, and reached the east root in 150 ps at FF with a slew
+# of up to 360 ps at SS on the sign-off's wires (run T11), over the limit.
+# Its delay hardly changes between corners, so it also left the east zones
+# late at FF. Each crossing therefore has a buffer of its own beside the
+# trunk, at the height of the channel nearest the tap, with the east root
+# level with it, and wires of twice the width and spacing.
+create_ndr -name clock_crossing -width {M4:M7 *2} -spacing {M4:M7 *2}
+set crossing_heights {}
+set die_box [$block_db getDieArea]
+set lower [$die_box yMin]
+foreach inst $parts {
+  set box [$inst getBBox]
+  lappend crossing_heights [expr {($lower + [$box yMin]) / 2}]
+  set lower [$box yMax]
+}
+lappend crossing_heights [expr {($lower + [$die_box yMax]) / 2}]
 set part_buffers {}
 set zone_roots {}
 foreach tap $taps {
   set index [string range [$tap getName] [string length clock_tap_] end]
   lassign [$tap getLocation] x y
+  set crossing_y [lindex $crossing_heights 0]
+  foreach height $crossing_heights {
+    if {abs($height - $y) < abs($crossing_y - $y)} {
+      set crossing_y $height
+    }
+  }
   set tap_net [[output_iterm $tap] getNet]
   lappend part_buffers [trunk_buffer clock_part_$index $tap_net [expr {$x + [dbu [expr {$trunk_tap_inset / 2}]]}] $y]
+  set crossing [trunk_buffer clock_crossing_$index $tap_net [expr {$x + [dbu [expr {$trunk_tap_inset / 2}]]}] $crossing_y]
+  set crossing_net [[output_iterm $crossing] getNet]
+  assign_ndr -ndr clock_crossing -net [$crossing_net getName]
   lappend zone_roots [list [trunk_buffer clock_zone_${index}_west $tap_net $x [expr {$y + [dbu 2.0]}]] \
-                          [trunk_buffer clock_zone_${index}_east $tap_net $east_x $y]]
+                          [trunk_buffer clock_zone_${index}_east $crossing_net $east_x $crossing_y]]
 }
 # The registers that exchange data with an instance hang on its tap
 # wherever they stand, so that they share the trunk with the instance's own

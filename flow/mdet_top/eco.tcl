@@ -69,7 +69,9 @@ if {$eco_from eq "route"} {
 # Rerouting the touched nets cost 29 to 55 ps of setup at SS against the
 # estimate of the round before, so both repairs keep this much setup slack
 set eco_setup_margin 25
-repair_design
+# The sign-off's extraction read the slew of long nets up to 9% above the
+# router's (run T11), so slew is repaired with a margin
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin {*}$hold_repair_options
 set_case_analysis 0 [get_ports $scan_enable_port]
