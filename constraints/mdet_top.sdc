@@ -191,3 +191,24 @@ set_false_path -hold -from $core_reset_input
 set_max_delay -ignore_clock_latency $crossing_bound -from $ring_reset_input
 # Asynchronous pin, no hold
 set_false_path -hold -from $ring_reset_input
+
+# Reset pins of the instances
+#
+# A partition's view folds its clock insertion into the setup time of its
+# reset pins (about -155 ps for rst_n at SS), and the bounds above leave clock
+# latency out, so they cannot take it back out. The top's part of each reset
+# path is therefore bounded by the period less the insertion of the
+# partition's SS view (254 ps on clk and 128 ps on ring_clk in run S6). Flat
+# timing of both levels found rst_n 27.7 ps late at u_part0 where the top
+# alone read some 150 ps to spare (run F5). Where the partitions are linked
+# as netlists, as in a flat run, the bounds above time the whole path.
+if {[llength [get_lib_cells -quiet */mdet_part]]} {
+    set part_clock_insertion(clk) 254
+    set part_clock_insertion(ring_clk) 128
+    # Core reset into the instances, less the partition's clock insertion
+    set_max_delay -ignore_clock_latency [expr {$crossing_bound - $part_clock_insertion(clk)}] \
+        -from $core_reset_input -to [get_pins u_part*/rst_n]
+    # Ring reset into the instances, less the partition's clock insertion
+    set_max_delay -ignore_clock_latency [expr {$crossing_bound - $part_clock_insertion(ring_clk)}] \
+        -from $ring_reset_input -to [get_pins u_part*/ring_rst_n]
+}
