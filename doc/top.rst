@@ -302,6 +302,17 @@ other than the two inside each synchronizer resets synchronously from its
 output or has no reset (data registers). The instances take ``rst_n`` and
 ``ring_rst_n`` directly and synchronize them themselves.
 
+Each reset pin is bounded by one core period from the pin, with clock
+latency left out, so that the bound measures the reset's own wire and logic.
+The partition's view, however, folds its clock insertion into the setup
+time of its reset pins (about -155 ps for ``rst_n`` at SS), and a bound that
+leaves latency out cannot take it back out. The top's part of each reset
+path into the instances is therefore bounded by the period less the
+insertion of the partition's SS view, 254 ps on ``clk`` and 128 ps on
+``ring_clk``. Without it the router left ``rst_n`` to ``u_part0`` at 833 ps,
+and flat timing found the path 27.7 ps late (run F5). These two figures
+come from the partition's view of run S6 and must follow it.
+
 The nine scan chains run through the instances in ring order.
 
 ========================  =================================================
@@ -362,7 +373,14 @@ registers) hang on that instance's tap wherever they stand, so that they
 share the trunk with the instance's own registers down to the tap. The tree
 builder grows only the band trees. The east band's buffer is fed over the
 column, since the channels keep no rows for repeaters, and a zone tree that
-crossed the column grew 10 to 12 levels deep.
+crossed the column grew 10 to 12 levels deep. The crossing can use M6 only
+in a channel or beyond the end instances, so it is driven by a buffer of its
+own in the west band at the height of the channel nearest the tap, the east
+root stands level with it, and the crossing net has wires of twice the width
+and spacing. Fed from the tap's net at the tap's height, the crossing ran up
+the band to a channel and back, about 330 um, with a slew of up to 360 ps at
+SS on the sign-off's wires and a delay that hardly moves between corners
+(run T11).
 
 The partition's registers are reached at its ``clk`` pin plus the clock tree
 path of its view, the mean of the min and max arcs (about 255 ps at SS).
@@ -394,9 +412,8 @@ Each top register may then stand 47 ps from that figure: the band trees'
 skew target (25 ps) and the balance tolerance (22 ps). On the layout of run
 T7, before the clock was designed this way, the check found the capture and
 stage registers up to 67 ps after their instances at SS. On the final top of
-run T11 it passes at FF (-22.5 to +45.7 ps) and misses at SS by 0.7 ps,
-where 20 of the registers that exchange data with ``u_part7`` stand
-47.7 ps before its registers.
+run T14 it passes at both corners, with every register between -28.3 and
++9.1 ps at SS and between -22.9 and +11.6 ps at FF.
 
 Global routing repairs setup only. Hold is repaired, in both modes, in an
 ECO stage on the routed and extracted top, which reroutes only the nets that

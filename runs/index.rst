@@ -219,3 +219,143 @@ once the flow reaches global and detailed routing.
      - routed
      - as T7
      - :doc:`f3_flat_frozen`
+   * - S5
+     - 40b2ce6
+     - whole sign-off of the two-column partition, SIGNOFF FAIL (record only)
+     - +22.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (sampled)
+     - 23,964 / 56.6%
+     - :doc:`s5_partition_two_columns`
+   * - S6
+     - 40b2ce6
+     - the partition rebuilt at two columns, whole sign-off with --record, SIGNOFF PASS
+     - +22.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (sampled)
+     - 23,964 / 56.6%
+     - :doc:`s5_partition_two_columns`
+   * - T8 trials
+     - b3c20be (trial scripts)
+     - seven ingress and egress areas beside the pins, placement to global route
+     - -717 to -177
+     - 
+     - not timed
+     - up to 57,407
+     - not routed
+     - 244,839 (die)
+     - :doc:`t8_spine_areas`
+   * - T8
+     - b3c20be (flow c896468)
+     - top clock with a tap per instance, zones balanced on global routes, to GDS
+     - -7.1
+     - -39.2
+     - +3.5 (FF)
+     - 3 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t8_top_clock`
+   * - T9
+     - b3c20be (flow 2a8294e)
+     - zones padded once more at SS on extracted wires, to GDS
+     - -24.9
+     - -89.4
+     - +3.8 (FF)
+     - 3 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t8_top_clock`
+   * - T10
+     - b3c20be (flow 7e77477)
+     - ECO repairs keep 25 ps of setup, to GDS
+     - +10.5
+     - 0
+     - +2.4 (FF)
+     - 3 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t8_top_clock`
+   * - F4
+     - b3c20be and 40b2ce6 (flow 7e77477)
+     - flat timing of T10 with S6
+     - -41.8
+     - -83.3
+     - +2.4 (FF)
+     - routed
+     - routed
+     - as T10
+     - :doc:`t8_top_clock`
+   * - T11
+     - b3c20be (flow 356654a)
+     - zones padded against SS and FF, to GDS, sign-off stopped after 28 checks
+     - +10.3
+     - 0
+     - +5.0 (FF)
+     - 3 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t11_top_signoff`
+   * - F5
+     - b3c20be and 40b2ce6 (flow 356654a)
+     - flat timing of T11 with S6
+     - -27.7
+     - -55.2
+     - +1.6 (SS)
+     - routed
+     - routed
+     - as T11
+     - :doc:`t11_top_signoff`
+   * - T12
+     - trial SDC, not committed
+     - reset wire bounded into the instances, to GDS
+     - -6.0
+     - -10.2
+     - +5.1 (FF)
+     - 3 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t8_top_clock`
+   * - T13
+     - b3c20be (flow 0d76e26)
+     - column crossings on their own buffers at the channels, wide wires, to GDS
+     - +23.8
+     - 0
+     - +5.1 (FF)
+     - 1 edge, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t8_top_clock`
+   * - F6
+     - b3c20be and 40b2ce6 (flow 0d76e26)
+     - flat timing of T13 with S6
+     - -33.9
+     - -67.6
+     - +5.1 (FF)
+     - routed
+     - routed
+     - as T13
+     - :doc:`t8_top_clock`
+   * - T14
+     - b3c20be (flow acb2268)
+     - reset paths into the instances bounded, to GDS, whole sign-off
+     - +17.0
+     - 0
+     - +5.1 (FF)
+     - 3 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t13_top_signoff`
+   * - F7
+     - b3c20be and 40b2ce6 (flow acb2268)
+     - flat timing of T14 with S6, met at SS and FF in both modes
+     - +12.2
+     - 0
+     - +5.1 (FF)
+     - routed
+     - routed
+     - as T14
+     - :doc:`t8_top_clock`

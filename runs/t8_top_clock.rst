@@ -1,4 +1,4 @@
-T8 to T11: the top's clock against the partitions' clock
+T8 to T14: the top's clock against the partitions' clock
 ========================================================
 
 Flat run F3 showed the top's tree clocking the partitions' registers about
@@ -14,7 +14,7 @@ view, 254 ps at SS). The own check ``make check-clock-skew`` measures each
 exchanging register against its instance at SS and FF, with the bound of
 47 ps that the top design document derives.
 
-All four runs use the partition of run S6 (two columns) and the same
+All these runs use the partition of run S6 (two columns) and the same
 synthesis of the top.
 
 T8: zones balanced on global routes
@@ -154,6 +154,80 @@ The worst path is the top's own synchronous reset, from its synchronizer in
 zone 2 through about 700 ps of buffers to a stage register in zone 6, and
 the last ECO round could not repair it past +20.8 ps before the reroute. A
 last round that kept 35 ps instead of 25 ended at -16.0 ps. Neither was
-taken, and T11 remains the top that is signed off. The reset bound stays
-the known fix of the flat miss, to be taken with a layout that also
-shortens the top's reset net.
+taken. The reset bound stays the known fix of the flat miss, to be taken
+with a layout that also shortens the top's reset net.
+
+T13: a buffer and wide wires for each column crossing
+-----------------------------------------------------
+
+The sign-off run of T11 (run record T11 and T13 sign-off) failed on slew at
+the inputs of the east zone roots and of the delay buffers ahead of them
+(up to 360 ps at SS against 320 ps), and missed hold at FF by 7.9 ps at the
+egress capture registers, where the flow had read +5.0 ps. Both come from
+the wire that feeds each east zone root from its tap. It can cross the
+column only in a channel, where M6 is free, so the router took it up the
+west band to the nearest channel and back down the east band, about 330 um
+for ``u_part2``'s zone, and at FF the wire took 150 ps of the capture
+clock's path. The sign-off's extraction reads such a wire some 9% heavier
+than the router's, which is the difference in hold.
+
+Each crossing now has a buffer of its own beside the trunk, at the height
+of the channel nearest its tap, with the east root level with it, and the
+crossing net has wires of twice the width and spacing (commit 0d76e26). The
+ECO's design repair keeps a 15% slew margin. A first trial with the buffer
+beside the tap and the wide wires alone (the crossing still ran to the
+channel and back) gave setup +25.3 ps and a slew of 321 ps at one crossing;
+at the channel's height the crossing is straight.
+
+==========================  ==========  ==========
+Figure (flow, ps)           T11         T13
+==========================  ==========  ==========
+Global route, setup SS      -94.4       -48.9
+ECO round 1, routed, SS     -68.7       -16.9
+ECO round 2, routed, SS     -30.2       -7.2
+ECO round 3, routed, SS     -6.0        +10.5
+Final setup SS, WNS         +10.3       +23.8
+Final hold SS               +5.3        +5.8
+Final hold FF               +5.0        +5.1
+Slew over the limit         1 pin       none
+Delay buffers, ECO round 1  23          18
+Skew check SS               -47.7 fail  -28.3 to +7.0, pass
+Skew check FF               pass        -23.4 to +15.2, pass
+Instance register arrival   846 to 862  807 to 819 (SS)
+==========================  ==========  ==========
+
+The clock skew check now passes at both corners, and the insertion is about
+45 ps shorter, because the east zones need fewer delay buffers once their
+feed is no longer the slowest branch.
+
+Flat run F6 on T13 met every path but ``rst_n`` into ``u_part0``
+(-33.9 ps at SS, 2 ends), and hold at SS and FF.
+
+T14: the reset bound of T12 on the clock of T13
+-----------------------------------------------
+
+The reset bound of the T12 trial went into the top's SDC (commit acb2268)
+with the clock of T13. This time the ECO converged::
+
+    round 1   routed -97.8   repaired +24.9
+    round 2   routed -17.9   repaired +25.3
+    round 3   routed  -2.3   repaired +24.9     final +17.0
+
+==========================  ==========  ==========
+Figure (flow, ps)           T13         T14
+==========================  ==========  ==========
+Final setup SS, WNS         +23.8       +17.0
+Final hold SS               +5.8        +6.7
+Final hold FF               +5.1        +5.1
+Slew over the limit         none        none
+Delay buffers, ECO round 1  18          15
+Skew check SS               pass        -28.3 to +9.1, pass
+Skew check FF               pass        -22.9 to +11.6, pass
+Flat setup SS (run)         -33.9 (F6)  +12.2 (F7)
+Flat hold SS / FF (run)     +5.8 / +5.1 +6.7 / +5.1
+==========================  ==========  ==========
+
+In F7 the reset path into ``u_part0`` meets its bound with 142.3 ps, the
+worst setup path is inside the instances (+12.2 ps, as in the partition's
+own run), and hold is met at SS and FF in both modes. T14 is the top that
+goes to sign-off.
