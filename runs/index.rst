@@ -359,3 +359,13 @@ once the flow reaches global and detailed routing.
      - routed
      - as T14
      - :doc:`t8_top_clock`
+   * - T15
+     - trial ECO margin, not committed
+     - hold repaired to 20 ps in the ECO, to GDS
+     - -25.8
+     - -129.4
+     - +20.1 (FF)
+     - 3 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t8_top_clock`

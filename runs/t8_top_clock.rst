@@ -1,4 +1,4 @@
-T8 to T14: the top's clock against the partitions' clock
+T8 to T15: the top's clock against the partitions' clock
 ========================================================
 
 Flat run F3 showed the top's tree clocking the partitions' registers about
@@ -231,3 +231,21 @@ In F7 the reset path into ``u_part0`` meets its bound with 142.3 ps, the
 worst setup path is inside the instances (+12.2 ps, as in the partition's
 own run), and hold is met at SS and FF in both modes. T14 is the top that
 goes to sign-off.
+
+T15: hold repaired to 20 ps in the ECO (trial, not taken)
+---------------------------------------------------------
+
+The whole sign-off of T14 (run record T11 and T13 sign-off) missed hold at
+FF by 11.9 ps at 197 endpoints where the router had read +5.1 ps, and setup
+at one RE port register by 4.3 ps where it had read +17.0 ps. A trial
+repaired hold in every ECO round to 20 ps instead of 5. The router then
+read hold at FF +20.1 ps, but the last round's reroute took setup to
+-25.8 ps at SS (TNS -129.4 ps), on paths from a Gram stage's ``in_ready``
+to the data enables of the stage before it, across two zones, which had
+taken the new hold buffers::
+
+    round 3   routed  -8.4   repaired +24.8     final -25.8
+    Startpoint: u_ingress_spine.g_stage[2].u_gram_stage.in_ready$_SDFFE_PP0P_
+    Endpoint: u_ingress_spine.g_stage[1].u_gram_stage.out_data[72]$_DFFE_PP_
+
+It was not taken, and T14 stays the final top.
