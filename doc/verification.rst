@@ -342,13 +342,13 @@ inverted or stuck operator, condition, constant or register, or a lost
 reset) and runs every run of the bench on each of them. A fault is caught
 when a run fails or hangs. Each level draws 30 faults over all modules and
 20 more in control logic, and the bars are 85% and 70%. The counts below
-are those of the function runs so_part_fn and so_top_fn.
+are those of the whole sign-off runs S6 (partition) and T14 (top).
 
 =========  ===================  ===================
 Level      All modules          Control logic
 =========  ===================  ===================
 Partition  27 of 30             18 of 20
-Top        28 of 30             19 of 20
+Top        27 of 30             19 of 20
 =========  ===================  ===================
 
 Four survivors were answered with new stimulus. At the partition, a marker
@@ -400,8 +400,8 @@ Top        Bit 13 of the quotient mask of  The mask is ``2^W - 1`` with ``W`` = 
 Top        Column take of ``series_ctrl``  Context B runs one vector over three of its
            ignores ``busy[1]``             slots and is freed in cycle 9 of the slot
                                            that takes the next, so ``busy[1]`` is low
-                                           at every column take. Proved. Not in the
-                                           draw of so_top_fn.
+                                           at every column take. Proved. Drawn again
+                                           in run T14.
 Top        ``FINAL_SINR_WAIT`` arm loads   A division ends only in the three states that
            ``sinr`` of                     wait for it, so the ``dinv`` and ``inv_mu``
            ``group_correction`` in every   divisions may also write ``sinr``. Each
