@@ -298,7 +298,7 @@ once the flow reaches global and detailed routing.
      - 3 edges, free tracks
      - 0 (router)
      - 244,839 (die)
-     - :doc:`t11_top_signoff`
+     - :doc:`t13_top_signoff`
    * - F5
      - b3c20be and 40b2ce6 (flow 356654a)
      - flat timing of T11 with S6
@@ -308,7 +308,7 @@ once the flow reaches global and detailed routing.
      - routed
      - routed
      - as T11
-     - :doc:`t11_top_signoff`
+     - :doc:`t13_top_signoff`
    * - T12
      - trial SDC, not committed
      - reset wire bounded into the instances, to GDS
