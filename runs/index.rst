@@ -308,7 +308,7 @@ once the flow reaches global and detailed routing.
      - routed
      - routed
      - as T11
-     - :doc:`t13_top_signoff`
+     - :doc:`t8_top_clock`
    * - T12
      - trial SDC, not committed
      - reset wire bounded into the instances, to GDS
