@@ -5,46 +5,50 @@ baseband, in ASAP7 at 1.10592 GHz (904 ps). It detects eight layers on one
 100 MHz carrier at 30 kHz spacing (3,276 subcarriers, 46 groups) with a
 four-term Neumann series, removes each layer's bias and reports its SINR.
 One partition, `mdet_part`, with two 256x128 Gram banks, a 64x256 RE buffer
-and three complex MAC columns, is hardened once and placed eight times under
+and two complex MAC columns, is hardened once and placed eight times under
 the top, `mdet_top`, which deals the groups to the instances and merges their
 results: 24 SRAMs in all.
 
 ![mdet_part routed](doc/images/mdet_part_routed.png)
 
-*`mdet_part` after routing (run R4), 196.1 x 130.7 um, drawn by
+*`mdet_part` after routing (run S6), 189.648 x 126.360 um, drawn by
 `flow/picture.tcl` from the final DEF.*
 
 <img src="doc/images/mdet_top_routed.png" alt="mdet_top routed" width="240">
 
-*`mdet_top` after routing (run T7), 235.0 x 1,105.9 um: the column of eight
+*`mdet_top` after routing (run T14), 228.5 x 1,071.4 um: the column of eight
 instances, the ingress band west of it and the egress band east of it.*
 
 **Status: the partition is signed off, the top is not.** The partition's
-whole run S4 ends SIGNOFF PASS. The top's whole run T7, on its frozen RTL,
-ends SIGNOFF OPEN: 28 checks pass, DRC, the router's check, IR drop and the
-RTL-to-layout proof among them, and only timing stays open on its pending
-row. Setup at SS misses by 40.2 ps at 60 endpoints, most of them Gram and
-RE input ports, and hold by up to 21.0 ps at the registers that capture the
-partitions' results. The figures below come from commit 11dbb7c (runs S4,
-T7 and F3) unless a row names another run.
+whole run S6 ends SIGNOFF PASS at two MAC columns. The top's whole run T14
+ends SIGNOFF OPEN: 29 checks pass, electrical, the static drop, DRC, routing and
+LVS among them, and only timing stays open on its pending row, with setup
+at SS 4.3 ps short at one RE port register and hold at FF 11.9 ps short at
+197 endpoints. Flat timing of both levels with extracted wires (run F7)
+meets setup and hold at SS and FF in both modes, and the top's clock skew
+check passes at both corners. The figures below come from run S6, at
+commit 2780e20, and from runs T14 and F7, at commit acb2268, on the same
+partition layout, unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, partition | 904 ps at SS | +30.8 ps slack | S4, whole sign-off |
-| Hold, partition | >= 0 at FF | +9.1 ps | S4 |
-| Core clock, setup, top | 904 ps at SS | -40.2 ps slack, 60 of 27,747 endpoints: 46 input ports, 13 RE pins of the instances (-12.3 ps), u_part0's det_ready (-32.3 ps) | T7, whole sign-off |
-| Hold, top | >= 0 at every corner | -21.0 ps at FF, -19.5 ps at TT, -13.4 ps at SS, partition results into the egress capture registers | T7 |
-| Flat timing, both levels | setup and hold met | -139.2 ps setup at SS through the reset bypass, -3.2 ps on every other pin; hold -18.8 ps at RE port registers | F3, on the layouts of S4 and T7 |
-| RE interval, partition | <= 96 cycles | 63 | S4, partition bench `workload` |
-| Symbol time, top | <= 42,535 cycles | 39,463 | T7, top bench `workload` |
-| Latency, partition | <= 180 cycles | 130 | S4, partition bench `latency` |
-| Latency, top, every instance | <= 188, spread 0 | 139 for all eight | T7, top bench `latency` |
-| SLVT share | <= 25% per level | partition 2.7% synthesized, 7.1% placed; top 4.7% placed, 6.8% with its partitions | `make check-vt-part check-vt-top` on R4 and T7 |
-| Partition outline | ~1.5:1, 53% | 196.128 x 130.680 um, 1.50:1, 52.98% at the floorplan, 54.2% placed | R4, `make check-floorplan-part` |
-| Cells, partition / top | 52,000 / 28,000 planned | 55,795 / 37,439 after synthesis | R4 / T7 |
-| Static IR drop | 0.75% / 2.25% | partition passes; top 1.55% | S4 / T7 |
-| Power, workload | | 51.1 mW a partition, 436.6 mW the top with its eight | S4 / T7 |
-| DRC and router check, top | none | none in the sampled windows, none from the router's check | T7 |
+| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | S6, whole sign-off |
+| Hold, partition | >= 0 at every corner | +7.0 ps at FF | S6 |
+| Core clock, setup, top | 904 ps at SS | -4.3 ps slack at 1 of 27,747 endpoints (`re_data[121]` into its port register) | T14, whole sign-off |
+| Hold, top | >= 0 at every corner | -11.9 ps at FF, 197 endpoints (630 ps in all), met at SS and TT | T14 |
+| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +12.2 ps at SS (inside the instances), hold +6.7 ps at SS and +5.1 ps at FF | F7, on the layouts of S6 and T14 |
+| Clock skew, top registers against their instances | within 47 ps (top design document) | -28.3 to +9.1 ps at SS, -22.9 to +11.6 ps at FF | `make check-clock-skew` on T14 |
+| RE interval, partition | <= 96 cycles | 84 | S6, partition bench `workload` |
+| Symbol time, top | <= 42,535 cycles | 37,794 | T14, top bench `workload` |
+| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | T14, top bench `workload` |
+| Latency, partition | <= 180 cycles | 165 | S6, partition bench `latency` |
+| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | T14, top bench `latency` |
+| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.1% placed; top 5.2% placed, 4.2% with its partitions | `make check-vt-part check-vt-top` on S6 and T14 |
+| Partition outline | ~1.5:1, 53% | 189.648 x 126.360 um (23,964 um2), 56.6% placed | S6 |
+| Cells, partition / top | at most 52,000 / 28,000 (ceilings) | 49,764 / 37,504 standard cells after synthesis | S6 / T14 |
+| Static IR drop | 0.75% / 2.25% | partition 0.46%; top 2.07% | S6 / T14 |
+| Power, workload | | 48.3 mW a partition; 416.5 mW the top with its eight | S6 / T14 |
+| DRC and router check | none | partition none in the sampled windows; top none in the sampled windows, none from the router's check | S6 / T14 |
 
 ## What is closed and what is open
 
@@ -52,53 +56,56 @@ Closed:
 
 - Specification, interface, model and review record in `doc/`.
 - RTL freeze of both levels (specification, section RTL freeze): the
-  partition at b149689 with its outline of 196.128 x 130.680 um, the top at
-  b3c20be.
-- Full RTL of both levels; both benches pass every run, with line and
-  branch coverage above 90% at both levels (the coverage check runs in CI)
-  and the mutant bars met.
-- The partition, from synthesis to GDS and timing views: every check of
-  its whole sign-off run passes (run S4) and it ends SIGNOFF PASS. Its
-  abstract gives the edge pins their own metal and shows every cut near the
-  edges.
-- The top, from synthesis to the merged GDS with the eight partitions: scan
-  through all instances and then the top's flops, clock trunk and trees,
-  global and detailed routing with no violations by its own router, hold
-  repaired in an ECO stage of three rounds, and its whole sign-off run (T7),
-  in which every check but timing passes: benches, gate-level runs,
-  coverage, mutants, both equivalence proofs, crossings, LVS, DRC in the
-  sampled windows, the router's check, IR drop, power and the electrical
-  checks.
-- Flat timing of both levels with extracted wires, and the port budget
-  table with the budgets before and after the proposed rebudget (runs F1 to
-  F3).
-- Own checks, all passing on the final databases and each seen to reject
-  its bad case: scan shift through every chain of the partition and of the
-  top with its eight instances (9 chains, 111,886 flops), the four-state
-  reset check, the SLVT share, the floorplan checks of both levels
-  (utilization, outline, channels, pins on tracks).
+  partition at 40b2ce6 with two MAC columns and its outline of
+  189.648 x 126.360 um (die 23,964 um2, core 189.648 x 125.280 um), the top
+  at b3c20be.
+- Full RTL of both levels. Both benches pass every run, line and branch
+  coverage are above 98% at both levels, and the mutant bars are met. Three
+  surviving faults of the top's draw are proved not to change a port
+  (`make prove-mutants`, verification document).
+- The partition, from synthesis to GDS and timing views: every check of its
+  whole sign-off run S6 passes and it ends SIGNOFF PASS.
+- The top, from synthesis to the merged GDS with the eight partitions, on a
+  clock designed against the partitions' clock: a balanced trunk with a tap
+  per instance, the registers that exchange data with an instance on its
+  tap, zones padded against SS and FF, and each crossing of the column on a
+  buffer of its own with wide wires (top design document). In its whole
+  sign-off run T14 every check but timing passes.
+- Flat timing of both levels with extracted wires meets setup and hold at SS
+  and FF in function and shift mode (run F7), with the timing of each of
+  the eight instances and the budget table in the budgets document.
+- Own checks, each seen to reject its bad case: scan shift through every
+  chain of both levels, the four-state reset check, the SLVT share, the
+  floorplan checks of both levels, and the clock skew of the top's
+  registers against their instances, which passes at SS and FF
+  (each run as its `make check-*` target on the layouts of S6 and T14; the
+  top's scan shift covers 9 chains and 105,270 flops through the eight
+  instances).
 
 Open (each with its figure in `signoff/pending` and the run records):
 
-- Top setup at SS: -40.2 ps at 60 endpoints, 46 of them Gram and RE input
-  ports, the rest spine paths into the instances within 32.3 ps. The placer
-  draws some port registers up to 360 um from their pins towards the queues
-  they feed, and holding them near the pins crowded the west band until
-  routing failed (run T7, trials).
-- Top hold at FF, TT and SS: -21.0 ps, on the partitions' result pins into
-  the egress capture registers. The router's timer reads these 27 ps better
-  than the sign-off, because it takes the early derate on the capture clock,
-  which here leaves the partitions' clock at the root. Repairing the east
-  tree's registers against a larger hold uncertainty closed hold to
-  -0.8 ps in a trial but took 14,796 buffers and left setup at -33.5 ps, so
-  it is not in the flow (run T7, trials).
-- Flat timing misses setup at SS by 139.2 ps through the partition's reset
-  bypass, whose OA222 consensus term case analysis cannot remove, and hold
-  at 14 RE port registers (run F3). The rebudget that the table proposes
-  was not taken: the partition's side of the input paths would miss it by
-  up to 335 ps, while the present split meets flat timing on the spine.
-- The specification's planned cell counts are twice its own estimates
-  (`lock_cells` in `signoff/pending`).
+- Top timing at sign-off: setup at SS misses by 4.3 ps at one RE port
+  register, and hold at FF by 11.9 ps at 197 endpoints. The router read
+  them at +17.0 and +5.1 ps; the sign-off's extraction reads the long clock
+  and port wires heavier. Attempts T11, T14 and T15 are recorded; repairing
+  hold to 20 ps in the ECO (T15) cost 25.8 ps of setup.
+- The port registers are not held at their pins. Seven ingress and egress
+  areas failed at placement or global routing (T8 trials), because the
+  queues and the RE head they feed serve all instance pairs from the
+  column's middle.
+- The single rebudget was not taken. The table of run F7 proposes input
+  budgets of 645 to 680 ps at the Gram and RE pins, which would leave the
+  partition's side about 230 ps where it takes about 500, while the present
+  split meets flat timing.
+- Release 1.0 has not been run. `make handoff HANDOFF_RUN=T14` wrote the
+  views of both levels from this revision's build in about four minutes,
+  and the integration guide's pin and clock tables come from it, but the
+  hand-off and the release run from a clean checkout are still to do.
+- CI (`bash .ci/run` from an empty build folder, at commit 31309cf) passed
+  7 of its 8 steps in about 7 minutes. The top's function step stopped in
+  the sign-off command's mutant check, which could not start a bench script
+  ("Text file busy"), a race in the command that the design cannot cause;
+  the same step run again alone passed, mutants included, in 12.6 minutes.
 
 ## Building
 
