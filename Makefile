@@ -8,6 +8,8 @@ include tools/tools.mk
 -include flow/mdet_top/top.mk
 
 OPENROAD ?= openroad
+# The open tool extracts parasitics inside the layout sessions (flow/extract.tcl)
+export OPENROAD
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -47,8 +49,8 @@ $(PART_DIR)/%: override THREADS := $(PART_THREADS)
 PART_NETLIST ?= build/synth/$(PART)/$(PART).v
 PART_SDC ?= constraints/$(PART).sdc
 PART_FLOW := flow/$(PART)
-LAYOUT_COMMON := flow/common.tcl $(PART_FLOW)/setup.tcl $(PART_NETLIST) $(PART_SDC)
-LAYOUT_SETTINGS := $(PNR_CMD) $(PLATFORM_DIR)
+LAYOUT_COMMON := flow/common.tcl flow/extract.tcl $(PART_FLOW)/setup.tcl $(PART_NETLIST) $(PART_SDC)
+LAYOUT_SETTINGS := $(PNR_CMD) $(OPENROAD) $(PLATFORM_DIR)
 
 $(PART_DIR)/floorplan/inputs.sha256: $(PART_NETLIST) FORCE
 	$(call layout_stamp,$(LAYOUT_COMMON) flow/scan.tcl $(addprefix $(PART_FLOW)/,floorplan.tcl macros.tcl power.tcl pins.tcl),$(LAYOUT_SETTINGS))

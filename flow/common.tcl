@@ -399,11 +399,69 @@ proc router_violations {path} {
   return $count
 }
 
-# The timer takes extracted parasitics through a SPEF file
+# Extraction. The router's own extractor leaves the vias without resistance
+# (its SPEF of the top of run T14 was byte for byte the same with the cut
+# layers' resistance set), and read the top's worst hold at FF 17 ps and its
+# worst setup at SS 24 ps lighter than the open extractor with the platform's
+# via resistances, which reads as the sign-off does. The open tool therefore
+# extracts, from a DEF of the database, with the LEFs that the session read
+# and the via resistances of the platform's RC settings (setRC.tcl gives them
+# in kilohms a cut; the cut layers take ohms).
+proc platform_via_resistances {} {
+  set channel [open [file join $::platform_dir setRC.tcl]]
+  set text [read $channel]
+  close $channel
+  set resistances {}
+  foreach {match layer value} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    lappend resistances $layer [expr {1000.0 * $value}]
+  }
+  if {[llength $resistances] == 0} {
+    error "no via resistances in [file join $::platform_dir setRC.tcl]"
+  }
+  return $resistances
+}
+
+proc extract_with_open_tool {def spef} {
+  set lefs [list $::tech_lef]
+  foreach tag {R L SL} {
+    lappend lefs [file join $::platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
+  }
+  foreach macro $::macro_masters {
+    lappend lefs [file join $::platform_dir lef $macro.lef]
+  }
+  if {[info exists ::env(PART_LEF)]} {
+    lappend lefs [file normalize $::env(PART_LEF)]
+  }
+  set command [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set log [file rootname $spef].extract.log
+  file delete $spef
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) [file normalize $def]
+  set ::env(EXTRACT_SPEF) [file normalize $spef]
+  set ::env(EXTRACT_RULES) [file join $::platform_dir rcx_patterns.rules]
+  set ::env(EXTRACT_VIAS) [platform_via_resistances]
+  if {[catch {exec {*}$command -no_init -no_splash -exit -threads 1 [file join $::flow_dir extract.tcl] >& $log} message]} {
+    error "extraction failed ($message); see $log"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extraction wrote no SPEF; see $log"
+  }
+}
+
+# The timer takes extracted parasitics through a SPEF file, once for each
+# loaded corner (read once, the fast corner kept other parasitics)
 proc read_extracted_parasitics {path} {
-  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
-  write_spef $path
-  read_spef $path
+  set def [file rootname $path].extract.def
+  write_def $def
+  extract_with_open_tool $def $path
+  file delete $def
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $path
+    }
+  } else {
+    read_spef $path
+  }
 }
 
 # Shift mode's constraints in place of function mode's. The first set_mode

@@ -74,23 +74,9 @@ switch $step {
     write_verilog -include_pwr_gnd -remove_cells $fillers [output_file netlist $block.pg.v]
 
     # The platform has one set of extraction rules, so one SPEF serves SS,
-    # TT and FF. The extraction's nodes depend on the Liberty loaded: with SS
-    # alone, the partition of run R4 came out with other nodes than the
-    # flow's final stage wrote, and with its two corners byte for byte the same.
-    set ::flavours [netlist_flavours [file join $out netlist $block.v]]
-    set ::corners {SS FF}
-    define_corners {*}$::corners
-    foreach corner $::corners {
-      foreach path [corner_libraries $corner] {
-        read_liberty -corner $corner $path
-      }
-    }
-    if {$has_partitions} {
-      read_partition_views
-    }
-    source [file join $platform_dir setRC.tcl]
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-    write_spef [output_file spef $block.spef]
+    # TT and FF. The open tool extracts it from the DEF, as in the flow's
+    # final stage (extract_with_open_tool in common.tcl).
+    extract_with_open_tool [file join $dir $block.def] [output_file spef $block.spef]
   }
 
   liberty {

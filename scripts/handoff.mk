@@ -20,7 +20,7 @@ $(HANDOFF_DIR)/%: override THREADS := $(HANDOFF_THREADS)
 HANDOFF_DB_$(PART) := $(HANDOFF_PART_FINAL)/$(PART).odb
 HANDOFF_DB_$(TOP) := $(HANDOFF_TOP_FINAL)/$(TOP).odb
 HANDOFF_PART_VIEWS := $(HANDOFF_PART_FINAL)/$(PART).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART_FINAL)/$(PART)_$(corner).lib)
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/views.tcl flow/common.tcl flow/stream_gds.py $(TOP_FLOW)/stream_gds.py \
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/views.tcl flow/common.tcl flow/extract.tcl flow/stream_gds.py $(TOP_FLOW)/stream_gds.py \
     $(foreach level,$(HANDOFF_LEVELS),flow/$(level)/setup.tcl flow/$(level)/route.tcl constraints/$(level).sdc) \
     $(TOP_FLOW)/procs.tcl
 
@@ -72,8 +72,9 @@ $(HANDOFF_WORK)/$(PART)/handoff/$(PART).def $(HANDOFF_DIR)/netlist/$(PART).v $(H
 	$(call handoff_session,$(PART),layout,layout)
 
 $(HANDOFF_WORK)/$(TOP)/handoff/$(TOP).def $(HANDOFF_DIR)/netlist/$(TOP).v $(HANDOFF_DIR)/netlist/$(TOP).pg.v \
-    $(HANDOFF_DIR)/spef/$(TOP).spef &: $(HANDOFF_WORK)/inputs.sha256 $(foreach corner,SS FF,$(HANDOFF_DIR)/lib/$(PART)_$(corner).lib)
-	$(call handoff_session,$(TOP),layout,layout)
+    $(HANDOFF_DIR)/spef/$(TOP).spef &: $(HANDOFF_WORK)/inputs.sha256 $(foreach corner,SS FF,$(HANDOFF_DIR)/lib/$(PART)_$(corner).lib) \
+    $(HANDOFF_DIR)/lef/$(PART).lef
+	$(call handoff_session,$(TOP),layout,layout,PART_LEF=$(HANDOFF_DIR)/lef/$(PART).lef)
 
 # The top's abstract, by the partition's own writer, which gives the edge
 # pins their own metal. It reads the database as BUILD_DIR/final/NAME.odb.

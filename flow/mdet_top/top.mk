@@ -19,9 +19,9 @@ PART_VIEWS ?= build/mdet_part/final
 PART_LEF ?= $(PART_VIEWS)/mdet_part.lef
 PART_LIBS := $(foreach corner,SS FF,$(PART_VIEWS)/mdet_part_$(corner).lib)
 
-TOP_COMMON := flow/common.tcl flow/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl procs.tcl) $(TOP_NETLIST) $(TOP_SDC) \
+TOP_COMMON := flow/common.tcl flow/extract.tcl flow/scan.tcl $(addprefix $(TOP_FLOW)/,setup.tcl procs.tcl) $(TOP_NETLIST) $(TOP_SDC) \
     $(PART_LEF) $(PART_LIBS) $(PNR_SETTINGS)
-TOP_SETTINGS := $(PNR_CMD) $(PLATFORM_DIR) $(TOP_THREADS)
+TOP_SETTINGS := $(PNR_CMD) $(OPENROAD) $(PLATFORM_DIR) $(TOP_THREADS)
 
 .PHONY: floorplan-top place-top check-top-floorplan run-top-floorplan cts-top route-top final-top
 
