@@ -237,19 +237,50 @@ include scripts/handoff.mk
 include scripts/clock_skew.mk
 include scripts/formal.mk
 
-# Whole sign-off from a clean checkout: both levels to GDS, the sign-off
-# command on each level, and the own checks. Every step runs, and the target
-# fails at the end if any of them failed.
+# Whole sign-off from a clean checkout: both levels to GDS, then the sign-off
+# command on the partition and after it on the top (whose levels check reads
+# the partition's whole run), while the own checks run beside them, one after
+# another at 3 or 4 threads. Every step runs. The target ends with one line a
+# step and fails unless both levels end SIGNOFF PASS and every own check
+# passed. SIGNOFF_FLAGS passes options to both sign-off runs, for example
+# --record or --release.
 SIGNOFF_STEPS := check-floorplan-part check-top-floorplan check-scan-part check-scan-top check-vt-part check-vt-top \
     check-reset-part check-reset-top check-clock-skew flat-timing budget-table instance-table flat-bad
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS_$(PART) ?= 10
+SIGNOFF_JOBS_$(TOP) ?= 11
+SIGNOFF_LOGS := build/logs/signoff
 
-.PHONY: signoff
+.PHONY: signoff signoff-levels signoff-checks
 signoff:
-	@failed=""; \
-	$(MAKE) final-part views-part || failed="$$failed layout-part"; \
-	$(MAKE) final-top || failed="$$failed layout-top"; \
-	signoff run signoff/mdet_part.toml || failed="$$failed signoff-part"; \
-	signoff run signoff/mdet_top.toml || failed="$$failed signoff-top"; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) $$step SCAN_STAGE=final || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "every level and own check passed"
+	@test -n "$(FLAT_RUN_NAME)" || { echo "make signoff needs FLAT_RUN_NAME, the run's name in doc/budgets.rst"; exit 1; }
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.result
+	@start=$$(date +%s); \
+	{ $(MAKE) final-part views-part && $(MAKE) final-top; } > $(SIGNOFF_LOGS)/layout.log 2>&1 \
+	    && echo "pass layout $$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/layout.result \
+	    || echo "FAIL layout $$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/layout.result; \
+	cat $(SIGNOFF_LOGS)/layout.result; \
+	$(MAKE) --no-print-directory signoff-levels signoff-checks -j 2 -O
+	@echo "== make signoff: one line a step"; cat $(SIGNOFF_LOGS)/*.result; \
+	if grep -qv '^pass\|^SIGNOFF PASS' $(SIGNOFF_LOGS)/*.result; then \
+	    echo "make signoff: not signed off (see the lines above)"; exit 1; fi; \
+	echo "make signoff: both levels SIGNOFF PASS and every own check passed"
+
+# One sign-off run a level, the top's after the partition's; the result line
+# is the verdict, the last line of the command's output
+signoff-levels: $(SIGNOFF_LOGS)/$(TOP).so
+$(SIGNOFF_LOGS)/$(TOP).so: $(SIGNOFF_LOGS)/$(PART).so
+$(SIGNOFF_LOGS)/%.so: FORCE
+	@start=$$(date +%s); \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
+	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$*.log | tail -1); \
+	echo "$${verdict:-no verdict} $* (exit $$status) $$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/$*.result
+	@cat $(SIGNOFF_LOGS)/$*.result
+
+# The own checks one after another, each on the final layouts
+signoff-checks:
+	@for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) $$step SCAN_STAGE=final > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee $(SIGNOFF_LOGS)/$$step.result; \
+	done
