@@ -243,10 +243,12 @@ include scripts/formal.mk
 # another at 3 or 4 threads. Every step runs. The target ends with one line a
 # step and fails unless both levels end SIGNOFF PASS and every own check
 # passed. SIGNOFF_FLAGS passes options to both sign-off runs, for example
-# --record or --release.
+# --record, and SIGNOFF_FLAGS_mdet_part or SIGNOFF_FLAGS_mdet_top to one.
 SIGNOFF_STEPS := check-floorplan-part check-top-floorplan check-scan-part check-scan-top check-vt-part check-vt-top \
     check-reset-part check-reset-top check-clock-skew flat-timing budget-table instance-table flat-bad
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_$(PART) ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_$(TOP) ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS_$(PART) ?= 10
 SIGNOFF_JOBS_$(TOP) ?= 11
 SIGNOFF_LOGS := build/logs/signoff
@@ -256,7 +258,7 @@ signoff:
 	@test -n "$(FLAT_RUN_NAME)" || { echo "make signoff needs FLAT_RUN_NAME, the run's name in doc/budgets.rst"; exit 1; }
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.result
 	@start=$$(date +%s); \
-	{ $(MAKE) final-part views-part && $(MAKE) final-top; } > $(SIGNOFF_LOGS)/layout.log 2>&1 \
+	{ $(MAKE) final-part views-part && $(MAKE) synth-top && $(MAKE) final-top; } > $(SIGNOFF_LOGS)/layout.log 2>&1 \
 	    && echo "pass layout $$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/layout.result \
 	    || echo "FAIL layout $$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/layout.result; \
 	cat $(SIGNOFF_LOGS)/layout.result; \
@@ -272,7 +274,7 @@ signoff-levels: $(SIGNOFF_LOGS)/$(TOP).so
 $(SIGNOFF_LOGS)/$(TOP).so: $(SIGNOFF_LOGS)/$(PART).so
 $(SIGNOFF_LOGS)/%.so: FORCE
 	@start=$$(date +%s); \
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS_$*) > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
 	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$*.log | tail -1); \
 	echo "$${verdict:-no verdict} $* (exit $$status) $$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/$*.result
 	@cat $(SIGNOFF_LOGS)/$*.result
