@@ -222,32 +222,6 @@ foreach zone_root [concat {*}$zone_roots] {
   lappend tree_nets [[output_iterm $zone_root] getNet]
 }
 clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
-
-# Zone roots within the straps' span
-# The last M7 strap pair stands 10.5 um inside the east edge, so the rails
-# east of it are fed from one side only. Zone roots that the tree builder
-# put there (BUFx12f, switching every cycle) dropped 2.3 to 2.5% of the
-# supply at sign-off, against 1.2 to 1.6% for the roots inside the band
-# (run REL1), so every zone root is moved between the first and the last
-# strap before legalization.
-set core [[ord::get_db_block] getCoreArea]
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-set first_strap [expr {[$core xMin] + round($strap_offset * $units)}]
-set strap_step [expr {round($strap_pitch * $units)}]
-set last_strap [expr {$first_strap + (([$core xMax] - $first_strap) / $strap_step) * $strap_step}]
-set moved_roots 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match clkbuf_0_clock_zone_* [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set inside_x [expr {min(max($x, $first_strap), $last_strap - [[$inst getMaster] getWidth])}]
-  if {$inside_x != $x} {
-    $inst setLocation $inside_x $y
-    incr moved_roots
-  }
-}
-puts "zone roots moved within the straps' span: $moved_roots"
 global_connect
 detailed_placement
 estimate_parasitics -placement
