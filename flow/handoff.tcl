@@ -76,7 +76,11 @@ switch $step {
     # The platform has one set of extraction rules, so one SPEF serves SS,
     # TT and FF. The open tool extracts it from the DEF, as in the flow's
     # final stage (extract_with_open_tool in common.tcl).
-    extract_with_open_tool [file join $dir $block.def] [output_file spef $block.spef]
+    set spef_file [output_file spef $block.spef]
+    extract_with_open_tool [file join $dir $block.def] $spef_file
+    # The extraction's log goes to the work folder, since the manifest lists
+    # every file of the hand-off
+    file rename -force [file rootname $spef_file].extract.log [file join $dir $block.extract.log]
   }
 
   liberty {
