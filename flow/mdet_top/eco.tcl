@@ -56,6 +56,37 @@ global_route -start_incremental
 # wires (run T9), they stood up to 57 ps after them at FF, so the buffers
 # are counted against both corners.
 if {$eco_from eq "route"} {
+  # Zone roots within the straps' span
+  # The last M7 strap pair stands 10.5 um inside the east edge, so the
+  # rails east of it are fed from one side only. Zone roots that the tree
+  # builder put there (BUFx12f, switching every cycle) dropped 2.3 to 2.5%
+  # of the supply at sign-off, against 1.2 to 1.6% for the roots inside the
+  # band (run REL1). Such a root is moved just inside the last strap here,
+  # on the routed top, so that the tree itself stays as it was built (moved
+  # before legalizing the tree, in run T17, the roots changed the tree and
+  # the ECO no longer converged).
+  set core [$block_db getCoreArea]
+  set units [$block_db getDbUnitsPerMicron]
+  set first_strap [expr {[$core xMin] + round($strap_offset * $units)}]
+  set strap_step [expr {round($strap_pitch * $units)}]
+  set last_strap [expr {$first_strap + (([$core xMax] - $first_strap) / $strap_step) * $strap_step}]
+  set moved_roots 0
+  foreach inst [$block_db getInsts] {
+    if {![string match clkbuf_0_clock_zone_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min($x, $last_strap - [[$inst getMaster] getWidth])}]
+    if {$inside_x != $x} {
+      $inst setLocation $inside_x $y
+      incr moved_roots
+    }
+  }
+  detailed_placement
+  set summary [open [file join $dir summary.rpt] a]
+  puts $summary "zone roots moved inside the last strap: $moved_roots"
+  close $summary
+
   source [file join $dir arrivals_FF.tcl]
   set report [open [file join $dir trunk.rpt] w]
   puts $report "Zones on extracted wires, late arrivals at SS and FF"
