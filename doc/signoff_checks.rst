@@ -136,8 +136,8 @@ measures this on the final top with ``scripts/check_clock_skew.tcl``, in one
 session for SS and one for FF. Each session reads the corner's standard-cell
 libraries, the partition's timing view of that corner, the top's final
 netlist and SPEF and its SDC in function mode. The final stage writes one
-SPEF, which serves both corners, because ASAP7 has one set of extraction
-rules.
+SPEF, by the open extractor, which serves both corners, because ASAP7 has
+one set of extraction rules.
 
 The registers are found in the timing graph, through combinational cells
 only: forward from the instance's outputs that ``clk`` launches to the

@@ -200,7 +200,7 @@ Figure                         Measured
 ``slot_cycles = 13 x bench_symbol_cycles + bench_correction_cycles`` at most
 552,960. The top bench measures 37,794 cycles for a symbol and 12,731 for
 the corrections (on instance 5), so a slot takes 504,053 cycles (bench runs
-at two columns, and the whole sign-off run T14).
+at two columns, the whole sign-off run T14 and the release run REL1).
 
 Latency
 -------

@@ -412,8 +412,8 @@ Each top register may then stand 47 ps from that figure: the band trees'
 skew target (25 ps) and the balance tolerance (22 ps). On the layout of run
 T7, before the clock was designed this way, the check found the capture and
 stage registers up to 67 ps after their instances at SS. On the final top of
-run T14 it passes at both corners, with every register between -28.3 and
-+9.1 ps at SS and between -22.9 and +11.6 ps at FF.
+run T16 it passes at both corners, with every register between -34.6 and
++12.8 ps at SS and between -27.9 and +20.5 ps at FF.
 
 Global routing repairs setup only. Hold is repaired, in both modes, in an
 ECO stage on the routed and extracted top, which reroutes only the nets that
@@ -431,6 +431,18 @@ from what the round had reported. By default
 the router also pads ends that meet it narrowly, which on the routed top of
 run T6 took 5,142 buffers for 271 failing ends and left the Gram port
 registers 58 ps of hold slack at FF, bought with 150 ps of setup at SS.
+
+Every extraction of the flow, in the route, ECO and final stages of both
+levels, is the open extractor's, run on a DEF of the database with the
+platform's rules and the via resistances of the platform's RC settings. The
+router's own extraction gives vias no resistance: on the final top of run
+T14 it read setup 24 ps and hold 17 ps better than the open extractor with
+those resistances, whose figures were the sign-off's, and the ECO stage had
+closed against the lighter figures (T14 missed at sign-off by 4.3 ps of
+setup and 11.9 ps of hold). With the open extractor the ECO stage repairs
+what the sign-off sees: on run T16 the flow read +8.3 ps of setup and
++5.1 ps of hold, and the sign-off's timing checks +12.3 and +5.1 ps (run
+record T16 and F8).
 
 Verification status
 -------------------

@@ -342,7 +342,9 @@ inverted or stuck operator, condition, constant or register, or a lost
 reset) and runs every run of the bench on each of them. A fault is caught
 when a run fails or hangs. Each level draws 30 faults over all modules and
 20 more in control logic, and the bars are 85% and 70%. The counts below
-are those of the whole sign-off runs S6 (partition) and T14 (top).
+are those of the whole sign-off runs S6 (partition) and T14 (top). The
+release run REL1 drew the same faults at both levels and left the same
+survivors.
 
 =========  ===================  ===================
 Level      All modules          Control logic
@@ -401,7 +403,7 @@ Top        Column take of ``series_ctrl``  Context B runs one vector over three 
            ignores ``busy[1]``             slots and is freed in cycle 9 of the slot
                                            that takes the next, so ``busy[1]`` is low
                                            at every column take. Proved. Drawn again
-                                           in run T14.
+                                           in runs T14 and REL1.
 Top        ``FINAL_SINR_WAIT`` arm loads   A division ends only in the three states that
            ``sinr`` of                     wait for it, so the ``dinv`` and ``inv_mu``
            ``group_correction`` in every   divisions may also write ``sinr``. Each
