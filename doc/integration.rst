@@ -12,11 +12,11 @@ may cross it.
 
 This guide gives what the chip needs to place, connect, clock, reset, test
 and power the block, and what is not yet signed off. Figures name the run
-that made them. Runs R4 and S4 are the partition's layout and its whole
-sign-off, T7 is the top's layout and sign-off, and H1 is the hand-off that
-``make handoff`` wrote from those two layouts. The release hand-off is
-|RELEASE:run|. A figure that the release run will replace is written as a
-placeholder, and the placeholders are listed at the end.
+that made them. Release 1.0 is run REL1, which rebuilt both levels from a
+clean checkout and signed them off: its partition is the layout of run S6
+(with the timing views of run S7), its top is the layout of run T16, and its
+hand-off is ``make handoff HANDOFF_RUN=REL1``. Run records REL1 and T16
+give the details.
 
 Hand-off
 --------
@@ -49,17 +49,20 @@ partition) are empty cells in both GDS files, because the kit ships only
 their abstracts. The chip's memories must be merged in their place, and DRC
 and LVS of the merged layout are the chip's.
 
-The SPEF comes from the router's extraction with the platform's rules,
-which have one corner, so the same file serves SS, TT and FF. On run H1 both
-SPEF files and both netlists were byte for byte those of the flow's final
-stage. The timing views of the top are written one corner a session from
-the top's SDC without its ``set_driving_cell`` commands, because with
-several corners loaded the fast view would get the slow clock-to-output, and
-the clock port's driver would be counted into every arc. The partition's views
-are its flow's own (``make views-part``), written one corner a session
-without the clock port's driver. A partition view written by the hand-off's
-own session from the layout of run R4 came out the same, byte for byte.
-Each view carries the block's minimum and maximum clock tree paths.
+The SPEF comes from the open extractor with the platform's rules and the via
+resistances of the platform's RC settings, as in the flow's final stage (the
+router's own extraction gives vias no resistance). The rules have one
+corner, so the same file serves SS, TT and FF. In hand-off REL1 both SPEF
+files and the top's netlist equal those of the flow's final stage, apart
+from the SPEF's date line, and the tables between the generated markers
+below come from it. The timing views of the top are
+written one corner a session from the top's SDC without its
+``set_driving_cell`` commands, because with several corners loaded the fast
+view would get the slow clock-to-output, and the clock port's driver would
+be counted into every arc. The partition's views are its flow's own
+(``make views-part``), written one corner a session without the clock port's
+driver, and the hand-off copies them, as its ``MANIFEST`` records. Each view
+carries the block's minimum and maximum clock tree paths.
 
 The top's abstract comes from the writer of the partition's
 (``flow/views.tcl``): every pin with its own metal, the cuts near the edges,
@@ -76,9 +79,8 @@ reference pin, and nothing is sourced, so the file reads in any tool that
 takes SDC. The hand-off reads each file back on the same design and fails
 if a name in it matches nothing. The exception reasons stay in the
 committed SDC. The files are written at SS, so each budget's reference pin
-is the register whose clock arrives at the mean at SS. At FF that pin lies
-2.0 ps from the mean of its corner (run H1), where the sign-off would pick
-another pin.
+is the register whose clock arrives at the mean at SS. At FF that pin need
+not be the one at the mean of its corner, which the sign-off would pick.
 
 Pins and budgets
 ----------------
@@ -101,11 +103,12 @@ clocks, resets, ``scan_en``,           west    M4          within 1.5 um of the 
 =====================================  ======  ==========  ============================================
 
 The table below is read from the hand-off's abstract and function-mode SDC
-by ``scripts/integration_tables.py``. Budgets are in ps and count from the
-mean clock arrival at the top's registers, whose value at each corner is in
-the clock table further on. An input's max budget is the latest that the
-chip's data may reach the pin after that clock edge, and its min budget the
-earliest that it may change there. An output's max budget is the time that
+by ``scripts/integration_tables.py``. Its pin spans are also those of the
+final layout of run T16. Budgets are in ps and count from the mean clock
+arrival at the top's registers, whose value at each corner is in the clock
+table further on. An input's max budget is the latest that the chip's data
+may reach the pin after that clock edge, and its min budget the earliest
+that it may change there. An output's max budget is the time that
 the chip needs after the pin, and its min budget the chip's hold
 requirement. For example, the top delivers a ``det_*`` output at most
 904 - 27 - 362 = 515 ps after the mean arrival. Every input is driven by a
@@ -113,7 +116,7 @@ requirement. For example, the top delivers a ``det_*`` output at most
 
 .. begin generated by scripts/integration_tables.py (pins)
 
-Hand-off run T14, from ``lef/mdet_top.lef`` (228.528 x 1071.360 um) and ``sdc/mdet_top_func.sdc``.
+Hand-off run REL1, from ``lef/mdet_top.lef`` (228.528 x 1071.360 um) and ``sdc/mdet_top_func.sdc``.
 
 =============  ====  ============  ======  ========================  =============  ===================  ====================
 Interface      Pins  Edge          Layers  Span, um                  Clock          Input max / min, ps  Output max / min, ps
@@ -163,12 +166,16 @@ each crossing by 904 ps with no hold check. The block has no clock
 multiplexer, so in shift mode the chip drives the shift clock onto ``clk``
 and ``ring_clk``. Both clocks must run while a reset is asserted.
 
-Inside the block, in run T7, a root buffer beside the ``clk`` pin drives one
-tap in each band at mid-height, and the trunk to the east tap crosses the
-column in the channel between ``u_part3`` and ``u_part4``. The partitions'
-clock pins hang on the west tree, reached earlier by their own tree paths.
-``ring_clk`` has one tree from its pin. The tree of the release layout is
-described in the top design document, section Layout, and the table below
+Inside the block (run T16), ``clk`` feeds a balanced trunk up the west band
+with one tap per instance, level with the instance's ``clk`` pin. Each tap
+drives that pin and one zone tree in each band, and the top's registers that
+exchange data with the instance hang on its tap. The east band's zone trees
+are fed over the column, each by a buffer of its own at the nearest channel.
+Delay buffers bring the mean arrival of every zone to that of its
+partition's registers, and on T16 the own skew check held every exchanging
+register within 47 ps of its instance's registers (-34.6 to +12.8 ps at SS,
+-27.9 to +20.5 ps at FF). ``ring_clk`` has one tree from its pin. The top
+design document describes the tree in section Layout, and the table below
 is rewritten from each hand-off.
 
 The clock table is read by ``scripts/integration_tables.py`` from the
@@ -185,28 +192,33 @@ path, with the setup uncertainty and the pessimism removal included.
 
 .. begin generated by scripts/integration_tables.py (clocks)
 
-Hand-off run T14, in ps, from ``reports/mdet_top_clocks_*.rpt``.
+Hand-off run REL1, in ps, from ``reports/mdet_top_clocks_*.rpt``.
 
 ============  ======  =====================  ========  ======  ======  ==========
 Clock         Corner  Mean register arrival  Earliest  Latest  Spread  Setup skew
 ============  ======  =====================  ========  ======  ======  ==========
-``clk``       SS      769.7                  699.2     852.3   153.1   187.6
-``clk``       TT      568.6                  516.1     630.6   114.6   142.5
-``clk``       FF      450.8                  404.6     500.3   95.7    116.8
-``ring_clk``  SS      479.5                  444.7     571.8   127.1   136.6
-``ring_clk``  TT      355.4                  329.4     416.5   87.1    101.0
-``ring_clk``  FF      283.9                  262.9     327.6   64.7    81.1
+``clk``       SS      711.4                  643.4     793.5   150.1   215.5
+``clk``       TT      527.9                  477.3     585.4   108.1   160.4
+``clk``       FF      419.9                  374.1     473.5   99.5    128.5
+``ring_clk``  SS      457.8                  421.8     504.9   83.1    83.7
+``ring_clk``  TT      352.3                  314.5     379.2   64.8    74.4
+``ring_clk``  FF      287.6                  251.1     312.1   61.0    72.2
 ============  ======  =====================  ========  ======  ======  ==========
 
-``clk`` at SS is earliest at ``u_egress_spine.g_stage[1].g_inner.u_merge.out_data[178]$_DFFE_PP_/CLK`` and latest at ``u_egress_spine.g_part[2].u_capture.out_data[119]$_DFFE_PP_/CLK``.
-``ring_clk`` at SS is earliest at ``u_ring_node.scratch[0]$_SDFFE_PP0P_/CLK`` and latest at ``u_ring_reset_sync.second_stage_n$_DFF_P_/CLK``.
+``clk`` at SS is earliest at ``u_ingress_spine.g_stage[2].u_gram_stage.out_data[28]$_DFFE_PP_/CLK`` and latest at ``u_part0/clk``.
+``ring_clk`` at SS is earliest at ``u_part6/ring_clk`` and latest at ``u_ring_reset_sync.second_stage_n$_DFF_P_/CLK``.
 
 .. end generated by scripts/integration_tables.py (clocks)
 
-The sign-off of run T7 reported clock arrivals of 765.2 ps (SS), 553.6 ps
-(TT) and 431.7 ps (FF) for ``clk`` and 603.7 ps for ``ring_clk`` at SS, 23
-to 46 ps above the table's. It counts the top's own registers only, not the
-partitions', and drives the clock pins through a ``BUFx4_ASAP7_75t_R``.
+The whole sign-off of run T14 reported clock arrivals of 806.5 ps (SS),
+599.4 ps (TT) and 477.4 ps (FF) for ``clk`` and 518.1 ps for ``ring_clk``
+at SS, 27 to 39 ps above the table's. It counts the top's own registers
+only, not the partitions', drives the clock pins through a
+``BUFx4_ASAP7_75t_R``, and reads parasitics of its own, which give the vias
+resistance where the router's extraction in hand-off T14 gives them none.
+The release's sign-off (run REL1)
+reports 723.1 ps (SS), 535.3 ps (TT) and 425.1 ps (FF) for ``clk`` and
+489.9 ps for ``ring_clk`` at SS.
 
 Resets
 ------
@@ -292,21 +304,21 @@ except the two of each reset synchronizer. The ASAP7 scan flop drives the
 next stage from ``QN``, so every stage inverts and a chain of odd length
 delivers its data inverted.
 
-=======  ==========  ========================  ==========  =======  =========
-Chain    Clock       Each partition (R4)       Top (T7)    Length   Output
-=======  ==========  ========================  ==========  =======  =========
-0, 1     ``clk``     1,540                     1,494       13,814   true
-2        ``clk``     1,540                     1,495       13,815   inverted
-3, 4     ``clk``     1,540                     1,494       13,814   true
-5        ``clk``     1,540                     1,495       13,815   inverted
-6        ``clk``     1,540                     1,494       13,814   true
-7        ``clk``     1,541                     1,495       13,823   inverted
-8        ring_clk    154                       131         1,363    inverted
-=======  ==========  ========================  ==========  =======  =========
+=======  ==========  ===============  ==========  =======  =========
+Chain    Clock       Each partition   Top (T16)   Length   Output
+                     (S7)
+=======  ==========  ===============  ==========  =======  =========
+0, 4     ``clk``     1,436            1,494       12,982   true
+1, 3, 6  ``clk``     1,437            1,494       12,990   true
+2, 5, 7  ``clk``     1,437            1,495       12,991   inverted
+8        ring_clk    154              131         1,363    inverted
+=======  ==========  ===============  ==========  =======  =========
 
-The lengths are those of the chain reports of runs R4 and T7, and the shift
-check of our own passed all nine chains, 111,886 flops, on those final
-databases. The release's chains are |RELEASE:scan_lengths|.
+The lengths are those of the chain reports of the present build, from the
+partition of run S7 (whose stitch is that of S6) and the top of run T16.
+The top's own scan check (``make check-scan-top``) passed all nine chains,
+105,270 flops, with these lengths and outputs on the final databases of the
+release run REL1, as it had on those of runs S6 and T14.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and the shift clock runs on
 both clock ports at 10 ns. ``scan_mode`` bypasses the reset synchronizers,
@@ -339,29 +351,35 @@ Bumps                        a 40 um grid centred on the die, at least one
 
 The IR check feeds each bump at three points 6 um apart on its own net's M9
 strap. The floorplan stage writes these points, and
-``signoff/mdet_top_power.toml`` holds the copy that the sign-off reads:
-162 bumps, 81 of each net, in run T7. The release's grid has
-|RELEASE:bump_count| bumps.
+``signoff/mdet_top_power.toml`` holds the copy that the sign-off reads. It
+lists 390 points, 195 of each net, so at three a bump the grid has 130
+bumps, 65 of each net, in 5 columns and 26 rows. The floorplans of runs T16 and
+REL1 wrote the same file, byte for byte.
 
 The specification shares the static IR-drop limit as 0.75% of the supply in
-the partition and 2.25% at the top. The partition passed its share in run
-S4 (the figure was not recorded, |RELEASE:part_ir_drop| in the release). The
-top's worst drop was 1.55% (10.9 mV) in run T7, |RELEASE:top_ir_drop| in
-the release.
+the partition and 2.25% at the top. In the release run REL1 the partition's
+worst drop was 0.46% (3.2 mV), as in run S6, and the top's was 2.52%
+(17.7 mV), over its share. The top's worst drop is at the root buffer of a
+clock zone tree that stands at the die's east edge, east of the last M7
+strap pair, where the rails are fed from one side only (run record REL1).
+Run T14 had read 2.07% (14.5 mV) on the same grid.
 
 =============================  ==========  =====================
 Power on the workload          Run         Value
 =============================  ==========  =====================
-one partition                  S4          51.1 mW
-the top with its eight         T7          436.6 mW
-of which the eight partitions  T7          409.0 mW
+one partition                  S6          48.3 mW
+the top with its eight         T14         416.5 mW
+of which the eight partitions  T14         386.0 mW
 =============================  ==========  =====================
+
+The top's sign-off counts each instance at the partition's own figure.
+Neither S7 nor T16 has been measured.
 
 The SRAMs' power is the 6 mW per ``fakeram_256x128`` and 5 mW per
 ``fakeram7_64x256`` that the partition's limits assume (17 mW a partition,
 136 mW for the 24 SRAMs), together with what their Liberty states. Power and
 IR drop are therefore estimates until the chip's memories replace them. The
-release's figures are |RELEASE:part_power| and |RELEASE:top_power|.
+release run REL1 gives the same figures as the table to 0.6 mW.
 
 Reusing the partition
 ---------------------
@@ -397,9 +415,9 @@ placed top.
 * The data pins are on M4 on the west (inputs) and east (outputs) edges, the
   ring and scan pins on M5 on the south (in) and north (out) edges, and the
   clocks, resets and test controls at the west edge's midpoint.
-* The partition's outline is |RELEASE:part_outline| in the release. It is the
-  outcome of its own floorplan stage, so a host must take it from the
-  abstract.
+* The partition's outline is 189.648 x 126.360 um in runs S6, S7 and REL1.
+  It is the outcome of its own floorplan stage, so a host must take it from
+  the abstract.
 
 Estimates and open items
 ------------------------
@@ -412,65 +430,41 @@ timing of both levels, and the SRAMs' power and with it the IR drop. The
 partition's ports are all registered, so the top's port budgets and the
 paths between the instances and the spines do not pass an SRAM.
 
+In the release run REL1 the partition ends SIGNOFF PASS, in its whole run
+and in its release run (setup +22.7 ps at SS, hold +7.0 ps at FF). The top
+passes every check but the static drop (setup +12.3 ps at SS, hold +5.1 ps
+at FF, in every mode and corner) and ends SIGNOFF FAIL, in its whole run and in
+its release run.
+Flat timing of both levels in the same run meets every path at SS and FF in
+both modes, with setup +8.3 ps and hold +5.1 ps at worst.
+
 Not signed off, from ``signoff/pending`` and the run records:
 
 ========================  =====================================================
 Item                      State
 ========================  =====================================================
-Top timing                Run T7 ends SIGNOFF OPEN. Setup at SS misses by
-                          40.2 ps at 60 of 27,747 endpoints (46 Gram and RE
-                          input ports, 13 spine paths into the instances'
-                          RE pins and ``det_ready`` into ``u_part0``). Hold
-                          misses by 21.0 ps at FF, 19.5 ps at TT and 13.4 ps
-                          at SS, almost all at the egress capture registers.
-                          The SS view of hand-off H1 states a minimum period
-                          of 907.1 ps.
-Flat timing               Run F3 misses setup at SS by 139.2 ps through the
-                          partition's reset bypass, and hold by 18.8 ps at 14
-                          RE port registers.
-Budget split              The rebudget that run F3 proposes was not taken.
-Cell counts               The specification's planned counts are twice its
-                          own estimates (``lock_cells``).
+Static drop of the top    2.52% (17.7 mV) against 2.25% (``mdet_top:ir``), at
+                          a clock zone root east of the last M7 strap pair.
+                          The committed flow now moves those roots inside the
+                          strap in the ECO stage (run T18): the sign-off's
+                          drop and timing checks run alone read 1.60%, setup
+                          +9.4 ps and hold +5.2 ps. T18 has had no whole
+                          sign-off or release run.
+Port registers            Not held at their pins (``spine_bands``). Seven
+                          ingress and egress areas beside the pins failed at
+                          placement, the clock tree, legalization or global
+                          routing (run T8 trials). Top T16 meets setup at SS
+                          without them, but each ECO reroute takes 20 to
+                          30 ps of setup from the worst input path,
+                          ``re_data[121]`` into its port register.
+Budget split              Not taken (``rebudget``). The budget table of run
+                          F8 proposes input budgets of 585 ps (Gram) and
+                          675 ps (RE) instead of 220 ps, which would leave
+                          the partition's side of those paths -182 to
+                          -293 ps, while the present split meets flat
+                          timing.
 ========================  =====================================================
 
-Not covered by either sign-off: DRC outside the sampled windows (533 of the
-top's 2,664 windows in run T7, 56 of the partition's 280 in run S4), antenna
-rules (ASAP7 has none), and scan capture. The release's verdicts
-are |RELEASE:part_verdict| for the partition and |RELEASE:top_verdict| for
-the top, with setup and hold of |RELEASE:top_slack|.
-
-Release figures
----------------
-
-The release run fills these placeholders, and the tables between the
-generated markers above are rewritten by ``make integration-tables
-HANDOFF_RUN=NAME`` after its ``make handoff``.
-
-==========================  ===========================================================
-Placeholder                 Source
-==========================  ===========================================================
-``|RELEASE:run|``           the release hand-off's ``HANDOFF_RUN``
-``|RELEASE:part_outline|``  the partition's floorplan report
-``|RELEASE:scan_lengths|``  the chain reports of both levels and the top's shift check
-``|RELEASE:bump_count|``    ``signoff/mdet_top_power.toml``
-``|RELEASE:part_ir_drop|``  the partition's sign-off, figure ``ir_drop_pct``
-``|RELEASE:top_ir_drop|``   the top's sign-off, figure ``ir_drop_pct``
-``|RELEASE:part_power|``    the partition's sign-off, figure ``power_mw``
-``|RELEASE:top_power|``     the top's sign-off, figure ``power_mw``
-``|RELEASE:part_verdict|``  the partition's sign-off verdict
-``|RELEASE:top_verdict|``   the top's sign-off verdict
-``|RELEASE:top_slack|``     the top's sign-off, figures ``setup_slack_ns`` and
-                            ``hold_slack_ns``
-==========================  ===========================================================
-
-.. |RELEASE:run| replace:: (release run)
-.. |RELEASE:part_outline| replace:: (release run)
-.. |RELEASE:scan_lengths| replace:: (release run)
-.. |RELEASE:bump_count| replace:: (release run)
-.. |RELEASE:part_ir_drop| replace:: (release run)
-.. |RELEASE:top_ir_drop| replace:: (release run)
-.. |RELEASE:part_power| replace:: (release run)
-.. |RELEASE:top_power| replace:: (release run)
-.. |RELEASE:part_verdict| replace:: (release run)
-.. |RELEASE:top_verdict| replace:: (release run)
-.. |RELEASE:top_slack| replace:: (release run)
+Not covered by either sign-off: DRC outside the sampled windows (497 of the
+top's 2,484 windows and 50 of the partition's 247 in run REL1), antenna
+rules (ASAP7 has none), and scan capture.

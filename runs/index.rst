@@ -369,3 +369,63 @@ once the flow reaches global and detailed routing.
      - 0 (router)
      - 244,839 (die)
      - :doc:`t8_top_clock`
+   * - S7
+     - 40b2ce6 (flow 2acd5bf)
+     - the partition of S6 with the open extractor's parasitics and new timing views; sign-off timing checks alone passed
+     - +18.6
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router)
+     - 23,964 / 56.6%
+     - :doc:`t16_extraction`
+   * - T16
+     - b3c20be (flow 2acd5bf)
+     - the top rebuilt with the open extractor's parasitics in every stage, to GDS; sign-off timing checks alone +12.3 ps setup, +5.1 ps hold
+     - +8.3
+     - 0
+     - +5.1 (FF)
+     - 1 edge, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t16_extraction`
+   * - F8
+     - b3c20be and 40b2ce6 (flow 2acd5bf)
+     - flat timing of T16 with S7, met at SS and FF in both modes
+     - +8.3
+     - 0
+     - +5.1 (FF)
+     - routed
+     - routed
+     - as T16
+     - :doc:`t16_extraction`
+   * - REL1
+     - 40b2ce6 and b3c20be (flow 3b1c65f)
+     - release run from a clean checkout: make signoff, make handoff, the sign-off with --release; partition SIGNOFF PASS, top SIGNOFF FAIL on the static drop alone (2.52%)
+     - +12.3 (top, sign-off)
+     - 0
+     - +5.1 (FF)
+     - 1 edge, free tracks
+     - 0 (router and sampled DRC)
+     - 244,839 (die)
+     - :doc:`rel1_release`
+   * - T17
+     - b3c20be (flow b9e5934, reverted)
+     - zone roots moved within the straps' span right after the tree, to GDS
+     - -9.7
+     - -28.9
+     - +4.1 (FF)
+     - routed
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`rel1_release`
+   * - T18
+     - b3c20be (trial ECO move, not committed)
+     - zone roots east of the last strap moved inside it in the ECO's first round, to GDS; sign-off ir and slack checks alone: drop 1.60%, setup +9.4 ps, hold +5.2 ps
+     - +6.4
+     - 0
+     - +5.2 (FF)
+     - 1 edge, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`rel1_release`
