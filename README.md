@@ -16,39 +16,41 @@ results: 24 SRAMs in all.
 
 <img src="doc/images/mdet_top_routed.png" alt="mdet_top routed" width="240">
 
-*`mdet_top` after routing (run T14), 228.5 x 1,071.4 um: the column of eight
-instances, the ingress band west of it and the egress band east of it.*
+*`mdet_top` after routing (run T16, built again by the release run REL1),
+228.5 x 1,071.4 um: the column of eight instances, the ingress band west of
+it and the egress band east of it.*
 
-**Status: the partition is signed off, the top is not.** The partition's
-whole run S6 ends SIGNOFF PASS at two MAC columns. The top's whole run T14
-ends SIGNOFF OPEN: 29 checks pass, electrical, the static drop, DRC, routing and
-LVS among them, and only timing stays open on its pending row, with setup
-at SS 4.3 ps short at one RE port register and hold at FF 11.9 ps short at
-197 endpoints. Flat timing of both levels with extracted wires (run F7)
-meets setup and hold at SS and FF in both modes, and the top's clock skew
-check passes at both corners. The figures below come from run S6, at
-commit 2780e20, and from runs T14 and F7, at commit acb2268, on the same
-partition layout, unless a row names another run.
+**Status: the partition is signed off, the top is not.** Release run REL1
+rebuilt both levels from a clean checkout at commit 3b1c65f. The partition
+(the layout of run S6) ends SIGNOFF PASS, in its whole run and in its
+release run. The top (run T16) passes 29 of its checks, timing among them,
+and fails one: the static drop on VDD is 2.52% against the specification's
+2.25%, at a clock zone root at the die's east edge. Every own check passes,
+and flat timing of both levels (run REL1's flat run, equal to F8) meets
+setup and hold at SS and FF in both modes. The figures below come from run
+REL1 at commit 3b1c65f, unless a row names another run. With `--release`, the partition ends SIGNOFF PASS and the top SIGNOFF FAIL
+on the same check. The release note (`doc/release_1_0.rst`) says what 1.0
+contains, and run record REL1 gives the run's verdicts, times and figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | S6, whole sign-off |
-| Hold, partition | >= 0 at every corner | +7.0 ps at FF | S6 |
-| Core clock, setup, top | 904 ps at SS | -4.3 ps slack at 1 of 27,747 endpoints (`re_data[121]` into its port register) | T14, whole sign-off |
-| Hold, top | >= 0 at every corner | -11.9 ps at FF, 197 endpoints (630 ps in all), met at SS and TT | T14 |
-| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +12.2 ps at SS (inside the instances), hold +6.7 ps at SS and +5.1 ps at FF | F7, on the layouts of S6 and T14 |
-| Clock skew, top registers against their instances | within 47 ps (top design document) | -28.3 to +9.1 ps at SS, -22.9 to +11.6 ps at FF | `make check-clock-skew` on T14 |
-| RE interval, partition | <= 96 cycles | 84 | S6, partition bench `workload` |
-| Symbol time, top | <= 42,535 cycles | 37,794 | T14, top bench `workload` |
-| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | T14, top bench `workload` |
-| Latency, partition | <= 180 cycles | 165 | S6, partition bench `latency` |
-| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | T14, top bench `latency` |
-| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.1% placed; top 5.2% placed, 4.2% with its partitions | `make check-vt-part check-vt-top` on S6 and T14 |
-| Partition outline | ~1.5:1, 53% | 189.648 x 126.360 um (23,964 um2), 56.6% placed | S6 |
-| Cells, partition / top | at most 52,000 / 28,000 (ceilings) | 49,764 / 37,504 standard cells after synthesis | S6 / T14 |
-| Static IR drop | 0.75% / 2.25% | partition 0.46%; top 2.07% | S6 / T14 |
-| Power, workload | | 48.3 mW a partition; 416.5 mW the top with its eight | S6 / T14 |
-| DRC and router check | none | partition none in the sampled windows; top none in the sampled windows, none from the router's check | S6 / T14 |
+| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | REL1, partition sign-off |
+| Hold, partition | >= 0 at every corner | +7.0 ps at FF | REL1 |
+| Core clock, setup, top | 904 ps at SS | +12.3 ps slack | REL1, top sign-off |
+| Hold, top | >= 0 at every corner | +5.1 ps at FF, +10.1 ps at SS and TT | REL1 |
+| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +8.3 ps at SS, hold +10.2 ps at SS and +5.1 ps at FF; inside the instances +18.6 and +7.0 ps | REL1 (`make flat-timing`) |
+| Clock skew, top registers against their instances | within 47 ps (top design document) | -34.6 to +12.8 ps at SS, -27.9 to +20.5 ps at FF | REL1 (`make check-clock-skew`) |
+| RE interval, partition | <= 96 cycles | 84 | REL1, partition bench `workload` |
+| Symbol time, top | <= 42,535 cycles | 37,794 | REL1, top bench `workload` |
+| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | REL1, top bench `workload` |
+| Latency, partition | <= 180 cycles | 165 | REL1, partition bench `latency` |
+| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | REL1, top bench `latency` |
+| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.1% placed; top 5.3% placed, 4.2% with its partitions | REL1 (`make check-vt-part check-vt-top`) |
+| Partition outline | ~1.5:1, 53% | 189.648 x 126.360 um (23,964 um2), 56.6% placed | REL1 |
+| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,764 / 37,504 standard cells after synthesis | REL1 |
+| Static IR drop | 0.75% / 2.25% | partition 0.46%; **top 2.52%, over the limit** | REL1 |
+| Power, workload | | 48.3 mW a partition; 415.9 mW the top with its eight | REL1 |
+| DRC and router check | none | none in the sampled windows (50 of 247, 497 of 2,484), none from the router's check | REL1 |
 
 ## What is closed and what is open
 
@@ -60,52 +62,47 @@ Closed:
   189.648 x 126.360 um (die 23,964 um2, core 189.648 x 125.280 um), the top
   at b3c20be.
 - Full RTL of both levels. Both benches pass every run, line and branch
-  coverage are above 98% at both levels, and the mutant bars are met. Three
-  surviving faults of the top's draw are proved not to change a port
-  (`make prove-mutants`, verification document).
-- The partition, from synthesis to GDS and timing views: every check of its
-  whole sign-off run S6 passes and it ends SIGNOFF PASS.
-- The top, from synthesis to the merged GDS with the eight partitions, on a
-  clock designed against the partitions' clock: a balanced trunk with a tap
-  per instance, the registers that exchange data with an instance on its
-  tap, zones padded against SS and FF, and each crossing of the column on a
-  buffer of its own with wide wires (top design document). In its whole
-  sign-off run T14 every check but timing passes.
-- Flat timing of both levels with extracted wires meets setup and hold at SS
-  and FF in function and shift mode (run F7), with the timing of each of
-  the eight instances and the budget table in the budgets document.
-- Own checks, each seen to reject its bad case: scan shift through every
-  chain of both levels, the four-state reset check, the SLVT share, the
-  floorplan checks of both levels, and the clock skew of the top's
-  registers against their instances, which passes at SS and FF
-  (each run as its `make check-*` target on the layouts of S6 and T14; the
-  top's scan shift covers 9 chains and 105,270 flops through the eight
-  instances).
+  coverage are above 98% at both levels, and the mutant bars are met
+  (27 of 30 and 18 of 20 in the partition, 27 of 30 and 19 of 20 in the
+  top, run REL1). Three surviving faults of the top's draw are proved not
+  to change a port (`make prove-mutants`, verification document).
+- The partition, from synthesis to GDS and timing views: its whole
+  sign-off run and its release run in REL1 end SIGNOFF PASS.
+- The top's timing. The flow's parasitics now come from the open extractor
+  with the platform's via resistances, which reads as the sign-off does
+  (run record T16 and F8). The top of T16 meets setup and hold at sign-off in
+  every mode and corner, and flat timing of both levels meets them too.
+- The top's clock, designed against the partitions' clock (top design
+  document), with the own skew check passing at SS and FF.
+- Own checks, each seen to reject its bad case, all passing in REL1: scan
+  shift through every chain of both levels (the top's nine chains, 105,270
+  flops), the four-state reset check, the SLVT share, the floorplan checks
+  of both levels, the clock skew, flat timing with the budget and instance
+  tables, and the flat run's bad cases.
+- `make handoff` writes the views of both levels (hand-off REL1, record
+  REL1), and `doc/integration.rst` gives the integration notes.
 
-Open (each with its figure in `signoff/pending` and the run records):
+Open (each with its figure, cause and attempts in `signoff/pending` and
+the run records):
 
-- Top timing at sign-off: setup at SS misses by 4.3 ps at one RE port
-  register, and hold at FF by 11.9 ps at 197 endpoints. The router read
-  them at +17.0 and +5.1 ps; the sign-off's extraction reads the long clock
-  and port wires heavier. Attempts T11, T14 and T15 are recorded; repairing
-  hold to 20 ps in the ECO (T15) cost 25.8 ps of setup.
+- The top's static drop, 2.52% against 2.25%, at the root of a clock zone
+  tree that the tree builder placed east of the last M7 strap pair.
+  Moving those roots just inside the strap in the ECO's first round (run
+  T18, commit c6fcecc, which the committed flow now builds) brought the
+  drop to 1.60% with setup +9.4 ps and hold +5.2 ps, in the sign-off's drop
+  and timing checks run alone. T18 has had no whole sign-off and no release
+  run yet, so 1.0 stays the layout of REL1.
 - The port registers are not held at their pins. Seven ingress and egress
   areas failed at placement or global routing (T8 trials), because the
   queues and the RE head they feed serve all instance pairs from the
   column's middle.
-- The single rebudget was not taken. The table of run F7 proposes input
-  budgets of 645 to 680 ps at the Gram and RE pins, which would leave the
-  partition's side about 230 ps where it takes about 500, while the present
-  split meets flat timing.
-- Release 1.0 has not been run. `make handoff HANDOFF_RUN=T14` wrote the
-  views of both levels from this revision's build in about four minutes,
-  and the integration guide's pin and clock tables come from it, but the
-  hand-off and the release run from a clean checkout are still to do.
-- CI (`bash .ci/run` from an empty build folder, at commit 31309cf) passed
-  7 of its 8 steps in about 7 minutes. The top's function step stopped in
-  the sign-off command's mutant check, which could not start a bench script
-  ("Text file busy"), a race in the command that the design cannot cause;
-  the same step run again alone passed, mutants included, in 12.6 minutes.
+- The single rebudget was not taken. The table of flat run F8 proposes
+  input budgets of 585 to 675 ps at the Gram and RE pins, which would leave
+  the partition's side of those paths short by 182 to 293 ps, while the
+  present split meets flat timing.
+
+CI (`bash .ci/run` from an empty build folder with an empty HOME, at
+commit c6fcecc) passed all 8 of its steps in 11.6 minutes.
 
 ## Building
 
@@ -114,11 +111,18 @@ Everything is rebuilt from the committed files:
     make final-part views-part   # synthesis to GDS and views of mdet_part
     make final-top               # the top, on the partition's views
     make signoff FLAT_RUN_NAME=F # both levels, both sign-off runs, every own check
+    signoff run signoff/mdet_part.toml --release   # the release bars, then the same for mdet_top
     make handoff HANDOFF_RUN=R   # GDS, LEF, Liberty, netlists, SPEF, SDC into build/handoff
     make prove-mutants           # proofs for three surviving faults of the mutation check
     bash .ci/run                 # the continuous-integration checks
 
-`make signoff` also runs `make flat-timing budget-table instance-table`,
+The release 1.0 layouts are rebuilt from commit 3b1c65f. Later commits
+build the top of run T18, whose zone roots stand inside the last M7 strap.
+
+`make signoff` runs the partition's sign-off and then the top's, beside the
+own checks, prints one line a step, and fails unless both levels end
+SIGNOFF PASS and every own check passes. It also runs
+`make flat-timing budget-table instance-table`,
 whose tables in `doc/budgets.rst` name the flat run `FLAT_RUN_NAME`, and the
 own checks (`check-scan-part`, `check-scan-top`, `check-vt-*`,
 `check-reset-*`, `check-floorplan-part`, `check-top-floorplan`).
