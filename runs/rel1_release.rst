@@ -103,8 +103,15 @@ run:
 
   with a drop of 1.60% (11.2 mV). The own clock-skew check passes on it
   (-28.6 to +11.8 ps at SS, -25.0 to +20.1 ps at FF) and rejects its bad
-  case. T18 has had no whole sign-off and no release run; the committed
-  flow now builds it.
+  case. A whole sign-off run of T18 (``-j 14``, 46 minutes) was then made
+  in a trial worktree whose partition folder linked to the main build's:
+  28 checks passed, the drop (``ir``), timing, DRC in the sampled windows,
+  routing, LVS and power among them. It failed ``levels`` ("no run of its
+  own has judged this GDS", since the partition's run had been copied in
+  from the release build) and, for the same reason, ``record`` (power
+  29.8 mW without the partitions' own 48.25 mW each). T18 therefore has no
+  whole sign-off of its own yet, nor a release run; the committed flow now
+  builds it.
 
 The miss of REL1 stays in ``signoff/pending`` as the row ``mdet_top:ir``,
 with both attempts.

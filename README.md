@@ -90,8 +90,10 @@ the run records):
   Moving those roots just inside the strap in the ECO's first round (run
   T18, commit c6fcecc, which the committed flow now builds) brought the
   drop to 1.60% with setup +9.4 ps and hold +5.2 ps, in the sign-off's drop
-  and timing checks run alone. T18 has had no whole sign-off and no release
-  run yet, so 1.0 stays the layout of REL1.
+  and timing checks run alone. A whole run of T18 in a trial worktree passed
+  every design check and failed only `levels` and `record`, for want of the
+  partition's own run there (run record REL1). T18 has no whole sign-off of
+  its own and no release run yet, so 1.0 stays the layout of REL1.
 - The port registers are not held at their pins. Seven ingress and egress
   areas failed at placement or global routing (T8 trials), because the
   queues and the RE head they feed serve all instance pairs from the
