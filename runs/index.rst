@@ -420,12 +420,12 @@ once the flow reaches global and detailed routing.
      - 244,839 (die)
      - :doc:`rel1_release`
    * - T18
-     - b3c20be (trial ECO move, not committed)
-     - zone roots east of the last strap moved inside it in the ECO's first round, to GDS; sign-off ir and slack checks alone: drop 1.60%, setup +9.4 ps, hold +5.2 ps
-     - +6.4
+     - b3c20be (flow c6fcecc)
+     - zone roots east of the last strap moved inside it in the ECO's first round, to GDS; sign-off ir and slack checks alone: drop 1.60%, setup +9.4 ps, hold +5.2 ps; whole sign-off in the project's build: 29 checks passed, ir failed only on its pending row, which was removed
+     - +6.4 (flow), +9.4 (sign-off)
      - 0
      - +5.2 (FF)
      - 1 edge, free tracks
-     - 0 (router)
+     - 0 (router and sampled DRC)
      - 244,839 (die)
-     - :doc:`rel1_release`
+     - :doc:`rel1_release`, :doc:`t18_rebudget`
