@@ -131,6 +131,83 @@ to change.
 The run covers SS and FF in both modes. The typical corner and crosstalk
 are not covered, and are left to each level's own sign-off.
 
+Port groups
+-----------
+
+Each stream's ports form a group with one max and one min budget. A group
+may be split by pins where its worst pin on the top's side is not its worst
+on the partition's side. The script takes every group that the partition's
+SDC lists, named after its stream (such as ``re_valid_inputs`` beside
+``re_inputs``), and stops if one lacks a budget or a port stands in two
+groups. The committed SDC has the six stream groups alone.
+
+The valid inputs are such pins. On the partition's side, ``gram_valid`` and
+``re_valid`` are the worst pins of their streams, since each enables every
+register of its port slice (137 and 278 bits) and takes about 480 ps at SS,
+against about 360 ps for a payload pin. On the top's side the worst pins are
+the wide payloads, whose spine wires are the longest (666 ps against 343 ps
+for ``re_valid`` in flat run F9). One budget for the whole RE stream would
+have left the partition -290 ps at ``re_valid``.
+
+The rebudget
+------------
+
+The rebudget was taken from flat run F9 (the top of run T18 with the
+partition of run S7), and the partition closed against it, but the top laid
+out again on that partition did not close, so the committed SDC keeps the
+first budgets and the row ``rebudget`` stays in ``signoff/pending``. The
+runs are recorded in the record of runs T18 to T19 (F9, S8a to S8n, T19).
+
+The budgets tried, with the valid pins in groups of their own, were:
+
+==================  =====  =====  =====  =====
+Group               Max    Min    Max    Min
+                    first  first  tried  tried
+==================  =====  =====  =====  =====
+Gram valid          220    40     360    0
+Gram payload        220    40     605    20
+Gram ready (out)    140    0      635    10
+RE valid            220    40     365    5
+RE payload          220    40     670    60
+RE ready (out)      140    0      655    0
+det_ready           220    40     275    10
+Result outputs      140    0      515    -10
+==================  =====  =====  =====  =====
+
+Each is the proposal of F9's table (latest need plus 20 ps, earliest need
+less 10 ps, rounded outward to 5 ps), with two changes. With one set for all
+eight instances, a payload pin must take the top's earliest arrival, at the
+instances beside the queues (8 ps at FF), as well as its latest, at the far
+instances (666 ps at SS). The partition's port registers are clocked about
+45 ps before its mean clock arrival at SS and about 30 ps after it at FF, and
+the hold buffers that its layout put in front of them against the early
+arrival cost the late arrival 60 to 100 ps at SS: layouts with RE min
+budgets of -5, 20 and 30 ps missed setup by 88.7, 67.2 and 61.9 ps. The
+payload min budgets were therefore raised to 20 ps (Gram) and 60 ps (RE),
+which leaves the hold delay for the near instances to the top, and the RE
+payload's max budget kept 3.6 ps over its need (670 ps) rather than 20 ps,
+since at 690 ps the partition read -0.6 ps at sign-off.
+
+Against those budgets the partition closed (run S8n: +12.1 ps in the flow;
+its sign-off passed every check but ``record``, whose figures had moved).
+The top on the partitions of the three closing layouts read +5.5, -16.1 and
+-20.2 ps of setup at SS (runs T19, T19b and T19c). The first of these was
+on a partition whose repair had taken the buffers off three RE pins, which
+its sign-off's ``electrical`` check refused. The misses of the other two
+are the top's own: an RE input port into its port register (-16.1 ps) and a
+Gram spine stage into the next (-20.2 ps), the latter behind two hold
+buffers that the skew of 66 ps at FF between the stage's ``skid_data`` and
+``out_data`` registers calls for at the shared D pin. Flat timing of T19
+with its partition met at SS and FF in both modes (setup +2.0 ps, hold
++9.1 and +5.0 ps), and every group and instance met its flat slack.
+
+The margins of F9 under the first budgets, grouped as in the trial, are
+kept in ``runs/f9_budget_groups.tsv``, which ``scripts/budget_table.py``
+wrote from that run with ``--write-groups``. Once a rebudget stands in the
+SDC, ``make budget-table BUDGET_BEFORE=runs/f9_budget_groups.tsv`` gives
+each group's budget, margins and flat slack at each instance before and
+after it, in a section The rebudget of the results.
+
 Results
 -------
 
@@ -350,6 +427,9 @@ missing net         the partition's SPEF without its first net: driven nets
 unlinked            the top netlist with ``u_part3`` of an unknown module: the
                     design does not link
 budgets             the partition's SDC without ``det_output_min``: no budget
+before              the margins of run F9 without the setup row of the Gram
+                    inputs at ``u_part0``: no setup row for that group and
+                    instance
 instances           the instance table of ``func`` at SS without the rows of
                     ``u_part5``: no rows of ``u_part5``
 ==================  ===========================================================

@@ -20,23 +20,34 @@ class BudgetError(Exception):
     pass
 
 
+BASE_GROUPS = ("gram_inputs", "gram_outputs", "re_inputs", "re_outputs", "det_inputs", "det_outputs")
+
+
 def read_sdc(path):
+    """Budgets and port groups of the partition's SDC. A stream's group may be split by pins into
+    groups of their own, named after the stream (such as re_valid_inputs beside re_inputs), each with
+    its budgets."""
     text = Path(path).read_text()
     budgets = {}
-    for match in re.finditer(r"^set\s+((gram|re|det)_(input|output)_(max|min))\s+(-?\d+(?:\.\d+)?)\s*$", text, re.M):
+    for match in re.finditer(r"^set\s+(((?:gram|re|det)\w*)_(input|output)_(max|min))\s+(-?\d+(?:\.\d+)?)\s*$", text, re.M):
         budgets[match.group(1)] = float(match.group(5))
-    wanted = [f"{stream}_{direction}_{side}" for stream in ("gram", "re", "det")
-              for direction in ("input", "output") for side in ("max", "min")]
+
+    groups = {}
+    for match in re.finditer(r"^set\s+(((?:gram|re|det)\w*)_(inputs|outputs))\s+\[get_ports\s+\{?([^}\]]+)\}?\]", text, re.M):
+        groups[match.group(1)] = match.group(4).split()
+    for name in BASE_GROUPS:
+        if name not in groups:
+            raise BudgetError(f"{path}: no port list {name}")
+    owner = {}
+    for name, ports in groups.items():
+        for port in ports:
+            if port in owner:
+                raise BudgetError(f"{path}: port {port} is in both {owner[port]} and {name}")
+            owner[port] = name
+    wanted = [f"{name[:-1]}_{side}" for name in groups for side in ("max", "min")]
     missing = [name for name in wanted if name not in budgets]
     if missing:
         raise BudgetError(f"{path}: no budget {', '.join(missing)}")
-
-    groups = {}
-    for match in re.finditer(r"^set\s+((gram|re|det)_(inputs|outputs))\s+\[get_ports\s+\{?([^}\]]+)\}?\]", text, re.M):
-        groups[match.group(1)] = match.group(4).split()
-    for name in ("gram_inputs", "gram_outputs", "re_inputs", "re_outputs", "det_inputs", "det_outputs"):
-        if name not in groups:
-            raise BudgetError(f"{path}: no port list {name}")
 
     period = re.search(r"^set\s+clock_period\(func,clk\)\s+(\d+(?:\.\d+)?)", text, re.M)
     setup = re.search(r"^set_clock_uncertainty\s+-setup\s+(\d+(?:\.\d+)?)", text, re.M)
@@ -44,6 +55,15 @@ def read_sdc(path):
     if not (period and setup and hold):
         raise BudgetError(f"{path}: no function-mode period of clk or no clock uncertainty")
     return budgets, groups, float(period.group(1)), float(setup.group(1)), float(hold.group(1))
+
+
+def group_order(groups):
+    """(stream, direction) of each port group, in the SDC's order."""
+    order = []
+    for name in groups:
+        stream, direction = name.rsplit("_", 1)
+        order.append((stream, direction[:-1]))
+    return order
 
 
 def read_tsv(path, columns):
@@ -131,43 +151,41 @@ def build_rows(flat, sdc, setup_margin, hold_margin):
     latency = {corner: read_latencies(flat / "func" / corner / "latency.tsv") for corner in CORNERS}
 
     rows = []
-    for stream in ("gram", "re", "det"):
-        for direction in ("input", "output"):
-            ports = groups[f"{stream}_{direction}s"]
-            label = f"{stream} {direction}s ({' '.join(ports)})" if len(ports) > 1 else ports[0]
-            for instance in INSTANCES:
-                late = group_timing(pins["SS"], instance, ports, direction, "func/SS")
-                early = group_timing(pins["FF"], instance, ports, direction, "func/FF")
-                arrival = late["arrival_max"] - latency["SS"][instance]
-                required = late["required_max"] - latency["SS"][instance]
-                early_arrival = early["arrival_min"] - latency["FF"][instance]
-                early_required = early["required_min"] - latency["FF"][instance]
-                if direction == "input":
-                    setup_need = arrival
-                    hold_need = early_arrival
-                else:
-                    setup_need = period - setup_uncertainty - required
-                    hold_need = hold_uncertainty - early_required
-                rows.append({
-                    "stream": stream, "direction": direction, "label": label, "instance": instance,
-                    "arrival": arrival, "required": required,
-                    "early_arrival": early_arrival, "early_required": early_required,
-                    "setup_need": setup_need, "hold_need": hold_need,
-                    "setup_slack": late["slack_max"], "hold_slack": early["slack_min"],
-                    "max_before": budgets[f"{stream}_{direction}_max"],
-                    "min_before": budgets[f"{stream}_{direction}_min"],
-                })
+    for stream, direction in group_order(groups):
+        ports = groups[f"{stream}_{direction}s"]
+        label = f"{stream} {direction}s ({' '.join(ports)})" if len(ports) > 1 else ports[0]
+        for instance in INSTANCES:
+            late = group_timing(pins["SS"], instance, ports, direction, "func/SS")
+            early = group_timing(pins["FF"], instance, ports, direction, "func/FF")
+            arrival = late["arrival_max"] - latency["SS"][instance]
+            required = late["required_max"] - latency["SS"][instance]
+            early_arrival = early["arrival_min"] - latency["FF"][instance]
+            early_required = early["required_min"] - latency["FF"][instance]
+            if direction == "input":
+                setup_need = arrival
+                hold_need = early_arrival
+            else:
+                setup_need = period - setup_uncertainty - required
+                hold_need = hold_uncertainty - early_required
+            rows.append({
+                "stream": stream, "direction": direction, "label": label, "instance": instance,
+                "arrival": arrival, "required": required,
+                "early_arrival": early_arrival, "early_required": early_required,
+                "setup_need": setup_need, "hold_need": hold_need,
+                "setup_slack": late["slack_max"], "hold_slack": early["slack_min"],
+                "max_before": budgets[f"{stream}_{direction}_max"],
+                "min_before": budgets[f"{stream}_{direction}_min"],
+            })
 
     proposal = {}
-    for stream in ("gram", "re", "det"):
-        for direction in ("input", "output"):
-            chosen = [row for row in rows if row["stream"] == stream and row["direction"] == direction]
-            latest = max(row["setup_need"] for row in chosen)
-            earliest = min(row["hold_need"] for row in chosen)
-            proposal[(stream, direction)] = (round_up(latest + setup_margin), round_down(earliest - hold_margin),
-                                             latest, earliest)
-            for row in chosen:
-                row["max_after"], row["min_after"] = proposal[(stream, direction)][:2]
+    for stream, direction in group_order(groups):
+        chosen = [row for row in rows if row["stream"] == stream and row["direction"] == direction]
+        latest = max(row["setup_need"] for row in chosen)
+        earliest = min(row["hold_need"] for row in chosen)
+        proposal[(stream, direction)] = (round_up(latest + setup_margin), round_down(earliest - hold_margin),
+                                         latest, earliest)
+        for row in chosen:
+            row["max_after"], row["min_after"] = proposal[(stream, direction)][:2]
 
     for row in rows:
         for when in ("before", "after"):
@@ -184,6 +202,82 @@ def build_rows(flat, sdc, setup_margin, hold_margin):
                 row[f"hold_top_{when}"] = row["hold_need"] - budget_min
                 row[f"hold_part_{when}"] = row["early_arrival"] - (hold_uncertainty - budget_min)
     return rows, proposal
+
+
+GROUP_COLUMNS = ("group", "instance", "side", "budget", "need", "top", "part", "flat")
+
+
+def write_groups(path, rows, run):
+    """The margins of each group and instance under the budgets of the SDC, for a later rebudget's table."""
+    lines = [f"# generated by scripts/budget_table.py from flat run {run or 'unnamed'}: margins in ps under the"
+             " partition SDC's budgets of that run",
+             "\t".join(GROUP_COLUMNS)]
+    for row in rows:
+        for side, key in (("setup", "max"), ("hold", "min")):
+            lines.append("\t".join([
+                f"{row['stream']}_{row['direction']}s", row["instance"], side, f"{row[f'{key}_before']:g}",
+                f"{row[f'{side}_need']:.1f}", f"{row[f'{side}_top_before']:.1f}", f"{row[f'{side}_part_before']:.1f}",
+                f"{row[f'{side}_slack']:.1f}"]))
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def read_groups(path):
+    """Margins written by write_groups, keyed by group, instance and side."""
+    source = Path(path)
+    if not source.is_file():
+        raise BudgetError(f"no file {path}")
+    text = source.read_text().splitlines()
+    if not text or not text[0].startswith("# generated by scripts/budget_table.py from flat run "):
+        raise BudgetError(f"{path}: not written by this script")
+    run = text[0].split("from flat run ", 1)[1].split(":", 1)[0]
+    body = [line for line in text[1:] if line.strip()]
+    if not body or tuple(body[0].split("\t")) != GROUP_COLUMNS:
+        raise BudgetError(f"{path}: no header {' '.join(GROUP_COLUMNS)}")
+    groups = {}
+    for line_number, line in enumerate(body[1:], 3):
+        fields = line.split("\t")
+        if len(fields) != len(GROUP_COLUMNS):
+            raise BudgetError(f"{path} line {line_number} does not match its header")
+        entry = dict(zip(GROUP_COLUMNS, fields))
+        for key in ("budget", "need", "top", "part", "flat"):
+            entry[key] = number(entry[key], f"{path} line {line_number}")
+        groups[(entry["group"], entry["instance"], entry["side"])] = entry
+    return run, groups
+
+
+def rebudget_section(rows, before_run, before, run):
+    """Flat slack at each instance before and after the rebudget, with the margins that each side kept."""
+    out = []
+    out.append("The rebudget")
+    out.append("~~~~~~~~~~~~")
+    out.append("")
+    out.append(f"Function mode, setup at SS and hold at FF, in ps. \"Before\" is flat run {before_run} under the"
+               " budgets of its partition, and")
+    out.append(f"\"after\" is flat run {run or 'this run'} under the budgets of the partition's SDC now. \"Top\" and"
+               " \"part\" are the margins")
+    out.append("that each budget left the top and the partition at their own worst pins, and \"flat\" the worst flat")
+    out.append("slack of the group's pins.")
+    out.append("")
+    for side, key, title in (("setup", "max", "Setup (max budgets)"), ("hold", "min", "Hold (min budgets)")):
+        body = []
+        for row in rows:
+            group = f"{row['stream']}_{row['direction']}s"
+            entry = before.get((group, row["instance"], side))
+            if entry is None:
+                raise BudgetError(f"run {before_run} has no {side} row for {group} at {row['instance']}")
+            after_flat = row[f"{side}_slack"]
+            body.append([
+                f"{row['stream']} {row['direction']}s", row["instance"],
+                f"{entry['budget']:g}", ps(entry["top"]), ps(entry["part"]), ps(entry["flat"]),
+                f"{row[f'{key}_before']:g}", ps(row[f"{side}_top_before"]), ps(row[f"{side}_part_before"]),
+                ps(after_flat), "yes" if after_flat >= 0 else "no",
+            ])
+        out.append(f"{title}:")
+        out.append("")
+        out.append(table(["Group", "Instance", "Budget", "Top", "Part", "Flat before",
+                          "Budget", "Top", "Part", "Flat after", "Met"], body))
+        out.append("")
+    return out
 
 
 def table(headers, rows):
@@ -244,7 +338,7 @@ def read_instances(flat):
     return worst
 
 
-def generated(flat, sdc_path, sdc, rows, proposal, setup_margin, hold_margin, run):
+def generated(flat, sdc_path, sdc, rows, proposal, setup_margin, hold_margin, run, before=None):
     budgets, groups, period, setup_uncertainty, hold_uncertainty = sdc
     out = []
     summary = flat / "summary.rpt"
@@ -319,6 +413,9 @@ def generated(flat, sdc_path, sdc, rows, proposal, setup_margin, hold_margin, ru
                           "Flat before", "Flat after", "Met"], body))
         out.append("")
 
+    if before is not None:
+        out.extend(rebudget_section(rows, before[0], before[1], run))
+
     out.append("Proposed budgets")
     out.append("~~~~~~~~~~~~~~~~")
     out.append("")
@@ -363,13 +460,18 @@ def main():
     parser.add_argument("--setup-margin", type=float, default=20.0)
     parser.add_argument("--hold-margin", type=float, default=10.0)
     parser.add_argument("--run", help="name of the flat run, such as F4, for the document")
+    parser.add_argument("--write-groups", help="also write each group's margins under the SDC's budgets to this file")
+    parser.add_argument("--before", help="margins of the flat run before the rebudget, as --write-groups wrote them")
     arguments = parser.parse_args()
     try:
         sdc = read_sdc(arguments.sdc)
         rows, proposal = build_rows(arguments.flat, sdc, arguments.setup_margin, arguments.hold_margin)
+        before = read_groups(arguments.before) if arguments.before else None
         text = generated(arguments.flat, arguments.sdc, sdc, rows, proposal, arguments.setup_margin,
-                         arguments.hold_margin, arguments.run)
+                         arguments.hold_margin, arguments.run, before)
         write_doc(arguments.doc, text)
+        if arguments.write_groups:
+            write_groups(arguments.write_groups, rows, arguments.run)
     except (BudgetError, OSError) as error:
         print(f"budget table: {error}", file=sys.stderr)
         return 1

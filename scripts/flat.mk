@@ -81,9 +81,19 @@ define need_run_name
 	@test -n "$(FLAT_RUN_NAME)" || { echo "$@ needs FLAT_RUN_NAME, the name of the flat run for the document"; exit 1; }
 endef
 
-budget-table: $(FLAT_DIR)/summary.rpt scripts/budget_table.py constraints/mdet_part.sdc
+# Each run writes its groups' margins (BUDGET_GROUPS). Once a rebudget is
+# taken, the table compares the run with the margins of the flat run before
+# it, written so and committed (BUDGET_BEFORE), since that run's layouts are
+# no longer built. Flat run F9's are in runs/f9_budget_groups.tsv; no
+# rebudget stands in the partition's SDC, so none is compared by default.
+BUDGET_BEFORE ?=
+BUDGET_GROUPS ?= $(FLAT_DIR)/budget_groups.tsv
+BUDGET_BEFORE_CASE := runs/f9_budget_groups.tsv
+
+budget-table: $(FLAT_DIR)/summary.rpt scripts/budget_table.py constraints/mdet_part.sdc $(BUDGET_BEFORE)
 	$(need_run_name)
 	$(BUDGET_TABLE) --flat $(FLAT_DIR) --sdc constraints/mdet_part.sdc --doc doc/budgets.rst --run $(FLAT_RUN_NAME) \
+	    $(if $(BUDGET_BEFORE),--before $(BUDGET_BEFORE)) --write-groups $(BUDGET_GROUPS) \
 	    > $(FLAT_DIR)/budgets.txt || { cat $(FLAT_DIR)/budgets.txt; exit 1; }
 	@echo "doc/budgets.rst rewritten from $(FLAT_DIR)"
 
@@ -110,8 +120,8 @@ define expect_failure
 	fi
 endef
 
-flat-bad: $(FLAT_INPUTS)
-	@mkdir -p $(FLAT_BAD_DIR)/missing_net $(FLAT_BAD_DIR)/unlinked $(FLAT_BAD_DIR)/budgets $(FLAT_BAD_DIR)/instances
+flat-bad: $(FLAT_INPUTS) $(BUDGET_BEFORE_CASE)
+	@mkdir -p $(FLAT_BAD_DIR)/missing_net $(FLAT_BAD_DIR)/unlinked $(FLAT_BAD_DIR)/budgets $(FLAT_BAD_DIR)/instances $(FLAT_BAD_DIR)/before
 	sed -f $(FLAT_BAD)/drop_net.sed $(FLAT_PART_SPEF) > $(FLAT_BAD_DIR)/mdet_part.spef
 	@! cmp -s $(FLAT_PART_SPEF) $(FLAT_BAD_DIR)/mdet_part.spef || { echo "drop_net.sed changed nothing"; exit 1; }
 	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/missing_net,$(FLAT_PART_NETLIST),$(FLAT_BAD_DIR)/mdet_part.spef,$(FLAT_TOP_NETLIST)); \
@@ -129,6 +139,13 @@ flat-bad: $(FLAT_INPUTS)
 	    > $(FLAT_BAD_DIR)/budgets/table.log 2>&1; echo $$? > $(FLAT_BAD_DIR)/budgets.status
 	$(call expect_failure,budgets,$(FLAT_BAD_DIR)/budgets/table.log,no budget det_output_min)
 	@cmp -s doc/budgets.rst $(FLAT_BAD_DIR)/budgets/budgets.rst || { echo "the rejected table still rewrote its document"; exit 1; }
+	sed -f $(FLAT_BAD)/drop_group.sed $(BUDGET_BEFORE_CASE) > $(FLAT_BAD_DIR)/before/groups.tsv
+	@! cmp -s $(BUDGET_BEFORE_CASE) $(FLAT_BAD_DIR)/before/groups.tsv || { echo "drop_group.sed changed nothing"; exit 1; }
+	cp doc/budgets.rst $(FLAT_BAD_DIR)/before/budgets.rst
+	-$(BUDGET_TABLE) --flat $(FLAT_DIR) --sdc constraints/mdet_part.sdc --doc $(FLAT_BAD_DIR)/before/budgets.rst \
+	    --before $(FLAT_BAD_DIR)/before/groups.tsv > $(FLAT_BAD_DIR)/before/table.log 2>&1; echo $$? > $(FLAT_BAD_DIR)/before.status
+	$(call expect_failure,before,$(FLAT_BAD_DIR)/before/table.log,has no setup row for gram_inputs at u_part0)
+	@cmp -s doc/budgets.rst $(FLAT_BAD_DIR)/before/budgets.rst || { echo "the rejected table still rewrote its document"; exit 1; }
 	@for session in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)/$(corner))); do \
 	    mkdir -p $(FLAT_BAD_DIR)/instances/$$session && cp $(FLAT_DIR)/$$session/instances.rpt $(FLAT_BAD_DIR)/instances/$$session/ || exit 1; \
 	done
