@@ -429,3 +429,53 @@ once the flow reaches global and detailed routing.
      - 0 (router and sampled DRC)
      - 244,839 (die)
      - :doc:`rel1_release`, :doc:`t18_rebudget`
+   * - F9
+     - b3c20be (flow c6fcecc)
+     - flat timing of T18 with S7, final top with extracted parasitics; the run the rebudget was taken from
+     - +6.4
+     - 0
+     - +5.2 (FF), +8.0 (SS)
+     - routed
+     - routed
+     - as T18
+     - :doc:`t18_rebudget`
+   * - S8a to S8n
+     - 40b2ce6 (trial SDC and partition ECO, not committed)
+     - the partition against the rebudget of F9, from synthesis to GDS, fourteen layouts; S8n closed (sign-off: every check but record)
+     - -88.7 to +12.1
+     - 0 (S8n)
+     - +9.3 (FF, S8n)
+     - 0
+     - 0 (router)
+     - 23,964 (die, frozen outline from S8h)
+     - :doc:`t18_rebudget`
+   * - T19, T19b, T19c
+     - b3c20be (flow c6fcecc) on S8j, S8m and S8n
+     - the top on the rebudget's partitions, to GDS; flat timing of T19 met (F10p)
+     - +5.5, -16.1, -20.2
+     - 0, -45.3, -247.1
+     - +5.0 (FF)
+     - routed
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t18_rebudget`
+   * - F10p
+     - b3c20be on S8j (trial SDC)
+     - flat timing of T19 with S8j, the rebudget's before-and-after table against F9
+     - +2.0
+     - 0
+     - +5.0 (FF), +9.1 (SS)
+     - routed
+     - routed
+     - as T19
+     - :doc:`t18_rebudget`, :doc:`f10p_budgets`
+   * - CS1
+     - 40b2ce6 and b3c20be (flow 42d2fc5)
+     - whole sign-off from a clean checkout (make signoff): partition S7 and top T18 both SIGNOFF PASS, every own check passed, flat timing met; hand-off CS1
+     - +9.4 (top, sign-off), +22.7 (partition)
+     - 0
+     - +5.2 (FF)
+     - 1 edge, free tracks
+     - 0 (router and sampled DRC)
+     - 244,839 (die)
+     - :doc:`t18_rebudget`
