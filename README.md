@@ -16,41 +16,41 @@ results: 24 SRAMs in all.
 
 <img src="doc/images/mdet_top_routed.png" alt="mdet_top routed" width="240">
 
-*`mdet_top` after routing (run T16, built again by the release run REL1),
-228.5 x 1,071.4 um: the column of eight instances, the ingress band west of
-it and the egress band east of it.*
+*`mdet_top` after routing (run T18, built again by run CS1 from a clean
+checkout), 228.5 x 1,071.4 um: the column of eight instances, the ingress
+band west of it and the egress band east of it.*
 
-**Status: the partition is signed off, the top is not.** Release run REL1
-rebuilt both levels from a clean checkout at commit 3b1c65f. The partition
-(the layout of run S6) ends SIGNOFF PASS, in its whole run and in its
-release run. The top (run T16) passes 29 of its checks, timing among them,
-and fails one: the static drop on VDD is 2.52% against the specification's
-2.25%, at a clock zone root at the die's east edge. Every own check passes,
-and flat timing of both levels (run REL1's flat run, equal to F8) meets
-setup and hold at SS and FF in both modes. The figures below come from run
-REL1 at commit 3b1c65f, unless a row names another run. With `--release`, the partition ends SIGNOFF PASS and the top SIGNOFF FAIL
-on the same check. The release note (`doc/release_1_0.rst`) says what 1.0
-contains, and run record REL1 gives the run's verdicts, times and figures.
+**Status: both levels are signed off.** Run CS1 rebuilt both levels from a
+clean checkout at commit 42d2fc5 with an empty build folder and ran
+`make signoff FLAT_RUN_NAME=CS1` (82 minutes): the partition (layout of run
+S7) and the top (layout of run T18) each end SIGNOFF PASS in their whole
+sign-off runs, with the recorded figures matched (`record`), and every own
+check passes, flat timing of both levels at SS and FF in both modes among
+them. The figures below come from run CS1 at commit 42d2fc5, unless a row
+names another run. Release 1.0 (run REL1, commit 3b1c65f, release note
+`doc/release_1_0.rst`) is the earlier layout of the top, T16, which failed
+the static drop; no release run (`--release`) has been made of T18. Two
+items of the closure plan stay open (below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | REL1, partition sign-off |
-| Hold, partition | >= 0 at every corner | +7.0 ps at FF | REL1 |
-| Core clock, setup, top | 904 ps at SS | +12.3 ps slack | REL1, top sign-off |
-| Hold, top | >= 0 at every corner | +5.1 ps at FF, +10.1 ps at SS and TT | REL1 |
-| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +8.3 ps at SS, hold +10.2 ps at SS and +5.1 ps at FF; inside the instances +18.6 and +7.0 ps | REL1 (`make flat-timing`) |
-| Clock skew, top registers against their instances | within 47 ps (top design document) | -34.6 to +12.8 ps at SS, -27.9 to +20.5 ps at FF | REL1 (`make check-clock-skew`) |
-| RE interval, partition | <= 96 cycles | 84 | REL1, partition bench `workload` |
-| Symbol time, top | <= 42,535 cycles | 37,794 | REL1, top bench `workload` |
-| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | REL1, top bench `workload` |
-| Latency, partition | <= 180 cycles | 165 | REL1, partition bench `latency` |
-| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | REL1, top bench `latency` |
-| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.1% placed; top 5.3% placed, 4.2% with its partitions | REL1 (`make check-vt-part check-vt-top`) |
-| Partition outline | ~1.5:1, 53% | 189.648 x 126.360 um (23,964 um2), 56.6% placed | REL1 |
-| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,764 / 37,504 standard cells after synthesis | REL1 |
-| Static IR drop | 0.75% / 2.25% | partition 0.46%; **top 2.52%, over the limit** | REL1 |
-| Power, workload | | 48.3 mW a partition; 415.9 mW the top with its eight | REL1 |
-| DRC and router check | none | none in the sampled windows (50 of 247, 497 of 2,484), none from the router's check | REL1 |
+| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | CS1, partition sign-off |
+| Hold, partition | >= 0 at every corner | +7.0 ps at FF | CS1 |
+| Core clock, setup, top | 904 ps at SS | +9.4 ps slack | CS1, top sign-off |
+| Hold, top | >= 0 at every corner | +5.2 ps at FF | CS1 |
+| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +6.4 ps at SS, hold +8.0 ps at SS and +5.2 ps at FF; inside the instances +18.6 and +7.0 ps | CS1 (`make flat-timing`) |
+| Clock skew, top registers against their instances | within 47 ps (top design document) | -28.6 to +11.8 ps at SS, -25.0 to +20.1 ps at FF | CS1 (`make check-clock-skew`) |
+| RE interval, partition | <= 96 cycles | 84 | CS1, partition bench `workload` |
+| Symbol time, top | <= 42,535 cycles | 37,794 | CS1, top bench `workload` |
+| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | CS1, top bench `workload` |
+| Latency, partition | <= 180 cycles | 165 | CS1, partition bench `latency` |
+| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | CS1, top bench `latency` |
+| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.1% placed; top 5.3% placed, 4.2% with its partitions | CS1 (`make check-vt-part check-vt-top`) |
+| Partition outline | ~1.5:1, 53% | 189.648 x 126.360 um (23,964 um2) | CS1 |
+| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,764 / 37,504 standard cells after synthesis | CS1 |
+| Static IR drop | 0.75% / 2.25% | partition 0.46%; top 2.10% (VDD) and 2.13% (VSS) | CS1 |
+| Power, workload | | 48.3 mW a partition; 415.9 mW the top with its eight | CS1 |
+| DRC and router check | none | none in the sampled windows (50 of 247, 497 of 2,484), none from the router's check | CS1 |
 
 ## What is closed and what is open
 
@@ -66,45 +66,47 @@ Closed:
   (27 of 30 and 18 of 20 in the partition, 27 of 30 and 19 of 20 in the
   top, run REL1). Three surviving faults of the top's draw are proved not
   to change a port (`make prove-mutants`, verification document).
-- The partition, from synthesis to GDS and timing views: its whole
-  sign-off run and its release run in REL1 end SIGNOFF PASS.
-- The top's timing. The flow's parasitics now come from the open extractor
+- Both levels, from synthesis to GDS and timing views: the whole sign-off
+  runs of the partition (S7) and the top (T18) end SIGNOFF PASS in run CS1,
+  from a clean checkout, beside every own check (run record "Runs T18, F9,
+  S8, T19 and CS1").
+- The top's static drop: the ECO stage moves the clock zone roots that the
+  tree builder put east of the last M7 strap pair just inside it (run T18),
+  which took the drop from 2.52% (T16) to 2.13%.
+- The top's timing. The flow's parasitics come from the open extractor
   with the platform's via resistances, which reads as the sign-off does
-  (run record T16 and F8). The top of T16 meets setup and hold at sign-off in
-  every mode and corner, and flat timing of both levels meets them too.
+  (run record T16 and F8).
 - The top's clock, designed against the partitions' clock (top design
   document), with the own skew check passing at SS and FF.
-- Own checks, each seen to reject its bad case, all passing in REL1: scan
+- Own checks, each seen to reject its bad case, all passing in CS1: scan
   shift through every chain of both levels (the top's nine chains, 105,270
   flops), the four-state reset check, the SLVT share, the floorplan checks
   of both levels, the clock skew, flat timing with the budget and instance
   tables, and the flat run's bad cases.
-- `make handoff` writes the views of both levels (hand-off REL1, record
-  REL1), and `doc/integration.rst` gives the integration notes.
+- `make handoff` writes the views of both levels (hand-off CS1), and
+  `doc/integration.rst` gives the integration notes.
 
 Open (each with its figure, cause and attempts in `signoff/pending` and
 the run records):
 
-- The top's static drop, 2.52% against 2.25%, at the root of a clock zone
-  tree that the tree builder placed east of the last M7 strap pair.
-  Moving those roots just inside the strap in the ECO's first round (run
-  T18, commit c6fcecc, which the committed flow now builds) brought the
-  drop to 1.60% with setup +9.4 ps and hold +5.2 ps, in the sign-off's drop
-  and timing checks run alone. A whole run of T18 in a trial worktree passed
-  every design check and failed only `levels` and `record`, for want of the
-  partition's own run there (run record REL1). T18 has no whole sign-off of
-  its own and no release run yet, so 1.0 stays the layout of REL1.
+- The single rebudget was taken from flat run F9 but does not stand. With
+  the valid pins in groups of their own and the payload min budgets raised
+  over the rule, the partition closed against it (run S8n, every sign-off
+  check but `record`); the top laid out again on three such partitions
+  read +5.5, -16.1 and -20.2 ps of setup (runs T19, T19b and T19c), the
+  first on a partition whose sign-off refused three unbuffered pins. Flat
+  timing of T19 met, and its before-and-after table against F9 is the run
+  record "Flat run F10p: the rebudget's trial, before and after". The SDC
+  keeps the first budgets, under which flat timing meets (CS1).
 - The port registers are not held at their pins. Seven ingress and egress
   areas failed at placement or global routing (T8 trials), because the
   queues and the RE head they feed serve all instance pairs from the
-  column's middle.
-- The single rebudget was not taken. The table of flat run F8 proposes
-  input budgets of 585 to 675 ps at the Gram and RE pins, which would leave
-  the partition's side of those paths short by 182 to 293 ps, while the
-  present split meets flat timing.
+  column's middle; T19b missed setup on one such input path.
+- The static drop of the top has 0.12 points of margin (2.13% against
+  2.25%), and the sign-off samples DRC in 497 of the top's 2,484 windows.
 
 CI (`bash .ci/run` from an empty build folder with an empty HOME, at
-commit c6fcecc) passed all 8 of its steps in 11.6 minutes.
+commit 42d2fc5) passed all 8 of its steps in 11.7 minutes.
 
 ## Building
 
