@@ -404,6 +404,15 @@ that top, against the 20 ps that the earlier stages assume), and puts ahead
 of each branch the number of buffers that leaves the larger of its two gaps
 smallest.
 
+Before that padding, the same round moves each zone root that the tree
+builder placed east of the last M7 strap pair, which stands 10.5 um inside
+the die's east edge, to just inside that pair. A root there switches every
+cycle on rails fed from one side only: on the top of run T16 one such root
+had the worst static drop, 2.52% against 2.25%. With the roots moved (run
+T18) the drop is 2.10% on VDD and 2.13% on VSS (run CS1). Moved right after
+the tree was built instead (run T17), the roots changed the tree and the ECO
+stage no longer converged.
+
 The skew between an instance's registers and the top's registers that
 exchange data with it is checked on the final layout at SS and FF
 (``make check-clock-skew``, own checks document). The instance's registers
@@ -412,8 +421,9 @@ Each top register may then stand 47 ps from that figure: the band trees'
 skew target (25 ps) and the balance tolerance (22 ps). On the layout of run
 T7, before the clock was designed this way, the check found the capture and
 stage registers up to 67 ps after their instances at SS. On the final top of
-run T16 it passes at both corners, with every register between -34.6 and
-+12.8 ps at SS and between -27.9 and +20.5 ps at FF.
+run T18 (run CS1) it passes at both corners, with every register between
+-28.6 and +11.8 ps at SS and between -25.0 and +20.1 ps at FF (T16: -34.6
+to +12.8 ps and -27.9 to +20.5 ps).
 
 Global routing repairs setup only. Hold is repaired, in both modes, in an
 ECO stage on the routed and extracted top, which reroutes only the nets that
@@ -471,9 +481,12 @@ inverter, and that flop drives nothing else. The valid flops and ready
 copies added 24 registers and 619 cells (36,820 cells and 12,066 registers
 before).
 
-The laid-out top has been through two whole sign-off runs. T6 failed on
+The laid-out top has been through several whole sign-off runs. T6 failed on
 the instances' edge pins, the static drop, the RTL-to-layout proof and
-timing. Run T7, on the frozen RTL, passes every check but timing: setup at
-SS misses by 40.2 ps, mostly at the RE input ports, and hold by up to
+timing. Run T7, on the frozen RTL, passed every check but timing: setup at
+SS missed by 40.2 ps, mostly at the RE input ports, and hold by up to
 21.0 ps where the partitions' results enter the egress capture registers.
-Both stand on the pending list with their figures.
+The top of run T16 (release run REL1) met timing at sign-off and failed the
+static drop alone. The top of run T18 ends SIGNOFF PASS, in the project's
+build and again in run CS1 from a clean checkout (setup +9.4 ps at SS, hold
++5.2 ps at FF).

@@ -344,7 +344,10 @@ when a run fails or hangs. Each level draws 30 faults over all modules and
 20 more in control logic, and the bars are 85% and 70%. The counts below
 are those of the whole sign-off runs S6 (partition) and T14 (top). The
 release run REL1 drew the same faults at both levels and left the same
-survivors.
+survivors. Run CS1 left the same survivors at the top, and at the partition
+the same but one: the fault at line 511 of ``group_correction`` (the case
+match of ``column_step == 4'd15`` stuck at 0), which survived in REL1, was
+caught.
 
 =========  ===================  ===================
 Level      All modules          Control logic
@@ -403,7 +406,7 @@ Top        Column take of ``series_ctrl``  Context B runs one vector over three 
            ignores ``busy[1]``             slots and is freed in cycle 9 of the slot
                                            that takes the next, so ``busy[1]`` is low
                                            at every column take. Proved. Drawn again
-                                           in runs T14 and REL1.
+                                           in runs T14, REL1 and CS1.
 Top        ``FINAL_SINR_WAIT`` arm loads   A division ends only in the three states that
            ``sinr`` of                     wait for it, so the ``dinv`` and ``inv_mu``
            ``group_correction`` in every   divisions may also write ``sinr``. Each
