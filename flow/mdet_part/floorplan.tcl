@@ -45,6 +45,9 @@ set core_goal [expr {$used_area / $target_utilization}]
 set height_goal [expr {sqrt($core_goal / $aspect_ratio)}]
 set core_height [expr {$height_base + round(($height_goal - $height_base) / $height_step) * $height_step}]
 set core_width [expr {round($core_goal / $core_height / $width_step) * $width_step}]
+set derived_width $core_width
+set derived_height $core_height
+lassign $frozen_outline core_width core_height
 set utilization [expr {$used_area / ($core_width * $core_height)}]
 
 set report [open [file join $dir outline.rpt] w]
@@ -54,8 +57,10 @@ puts $report [format "macros                         %10.2f um2" $macro_area]
 puts $report [format "total                          %10.2f um2" $used_area]
 puts $report [format "core at %.0f%% utilization       %10.2f um2" [expr {$target_utilization * 100}] $core_goal]
 puts $report [format "height for ratio %.2f           %10.3f um" $aspect_ratio $height_goal]
-puts $report [format "height, 1.08 + 2.16 k          %10.3f um (%d rows)" $core_height [expr {round($core_height / $row_height)}]]
-puts $report [format "width, multiple of 0.432       %10.3f um" $core_width]
+puts $report [format "height, 1.08 + 2.16 k          %10.3f um (%d rows)" $derived_height [expr {round($derived_height / $row_height)}]]
+puts $report [format "width, multiple of 0.432       %10.3f um" $derived_width]
+puts $report [format "frozen outline                 %10.3f x %.3f um (derived %.3f x %.3f um)" \
+  $core_width $core_height $derived_width $derived_height]
 puts $report [format "ratio                          %10.3f" [expr {$core_width / $core_height}]]
 puts $report [format "utilization                    %10.2f %%" [expr {$utilization * 100}]]
 close $report

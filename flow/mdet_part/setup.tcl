@@ -28,6 +28,12 @@ set row_height 0.27
 set height_base 1.08
 set height_step 2.16
 set width_step 0.432
+# The outline frozen at two columns (specification, RTL freeze). The
+# floorplan still derives the outline from the synthesized area and reports
+# it, but lays out the frozen one, so that a change of synthesis after the
+# freeze (a change of the SDC moved the derived width by one step, 0.432 um,
+# in run S8g) cannot move the pins that the top is built around.
+set frozen_outline {189.648 126.360}
 
 # Rows kept off the south and north edges, two rows each
 set edge_row_margin 0.54
