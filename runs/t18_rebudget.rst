@@ -180,11 +180,13 @@ section, so that a later rebudget is tabled before and after.
 
 Found on the way, and listed as weaknesses of the flow:
 
-* The partition's floorplan derives its outline from the synthesized area,
-  so a change of synthesis after the freeze (here the SDC) can move the
+* The partition's floorplan derived its outline from the synthesized area,
+  so a change of synthesis after the freeze (here the SDC) could move the
   outline by a site step (S8g: 189.216 um against the frozen 189.648 um).
-  The top's floorplan then refuses the changed supply points, which stops
-  the build, but the outline itself is not held.
+  The top's floorplan then refused the changed supply points, which stopped
+  the build. Since commit e8696bf the floorplan lays out the frozen outline
+  and reports the derived one beside it; rebuilt so, the partition's final
+  DEF, netlist, LEF and timing views are byte-identical to those of CS1.
 * The repair at global routing may take a port's buffer out when the path
   is critical (S8j), which the sign-off's ``electrical`` check refuses.
 * Hold buffers placed on estimated parasitics at the D pin of a slice's

@@ -120,8 +120,11 @@ Everything is rebuilt from the committed files:
     make prove-mutants           # proofs for three surviving faults of the mutation check
     bash .ci/run                 # the continuous-integration checks
 
-The release 1.0 layouts are rebuilt from commit 3b1c65f. Later commits
-build the top of run T18, whose zone roots stand inside the last M7 strap.
+The release 1.0 layouts are rebuilt from commit 3b1c65f. Commit 42d2fc5
+builds the layouts of run CS1 (partition S7, top T18). Commit e8696bf makes
+the partition's floorplan lay out the frozen outline instead of deriving it;
+the partition it builds is the same, its final DEF, netlist, LEF and timing
+views byte for byte.
 
 `make signoff` runs the partition's sign-off and then the top's, beside the
 own checks, prints one line a step, and fails unless both levels end
