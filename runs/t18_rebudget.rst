@@ -240,7 +240,8 @@ SS and -25.0 to +20.1 ps at FF against 47 ps. ``make handoff
 HANDOFF_RUN=CS1`` then wrote the hand-off from the same build, and the
 integration guide's tables were rewritten from it.
 
-CI (``bash .ci/run``, empty build folder and empty ``HOME``, at 42d2fc5)
-passed 8 of 8 steps in 703 s.
+CI (``bash .ci/run``, empty build folder and empty ``HOME``) passed 8 of 8
+steps at 42d2fc5 in 703 s, and at 8af3943, with the floorplan that holds the
+frozen outline, in 699 s.
 
 No release run (``--release``) was made of these layouts.

@@ -105,8 +105,9 @@ the run records):
 - The static drop of the top has 0.12 points of margin (2.13% against
   2.25%), and the sign-off samples DRC in 497 of the top's 2,484 windows.
 
-CI (`bash .ci/run` from an empty build folder with an empty HOME, at
-commit 42d2fc5) passed all 8 of its steps in 11.7 minutes.
+CI (`bash .ci/run` from an empty build folder with an empty HOME) passed
+all 8 of its steps at commit 42d2fc5 (11.7 minutes) and again at 8af3943
+(11.7 minutes).
 
 ## Building
 
