@@ -442,8 +442,10 @@ PASS: the partition (setup +22.7 ps at SS, hold +7.0 ps at FF) and the top
 drop 2.13% against 2.25%). Flat timing of both levels in the same run meets
 every path at SS and FF in both modes, with setup +6.4 ps and hold +5.2 ps
 at worst. Release 1.0 (run REL1) holds an earlier top, which failed the
-static drop; the hand-off of CS1 replaces its views, and no release run has
-been made of CS1's layouts.
+static drop; the hand-off of CS1 replaces its views. Of the release runs on
+CS1's build, the partition's ended SIGNOFF PASS and the top's was stopped
+while it planted its faults, every other check but ``record`` having
+passed.
 
 Open items, from ``signoff/pending`` and the run records:
 

@@ -244,4 +244,16 @@ CI (``bash .ci/run``, empty build folder and empty ``HOME``) passed 8 of 8
 steps at 42d2fc5 in 703 s, and at 8af3943, with the floorplan that holds the
 frozen outline, in 699 s.
 
-No release run (``--release``) was made of these layouts.
+Release runs of CS1
+~~~~~~~~~~~~~~~~~~~
+
+In the same clone and build, ``signoff run signoff/mdet_part.toml --release
+-j 5 --out build/signoff_release/mdet_part`` and the same for the top ran
+side by side. The partition's took 1951 s, planted its five faults of its
+own checks (``faults``, 5 of 5 caught) and ended SIGNOFF PASS (30 passed).
+The top's was stopped after 6,731 s, unfinished, so that the session
+could land: every check but two had passed (``ir``, ``slack``, ``mutants``,
+``routing``, ``drc``, ``levels`` and ``goals`` among them), while
+``faults``, which plants the release's faults, was still running and
+``record`` had not started. The top therefore has no release verdict for
+these layouts, and no release 1.1 is declared.

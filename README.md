@@ -29,8 +29,11 @@ check passes, flat timing of both levels at SS and FF in both modes among
 them. The figures below come from run CS1 at commit 42d2fc5, unless a row
 names another run. Release 1.0 (run REL1, commit 3b1c65f, release note
 `doc/release_1_0.rst`) is the earlier layout of the top, T16, which failed
-the static drop; no release run (`--release`) has been made of T18. Two
-items of the closure plan stay open (below).
+the static drop. Of the release runs (`--release`) on CS1's build, the
+partition's ended SIGNOFF PASS and the top's was stopped while it planted
+its faults, every other check but `record` having passed, so T18 has no
+release verdict yet.
+Two items of the closure plan stay open (below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
