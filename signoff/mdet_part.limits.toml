@@ -41,7 +41,7 @@ max = 96
 figure = "bench_latency_cycles"
 max = 180
 
-# Outline ceiling: the frozen outline of 196.128 x 130.680 um
+# Outline: the frozen two-column outline of 189.648 x 126.360 um
 [[goal]]
 figure = "die_area_um2"
-max = 25630.1
+max = 23964.0
