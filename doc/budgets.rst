@@ -427,6 +427,10 @@ missing net         the partition's SPEF without its first net: driven nets
                     without parasitics
 unlinked            the top netlist with ``u_part3`` of an unknown module: the
                     design does not link
+slow net            the top's SPEF with a 100 kOhm resistor at the
+                    ``det_valid`` pin of ``u_part0``: setup fails in
+                    ``func`` at SS, and the run names the mode, corner and
+                    worst slack
 budgets             the partition's SDC without ``det_output_min``: no budget
 before              the margins of run F9 without the setup row of the Gram
                     inputs at ``u_part0``: no setup row for that group and

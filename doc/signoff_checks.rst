@@ -191,7 +191,7 @@ arc) reads +125 to +182 ps at SS on the top of run T7.
 Faults in the sign-off
 ----------------------
 
-Every bad case above, and the three of the flat timing and budget scripts,
+Every bad case above, and the four of the flat timing and budget scripts,
 is also a ``[[fault]]`` of the sign-off configuration of its level. The
 fault's build damages one input in the sign-off's copy of the build with the
 same sed script, and its command is a ``run-*`` make target that runs the
@@ -200,9 +200,9 @@ because a rule that remade the damaged file, or the layout behind it, would
 hide the damage. The sign-off then expects the check to pass on the clean
 copy and to fail with the message below on the damaged one.
 
-======================  =====  ======================  ===================================
+======================  =====  ======================  =====================================
 Fault                   Level  Command                 Message
-======================  =====  ======================  ===================================
+======================  =====  ======================  =====================================
 pin on the wrong edge   part   ``run-floorplan-part``  ``det_valid: not on the east edge``
 scan input tied         part   ``run-scan-part``       ``FAIL chain 3``
 every cell SLVT         part   ``run-vt-part``         ``mdet_part.def: SLVT 100.00 %``
@@ -214,9 +214,23 @@ every cell SLVT         top    ``run-vt-top``          ``mdet_top.def: SLVT 100.
 no reset of det_valid   top    ``run-reset-top``       ``mdet_top det_valid: X or Z``
 missing net             top    ``run-flat-session``    ``driven nets without parasitics``
 unlinked                top    ``run-flat-session``    ``mdet_top does not link``
+net too slow            top    ``run-flat-session``    ``FAIL func SS setup: worst slack -``
 budgets                 top    ``run-budget-table``    ``no budget det_output_min``
 partition clock late    top    ``run-clock-skew``      ``before the instance``
-======================  =====  ======================  ===================================
+======================  =====  ======================  =====================================
+
+A flat timing session fails when its worst setup or hold slack is negative
+or missing. It still writes its summary and reports, and then ends with one
+``FAIL`` line for each side that failed, giving the mode, corner, side,
+worst slack and number of violating endpoints. ``make flat-timing`` runs all
+four sessions and passes only if each one exits 0 and its summary says that
+setup and hold are met. Otherwise the joined summary goes to
+``build/flat/summary.failed.rpt``, and the budget and instance tables have
+no run to read. The slow net fault puts a 100 kohm resistor at the
+``det_valid`` pin of ``u_part0`` in a copy of the top's SPEF
+(``tests/cases/flat_bad/slow_net.sed``), so the result valid reaches the
+top's capture registers of that instance far too late. ``make flat-bad``
+runs the same case beside its other bad inputs.
 
 The reset faults need only the RTL and run in every whole sign-off run. The
 others need the layout and are planted at a release only, and the flat and

@@ -40,32 +40,46 @@ $(FLAT_DIR)/placed/mdet_top.v $(FLAT_DIR)/placed/mdet_top.spef &: $(TOP_PLACED_D
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(FLAT_CMD) scripts/flat_timing.tcl > $(@D)/placed.log 2>&1 || { tail -20 $(@D)/placed.log; exit 1; }
 
-# $(call flat_session,mode,corner,output folder,netlist of the partition,SPEF of the partition,netlist of the top)
+# $(call flat_session,mode,corner,output folder,netlist of the partition,SPEF of the partition,netlist of the top,SPEF of the top)
 define flat_session
 	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) SS_LIBRARIES="$(SLOW_LIBRARIES)" FF_LIBRARIES="$(FAST_LIBRARIES)" \
-	    PART_NETLIST=$(4) PART_SPEF=$(5) TOP_NETLIST=$(6) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    PART_NETLIST=$(4) PART_SPEF=$(5) TOP_NETLIST=$(6) TOP_SPEF=$(7) \
 	    TOP_PARASITICS=$(FLAT_TOP_PARASITICS) SDC=$(FLAT_SDC) \
 	    $(FLAT_CMD) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 endef
 
 # One session for each mode and corner, one after the other, with the
-# inputs' hashes kept as they were at the start
+# inputs' hashes kept as they were at the start. Every session runs even
+# after one has failed, so that the summary shows all four. A session
+# passes only if it exits 0 and its summary says that setup and hold are
+# met. A failed run leaves the joined summary in summary.failed.rpt instead
+# of the target, so that the budget and instance tables cannot read it.
 $(FLAT_DIR)/summary.rpt: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $@
+	@rm -f $@ $(FLAT_DIR)/summary.failed.rpt $(FLAT_DIR)/runtime.txt.new
 	@sha256sum $(FLAT_INPUTS) > $(FLAT_DIR)/inputs.sha256
-	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	@failed=; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    echo "flat timing, $$mode at $$corner"; \
 	    start=$$(date +%s); \
-	    $(call flat_session,$${mode},$${corner},$(FLAT_DIR),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_TOP_NETLIST)) \
-	        || { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    rm -f $(FLAT_DIR)/$$mode/$$corner/summary.rpt; \
+	    if $(call flat_session,$${mode},$${corner},$(FLAT_DIR),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF)) \
+	        && grep -qx "$$mode $$corner  setup and hold met" $(FLAT_DIR)/$$mode/$$corner/summary.rpt; then :; \
+	    else \
+	        tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; failed="$$failed $$mode/$$corner"; \
+	    fi; \
 	    echo "$$mode $$corner $$(( $$(date +%s) - start )) s" >> $(FLAT_DIR)/runtime.txt.new; \
-	done; done
+	done; done; \
 	{ echo "top: $(TOP_SOURCE), parasitics $(FLAT_TOP_PARASITICS)"; \
-	  cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)/$(corner)/summary.rpt)); } > $@.new
-	mv $(FLAT_DIR)/runtime.txt.new $(FLAT_DIR)/runtime.txt
-	mv $@.new $@
-	cat $@
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	      cat $(FLAT_DIR)/$$mode/$$corner/summary.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no summary"; \
+	  done; done; } > $@.new; \
+	mv $(FLAT_DIR)/runtime.txt.new $(FLAT_DIR)/runtime.txt; \
+	if [ -n "$$failed" ]; then \
+	    mv $@.new $(FLAT_DIR)/summary.failed.rpt; cat $(FLAT_DIR)/summary.failed.rpt; \
+	    echo "FAIL flat timing:$$failed (summary in $(FLAT_DIR)/summary.failed.rpt)"; exit 1; \
+	fi; \
+	mv $@.new $@; cat $@
 
 flat-timing: $(FLAT_DIR)/summary.rpt
 
@@ -121,17 +135,22 @@ define expect_failure
 endef
 
 flat-bad: $(FLAT_INPUTS) $(BUDGET_BEFORE_CASE)
-	@mkdir -p $(FLAT_BAD_DIR)/missing_net $(FLAT_BAD_DIR)/unlinked $(FLAT_BAD_DIR)/budgets $(FLAT_BAD_DIR)/instances $(FLAT_BAD_DIR)/before
+	@mkdir -p $(FLAT_BAD_DIR)/missing_net $(FLAT_BAD_DIR)/unlinked $(FLAT_BAD_DIR)/slow_net $(FLAT_BAD_DIR)/budgets $(FLAT_BAD_DIR)/instances $(FLAT_BAD_DIR)/before
 	sed -f $(FLAT_BAD)/drop_net.sed $(FLAT_PART_SPEF) > $(FLAT_BAD_DIR)/mdet_part.spef
 	@! cmp -s $(FLAT_PART_SPEF) $(FLAT_BAD_DIR)/mdet_part.spef || { echo "drop_net.sed changed nothing"; exit 1; }
-	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/missing_net,$(FLAT_PART_NETLIST),$(FLAT_BAD_DIR)/mdet_part.spef,$(FLAT_TOP_NETLIST)); \
+	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/missing_net,$(FLAT_PART_NETLIST),$(FLAT_BAD_DIR)/mdet_part.spef,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF)); \
 	    echo $$? > $(FLAT_BAD_DIR)/missing_net.status
 	$(call expect_failure,missing_net,$(FLAT_BAD_DIR)/missing_net/func_SS.log,driven nets without parasitics)
 	sed -f $(FLAT_BAD)/unknown_cell.sed $(FLAT_TOP_NETLIST) > $(FLAT_BAD_DIR)/mdet_top.v
 	@! cmp -s $(FLAT_TOP_NETLIST) $(FLAT_BAD_DIR)/mdet_top.v || { echo "unknown_cell.sed changed nothing"; exit 1; }
-	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/unlinked,$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_BAD_DIR)/mdet_top.v); \
+	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/unlinked,$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_BAD_DIR)/mdet_top.v,$(FLAT_TOP_SPEF)); \
 	    echo $$? > $(FLAT_BAD_DIR)/unlinked.status
 	$(call expect_failure,unlinked,$(FLAT_BAD_DIR)/unlinked/func_SS.log,mdet_top does not link)
+	sed -f $(FLAT_BAD)/slow_net.sed $(FLAT_TOP_SPEF) > $(FLAT_BAD_DIR)/mdet_top.spef
+	@! cmp -s $(FLAT_TOP_SPEF) $(FLAT_BAD_DIR)/mdet_top.spef || { echo "slow_net.sed changed nothing"; exit 1; }
+	-$(call flat_session,func,SS,$(FLAT_BAD_DIR)/slow_net,$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_TOP_NETLIST),$(FLAT_BAD_DIR)/mdet_top.spef); \
+	    echo $$? > $(FLAT_BAD_DIR)/slow_net.status
+	$(call expect_failure,slow_net,$(FLAT_BAD_DIR)/slow_net/func_SS.log,^FAIL func SS setup: worst slack -)
 	sed -f $(FLAT_BAD)/drop_budget.sed constraints/mdet_part.sdc > $(FLAT_BAD_DIR)/budgets/mdet_part.sdc
 	@! cmp -s constraints/mdet_part.sdc $(FLAT_BAD_DIR)/budgets/mdet_part.sdc || { echo "drop_budget.sed changed nothing"; exit 1; }
 	cp doc/budgets.rst $(FLAT_BAD_DIR)/budgets/budgets.rst
@@ -164,7 +183,7 @@ FLAT_RUN_DIR := $(FLAT_DIR)/run
 
 run-flat-session:
 	@mkdir -p $(FLAT_RUN_DIR)
-	$(call flat_session,func,SS,$(FLAT_RUN_DIR),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_TOP_NETLIST)) \
+	$(call flat_session,func,SS,$(FLAT_RUN_DIR),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF)) \
 	    || { tail -5 $(FLAT_RUN_DIR)/func_SS.log; exit 1; }
 	tail -3 $(FLAT_RUN_DIR)/func_SS.log
 

@@ -309,12 +309,22 @@ proc violating_endpoints {side} {
   return [dict size $ends]
 }
 
+proc slack_text {value} {
+  if {[string is double -strict $value]} {
+    return [format %.1f $value]
+  }
+  return unknown
+}
+
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
+set setup_ends [violating_endpoints max]
 set hold_wns [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
-set summary [format "%-5s %-2s  setup wns %9.1f tns %12.1f ends %6d   hold wns %8.1f tns %10.1f ends %6d" \
-  $mode $corner $setup_wns $setup_tns [violating_endpoints max] $hold_wns $hold_tns [violating_endpoints min]]
+set hold_ends [violating_endpoints min]
+set summary [format "%-5s %-2s  setup wns %9s tns %12s ends %6d   hold wns %8s tns %10s ends %6d" \
+  $mode $corner [slack_text $setup_wns] [slack_text $setup_tns] $setup_ends \
+  [slack_text $hold_wns] [slack_text $hold_tns] $hold_ends]
 foreach {clock pin arrival mean count} $references {
   append summary [format "\n%s %s  %s budgets from %s at %.1f ps, mean of %d top registers %.1f ps" \
     $mode $corner $clock $pin $arrival $count $mean]
@@ -324,6 +334,26 @@ if {$interim_latency ne {}} {
   foreach {name latency} $interim_latency {
     append summary " $name $latency ps"
   }
+}
+
+# Verdict
+#
+# A session without a worst slack, or with the timer's infinite one because
+# no path is constrained, fails like one that misses. NaN would stop expr,
+# so it is caught here too.
+set failures {}
+foreach {side worst_slack violating} [list setup $setup_wns $setup_ends hold $hold_wns $hold_ends] {
+  if {![string is double -strict $worst_slack] || [catch {expr {abs($worst_slack) < 1e20}} finite] || !$finite} {
+    lappend failures "FAIL $mode $corner $side: no worst slack from the timer ('$worst_slack')"
+  } elseif {$worst_slack < 0} {
+    lappend failures [format "FAIL %s %s %s: worst slack %.1f ps, violating endpoints %d" \
+      $mode $corner $side $worst_slack $violating]
+  }
+}
+if {$failures eq {}} {
+  append summary "\n$mode $corner  setup and hold met"
+} else {
+  append summary "\n[join $failures \n]"
 }
 set report [open [file join $out_dir summary.rpt] w]
 puts $report $summary
@@ -498,3 +528,11 @@ close $paths_report
 close $table
 
 puts "flat timing $mode $corner: [expr {[clock seconds] - $started}] s"
+
+# The reports above are written whatever the verdict, so that a miss can be
+# read in them
+if {$failures ne {}} {
+  puts [join $failures \n]
+  exit 1
+}
+puts "$mode $corner  setup and hold met"

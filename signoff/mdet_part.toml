@@ -94,10 +94,10 @@ from = ["u_core_reset.second_stage_n"]
 reason = "the core's synchronized reset enters the ring node's synchronizer, which answers core accesses during a core reset"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "with scan_mode at 0 the core flops take the synchronized reset; the pin reaches them only through the scan-mode bypass of reset_sync, which synthesis maps into one OA222 with a consensus term, so the trace cannot see it held off"
+to = ["u_core_reset.first_stage_n"]
+reason = "the core reset pin enters its reset synchronizer. The scan-mode bypass is one OA22 that synthesis keeps whole, so case analysis on scan_mode removes the pin's arc through it in function mode"
 
 # Own checks, each on a damaged copy of its input. Every command runs its
 # check once on the build as it stands and makes nothing first.

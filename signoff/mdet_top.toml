@@ -139,6 +139,14 @@ needs = ["build/mdet_part/final/mdet_part.v", "build/mdet_part/final/mdet_part.s
 release = true
 
 [[fault]]
+name = "flat_net_too_slow"
+build = "sed -i -f tests/cases/flat_bad/slow_net.sed build/mdet_top/final/mdet_top.spef"
+command = "make run-flat-session TOP_SOURCE=final"
+says = "FAIL func SS setup: worst slack -"
+needs = ["build/mdet_part/final/mdet_part.v", "build/mdet_part/final/mdet_part.spef", "build/mdet_top/final/mdet_top.v", "build/mdet_top/final/mdet_top.spef"]
+release = true
+
+[[fault]]
 name = "budget_missing"
 build = "sed -i -f tests/cases/flat_bad/drop_budget.sed constraints/mdet_part.sdc"
 command = "make run-budget-table"
