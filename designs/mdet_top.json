@@ -75,7 +75,8 @@
       "+test=backpressure +seed=2",
       "+test=ring",
       "+test=enable",
-      "+test=bursts"
+      "+test=bursts",
+      "+test=slot_rules"
     ]
   },
   "spec": "doc/specification.rst",

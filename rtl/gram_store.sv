@@ -1,6 +1,11 @@
 // Two Gram banks with their owners and group flags. Beats of slot count s
 // fill bank s & 1 once it is free or owned by s, in matrix order, and an
-// accepted matrix leaves its group pending for correction. Each bank port
+// accepted matrix leaves its group pending for correction. A marker of count
+// m frees the banks of the counts that the RE stream has left, from the last
+// marker's count up to m. A beat of the count just before the last marker's
+// belongs to a slot that has ended and is dropped, unless a newer marker
+// waits in the RE buffer, in which case the count may be a later slot's.
+// Each bank port
 // serves, in this order, the engine's row and side reads, the correction's
 // reads and side-word writes, and last the Gram beats. A beat waits for its
 // bank in a holding register of its own.
@@ -41,6 +46,9 @@ module gram_store (
     input  logic [2:0]   group_done_index,
     input  logic         release_banks,
     input  logic [1:0]   release_slot,
+    output logic [1:0]   bank_frees,
+    input  logic         marker_entered,
+    input  logic [1:0]   marker_entered_slot,
 
     // Events
     output logic         matrix_accepted,
@@ -62,6 +70,13 @@ module gram_store (
     logic         starts;
     logic         continues;
     logic         write_beat;
+    logic         held_late;
+
+    logic         current_known;
+    logic [1:0]   current_slot;
+    logic [1:0]   newest_slot;
+    logic [1:0]   left_from;
+    logic [1:0]   left_span;
 
     logic         order_active;
     logic [2:0]   order_group;
@@ -129,9 +144,10 @@ module gram_store (
     assign beat_bank = held_slot[0];
     assign bank_open = !bank_owned[beat_bank] || bank_owner[beat_bank] == held_slot;
     assign port_free = !engine_use[beat_bank] && !access_use[beat_bank];
+    assign held_late = current_known && newest_slot == current_slot && held_slot == current_slot - 2'd1;
 
     // A release takes the cycle so that no beat lands in a bank being freed
-    assign consume = held_valid && bank_open && port_free && !release_banks;
+    assign consume = held_valid && (held_late || (bank_open && port_free)) && !release_banks;
 
     // Matrix order. A beat 0 always starts over, and one that breaks off a
     // partial matrix also raises the flag.
@@ -140,7 +156,36 @@ module gram_store (
                     && !group_pending[beat_bank][held_group];
     assign continues = order_active && held_group == order_group
                        && held_slot == order_slot && held_index == order_next;
-    assign write_beat = consume && (starts || continues);
+    assign write_beat = consume && !held_late && (starts || continues);
+
+    // Banks that a release frees. Before the first marker since reset only
+    // the count just before the marker's has ended.
+    assign left_from = current_known ? current_slot : release_slot - 2'd1;
+    assign left_span = release_slot - left_from;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            bank_frees[b] = bank_owned[b] && 2'(bank_owner[b] - left_from) < left_span;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            current_known <= 1'b0;
+            current_slot <= '0;
+        end else if (release_banks) begin
+            current_known <= 1'b1;
+            current_slot <= release_slot;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            newest_slot <= '0;
+        end else if (marker_entered) begin
+            newest_slot <= marker_entered_slot;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -152,8 +197,10 @@ module gram_store (
             order_error <= 1'b0;
         end else begin
             matrix_accepted <= write_beat && held_index == 4'd15;
-            order_error <= consume && (!write_beat || (order_active && held_index == 4'd0));
-            if (consume) begin
+            order_error <= consume && !held_late && (!write_beat || (order_active && held_index == 4'd0));
+            if (release_banks && bank_frees[order_slot[0]]) begin
+                order_active <= 1'b0;
+            end else if (consume && !held_late) begin
                 order_active <= write_beat && held_index != 4'd15;
                 order_group <= held_group;
                 order_slot <= held_slot;
@@ -185,7 +232,7 @@ module gram_store (
             end
             if (release_banks) begin
                 for (int b = 0; b < 2; b++) begin
-                    if (!(bank_owned[b] && bank_owner[b] == release_slot)) begin
+                    if (bank_frees[b]) begin
                         bank_owned[b] <= 1'b0;
                         group_ready[b] <= '0;
                         group_pending[b] <= '0;

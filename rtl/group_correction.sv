@@ -11,6 +11,7 @@ module group_correction
     input  logic               reset,
     input  logic               scan_en,
     input  logic [23:0]        lambda,
+    input  logic               lambda_ready,
 
     // Bank flags
     input  logic [7:0]         group_pending [2],
@@ -196,7 +197,7 @@ module group_correction
             error_gain <= 1'b0;
             case (state)
                 IDLE: begin
-                    if (pick_found && !release_banks) begin
+                    if (pick_found && lambda_ready && !release_banks) begin
                         state <= DIAG_READ;
                         last_pick <= pick;
                     end

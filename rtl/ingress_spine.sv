@@ -3,7 +3,9 @@
 // range and matrix order as they leave their queue, and every matrix passed
 // in full sets its bit in the mask of its slot count. An RE gets its group at
 // a head register, where it waits for its matrix, is dropped, or is preceded
-// by a slot marker. Four stages then carry both streams north, and stage
+// by a slot marker. A marker clears the masks of the counts that the RE
+// stream leaves, and Gram beats of the count just before the RE stream's
+// are dropped, since no RE of that slot can follow. Four stages then carry both streams north, and stage
 // p + 1 serves pair p (instances 2p and 2p + 1).
 module ingress_spine (
     input  logic              clk,
@@ -105,6 +107,15 @@ module ingress_spine (
     logic [3:0]             re_stage_in_ready;
     re_beat_t [3:0]         re_stage_in;
 
+    // RE slot count, and the counts that a marker leaves
+    logic        re_slot_known;
+    logic [1:0]  re_slot_now;
+    logic [1:0]  re_slot_before;
+    logic        marker_sent;
+    logic [1:0]  left_from;
+    logic [1:0]  left_span;
+    logic [3:0]  slot_left;
+
     // Matrix order and mask
     logic [3:0]       next_beat;
     logic [5:0]       matrix_group;
@@ -114,6 +125,8 @@ module ingress_spine (
     logic [3:0][45:0] mask;
 
     logic gram_group_valid;
+    logic gram_late;
+    logic gram_drop_late;
     logic gram_continues;
     logic gram_in_order;
     logic gram_drop_range;
@@ -125,35 +138,45 @@ module ingress_spine (
     assign gram_group_valid = gram_port.group < GROUPS;
     assign gram_continues = next_beat != 4'd0 && gram_port.beat == next_beat && gram_port.group == matrix_group && gram_port.slot == matrix_slot;
     assign gram_in_order = gram_port.beat == 4'd0 || gram_continues;
+    assign gram_late = re_slot_known && gram_port.slot == re_slot_before;
     assign gram_drop_range = gram_port_valid && !gram_group_valid;
-    assign gram_drop_order = gram_port_valid && gram_group_valid && !gram_in_order;
-    assign gram_take = gram_port_valid && gram_group_valid && gram_in_order && gram_stage_in_ready[0];
+    assign gram_drop_late = gram_port_valid && gram_group_valid && gram_late;
+    assign gram_drop_order = gram_port_valid && gram_group_valid && !gram_late && !gram_in_order;
+    assign gram_take = gram_port_valid && gram_group_valid && !gram_late && gram_in_order && gram_stage_in_ready[0];
     assign gram_abandons = gram_port.beat == 4'd0 && next_beat != 4'd0;
     assign gram_moves = !gram_seen || gram_port.slot != gram_slot_now;
 
-    assign gram_port_ready = !gram_group_valid || !gram_in_order || gram_stage_in_ready[0];
-    assign gram_stage_in_valid[0] = gram_port_valid && gram_group_valid && gram_in_order;
+    assign gram_port_ready = !gram_group_valid || gram_late || !gram_in_order || gram_stage_in_ready[0];
+    assign gram_stage_in_valid[0] = gram_port_valid && gram_group_valid && !gram_late && gram_in_order;
     assign gram_stage_in[0] = gram_port;
 
-    // Beat 15 wraps next_beat back to 0, which closes the matrix.
+    // Beat 15 wraps next_beat back to 0, which closes the matrix. A late
+    // beat ends a partial matrix without a flag.
     always_ff @(posedge clk) begin
         if (reset) begin
             next_beat <= 4'd0;
             gram_seen <= 1'b0;
             gram_slot_now <= 2'd0;
             mask <= '0;
-        end else if (gram_take) begin
-            next_beat <= gram_port.beat + 4'd1;
-            gram_seen <= 1'b1;
-            gram_slot_now <= gram_port.slot;
-            if (gram_moves) begin
-                mask[gram_port.slot] <= '0;
+        end else begin
+            if (gram_take) begin
+                next_beat <= gram_port.beat + 4'd1;
+                gram_seen <= 1'b1;
+                gram_slot_now <= gram_port.slot;
+                if (gram_moves) begin
+                    mask[gram_port.slot] <= '0;
+                end
+                if (gram_port.beat == 4'd15) begin
+                    mask[gram_port.slot][gram_port.group] <= 1'b1;
+                end
+            end else if (gram_drop_order || gram_drop_late) begin
+                next_beat <= 4'd0;
             end
-            if (gram_port.beat == 4'd15) begin
-                mask[gram_port.slot][gram_port.group] <= 1'b1;
+            for (int count = 0; count < 4; count++) begin
+                if (marker_sent && slot_left[count]) begin
+                    mask[count] <= '0;
+                end
             end
-        end else if (gram_drop_order) begin
-            next_beat <= 4'd0;
         end
     end
 
@@ -215,8 +238,6 @@ module ingress_spine (
         .next_data  ()
     );
 
-    logic        re_slot_known;
-    logic [1:0]  re_slot_now;
     logic [63:0] mask_row;
     logic [1:0]  gram_distance;
     logic        head_new_slot;
@@ -242,13 +263,27 @@ module ingress_spine (
     assign re_stage_in_valid[0] = head_marker || head_pass;
     assign re_stage_in[0] = '{mark: head_marker, group: head.group, re: head.re};
 
+    // Before the first marker since reset only the count just before the
+    // marker's has been left
+    assign marker_sent = head_marker && re_stage_in_ready[0];
+    assign left_from = re_slot_known ? re_slot_now : head.re.slot - 2'd1;
+    assign left_span = head.re.slot - left_from;
+
+    always_comb begin
+        for (int count = 0; count < 4; count++) begin
+            slot_left[count] = 2'(2'(count) - left_from) < left_span;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             re_slot_known <= 1'b0;
             re_slot_now <= 2'd0;
-        end else if (head_marker && re_stage_in_ready[0]) begin
+            re_slot_before <= 2'd0;
+        end else if (marker_sent) begin
             re_slot_known <= 1'b1;
             re_slot_now <= head.re.slot;
+            re_slot_before <= head.re.slot - 2'd1;
         end
     end
 

@@ -49,6 +49,7 @@ module mdet_part
     logic ring_reset;
     logic core_enable;
     logic [23:0] core_lambda;
+    logic        core_lambda_ready;
 
     // Resets
     reset_sync u_core_reset (
@@ -106,6 +107,10 @@ module mdet_part
         .out_data  ({entry_mark, entry_slot, entry_sym, entry_sc, entry_group, entry_data})
     );
 
+    logic         marker_entered;
+
+    assign marker_entered = entry_valid && entry_ready && entry_mark;
+
     // Gram banks
     logic         engine_read;
     logic         engine_bank;
@@ -127,6 +132,7 @@ module mdet_part
     logic [2:0]   group_done_index;
     logic         release_banks;
     logic [1:0]   release_slot;
+    logic [1:0]   bank_frees;
     logic         matrix_accepted;
     logic         order_error;
 
@@ -159,6 +165,9 @@ module mdet_part
         .group_done_index (group_done_index),
         .release_banks    (release_banks),
         .release_slot     (release_slot),
+        .bank_frees       (bank_frees),
+        .marker_entered   (marker_entered),
+        .marker_entered_slot (entry_slot),
         .matrix_accepted  (matrix_accepted),
         .order_error      (order_error)
     );
@@ -250,6 +259,7 @@ module mdet_part
         .group_ready        (group_ready),
         .release_banks      (release_banks),
         .release_slot       (release_slot),
+        .bank_frees         (bank_frees),
         .place_free         (place_free),
         .reserve            (reserve),
         .unit_request       (unit_request),
@@ -367,6 +377,7 @@ module mdet_part
         .reset              (core_reset),
         .scan_en            (scan_en),
         .lambda             (core_lambda),
+        .lambda_ready       (core_lambda_ready),
         .group_pending      (group_pending),
         .release_banks      (release_banks),
         .group_done         (group_done),
@@ -460,6 +471,7 @@ module mdet_part
         .ring_out_data  (ring_out_data),
         .core_enable    (core_enable),
         .core_lambda    (core_lambda),
+        .core_lambda_ready (core_lambda_ready),
         .event_re       (event_re),
         .event_matrix   (matrix_accepted),
         .event_drop     (1'b0),

@@ -44,6 +44,7 @@ module mdet_top (
     logic        ring_reset;
     logic        core_enable;
     logic [23:0] unused_lambda;
+    logic        unused_lambda_ready;
 
     logic       event_re;
     logic       event_matrix;
@@ -108,6 +109,7 @@ module mdet_top (
         .ring_out_data  (ring_data[0]),
         .core_enable    (core_enable),
         .core_lambda    (unused_lambda),
+        .core_lambda_ready (unused_lambda_ready),
         .event_re       (event_re),
         .event_matrix   (event_matrix),
         .event_drop     (event_drop),

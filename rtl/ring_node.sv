@@ -2,8 +2,9 @@
 // hop reduced or executes it when the hop is 0, and sends it on. Scratch,
 // control and lambda live in the ring_clk domain. The counters and sticky
 // errors live in the clk domain and are reached by a four-phase request and
-// acknowledge handshake. TOP selects the top's register map (no lambda, a
-// drop counter and four error bits).
+// acknowledge handshake, which also carries each lambda write into the
+// core's copy, so that a ring reset leaves the copy alone. TOP selects the
+// top's register map (no lambda, a drop counter and four error bits).
 module ring_node #(
     parameter bit TOP = 1'b0
 ) (
@@ -17,6 +18,7 @@ module ring_node #(
     output logic [15:0] ring_out_data,
     output logic        core_enable,
     output logic [23:0] core_lambda,
+    output logic        core_lambda_ready,
     input  logic        event_re,
     input  logic        event_matrix,
     input  logic        event_drop,
@@ -24,6 +26,7 @@ module ring_node #(
 );
 
     localparam int ERROR_BITS = TOP ? 4 : 3;
+    localparam int DATA_BITS = TOP ? 4 : 24;
 
     localparam logic [1:0] STATUS_REQUEST = 2'd0;
     localparam logic [1:0] STATUS_DONE = 2'd1;
@@ -57,7 +60,9 @@ module ring_node #(
     logic                  request;
     logic [1:0]            request_address;
     logic                  request_write;
-    logic [ERROR_BITS-1:0] request_data;
+    logic [DATA_BITS-1:0]  request_data;
+    logic                  request_lambda;
+    logic                  lambda_write_through;
     logic                  acknowledge_seen;
     logic                  core_in_reset;
     logic [31:0]           core_read_data;
@@ -91,8 +96,14 @@ module ring_node #(
         if (TOP) begin : g_top_ring_map
             assign ring_hit = address == ADDRESS_SCRATCH || address == ADDRESS_CONTROL;
             assign ring_read_data = address == ADDRESS_SCRATCH ? scratch : {31'd0, enable};
+            assign request_lambda = 1'b0;
+            assign lambda_write_through = 1'b0;
+            assign core_lambda = 24'd0;
+            assign core_lambda_ready = 1'b1;
         end else begin : g_part_ring_map
             logic [23:0] lambda;
+            logic [23:0] lambda_seen;
+            logic [5:0]  lambda_settle;
 
             always_ff @(posedge ring_clk) begin
                 if (ring_reset) begin
@@ -102,14 +113,47 @@ module ring_node #(
                 end
             end
 
+            // A lambda write also goes to the core's copy while the core is
+            // out of reset
+            assign lambda_write_through = write && address == ADDRESS_LAMBDA && !core_in_reset;
+
+            always_ff @(posedge ring_clk) begin
+                if (state == DECIDE) begin
+                    request_lambda <= write && address == ADDRESS_LAMBDA;
+                end
+            end
+
+            // The core's copy follows the ring register during a core reset
+            // and for 63 cycles after it, because the ring side sees the
+            // release up to three ring cycles late and meanwhile writes the
+            // ring register alone. Corrections wait until the copy is
+            // settled.
             sync_2ff #(
                 .WIDTH (24)
             ) u_lambda_sync (
                 .clk   (clk),
                 .reset (core_reset),
                 .d     (lambda),
-                .q     (core_lambda)
+                .q     (lambda_seen)
             );
+
+            always_ff @(posedge clk) begin
+                if (core_reset) begin
+                    lambda_settle <= '1;
+                end else if (lambda_settle != 6'd0) begin
+                    lambda_settle <= lambda_settle - 6'd1;
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (core_start && request_lambda) begin
+                    core_lambda <= request_data;
+                end else if (core_reset || lambda_settle != 6'd0) begin
+                    core_lambda <= lambda_seen;
+                end
+            end
+
+            assign core_lambda_ready = lambda_settle == 6'd0;
 
             assign ring_hit = address <= ADDRESS_LAMBDA;
             always_comb begin
@@ -168,6 +212,11 @@ module ring_node #(
                     if (status == STATUS_REQUEST) begin
                         if (hop != 4'd0) begin
                             header[15:12] <= hop - 4'd1;
+                        end else if (ring_hit && lambda_write_through) begin
+                            request_address <= address[1:0];
+                            request_write <= 1'b1;
+                            request_data <= payload[DATA_BITS-1:0];
+                            state <= CORE_ACCESS;
                         end else if (ring_hit) begin
                             header[10:9] <= STATUS_DONE;
                             if (!write) begin
@@ -182,14 +231,18 @@ module ring_node #(
                         end else begin
                             request_address <= address[1:0];
                             request_write <= write;
-                            request_data <= payload[ERROR_BITS-1:0];
+                            request_data <= payload[DATA_BITS-1:0];
                             state <= CORE_ACCESS;
                         end
                     end
                 end
 
                 CORE_ACCESS: begin
-                    if (core_in_reset) begin
+                    if (core_in_reset && request_lambda) begin
+                        header[10:9] <= STATUS_DONE;
+                        request <= 1'b0;
+                        state <= SEND;
+                    end else if (core_in_reset) begin
                         header[10:9] <= STATUS_UNAVAILABLE;
                         payload <= 32'd0;
                         request <= 1'b0;
@@ -319,7 +372,6 @@ module ring_node #(
             end
 
             assign error_clear = core_start && request_write && request_address == 2'd3 ? request_data : '0;
-            assign core_lambda = 24'd0;
         end else begin : g_part_core_map
             always_comb begin
                 case (request_address)
@@ -329,7 +381,7 @@ module ring_node #(
                 endcase
             end
 
-            assign error_clear = core_start && request_write && request_address == 2'd2 ? request_data : '0;
+            assign error_clear = core_start && request_write && !request_lambda && request_address == 2'd2 ? request_data[ERROR_BITS-1:0] : '0;
 
             // The partition has no drop counter and three error bits
             logic unused_events;

@@ -26,6 +26,7 @@ module series_ctrl
     input  logic [7:0]  group_ready [2],
     output logic        release_banks,
     output logic [1:0]  release_slot,
+    input  logic [1:0]  bank_frees,
 
     // Output places
     input  logic        place_free,
@@ -162,7 +163,6 @@ module series_ctrl
     logic [7:0]   side_address;
     logic         snoop;
     logic         re_in_engine;
-    logic [1:0]   bank_kept;
 
     // Timer
     assign idle = busy == 2'b00;
@@ -211,13 +211,8 @@ module series_ctrl
     // Markers wait for every earlier RE to leave the engine and for the
     // correction to be off the banks that they release.
     assign re_in_engine = (busy[0] && ctx_kind[0] == KIND_RE) || (busy[1] && ctx_kind[1] == KIND_RE);
-    always_comb begin
-        for (int b = 0; b < 2; b++) begin
-            bank_kept[b] = bank_owned[b] && bank_owner[b] == head_slot;
-        end
-    end
     assign release_banks = head_valid && head_mark && !re_in_engine
-                           && !(correction_busy && !bank_kept[correction_bank]);
+                           && !(correction_busy && bank_frees[correction_bank]);
     assign release_slot = head_slot;
     assign head_take = take_re || release_banks;
     assign head_free = release_banks || (t0_done && head_held);

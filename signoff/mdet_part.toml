@@ -68,7 +68,7 @@ reason = "scan chains are stitched by the flow after global placement; function 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.acknowledge", "u_ring_node.enable", "u_ring_node.g_part_ring_map.lambda", "u_ring_node.request"]
-reason = "the handshake's request and acknowledge, and the static enable and lambda settings, each bit through its own sync_2ff"
+reason = "the handshake's request and acknowledge and the static enable, each bit through its own sync_2ff; lambda's bits also pass their own sync_2ff, but the core's copy takes them only during a core reset and for 63 cycles after it, while no correction starts"
 
 [[crossing]]
 scheme = "qualified"
@@ -78,9 +78,9 @@ reason = "read data is held in the core domain until the synchronized acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
-to = ["u_ring_node.core_read_data", "u_ring_node.errors"]
-reason = "address and write data are held in the ring domain while the synchronized request qualifies them in the core"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_lambda"]
+to = ["u_ring_node.core_read_data", "u_ring_node.errors", "u_ring_node.core_lambda"]
+reason = "address, write data and the lambda flag are held in the ring domain while the synchronized request qualifies them in the core"
 
 [[crossing]]
 scheme = "reset"

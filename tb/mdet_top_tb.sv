@@ -14,10 +14,6 @@ module mdet_top_tb;
     localparam int    RING_TIMEOUT    = 400;
     localparam int    MAX_ERRORS      = 20;
 
-    // From a group's last Gram beat until an RE waiting for the group is
-    // surely out, about twice the correction and latency (1,800 cycles)
-    localparam int    BANK_WAIT       = 4000;
-
     // Reset release to first transfer: two synchronizer flops, two enable
     // synchronizer flops, the ready flop and the transfer edge, plus two
     // cycles of margin for a registered input stage.
@@ -134,6 +130,9 @@ module mdet_top_tb;
 
     // Run state
     string  test_name = "workload";
+    string  case_name = "";
+    string  case_now = "";
+    int     cases_run = 0;
     int     seed = 1;
     real    clk_period_ns = 0.904;
     int     error_count = 0;
@@ -250,6 +249,7 @@ module mdet_top_tb;
     hold_t  holds [$];
     bit     mask_seen [4][46];
     int     gram_last_slot = -1;
+    int     re_last_slot = -1;
     int     order_group = -1;
     int     order_slot = 0;
     int     order_next = 0;
@@ -277,9 +277,15 @@ module mdet_top_tb;
         error_count++;
         $display("cycle %0d ERROR: %s", cycle, message);
         if (error_count >= MAX_ERRORS) begin
-            $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+            $display("BENCH FAIL: %0d errors in run %s", error_count, run_label());
             $finish;
         end
+    endfunction
+
+    function automatic string run_label();
+        if (case_now == "")
+            return test_name;
+        return {test_name, ", case ", case_now};
     endfunction
 
     task automatic finish_bench();
@@ -287,7 +293,7 @@ module mdet_top_tb;
         if (error_count == 0)
             $display("BENCH PASS");
         else
-            $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+            $display("BENCH FAIL: %0d errors in run %s", error_count, run_label());
         $finish;
     endtask
 
@@ -332,7 +338,7 @@ module mdet_top_tb;
     always @(posedge clk) begin
         if (cycle > watchdog_cycles) begin
             $display("cycle %0d ERROR: watchdog", cycle);
-            $display("BENCH FAIL: watchdog in run %s", test_name);
+            $display("BENCH FAIL: watchdog in run %s", run_label());
             $finish;
         end
     end
@@ -540,9 +546,14 @@ module mdet_top_tb;
             marker_slot_log.push_back(entry.slot);
             return;
         end
+
+        // The top also clears the mask of each count that the RE stream leaves
+        if (re_last_slot >= 0 && int'(entry.slot) != re_last_slot)
+            for (int g = 0; g < 46; g++)
+                mask_seen[re_last_slot][g] = 1'b0;
+        re_last_slot = int'(entry.slot);
         if (!entry.expect_result) begin
-            // Dropped at the RE head only after a wait, or passed on and
-            // held at the head of its instance for good
+            // Dropped at the RE head, at once or after a wait
             if (entry.sc < 12'd3276) begin
                 holds.push_back('{cycle, int'(entry.slot), int'(entry.sc) / 72, 1'b1});
                 stuck_since[instance_of(entry.sc)] = cycle;
@@ -624,6 +635,7 @@ module mdet_top_tb;
         foreach (mask_seen[s, g])
             mask_seen[s][g] = 1'b0;
         gram_last_slot = -1;
+        re_last_slot = -1;
         order_group = -1;
     endfunction
 
@@ -801,12 +813,19 @@ module mdet_top_tb;
         return expect_queue.size();
     endfunction
 
+    function automatic string oldest_missing();
+        if (expect_queue.size() == 0)
+            return "none";
+        return $sformatf("%s of instance %0d", tag_text(expect_queue[0].key), expect_queue[0].unit);
+    endfunction
+
     task automatic wait_results(int timeout, string what);
         wait_inputs_drained(timeout, what);
         for (int waited = 0; expected_left() != 0; waited++) begin
             @(posedge clk);
             if (waited > timeout) begin
-                fail($sformatf("%0d results missing after %0d cycles (%s)", expected_left(), timeout, what));
+                fail($sformatf("%0d results missing after %0d cycles (%s), the oldest %s", expected_left(),
+                               timeout, what, oldest_missing()));
                 finish_bench();
             end
         end
@@ -836,10 +855,20 @@ module mdet_top_tb;
         for (int waited = 0; expected_left() != 0; waited++) begin
             @(posedge clk);
             if (waited > timeout) begin
-                fail($sformatf("%0d results missing after %0d cycles (%s)", expected_left(), timeout, what));
+                fail($sformatf("%0d results missing after %0d cycles (%s), the oldest %s", expected_left(),
+                               timeout, what, oldest_missing()));
                 finish_bench();
             end
         end
+    endtask
+
+    // Until every matrix sent so far is surely corrected
+    task automatic wait_corrected();
+        longint latest = 0;
+        foreach (ready_by[i])
+            if (ready_by[i] > latest)
+                latest = ready_by[i];
+        while (cycle < latest) @(posedge clk);
     endtask
 
     // The Gram transfer after number first must lie within ACCEPT_BOUND of the rise
@@ -881,6 +910,17 @@ module mdet_top_tb;
         rst_n_request = 1'b0;
         ring_rst_n_request = 1'b0;
         load_vectors();
+        repeat (5) @(posedge ring_clk);
+        rst_n_request = 1'b1;
+        ring_reset_release();
+        repeat (4) @(posedge ring_clk);
+        wait_cycles(4);
+    endtask
+
+    // Both domains reset again between the cases of a run, as at its start
+    task automatic reset_domains();
+        ring_reset_assert();
+        rst_n_request = 1'b0;
         repeat (5) @(posedge ring_clk);
         rst_n_request = 1'b1;
         ring_reset_release();
@@ -1401,20 +1441,22 @@ module mdet_top_tb;
         for (int i = 0; i < 8; i++)
             ring_check(i + 1, REG_PART_ERRORS, 32'h0);
 
-        // Slot-0 REs whose bank then goes to slot 2 wait at the head. Bank 0
-        // is free since slot 1's marker, and the top still has slot 0's
-        // matrices in its mask, so it passes the REs on.
+        // Slot-0 REs after slot 1. Slot 1's marker has cleared slot 0's mask
+        // and the Gram stream is a count ahead, so the top drops each one at
+        // its head as missing, as soon as it arrives.
         for (int group = 0; group < 8; group++)
             send_re_dropped(re_line(0, group, 4));
-        wait_inputs_drained(2000, "slot 0 REs ahead of slot 2");
-
-        // The slot-0 marker must reach the instances before slot 2's beats,
-        // because it would otherwise release bank 0 from slot 2 again.
+        wait_inputs_drained(2000, "slot 0 REs after slot 1");
         wait_cycles(200);
+        ring_check(0, REG_DROPS, 32'(3 + 8));
+
+        // Slot 2 into bank 0, which slot 1's marker freed. Its beats go in
+        // only after the slot-0 marker has reached the instances, because
+        // that marker would otherwise free bank 0 under slot 2.
         send_matrices(2, 0, 7);
         wait_inputs_drained(2000, "slot 2 matrices in bank 0");
-        wait_cycles(BANK_WAIT);
-        check_counters(5 + 2 + 16 + 8, 15 + 16 + 8, 3, 32'h0);
+        wait_cycles(20);
+        check_counters(5 + 2 + 16, 15 + 16 + 8, 3 + 8, 32'h2);
     endtask
 
     task automatic run_ring_reset();
@@ -1689,23 +1731,237 @@ module mdet_top_tb;
         ring_check(7, REG_PART_ERRORS, 32'h0);
     endtask
 
+    task automatic run_marker_keep();
+        configure_all();
+
+        // Both banks are free after reset, so slot 1 fills bank 1 ahead of
+        // any RE. Marker 0 must then keep it.
+        send_matrices(0, 0, 45);
+        send_matrices(1, 0, 45);
+        wait_inputs_drained(10000, "slots 0 and 1 into both banks");
+        wait_cycles(20);
+        for (int i = 0; i < 8; i++)
+            ring_check(i + 1, REG_MXCOUNT, 32'(2 * instance_groups(i)));
+        wait_corrected();
+        for (int slot = 0; slot < 2; slot++)
+            for (int group = 0; group < 46; group++)
+                for (int k = 0; k < 2; k++)
+                    send_re(re_line(slot, group, k));
+        wait_results(20000, "slots 0 and 1 on banks filled ahead");
+
+        // Instance 3 has no matrix and no RE in slot 2, so it enters slot 3
+        // with both banks free. Slot 0's matrices for two of its groups then
+        // fill bank 0 ahead of marker 3, which must keep them.
+        for (int group = 0; group < 46; group++)
+            if (group % 8 != 3)
+                send_matrix(2, group);
+        for (int group = 0; group < 46; group++)
+            if (group % 8 != 3)
+                for (int k = 0; k < 2; k++)
+                    send_re(re_line(2, group, k));
+        wait_results(40000, "slot 2 without instance 3");
+        send_matrices(3, 0, 45);
+        send_matrix(0, 3);
+        send_matrix(0, 11);
+        wait_inputs_drained(10000, "slot 3 and slot 0 ahead of slot 3's REs");
+        wait_cycles(20);
+        ring_check(4, REG_MXCOUNT, 32'd20);
+        for (int group = 0; group < 46; group++)
+            for (int k = 0; k < 2; k++)
+                send_re(re_line(3, group, k));
+        for (int k = 2; k < 4; k++) begin
+            send_re(re_line(0, 3, k));
+            send_re(re_line(0, 11, k));
+        end
+        wait_results(40000, "slots 3 and 0 on banks filled ahead");
+        wait_cycles(20);
+        check_counters(184 + 80 + 92 + 4, 92 + 40 + 46 + 2, 0, 32'h0);
+        ring_check(4, REG_RECOUNT, 32'd40);
+        for (int i = 0; i < 8; i++)
+            ring_check(i + 1, REG_PART_ERRORS, 32'h0);
+    endtask
+
+    task automatic run_stale_mask();
+        configure_all();
+        for (int slot = 0; slot < 4; slot++) begin
+            send_matrices(slot, 0, 45);
+            for (int group = 0; group < 46; group++)
+                send_re(re_line(slot, group, 0));
+            wait_results(40000, $sformatf("slot count %0d", slot));
+        end
+        wait_cycles(20);
+        check_counters(184, 184, 0, 32'h0);
+
+        // Slot count 0 again. The mask bit of group 44 is four slots old, so
+        // its RE waits at the ingress head while the Gram stream is at count
+        // 3 or 0, and is dropped once count 1 arrives.
+        send_re_dropped(re_line(0, 44, 1));
+        wait_cycles(300);
+        check_counters(184, 184, 0, 32'h0);
+        for (int group = 0; group < 46; group++)
+            if (group != 44)
+                send_matrix(0, group);
+        wait_inputs_drained(6000, "slot count 0 without group 44");
+        wait_cycles(300);
+        check_counters(184, 184 + 45, 0, 32'h0);
+
+        // Count 1 waits for marker 0 at every instance, so the REs go in
+        // while its beats are still queued
+        send_matrices(1, 0, 45);
+        for (int group = 0; group < 46; group++)
+            if (group != 44)
+                send_re(re_line(0, group, 1));
+        wait_results(40000, "slot count 0 behind the dropped RE");
+        wait_inputs_drained(10000, "slot count 1");
+        wait_cycles(20);
+        check_counters(184 + 45, 184 + 45 + 46, 1, 32'h2);
+        ring_check(5, REG_RECOUNT, 32'd29);
+        ring_check(5, REG_PART_ERRORS, 32'h0);
+    endtask
+
+    task automatic run_late_matrix();
+        int     first;
+        longint gram_before;
+        longint started;
+        configure_all();
+        send_matrices(0, 0, 45);
+        for (int group = 0; group < 46; group++)
+            send_re(re_line(0, group, 0));
+        wait_results(40000, "slot 0");
+
+        // Slot 1 slowly, with REs of slots 1 and 2 for group 0. Marker 2
+        // leaves the top once group 0's matrix has let the slot-1 RE go, so
+        // every later slot-1 beat arrives after slot 1 has ended. Group 1
+        // starts 300 cycles late so that no matrix is cut by the marker.
+        gram_before = gram_transfers;
+        first = gram_queue.size();
+        gram_gap_fixed = 12;
+        send_matrices(1, 0, 45);
+        gram_gap_fixed = 0;
+        gram_queue[first + 16].gap = 300;
+        send_re(re_line(1, 0, 0));
+        send_re(re_line(2, 0, 0));
+        wait_gram_transfers(gram_before + 736, 20000, "slot 1 sent slowly");
+
+        // Only group 0's matrix of slot 1 is valid, so the slot-1 RE is
+        // answered and every other slot-1 matrix is dropped without a flag
+        send_matrices(2, 0, 45);
+        for (int group = 0; group < 46; group++)
+            send_re(re_line(2, group, 1));
+        wait_results(40000, "slots 1 and 2");
+        wait_corrected();
+        wait_cycles(20);
+        check_counters(48 + 46, 46 + 1 + 46, 0, 32'h0);
+
+        // No late slot-1 matrix may hold bank 1, so slot 3 goes in with no
+        // RE of its own. While a correction reads its bank, a write gets at
+        // least 10 of every 28 cycles (16 row and 2 side-word reads per
+        // product slot), which allows 3 cycles a beat.
+        gram_before = gram_transfers;
+        started = cycle;
+        send_matrices(3, 0, 45);
+        for (int waited = 0; gram_transfers < gram_before + 736; waited++) begin
+            @(posedge clk);
+            if (waited > 3 * 736 + PATH_MARGIN) begin
+                fail($sformatf("slot 3's Gram stream not in after %0d cycles: %0d of 736 beats taken, the last at cycle %0d (slot %0d group %0d beat %0d)",
+                               waited, gram_transfers - gram_before, gram_last_cycle,
+                               gram_log[gram_log.size() - 1].slot, gram_log[gram_log.size() - 1].grp,
+                               gram_log[gram_log.size() - 1].beat));
+                break;
+            end
+        end
+        if (gram_transfers == gram_before + 736)
+            $display("slot 3's matrices took %0d cycles", gram_last_cycle - started);
+        for (int group = 0; group < 46; group++)
+            send_re(re_line(3, group, 0));
+        wait_results(40000, "slot 3");
+        wait_cycles(20);
+        check_counters(48 + 46 + 46, 46 + 1 + 46 + 46, 0, 32'h0);
+        for (int i = 0; i < 8; i++) begin
+            ring_check(i + 1, REG_MXCOUNT, 32'(3 * instance_groups(i) + ((i == 0) ? 1 : 0)));
+            ring_check(i + 1, REG_PART_ERRORS, 32'h0);
+        end
+    endtask
+
+    task automatic run_ring_lambda();
+        longint gram_before;
+        configure_all();
+
+        // Instance 4 queues six corrections, and a ring reset falls inside
+        // the first
+        gram_before = gram_transfers;
+        for (int group = 4; group < 46; group += 8)
+            send_matrix(0, group);
+        wait_gram_transfers(gram_before + 16, 2000, "first matrix of instance 4");
+        wait_cycles(700);
+        ring_reset_assert();
+        repeat (2) @(posedge ring_clk);
+        ring_reset_release();
+        repeat (3) @(posedge ring_clk);
+        inputs_closed = 1'b1;
+
+        // Recovery as software does it
+        for (int hop = 0; hop <= 8; hop++) begin
+            ring_check(hop, REG_RECOUNT, 32'h0);
+            ring_check(hop, (hop == 0) ? REG_ERRORS : REG_PART_ERRORS, 32'h0);
+        end
+        for (int hop = 1; hop <= 8; hop++)
+            ring_write(hop, REG_LAMBDA, {8'h00, lambda_value});
+        for (int hop = 1; hop <= 8; hop++)
+            ring_write(hop, REG_CONTROL, 32'h1);
+        @(posedge ring_clk);
+        inputs_closed = 1'b0;
+        ring_write(0, REG_CONTROL, 32'h1);
+
+        for (int group = 4; group < 46; group += 8)
+            send_re(re_line(0, group, 0));
+        wait_results(30000, "corrections across the ring reset");
+        wait_cycles(20);
+        check_counters(6, 6, 0, 32'h0);
+        ring_check(5, REG_RECOUNT, 32'd6);
+        ring_check(5, REG_MXCOUNT, 32'd6);
+        ring_check(5, REG_PART_ERRORS, 32'h0);
+    endtask
+
     //------------------------------------------------------------------
     // Main
 
     bit run_go = 1'b0;
     bit run_done = 1'b0;
 
+    // A run of several cases starts each from reset with its own watchdog.
+    // Plusarg case picks one of them, which lets a case run on its own
+    // although an earlier one ends the run.
+    task automatic begin_case(string name, longint budget, output bit wanted);
+        wanted = (case_name == "" || case_name == name);
+        if (!wanted)
+            return;
+        if (cases_run != 0) begin
+            if (expected_left() != 0)
+                fail($sformatf("%0d results missing at the end of case %s", expected_left(), case_now));
+            reset_domains();
+        end
+        cases_run++;
+        case_now = name;
+        watchdog_cycles = cycle + budget;
+        $display("case %s from cycle %0d", name, cycle);
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("case=%s", case_name));
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
-        if (!(test_name inside {"workload", "latency", "partial_band", "core_reset", "drops", "ring_reset", "backpressure", "ring", "enable", "bursts"})) begin
+        if (!(test_name inside {"workload", "latency", "partial_band", "core_reset", "drops", "ring_reset", "backpressure", "ring", "enable", "bursts",
+                              "slot_rules"})) begin
             fail($sformatf("unknown test %s", test_name));
             finish_bench();
         end
         start_bench();
         run_go = 1'b1;
         while (!run_done) @(posedge clk);
+        if (case_name != "" && cases_run == 0)
+            fail($sformatf("run %s has no case %s", test_name, case_name));
         wait_cycles(50);
         if (expected_left() != 0)
             fail($sformatf("%0d results missing at the end", expected_left()));
@@ -1763,10 +2019,15 @@ module mdet_top_tb;
     end
 
     initial begin
+        bit wanted;
         while (!run_go) @(posedge clk);
         if (test_name == "ring_reset") begin
-            watchdog_cycles = 150000;
-            run_ring_reset();
+            begin_case("ring_reset", 150000, wanted);
+            if (wanted)
+                run_ring_reset();
+            begin_case("ring_lambda", 60000, wanted);
+            if (wanted)
+                run_ring_lambda();
             run_done = 1'b1;
         end
     end
@@ -1803,6 +2064,23 @@ module mdet_top_tb;
         if (test_name == "bursts") begin
             watchdog_cycles = 150000;
             run_bursts();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin
+        bit wanted;
+        while (!run_go) @(posedge clk);
+        if (test_name == "slot_rules") begin
+            begin_case("marker_keep", 120000, wanted);
+            if (wanted)
+                run_marker_keep();
+            begin_case("stale_mask", 150000, wanted);
+            if (wanted)
+                run_stale_mask();
+            begin_case("late_matrix", 150000, wanted);
+            if (wanted)
+                run_late_matrix();
             run_done = 1'b1;
         end
     end
