@@ -154,9 +154,10 @@ Second review
 Changes after the freeze
 ------------------------
 
-The two faults below were found after both levels had been frozen, by the
-reading of the symbol limit against the requirements and by flat timing.
-Each changed the RTL after its freeze (specification, section RTL freeze).
+The faults below were found after both levels had been frozen: the first
+by the reading of the symbol limit against the requirements, the second by
+flat timing, and the last four by cases at the top's ports. Each changed the
+RTL after its freeze (specification, section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,43 @@ Each changed the RTL after its freeze (specification, section RTL freeze).
        Bench runs at two columns of both levels (``core_reset`` and
        ``ring_reset`` among them), and the sign-off runs S5 and
        T8. Flat timing has not been run on the new netlists.
+   * - After a reset, slot 0's and slot 1's matrices are all loaded before
+       any RE. Slot 0's marker frees bank 1, which holds slot 1's matrices,
+       so no RE of slot 1 is ever answered. An instance that gets nothing in
+       one slot hangs the same way when the next two slots' matrices arrive
+       before the first of them has its REs.
+     - high
+     - A marker of count ``m`` frees only the banks of the counts that the
+       RE stream has left, from the last marker's count up to ``m``, and
+       keeps a bank that holds ``m`` or a newer count. The marker's wait for
+       the correction follows the same rule.
+     - Top bench run ``slot_rules``, case ``marker_keep``.
+   * - An RE of a new slot whose count was used four slots earlier passes the
+       top on that slot's mask bit before any matrix of its own slot, and
+       waits at its instance for ever, or is answered with the old slot's
+       side words.
+     - high
+     - The top clears the mask of every count that its RE stream leaves,
+       when it sends the next marker.
+     - Top bench run ``slot_rules``, case ``stale_mask``.
+   * - Matrices of a slot that arrive after the next slot's marker has
+       released their bank take the bank back under the old count. The next
+       slot with that bank's parity then cannot load until its own marker,
+       and the Gram port stalls meanwhile.
+     - medium
+     - A Gram beat of the count just before the RE stream's is dropped at the
+       top, and at an instance once that instance has taken the marker and
+       no newer marker waits behind it. It is not counted and sets no flag.
+       A release also ends a partial matrix in a bank that it frees.
+     - Top bench run ``slot_rules``, case ``late_matrix``.
+   * - A ring reset alone clears lambda, which the core reads as a level, so
+       the corrections queued before the reset run with lambda 0, without a
+       flag. Writing lambda again while corrections start can give one of
+       them a word of mixed old and new bits.
+     - high
+     - The core keeps its own copy of lambda, which each lambda write sets
+       as one word through the ring node's handshake and which a ring reset
+       leaves alone. During a core reset, and for 63 cycles after it, the
+       copy follows the ring register, and no correction starts until then.
+     - Top bench run ``ring_reset``, case ``ring_lambda``; partition bench runs ``core_reset``
+       and ``ring``.

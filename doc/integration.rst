@@ -241,8 +241,8 @@ At power-up the chip holds both pins low with both clocks running, releases
 them in either order, and then sets up the block over the ring: ``lambda`` in
 each of the eight partitions (hops 1 to 8), then the enable bit of
 ``control`` at all nine nodes (hops 0 to 8). The block comes out of reset
-disabled, and the correction samples ``lambda`` when it starts a group, so
-``lambda`` must be written before the first matrix.
+disabled, and the correction samples the core's copy of ``lambda`` when it
+starts a group, so ``lambda`` must be written before the first matrix.
 
 =================  ================================================  ================================================
 Reset              Cleared                                           Kept
@@ -252,14 +252,16 @@ Reset              Cleared                                           Kept
                    output buffer, and every counter and error flag.  core registers with status 2 and data 0 while
                    Work in flight is lost, and a matrix cut by the   it sees the reset.
                    reset never counts.
-``ring_rst_n``     ``scratch``, ``control`` and ``lambda`` at every  The core's work, counters and error flags.
-alone              node, and frames in flight. The enable falls, so  Accepted REs finish and their results leave,
-                   ``gram_ready`` and ``re_ready`` fall and every    and beats held in the top wait until the
-                   instance closes its inputs.                       instances are enabled again.
+``ring_rst_n``     ``scratch``, ``control`` and ``lambda`` at every  The core's work, counters, error flags and its
+alone              node, and frames in flight. The enable falls, so  copy of ``lambda``. Accepted REs finish with the
+                   ``gram_ready`` and ``re_ready`` fall and every    ``lambda`` written before the reset and their
+                   instance closes its inputs.                       results leave, and beats held in the top wait
+                                                                     until the instances are enabled again.
 =================  ================================================  ================================================
 
-After a ring reset ``lambda`` is 0 in every partition and must be written
-again before the enables. The ring side sees a core reset through a
+After a ring reset the ring register ``lambda`` reads 0 in every partition
+and must be written again before the enables, since the next core reset
+takes the core's copy from it. The ring side sees a core reset through a
 synchronizer on ``ring_clk``, so to be seen there for certain ``rst_n`` must
 stay low for at least two ``ring_clk`` cycles (16 ns). A shorter core reset
 inside a ring access may go unseen, and the core then performs the access

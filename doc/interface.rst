@@ -106,15 +106,15 @@ The ring carries frames of three beats on consecutive ``ring_clk`` cycles:
 a header, then bits 15 to 0 and bits 31 to 16 of the data. The master keeps
 one frame outstanding and sends the next only when the last has come back.
 
-====  =======  ================================================================
-Bits  Field    Meaning
-====  =======  ================================================================
-15:12 hop      nodes still to pass; the node that receives 0 executes the frame
-11    write    1 for a write, 0 for a read
-10:9  status   0 request, 1 done, 2 unavailable, 3 no such register
-8     -        0
-7:0   address  register address
-====  =======  ================================================================
+=====  =======  ================================================================
+Bits   Field    Meaning
+=====  =======  ================================================================
+15:12  hop      nodes still to pass; the node that receives 0 executes the frame
+11     write    1 for a write, 0 for a read
+10:9   status   0 request, 1 done, 2 unavailable, 3 no such register
+8      -        0
+7:0    address  register address
+=====  =======  ================================================================
 
 A node that receives a request with hop 0 executes it and sets the status.
 A read returns the register in the data beats, and a write returns the data
@@ -128,35 +128,37 @@ answers.
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-=======  ===============  ======  =====  ======================================
-Address  Name             Access  Reset  Meaning
-=======  ===============  ======  =====  ======================================
-0x00     ``scratch``      RW      0      ring domain, 32 bits
-0x01     ``control``      RW      0      ring domain, bit 0 enable
-0x02     ``lambda``       RW      0      ring domain, bits 23:0, UQ1.23
-0x04     ``re_count``     RO      0      core, REs detected, wraps
-0x05     ``matrix_count`` RO      0      core, matrices accepted, wraps
-0x06     ``errors``       RW1C    0      core, sticky: bit 0 non-positive
-                                         diagonal, bit 1 gain outside (0, 1),
-                                         bit 2 beat order
-=======  ===============  ======  =====  ======================================
+=======  ================  ======  =====  ======================================
+Address  Name              Access  Reset  Meaning
+=======  ================  ======  =====  ======================================
+0x00     ``scratch``       RW      0      ring domain, 32 bits
+0x01     ``control``       RW      0      ring domain, bit 0 enable
+0x02     ``lambda``        RW      0      ring domain, bits 23:0, UQ1.23;
+                                          a write also sets the core's copy
+0x04     ``re_count``      RO      0      core, REs detected, wraps
+0x05     ``matrix_count``  RO      0      core, matrices accepted, wraps
+0x06     ``errors``        RW1C    0      core, sticky: bit 0 non-positive
+                                          diagonal, bit 1 gain outside (0, 1),
+                                          bit 2 beat order
+=======  ================  ======  =====  ======================================
 
 Top registers
 ~~~~~~~~~~~~~
 
-=======  ===============  ======  =====  ======================================
-Address  Name             Access  Reset  Meaning
-=======  ===============  ======  =====  ======================================
-0x00     ``scratch``      RW      0      ring domain, 32 bits
-0x01     ``control``      RW      0      ring domain, bit 0 enable
-0x04     ``re_count``     RO      0      core, REs passed to the instances
-0x05     ``matrix_count`` RO      0      core, matrices passed in full
-0x06     ``drop_count``   RO      0      core, REs dropped
-0x07     ``errors``       RW1C    0      core, sticky: bit 0 subcarrier out of
-                                         range, bit 1 missing matrix, bit 2
-                                         beat order, bit 3 group out of range
-=======  ===============  ======  =====  ======================================
+=======  ================  ======  =====  ======================================
+Address  Name              Access  Reset  Meaning
+=======  ================  ======  =====  ======================================
+0x00     ``scratch``       RW      0      ring domain, 32 bits
+0x01     ``control``       RW      0      ring domain, bit 0 enable
+0x04     ``re_count``      RO      0      core, REs passed to the instances
+0x05     ``matrix_count``  RO      0      core, matrices passed in full
+0x06     ``drop_count``    RO      0      core, REs dropped
+0x07     ``errors``        RW1C    0      core, sticky: bit 0 subcarrier out of
+                                          range, bit 1 missing matrix, bit 2
+                                          beat order, bit 3 group out of range
+=======  ================  ======  =====  ======================================
 
+Bits that the tables do not name read 0, and writes to them are ignored.
 Writes to read-only registers are ignored and return status 1. Other
 addresses return status 3. Core registers are reached through a request and
 acknowledge handshake between the domains. While the core is in reset, a
@@ -173,10 +175,21 @@ Gram write and row or side-word read, same bank    the read goes first, the
                                                    low that cycle)
 Gram beat for a bank owned by another slot count   waits until a marker
                                                    releases the bank; up to
-                                                   three beats may enter the
-                                                   port registers first, and
-                                                   none is written before the
+                                                   three beats may transfer
+                                                   first at the partition's
+                                                   pins, and up to 8 + 2p at
+                                                   the top's pins for
+                                                   instance 2p or 2p + 1 (8,
+                                                   10, 12 or 14 beats); none
+                                                   is written before the
                                                    release
+Gram beat of the count just before the RE slot     dropped, not counted, no
+count (a slot whose next marker has been sent)     flag; at an instance only
+                                                   while no newer marker waits
+                                                   in its RE buffer
+Marker at the head and a bank that holds its       the bank is kept; only the
+slot count or a later one                          banks of the counts that the
+                                                   RE stream has left are freed
 RE buffer write and read in one cycle              both happen; a full buffer
                                                    refuses the write
 RE whose group is not ready                        waits at the head of the RE
@@ -187,6 +200,12 @@ Egress merge of the south stream and two           round robin in the order
 instances                                          south, even, odd
 Ring access during a core reset                    core registers: status 2;
                                                    ring registers as usual
+                                                   (a ``lambda`` write sets the
+                                                   ring register, which the
+                                                   core's copy then follows)
+``lambda`` write and a correction start            the correction takes the
+                                                   core's copy whole, the old
+                                                   word or the new one
 Ring access during a ring reset                    frames are lost; the master
                                                    sends again after reset
 =================================================  ============================

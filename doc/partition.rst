@@ -18,7 +18,8 @@ Module                 Function
 ``mdet_part``          ports, reset synchronizers, input port slices, ring node
 ``mdet_pkg``           ``MAC_COLUMNS`` and the sizes derived from it
 ``gram_store``         two 256x128 banks, beat holding register, owners,
-                       group flags, matrix order, port arbitration
+                       current slot count, late-beat drop, group flags,
+                       matrix order, port arbitration
 ``re_buffer``          64-entry RE FIFO (y in the 64x256 macro, tags in flops)
                        and the head register
 ``series_ctrl``        slot timer, contexts A and B, takes, bank read plan,
@@ -161,7 +162,9 @@ Correction
 The correction works on one group at a time, in round-robin order over the
 pending flags of both banks. The search for the next pending group is
 registered, and a group is started only if its flag is still set in the
-start cycle. The correction samples ``lambda`` when it starts the group.
+start cycle. The correction samples the core's copy of ``lambda`` (kept in
+the ring node) when it starts the group, and starts no group while that copy
+is still following the ring register after a core reset.
 It reads the eight diagonal elements, divides for ``dinv`` and writes the two
 ``dinv`` words, then derives ``shift`` from the largest ``dinv``.
 
@@ -184,13 +187,13 @@ quotient (25 bits) of each layer, the SINR field is packed, and the
 Pipeline and latency
 --------------------
 
-The latency of an isolated RE at two columns is 164 cycles from the transfer
+The latency of an isolated RE at two columns is 165 cycles from the transfer
 at the pins to ``det_valid``, within the specification's limit of 180.
 
 =====================================================  ==============
 Step                                                   Cycles
 =====================================================  ==============
-input slice, macro write, head read, take               3
+input slice, macro write, two-cycle head read, take     4
 ``dinv`` reads and t0 ahead of the first slot           7
 three product slots, to the last row sum                144
 ``q``, two multiplier stages, term, ``xhat`` write     5
@@ -200,7 +203,7 @@ round), output buffer, ``det_*`` registers
 
 An idle engine waits at the take cycle of the slot before an A slot, so an
 RE that reaches the head of an empty buffer is taken at once. At three
-columns the latency is 129 cycles and at four 115. With ``det_ready`` high
+columns the latency is 130 cycles and at four 116. With ``det_ready`` high
 and ready groups the RE interval is ``3 L``: 84 cycles at two columns, 63 at
 three and 54 at four.
 
@@ -243,6 +246,9 @@ Correction access and Gram write, same bank    the correction goes first
 Gram beat for a bank owned by another slot     the beat waits in the holding
 count                                          register until a marker frees
                                                the bank
+Gram beat of the count just before the         dropped from the holding register
+current count, no newer marker in the RE       without a flag or a count
+buffer
 Beat 0 for a group that is pending or ready    dropped with the beat-order flag,
 in its bank                                    so its other beats are dropped too
 RE buffer write and head take in one cycle     both happen, because the engine
@@ -257,7 +263,15 @@ Correction and RE ready at a take              the correction is taken
 Marker at the head                             released once no RE is in either
                                                context and the correction is not
                                                working on a bank that it frees;
-                                               no beat is written in that cycle
+                                               it frees the banks of the counts
+                                               from the current one up to its
+                                               own, its own excluded, and ends a
+                                               partial matrix in them;
+                                               no beat is written in that cycle,
+                                               and the pending flags of the
+                                               freed banks are cleared, so their
+                                               queued matrices are never
+                                               corrected and set no error flag
 =============================================  ==================================
 
 The ring cases are those of ``ring_node``.

@@ -223,11 +223,20 @@ Flow control
 ------------
 
 Both input streams carry a 2-bit slot count whose low bit selects the bank.
-The count advances once per slot that carries data.
+The count advances once per slot that carries data. An instance's current
+count is that of the last marker it has taken (below). The two bits tell
+apart four slots: the one before the current count, the current one and the
+two after it, so the Gram stream may run up to two counts ahead of the REs.
 
 * Reset leaves both banks free. A Gram beat for slot count ``s`` goes to bank
   ``s & 1``. It is written when the bank is free (the bank is then owned by
   ``s``) or already owned by ``s``; otherwise it waits (``gram_ready`` low).
+* A Gram beat whose count is the one just before the current count belongs
+  to a slot that has ended, since no RE of that slot can follow its marker.
+  It is dropped, is not counted and sets no flag, and never takes a bank.
+  An instance drops such a beat only while no newer marker waits in its RE
+  buffer, because the count could otherwise be a later slot's, and the top
+  drops it at its ingress against the count of the last marker it sent.
 * A matrix is accepted when beats 0 to 15 of one group and slot count arrive
   in order, with no other beat between them. A beat 0 always starts a new
   matrix. Any other beat that breaks the order sets the beat-order flag and
@@ -246,10 +255,22 @@ The count advances once per slot that carries data.
   after reset) it sends a marker beat (``re_mark``) with the new count to all
   eight instances ahead of the first RE of the new slot. A marker enters the
   RE buffer like an RE. When it reaches the head and every earlier RE has left
-  the engine, the instance releases each bank not owned by the marker's slot
-  count and clears that bank's group flags.
+  the engine, the instance releases the banks owned by the counts that the RE
+  stream has left, from the current count up to the marker's, the marker's
+  excluded (after reset, only the count just before the marker's), and clears
+  their group flags. A bank that holds the marker's count or a later one is
+  kept, and the marker's count becomes the current count. A correction
+  already running on a bank to be freed finishes before the release. The
+  release drops the corrections still queued in each bank that it frees, and
+  their matrices, although counted in ``matrix_count``, set no error flag. It
+  also ends a partial matrix in a freed bank, without a flag.
 * The top keeps, for each slot count, a mask of the groups whose matrices it
-  has passed on in full (beats 0 to 15 in order since reset). The RE at the
+  has passed on in full (beats 0 to 15 in order since reset). When it sends a
+  marker it clears the masks of the counts that its RE stream leaves, by the
+  same rule as the release, so that a mask holds only the current slot of its
+  count. The Gram stream moves to a count with the first beat of that count
+  that passes the top's checks (a dropped beat moves nothing), and that beat
+  also clears the count's mask. The RE at the
   head of its ingress waits there until its group's bit is set. It is dropped,
   counted and flagged when its subcarrier is 3,276 or more, or when its bit is
   clear and the Gram stream has moved to a later slot count (one or two
@@ -261,12 +282,13 @@ Matrix to ready group
 An instance corrects one group at a time and starts the next pending group
 within two cycles. Each accepted matrix adds at most 2,500 cycles of
 correction, counted from the transfer of its beat 15 at the pins of the
-level (or from the moment its instance is enabled again, if it was disabled
-then). Over an instance's matrices in order, R = max(R, t) + 2,500, and
-every group is ready by the R that counts all of its instance's matrices
-accepted until then. A single matrix is therefore ready within 2,500
-cycles, and n matrices sent back to back within n x 2,500 cycles of the
-first one's last beat.
+level, or from the release of its bank if the bank was then owned by
+another slot count (or from the moment its instance is enabled again, if it
+was disabled then). Over an instance's matrices in order, with t the time
+from which each is counted, R = max(R, t) + 2,500, and every group is ready
+by the R that counts all of its instance's matrices accepted until then.
+A single matrix is therefore ready within 2,500 cycles, and n matrices
+sent back to back within n x 2,500 cycles of the first one's last beat.
 
 The figure follows from the correction at two columns. With no RE traffic a
 group takes 2,092 cycles: 2 to pick it, 224 for the eight diagonal
@@ -282,12 +304,21 @@ Settings and the enable
 -----------------------
 
 The ring registers are in the ``ring_clk`` domain. The core reads the enable
-and ``lambda`` as levels through ``sync_2ff`` (both are static settings,
-changed only while the detector is idle). A low enable closes only the Gram
-and RE inputs of its level (``gram_ready`` and ``re_ready`` low), and all
-accepted work finishes normally. The detector comes out of reset disabled, so
-that ``lambda`` is written before the first matrix. The correction samples
-``lambda`` when it starts a group, so a core reset needs no copy of it.
+as a level through ``sync_2ff``. It keeps its own copy of ``lambda``, which
+the corrections use. A write of ``lambda`` sets the ring register and, while
+the core is out of reset, the core's copy as one word, through the handshake
+that serves the core registers (the frame is held until the core answers).
+A ring reset therefore leaves the copy alone. During a core reset, and for 63
+cycles after it, the copy follows the ring register through ``sync_2ff``,
+because the ring side sees the end of a core reset up to three ring cycles
+late and meanwhile writes only the ring register. No correction starts
+within those 63 cycles, so that the copy is settled first.
+
+A low enable closes only the Gram and RE inputs of its level (``gram_ready``
+and ``re_ready`` low), and all accepted work finishes normally. The detector
+comes out of reset disabled, so that ``lambda`` is written before the first
+matrix. The correction samples the copy of ``lambda`` when it starts a group,
+so a new value applies to the groups started after the write.
 
 Resets
 ------
@@ -305,8 +336,11 @@ OA22 library cell that synthesis keeps whole, so that case analysis on
 A reset of one domain alone clears only that domain. A core reset clears the
 banks, the RE buffer, the engine, the output buffer, the counters and the
 error flags, and the top's spines, masks and slot counts; the ring registers
-keep their values. A ring reset clears the ring registers (the enable falls,
-so the inputs close) and leaves the core's work and counters alone.
+keep their values, and the core's copy of ``lambda`` is taken from the ring
+register again. A ring reset clears the ring registers (the enable falls, so
+the inputs close, and ``lambda`` reads 0) and leaves the core's work, its
+counters and its copy of ``lambda`` alone, so the queued corrections run with
+the value that was written before the reset.
 
 Targets
 -------
@@ -500,8 +534,10 @@ Height on the 1.08 + 2.16k grid        126.360 um (468 rows)
 Width, a multiple of 0.432 um          189.648 um
 =====================================  ==============
 
-The die and the core are the same rectangle, 189.648 x 126.360 um
-(23,964 um2, ratio 1.50:1, 52.97% at the floorplan).
+The die is 189.648 x 126.360 um (23,964 um2, ratio 1.50:1, 52.97% at the
+floorplan). The floorplan lays rows over the whole die and then removes the
+two outermost rows at the south and north edges, so the core, which the
+remaining rows span, is 189.648 x 125.280 um (23,759 um2 in run CS1).
 
 The height rule comes from the flipped copies at the top. A height of an
 even number of 0.27 um rows that is also 24 nm more than a multiple of the
@@ -530,7 +566,7 @@ RTL freeze
 The partition's RTL is frozen at commit 40b2ce6, with two MAC columns
 and the reset bypass as a cell of its own (see Resets). The synthesis at two
 columns maps it to 49,767 cells, and the outline above is fixed with it: die
-and core 189.648 x 126.360 um (23,964 um2). The whole sign-off runs S5 and
+189.648 x 126.360 um (23,964 um2). The whole sign-off runs S5 and
 S6 judge this netlist, and S6 ends SIGNOFF PASS. The top of run T11 places
 it eight times. A later change to the partition's RTL needs a
 fault that a bench or a sign-off check shows, and is made as an ECO where

@@ -93,6 +93,10 @@ The Gram stream is checked as it leaves its queue.
   still passes, and error bit 2 is set for the matrix it abandoned.
 * When beat 15 of an in-order matrix passes, the group's bit is set in the
   mask of its slot count and the matrix counts as passed in full.
+* A beat whose slot count is the one just before the current RE slot count
+  is dropped without a flag or a count, because its slot ended with the last
+  marker. It also ends a partial matrix, without a flag. The comparison uses
+  a register that holds the current count minus one, loaded with the marker.
 
 The RE stream gets its group and its range check between its queue and the
 RE head register. The head then does exactly one of the following
@@ -107,10 +111,16 @@ in each cycle.
 * An RE is dropped (error bit 1) when its bit is clear and the Gram stream's
   slot count is one or two ahead of the RE's, modulo 4. Otherwise it waits.
 
-The mask holds 46 bits for each of the four slot counts. ``mask[s]`` is
-cleared when the Gram stream moves to slot count ``s``, that is, when the
-first beat of a new count passes. A core reset clears the masks, the slot
-counts and the matrix order, so a matrix cut by a core reset never counts.
+The mask holds 46 bits for each of the four slot counts. When a marker
+leaves the head, the masks of the counts that the RE stream leaves are
+cleared, from the current count up to the marker's, the marker's excluded
+(after reset, only the count just before the marker's). A mask therefore
+never holds an earlier slot of its count when an RE of a new slot reaches
+the head. ``mask[s]`` is also cleared when the Gram stream moves to slot
+count ``s``, that is, when the first beat of a new count passes its checks;
+a dropped beat does not move the Gram stream. A core reset clears the masks,
+the slot counts and the matrix order, so a matrix cut by a core reset never
+counts.
 
 Four stages then carry both streams north. Stage ``p + 1`` serves pair
 ``p``, the instances ``2p`` and ``2p + 1``. The two instances of a pair share
@@ -208,26 +218,8 @@ partition and 188 at the top, so the top's limit holds while the partition
 stays at or below 178 cycles. Contention at a merge stage, a capture
 register that is still full, or a stalled instance adds cycles beyond these.
 
-The following was measured in simulation.
-
-=========================================  ===========  =====  ========
-Case                                       Partition    Top    Added
-=========================================  ===========  =====  ========
-Partition RTL of this revision, each of    130          139    9
-the eight instances, isolated REs
-Partition RTL, first RE right behind its   130          140    10
-marker (instances 0 to 4)
-=========================================  ===========  =====  ========
-
-The first row is the top bench's latency run. The second was taken from the
-top bench's drops run with a scratch monitor at the partition pins, which
-split each RE's time at the top into its ingress and egress shares. There
-the RE right behind a marker spent one cycle more in the ingress spine than
-an isolated RE and the same time in the egress spine. In that run the first
-REs of instances 5 to 7 after the marker did not come right behind it. The
-figures for the stand-in partition of fixed latency were taken before the
-pin registers and capture registers were added and have not been taken
-again.
+The latencies that the benches measure are given in the specification,
+section Latency.
 
 Ring node
 ---------
@@ -267,10 +259,12 @@ Crossing
 --------
 
 Scratch, control and lambda are in the ``ring_clk`` domain. The core reads
-the enable and ``lambda`` as levels through ``sync_2ff``, which is safe
-because both change only while the detector is idle. The counters and the
-error flags are in the ``clk`` domain and are reached by a four-phase
-handshake.
+the enable as a level through ``sync_2ff``. The counters, the error flags and
+the partition's core copy of ``lambda`` are in the ``clk`` domain and are
+reached by a four-phase handshake, which a ``lambda`` write uses to set the
+copy as one word. During a core reset and for 63 cycles after it the copy
+follows the ring register through ``sync_2ff``, and no correction starts
+meanwhile, so the copy is only used once its bits have settled.
 
 1. The ring side loads the core register index, the write bit and the write
    data into registers of their own, then raises ``request``. It raises it
@@ -458,7 +452,8 @@ Verification status
 -------------------
 
 The top bench passes every run (workload, latency, partial band, core reset,
-drops, ring reset, back-pressure with two seeds, ring and enable) with the
+drops, ring reset, back-pressure with two seeds, ring, enable, bursts and
+slot rules) with the
 pin registers, capture registers and gated det port register. Before these
 were added, the top was simulated with a stand-in partition of fixed
 latency, which
@@ -467,9 +462,8 @@ dealing, the markers ahead of every new slot count, the drop and wait rules,
 the round-robin order at each merge stage under random back-pressure, the
 order of results per instance, the enable, both resets, scan threading and
 ring access to all nine nodes. The ring node was also simulated alone with
-core clocks slower and faster than the ring clock. The top with the
-partition RTL of this revision was run for the latency table above. These
-runs used scratch benches that are not part of the repository.
+core clocks slower and faster than the ring clock. These runs used scratch
+benches that are not part of the repository.
 
 Synthesis of the whole top, with the partitions as black boxes, gives 37,439
 cells of which 12,090 are registers, and the worst path by its estimate with

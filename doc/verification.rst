@@ -153,11 +153,15 @@ Run               What it checks                                                
                   (held until the Gram stream moves on, with a later RE of the
                   same instance held behind it), a matrix for group 46,
                   ``drop_count`` and every error bit, RW1C, and slot-0 REs
-                  that the top passes on while their bank goes to slot 2,
-                  which must stay at the instances' heads
-``ring_reset``    as at the partition, with slot-1 Gram beats in flight; REs
-                  held in the top drain once the partitions are enabled again,
-                  while the top stays closed
+                  sent after slot 1, which the top drops as missing as soon
+                  as they arrive, then slot 2's matrices into bank 0
+``ring_reset``    two cases, the second started from a reset of both domains.
+                  (a) ``ring_reset``: as at the partition, with slot-1 Gram
+                  beats in flight, and REs held in the top drain once the
+                  partitions are enabled again while the top stays closed.
+                  (b) ``ring_lambda``: a ring reset inside the first of six
+                  corrections queued for instance 4, then ``lambda`` and the
+                  enables written again, and all six results must be exact
 ``backpressure``  as at the partition, eight random groups per slot count
 ``ring``          scratch and an unknown address at all nine nodes (hops 0 to
                   8), status 3 for ``lambda`` at the top and ``0x07`` at the
@@ -171,6 +175,18 @@ Run               What it checks                                                
                   the matrices of groups 14 (slot 0) and 22 (slot 1) back to
                   back into instance 6 while it reads bank 0 for group 6,
                   with counters of the top and of both instances
+``slot_rules``    three cases, each started from a reset of both domains with
+                  ``lambda`` and the enables written (plusarg ``case`` runs
+                  one alone). (a) ``marker_keep``: matrices that fill a free
+                  bank ahead of any RE (slot 1 after reset, and slot 0 for
+                  two groups of instance 3 ahead of marker 3) are kept by
+                  the marker in front of them. (b) ``stale_mask``: a slot-0
+                  RE whose mask bit is four slots old waits at the top's
+                  head and is dropped as missing once count 1 arrives.
+                  (c) ``late_matrix``: slot-1 matrices that arrive after
+                  marker 2 are dropped without a flag and take no bank, so
+                  slot 3's matrices go in at 3 cycles a beat or better while
+                  a correction reads the bank
 ================  ==============================================================  ==========================
 
 Figures
@@ -266,8 +282,8 @@ untimed in the following cases and times the rest.
 ======================================================  ===========================================
 Case                                                    Reason
 ======================================================  ===========================================
-An earlier RE is one that the top drops after a wait,   the wait ends at a Gram beat of a later
-or one that stays at its instance's head                slot count, which the bench does not time
+An earlier RE is one that the top drops after a wait    the wait ends at a Gram beat of a later
+                                                        slot count, which the bench does not time
 An instance held 60 or more REs during the RE's life    a full RE buffer stalls the ingress spine
                                                         for every instance
 The RE's instance was disabled during its life          the RE may wait in the ingress spine
@@ -278,8 +294,9 @@ but timed none fails. In the function runs so_part_fn and so_top_fn every
 partition run timed all its results. The top timed all results in its
 latency, partial_band, backpressure, ring and enable runs, and in the others
 left untimed 3,276 of 3,330 (workload, the symbol with full RE buffers), 47
-of 104 (core_reset), 2 of 23 (drops), 51 of 96 (ring_reset) and 144 of 174
-(bursts). The least margin of a timed result was 159 cycles at the top and
+of 104 (core_reset), 2 of 23 (drops), 51 of 102 (ring_reset, both cases),
+45 of 729 (slot_rules) and 144 of 174 (bursts), in the bench runs of the
+present RTL. The least margin of a timed result was 159 cycles at the top and
 163 at the partition. In a scratch run with probes inside the partitions (not
 kept), a single matrix took 2,096 cycles at the partition and 2,113 at the
 top from its last beat to its group being ready, and no group took more than
@@ -362,10 +379,12 @@ bank, so a marker taken as an RE went unseen (``slots`` now names one). At
 the top, no run filled an RE buffer across the same entry twice, and no run
 sent one instance two matrices of different slot counts back to back
 (``bursts`` does both). A fourth, at the top, let an instance take an RE
-whose bank another slot count owned. It had been listed as unobservable,
-but slot-0 REs that the top passes on after slot 1's marker, followed by
-slot 2's matrices in the same bank, show it as an unexpected result
-(``drops`` now ends that way). A fifth, at the partition, held the ring
+whose bank another slot count owned. ``drops`` once showed it with slot-0
+REs that the top passed on after slot 1's marker, but the top now clears
+slot 0's mask when its RE stream leaves that count and drops such REs at
+its head, so no run of the present bench reaches the case. It is listed
+again until a run that does is found, and the next mutant check reports
+whether it survives. A fifth, at the partition, held the ring
 logic in reset for as long as ``scan_mode`` was high (``scan_mode_n`` of the
 ring reset's ``reset_sync`` stuck at 1). No run had set ``scan_mode``, and
 the partition's ``ring_reset`` run now ends with a ring reset in scan mode,
