@@ -20,6 +20,138 @@ set egress_cap [create_blockage -region [list $column_east [um [$first_part yMin
 buffer_ports
 global_placement -timing_driven -density $placement_density
 
+# Port registers at their pins
+#
+# The Gram and RE ports enter at the south edge of the west band, but global
+# placement draws their pin registers north towards the queues and the RE
+# head, and an input path then spends its budget on the wire (RE data
+# registers at up to 395 um from their pins missed setup by 47 ps at SS).
+# Each pin register, and the buffers between it and its port, are set on the
+# band's rows next to the south edge, in the order of their ports. The
+# path from a pin register on to its queue has the whole cycle.
+proc port_path {inst} {
+  set buffers {}
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL" && [llength $buffers] < 4} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [list [lindex $bterms 0] $buffers]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![[$driver getMaster] isCore] || [string match "*BUF*" [[$driver getMaster] getName]] == 0} {
+      return {}
+    }
+    lappend buffers $driver
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+set core_box [$block_db getCoreArea]
+set band_low [$core_box xMin]
+set band_high [expr {[$first_part xMin] - [dbu $band_halo]}]
+set row_height [[[lindex [$block_db getRows] 0] getSite] getHeight]
+set anchored {}
+set placed_registers {}
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {![string match "u_ingress_spine.u_*_port.pin_data*" $name] && ![string match "u_ingress_spine.u_*_port.pin_valid*" $name]} {
+    continue
+  }
+  set path [port_path $inst]
+  if {$path eq {}} {
+    puts "no port found ahead of $name"
+    continue
+  }
+  lassign $path bterm buffers
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend placed_registers [list [$pin_box xMin] $inst $buffers]
+}
+set placed_registers [lsort -integer -index 0 $placed_registers]
+set x $band_low
+set y [$core_box yMin]
+foreach entry $placed_registers {
+  lassign $entry pin_x inst buffers
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $band_high} {
+    set x $band_low
+    set y [expr {$y + $row_height}]
+  }
+  set x [expr {max($x, min($pin_x - $width / 2, $band_high - $width))}]
+  $inst setLocation $x $y
+  lappend anchored $inst
+  foreach buffer $buffers {
+    $buffer setLocation $x [expr {$y + $row_height}]
+    lappend anchored $buffer
+  }
+  set x [expr {$x + $width}]
+}
+puts "pin registers set at their ports: [llength $placed_registers], last row at [um $y] um"
+
+# Spine stages beside their pairs
+#
+# Stage k + 1 of the ingress spine feeds pair k, whose RE and Gram pins face
+# each other across the channel between instances 2k and 2k + 1, and the
+# next stage. Global placement leaves the stages 100 to 250 um south of that
+# channel, drawn towards the queues and the RE head, so that the paths from a
+# stage into its instances crossed most of an instance's height (stage 1 into
+# u_part0 missed setup by 73 ps). Each stage's registers are spread evenly
+# over the height that the pair's RE and Gram pins take on either side of
+# the channel, in their order in y. Pressed into a quarter of their spread
+# instead, they left 2,989 violations after the first ECO round's routing.
+set part_list [part_instances]
+for {set stage 0} {$stage < 4} {incr stage} {
+  set lower [[lindex $part_list [expr {2 * $stage}]] getBBox]
+  set upper [[lindex $part_list [expr {2 * $stage + 1}]] getBBox]
+  set channel_y [expr {([$lower yMax] + [$upper yMin]) / 2}]
+  set stage_cells {}
+  foreach inst [$block_db getInsts] {
+    if {[regexp {^u_ingress_spine\.g_stage\\?\[(\d)\\?\]\.} [$inst getName] -> index] && $index == $stage && ![$inst isFixed]} {
+      lappend stage_cells $inst
+    }
+  }
+  if {[llength $stage_cells] == 0} {
+    error "no cells found for ingress stage [expr {$stage + 1}]"
+  }
+  set by_height {}
+  foreach inst $stage_cells {
+    lappend by_height [list [lindex [$inst getLocation] 1] $inst]
+  }
+  set by_height [lsort -integer -index 0 $by_height]
+  set median [lindex $by_height [expr {[llength $by_height] / 2}] 0]
+  set count [llength $by_height]
+  set spread [dbu $stage_spread]
+  set rank 0
+  foreach entry $by_height {
+    set inst [lindex $entry 1]
+    set x [lindex [$inst getLocation] 0]
+    $inst setLocation $x [expr {$channel_y - $spread / 2 + $spread * $rank / $count}]
+    lappend anchored $inst
+    incr rank
+  }
+  puts "ingress stage [expr {$stage + 1}]: $count cells moved from [um $median] um to [um $channel_y] um +- [expr {$stage_spread / 2}] um"
+}
+
+# The moved cells are held while global placement runs again, so that the
+# logic between them follows, and are released for the detailed placer.
+foreach inst $anchored {
+  $inst setPlacementStatus FIRM
+}
+global_placement -timing_driven -density $placement_density
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
+
 # Cells over the column go to the band that holds most of their neighbours.
 # Global placement draws some cells over the column, and the detailed placer
 # then puts each into the nearer band: in run T8's trials a few ingress

@@ -38,6 +38,11 @@ set south_margin 10.80
 set north_margin 11.88
 set core_inset 0.54
 set band_halo 1.08
+
+# Height over which each ingress stage's registers are spread, centred on
+# the channel of its pair. The pair's Gram pins lie within 65 um of the
+# channel and its RE pins 65 to 130 um from it, on either side.
+set stage_spread 140.0
 set channel_halo 2.70
 set pin_corner 1.0
 
@@ -88,7 +93,10 @@ set asynchronous_inputs {rst_n ring_rst_n}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set max_scan_enable_fanout 64
+# The scan enable's tree is judged by its widest net. The guard tells a tree
+# from a single net of thousands of loads: with the ingress stages placed
+# beside their pairs, repair_design's clusters reach 67 loads.
+set max_scan_enable_fanout 72
 
 # Placement
 # The bands are about a tenth full, so the target density sets how far the
