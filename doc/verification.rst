@@ -373,6 +373,11 @@ Partition  27 of 30             18 of 20
 Top        27 of 30             19 of 20
 =========  ===================  ===================
 
+The whole sign-off run CS2, on the mended RTL of commit c3b9a3e, drew new
+faults: the partition caught 28 of 30 and 17 of 20 (three more proved
+equivalent), and the top 26 of 30 and 19 of 20. Its survivors are those of
+the table below that CS2 names.
+
 Four survivors were answered with new stimulus. At the partition, a marker
 with random fields seldom named a group that was ready in its slot count's
 bank, so a marker taken as an RE went unseen (``slots`` now names one). At
@@ -416,6 +421,24 @@ Partition  ``last_pick`` of                Only the start of the round-robin sea
 Partition  ``v_write`` of                  ``v`` takes one word during reset, and every
            ``group_correction`` resets to  column rewrites all 16 words of ``v`` before
            1                               it reads them.
+Partition  ``newest_slot`` of              Every RE that enters carries the count of the
+           ``gram_store`` loads from each  marker ahead of it, as the top sends them, so
+           RE that enters, not only from   the register holds the same count. It would
+           markers                         differ only for an RE of another count with
+                                           no marker before it, which the interface
+                                           does not allow. Not proved.
+Partition  ``scan_mode_n`` of the ring     The ring reset pin then drives the ring
+           reset's ``reset_sync`` stuck    logic directly in function mode. It asserts
+           at 0 (drawn at the top, in      and releases a cycle or two earlier than
+           ``u_part0``, in CS2)            through the synchronizer, and no run looks
+                                           at the ring in those cycles. Listed as a
+                                           weakness of the bench.
+Partition  ``core_lambda_ready`` of        A correction could then start in the 63
+           ``ring_node`` stuck at 1        cycles after a core reset. A matrix needs 32
+                                           cycles at least to arrive, and its result
+                                           differs only if ``lambda`` was written in the
+                                           last cycles of the reset, which no run does.
+                                           Listed as a weakness of the bench.
 Top        Bit 13 of the quotient mask of  The mask is ``2^W - 1`` with ``W`` = 16, 24 or
            ``diag_recip`` stuck at 1       25, so bit 13 is always set. ``W`` comes only
                                            from the correction, which asks for these

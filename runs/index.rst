@@ -479,3 +479,43 @@ once the flow reaches global and detailed routing.
      - 0 (router and sampled DRC)
      - 244,839 (die)
      - :doc:`t18_rebudget`
+   * - S9
+     - c3b9a3e
+     - the partition of the mended RTL, frozen outline, to GDS and views
+     - +21.7 (flow), +22.7 (sign-off)
+     - 0
+     - +9.1 (FF)
+     - routed
+     - 0 (router)
+     - 23,759 (core)
+     - :doc:`cs2_flow_faults`
+   * - T20a, T20p, T20q
+     - c3b9a3e (flow 1ce1598 and trials)
+     - the top of the mended RTL: as laid out before, then with the pin registers at their ports, then with the stages pressed beside their pairs
+     - -47.0, -73.0, stopped
+     - -217.1, -99.6, not routed
+     - +5.2, +5.2 (FF), not routed
+     - routed, routed, 552 edges with free tracks
+     - 0, 0, 2,989 after the first ECO round
+     - 244,839 (die)
+     - :doc:`cs2_flow_faults`
+   * - T20
+     - c3b9a3e (flow 709ef45) on S9
+     - the top with the pin registers at their ports and each ingress stage spread beside its pair, to GDS
+     - +21.9 (flow)
+     - 0
+     - +5.1 (FF)
+     - 39 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`cs2_flow_faults`
+   * - CS2
+     - c3b9a3e (flow 709ef45)
+     - whole sign-off of S9 and T20 (make signoff with --record) beside every own check, flat timing met; hand-off CS2
+     - slack met (top, sign-off), ir failed, +22.7 (partition)
+     - 0
+     - +5.1 (FF, flat)
+     - 39 edges, free tracks
+     - 0 (router and sampled DRC of the partition; top's DRC sampled)
+     - 244,839 (die)
+     - :doc:`cs2_flow_faults`

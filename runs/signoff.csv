@@ -1,19 +1,19 @@
 name,figure,value
 mdet_part,bench_latency_cycles,165
 mdet_part,bench_re_interval_cycles,84
-mdet_part,cell_area_um2,8990.95
+mdet_part,cell_area_um2,9101.51
 mdet_part,core_area_um2,23759.1
 mdet_part,die_area_um2,23963.9
-mdet_part,excepted_endpoints,1238
+mdet_part,excepted_endpoints,1446
 mdet_part,exceptions,12
-mdet_part,hold_slack_ns,0.007023
+mdet_part,hold_slack_ns,0.00913
 mdet_part,max_delays_ns,10.904
 mdet_part,period_ns,0.904
-mdet_part,power_mw,48.2512
-mdet_part,setup_slack_ns,0.022716
-mdet_part,synth_cells,49764
-mdet_part,timed_endpoints,48608
-mdet_part,wire_length_um,356682
+mdet_part,power_mw,48.3941
+mdet_part,setup_slack_ns,0.022713
+mdet_part,synth_cells,49901
+mdet_part,timed_endpoints,48836
+mdet_part,wire_length_um,370080
 mdet_top,bench_correction_cycles,12731
 mdet_top,bench_latency_cycles,174
 mdet_top,bench_latency_min_cycles,174

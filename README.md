@@ -11,106 +11,110 @@ results: 24 SRAMs in all.
 
 ![mdet_part routed](doc/images/mdet_part_routed.png)
 
-*`mdet_part` after routing (run S6), 189.648 x 126.360 um, drawn by
+*`mdet_part` after routing (run S9), 189.648 x 126.360 um, drawn by
 `flow/picture.tcl` from the final DEF.*
 
 <img src="doc/images/mdet_top_routed.png" alt="mdet_top routed" width="240">
 
-*`mdet_top` after routing (run T18, built again by run CS1 from a clean
-checkout), 228.5 x 1,071.4 um: the column of eight instances, the ingress
-band west of it and the egress band east of it.*
+*`mdet_top` after routing (run T20), 228.5 x 1,071.4 um: the column of
+eight instances, the ingress band west of it and the egress band east of
+it.*
 
-**Status: both levels are signed off.** Run CS1 rebuilt both levels from a
-clean checkout at commit 42d2fc5 with an empty build folder and ran
-`make signoff FLAT_RUN_NAME=CS1` (82 minutes): the partition (layout of run
-S7) and the top (layout of run T18) each end SIGNOFF PASS in their whole
-sign-off runs, with the recorded figures matched (`record`), and every own
-check passes, flat timing of both levels at SS and FF in both modes among
-them. The figures below come from run CS1 at commit 42d2fc5, unless a row
-names another run. Release 1.0 (run REL1, commit 3b1c65f, release note
-`doc/release_1_0.rst`) is the earlier layout of the top, T16, which failed
-the static drop. Of the release runs (`--release`) on CS1's build, the
-partition's ended SIGNOFF PASS and the top's was stopped while it planted
-its faults, every other check but `record` having passed, so T18 has no
-release verdict yet.
-Two items of the closure plan stay open (below).
+**Status: the partition is signed off; the top is not, on its static
+drop.** Both levels were laid out again on the RTL of commit c3b9a3e, which
+mends four flow-control and lambda faults (partition S9, top T20, flow of
+commit 709ef45), and run CS2 ran `make signoff FLAT_RUN_NAME=CS2
+SIGNOFF_FLAGS=--record` on them. The partition ends SIGNOFF PASS. The top
+passes timing, DRC, LVS, the benches, coverage, mutants and every other
+check that had reported when this commit was made, and fails the static
+drop: 2.35% on VSS against 2.25%, at a clock trunk buffer inside the ingress
+stage that the new placement spreads around it (pending row
+`mdet_top:ir`). Every own check passes, flat timing of both levels at SS
+and FF in both modes among them. The figures below come from run CS2 at
+commit 709ef45, unless a row names another run. The layouts of run CS1
+(commit 42d2fc5), both signed off, carry the RTL before the mend. Release
+1.0 (run REL1, commit 3b1c65f, release note `doc/release_1_0.rst`) is an
+earlier top, T16, which failed the static drop.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | CS1, partition sign-off |
-| Hold, partition | >= 0 at every corner | +7.0 ps at FF | CS1 |
-| Core clock, setup, top | 904 ps at SS | +9.4 ps slack | CS1, top sign-off |
-| Hold, top | >= 0 at every corner | +5.2 ps at FF | CS1 |
-| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +6.4 ps at SS, hold +8.0 ps at SS and +5.2 ps at FF; inside the instances +18.6 and +7.0 ps | CS1 (`make flat-timing`) |
-| Clock skew, top registers against their instances | within 47 ps (top design document) | -28.6 to +11.8 ps at SS, -25.0 to +20.1 ps at FF | CS1 (`make check-clock-skew`) |
-| RE interval, partition | <= 96 cycles | 84 | CS1, partition bench `workload` |
-| Symbol time, top | <= 42,535 cycles | 37,794 | CS1, top bench `workload` |
-| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | CS1, top bench `workload` |
-| Latency, partition | <= 180 cycles | 165 | CS1, partition bench `latency` |
-| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | CS1, top bench `latency` |
-| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.1% placed; top 5.3% placed, 4.2% with its partitions | CS1 (`make check-vt-part check-vt-top`) |
-| Partition outline | ~1.5:1, 53% | 189.648 x 126.360 um (23,964 um2) | CS1 |
-| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,764 / 37,504 standard cells after synthesis | CS1 |
-| Static IR drop | 0.75% / 2.25% | partition 0.46%; top 2.10% (VDD) and 2.13% (VSS) | CS1 |
-| Power, workload | | 48.3 mW a partition; 415.9 mW the top with its eight | CS1 |
-| DRC and router check | none | none in the sampled windows (50 of 247, 497 of 2,484), none from the router's check | CS1 |
+| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | CS2, partition sign-off |
+| Hold, partition | >= 0 at every corner | +9.1 ps at FF | CS2 |
+| Core clock, setup, top | 904 ps at SS | met (slack check passed); +21.9 ps in the flow, +17.4 ps flat | CS2, top sign-off |
+| Hold, top | >= 0 at every corner | met (slack check passed); +5.1 ps at FF in the flow and in flat timing | CS2 |
+| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +17.4 ps at SS, hold +16.5 ps at SS and +5.1 ps at FF | CS2 (`make flat-timing`) |
+| Clock skew, top registers against their instances | within 47 ps (top design document) | -33.8 to -0.1 ps at SS, -17.8 to +11.6 ps at FF | CS2 (`make check-clock-skew`) |
+| RE interval, partition | <= 96 cycles | 84 | CS2, partition bench `workload` |
+| Symbol time, top | <= 42,535 cycles | 37,794 | CS2, top bench `workload` |
+| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | CS2, top bench `workload` |
+| Latency, partition | <= 180 cycles | 165 | CS2, partition bench `latency` |
+| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | CS2, top bench `latency` |
+| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.7% placed; top 4.9% placed, 4.7% with its partitions | CS2 (`make check-vt-part check-vt-top`) |
+| Partition outline | ~1.5:1, 53% | die 189.648 x 126.360 um (23,964 um2), core 189.648 x 125.280 um | CS2 |
+| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,901 / 37,207 standard cells after synthesis | CS2 |
+| Static IR drop | 0.75% / 2.25% | partition 0.57%; top 2.35% on VSS (over), VDD within | CS2 |
+| Power, workload | | 48.4 mW a partition; the top's power check passed | CS2 |
+| DRC and router check | none | none in the partition's sampled windows and in the top's; the top's router check had not reported at this commit | CS2 |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface, model and review record in `doc/`.
-- RTL freeze of both levels (specification, section RTL freeze): the
-  partition at 40b2ce6 with two MAC columns and its outline of
-  189.648 x 126.360 um (die 23,964 um2, core 189.648 x 125.280 um), the top
-  at b3c20be.
-- Full RTL of both levels. Both benches pass every run, line and branch
-  coverage are above 98% at both levels, and the mutant bars are met
-  (27 of 30 and 18 of 20 in the partition, 27 of 30 and 19 of 20 in the
-  top, run REL1). Three surviving faults of the top's draw are proved not
-  to change a port (`make prove-mutants`, verification document).
-- Both levels, from synthesis to GDS and timing views: the whole sign-off
-  runs of the partition (S7) and the top (T18) end SIGNOFF PASS in run CS1,
-  from a clean checkout, beside every own check (run record "Runs T18, F9,
-  S8, T19 and CS1").
-- The top's static drop: the ECO stage moves the clock zone roots that the
-  tree builder put east of the last M7 strap pair just inside it (run T18),
-  which took the drop from 2.52% (T16) to 2.13%.
-- The top's timing. The flow's parasitics come from the open extractor
-  with the platform's via resistances, which reads as the sign-off does
-  (run record T16 and F8).
+- RTL of both levels, frozen (specification, section RTL freeze) and changed
+  since only for faults shown at the ports: the last change is commit
+  c3b9a3e, which mends four flow-control and lambda faults (design review
+  record, section Changes after the freeze), each with a top bench case
+  that failed before the mend. The partition's outline stays
+  189.648 x 126.360 um.
+- Both benches pass every run, line and branch coverage are above 98% at
+  both levels, and the mutant bars are met (run CS2: 28 of 30 and 17 of 20
+  in the partition, 26 of 30 and 19 of 20 in the top). Surviving faults are listed with
+  their reasons in the verification document; three of the top's are proved
+  not to change a port (`make prove-mutants`).
+- Both levels, from synthesis to GDS and timing views, laid out again on
+  the mended RTL (partition S9, top T20). The partition is signed off in
+  run CS2, beside every own check (run record "Runs S9, T20 and CS2").
+- The ingress's pin registers are set at their ports and its stages beside
+  the pairs they feed (commit 709ef45), which took the top from -47.0 ps to
+  +21.9 ps in the flow.
 - The top's clock, designed against the partitions' clock (top design
   document), with the own skew check passing at SS and FF.
-- Own checks, each seen to reject its bad case, all passing in CS1: scan
-  shift through every chain of both levels (the top's nine chains, 105,270
-  flops), the four-state reset check, the SLVT share, the floorplan checks
-  of both levels, the clock skew, flat timing with the budget and instance
-  tables, and the flat run's bad cases.
-- `make handoff` writes the views of both levels (hand-off CS1), and
-  `doc/integration.rst` gives the integration notes.
+- Own checks, each seen to reject its bad case, all passing in CS2: scan
+  shift through every chain of both levels, the four-state reset check,
+  the SLVT share, the floorplan checks of both levels, the clock skew,
+  flat timing (which now fails on negative or missing slack) with the
+  budget and instance tables, and the flat run's bad cases, a planted slow
+  net among them.
+- `make handoff` writes the views of both levels (hand-off CS2), and
+  `doc/integration.rst` gives the integration notes, its tables from
+  hand-off CS2.
 
 Open (each with its figure, cause and attempts in `signoff/pending` and
 the run records):
 
-- The single rebudget was taken from flat run F9 but does not stand. With
-  the valid pins in groups of their own and the payload min budgets raised
-  over the rule, the partition closed against it (run S8n, every sign-off
-  check but `record`); the top laid out again on three such partitions
-  read +5.5, -16.1 and -20.2 ps of setup (runs T19, T19b and T19c), the
-  first on a partition whose sign-off refused three unbuffered pins. Flat
-  timing of T19 met, and its before-and-after table against F9 is the run
-  record "Flat run F10p: the rebudget's trial, before and after". The SDC
-  keeps the first budgets, under which flat timing meets (CS1).
-- The port registers are not held at their pins. Seven ingress and egress
-  areas failed at placement or global routing (T8 trials), because the
-  queues and the RE head they feed serve all instance pairs from the
-  column's middle; T19b missed setup on one such input path.
-- The static drop of the top has 0.12 points of margin (2.13% against
-  2.25%), and the sign-off samples DRC in 497 of the top's 2,484 windows.
+- The top of T20 fails the static drop: 2.35% on VSS against 2.25%, at
+  `clock_crossing_4`, the clock trunk's buffer into the west band, which
+  now lies inside ingress stage 3's spread registers. No fix has been tried
+  yet.
+
+- The single rebudget was taken from flat run F9 (layouts S7 and T18) but
+  does not stand: the partition closed against it (run S8n), and the top
+  laid out again on three such partitions read +5.5, -16.1 and -20.2 ps of
+  setup (runs T19, T19b and T19c). The SDC keeps the first budgets, under
+  which flat timing of S9 and T20 meets (CS2).
+- The egress's output registers are not held at their pins. They lie 40 to
+  160 um from the result pins and meet their budgets in T20.
+- Three new partition mutants survive (the verification document lists
+  them); one, a correction started within the 63 cycles after a core reset,
+  needs a bench case that writes lambda in the last cycles of a core reset.
+- Run CS2 ran in a worktree of commit 709ef45 whose build folder already
+  held the layouts; the lock check was not applicable there and passes in
+  the checkout (`signoff lock`). No release run (`--release`) was made of
+  S9 or T20, and no release 1.1 is declared.
 
 CI (`bash .ci/run` from an empty build folder with an empty HOME) passed
-all 8 of its steps at commit 42d2fc5 (11.7 minutes) and again at 8af3943
-(11.7 minutes).
+all 8 of its steps at commit 709ef45 (about 40 minutes, beside run CS2).
 
 ## Building
 
@@ -124,11 +128,11 @@ Everything is rebuilt from the committed files:
     make prove-mutants           # proofs for three surviving faults of the mutation check
     bash .ci/run                 # the continuous-integration checks
 
-The release 1.0 layouts are rebuilt from commit 3b1c65f. Commit 42d2fc5
-builds the layouts of run CS1 (partition S7, top T18). Commit e8696bf makes
-the partition's floorplan lay out the frozen outline instead of deriving it;
-the partition it builds is the same, its final DEF, netlist, LEF and timing
-views byte for byte.
+The release 1.0 layouts are rebuilt from commit 3b1c65f, and those of run
+CS1 (partition S7, top T18) from commit 42d2fc5. Commit 709ef45 builds the
+layouts of run CS2 (partition S9, top T20). The layouts of CS1 are
+superseded: no ECO script or metal patch was made for the mend, so no such
+script stays in the tree.
 
 `make signoff` runs the partition's sign-off and then the top's, beside the
 own checks, prints one line a step, and fails unless both levels end
