@@ -381,7 +381,8 @@ of which the eight partitions  T14         386.0 mW
 The top's sign-off counts each instance at the partition's own figure. Run
 CS1 measured 48.25 mW for the partition of S7 and 415.86 mW for the top of
 T18 with its eight (386.0 mW of it in the partitions). Run CS2 measured
-48.39 mW for the partition of S9.
+48.39 mW for the partition of S9 and 417.12 mW for the top of T20 with its
+eight.
 
 The SRAMs' power is the 6 mW per ``fakeram_256x128`` and 5 mW per
 ``fakeram7_64x256`` that the partition's limits assume (17 mW a partition,
@@ -440,7 +441,8 @@ paths between the instances and the spines do not pass an SRAM.
 
 In run CS2, on the RTL of commit c3b9a3e, the partition of run S9 ends
 SIGNOFF PASS (setup +22.7 ps at SS, hold +9.1 ps at FF). The top of run T20
-meets timing at sign-off and fails its static drop (2.35% on VSS against
+meets timing at sign-off (setup +21.8 ps at SS, hold +5.1 ps at FF) and
+fails its static drop (2.35% on VSS against
 2.25%), so the block is not signed off on these views. Flat timing of both
 levels in the same run meets every path at SS and FF in both modes, with
 setup +17.4 ps and hold +5.1 ps at worst. Run CS1 signed off both levels of

@@ -97,22 +97,23 @@ group started in a release cycle (already listed), the newest-marker
 register loaded from every RE, and a correction started within the 63
 cycles after a core reset; the verification document lists them.
 
-The top's run had, when this record was written, passed design, bench (16
-of 16), coverage, mutants (26 of 30 and 19 of 20), gatesim, equiv, rtl,
-crossings (9 of 9), placement, grid, lvs, macros, electrical, parasitics,
-corners, slack (36 of 36), power, exceptions, clocks, constrained, sdc and
-drc (sampled), and failed the static drop::
+The top's run took 4,669 s and ended SIGNOFF FAIL on the static drop
+alone: 28 checks passed (design, bench 16 of 16, coverage, mutants 26 of 30
+and 19 of 20, gatesim, equiv, rtl, crossings 9 of 9, placement, grid, lvs,
+macros, electrical, parasitics, corners, slack 36 of 36, power, exceptions,
+clocks, constrained, sdc, drc sampled, routing, levels, goals and faults),
+with setup +21.8 ps at SS, hold +5.1 ps at FF and 417.12 mW::
 
     FAIL  ir           1 of 2 items passed, 3939 s
             fail drop/VSS: 2.3486 % (at most 2.25), 16.4 mV at clock_crossing_4 (17.766, 666.9)
+    SIGNOFF FAIL mdet_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, record
 
 ``clock_crossing_4`` is the clock trunk's buffer into the west band at the
 channel between ``u_part4`` and ``u_part5``, the height around which ingress
 stage 3's registers are now spread. T18's drop was 2.13% with the stages
 further south. The miss is listed as ``mdet_top:ir``; no fix was tried in
-this session. The routing check and the later checks of the top had not
-reported when this record landed, so ``runs/signoff.csv`` holds the
-partition's figures of CS2 and still the top's of CS1.
+this session. ``runs/signoff.csv`` holds the figures of both levels from
+CS2.
 
 Own checks of the same run, all passed: floorplan checks of both levels,
 scan shift through every chain of both levels (the top's in 2,409 s), SLVT

@@ -512,10 +512,10 @@ once the flow reaches global and detailed routing.
    * - CS2
      - c3b9a3e (flow 709ef45)
      - whole sign-off of S9 and T20 (make signoff with --record) beside every own check, flat timing met; hand-off CS2
-     - slack met (top, sign-off), ir failed, +22.7 (partition)
+     - +21.8 (top, sign-off; ir failed), +22.7 (partition)
      - 0
-     - +5.1 (FF, flat)
+     - +5.1 (FF)
      - 39 edges, free tracks
-     - 0 (router and sampled DRC of the partition; top's DRC sampled)
+     - 0 (router and sampled DRC)
      - 244,839 (die)
      - :doc:`cs2_flow_faults`

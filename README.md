@@ -25,9 +25,9 @@ drop.** Both levels were laid out again on the RTL of commit c3b9a3e, which
 mends four flow-control and lambda faults (partition S9, top T20, flow of
 commit 709ef45), and run CS2 ran `make signoff FLAT_RUN_NAME=CS2
 SIGNOFF_FLAGS=--record` on them. The partition ends SIGNOFF PASS. The top
-passes timing, DRC, LVS, the benches, coverage, mutants and every other
-check that had reported when this commit was made, and fails the static
-drop: 2.35% on VSS against 2.25%, at a clock trunk buffer inside the ingress
+passes 28 checks, timing (setup +21.8 ps, hold +5.1 ps), DRC, LVS,
+routing, the benches, coverage and mutants among them, and fails the static
+drop alone: 2.35% on VSS against 2.25%, at a clock trunk buffer inside the ingress
 stage that the new placement spreads around it (pending row
 `mdet_top:ir`). Every own check passes, flat timing of both levels at SS
 and FF in both modes among them. The figures below come from run CS2 at
@@ -40,8 +40,8 @@ earlier top, T16, which failed the static drop.
 |---|---|---|---|
 | Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | CS2, partition sign-off |
 | Hold, partition | >= 0 at every corner | +9.1 ps at FF | CS2 |
-| Core clock, setup, top | 904 ps at SS | met (slack check passed); +21.9 ps in the flow, +17.4 ps flat | CS2, top sign-off |
-| Hold, top | >= 0 at every corner | met (slack check passed); +5.1 ps at FF in the flow and in flat timing | CS2 |
+| Core clock, setup, top | 904 ps at SS | +21.8 ps slack | CS2, top sign-off |
+| Hold, top | >= 0 at every corner | +5.1 ps at FF | CS2 |
 | Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +17.4 ps at SS, hold +16.5 ps at SS and +5.1 ps at FF | CS2 (`make flat-timing`) |
 | Clock skew, top registers against their instances | within 47 ps (top design document) | -33.8 to -0.1 ps at SS, -17.8 to +11.6 ps at FF | CS2 (`make check-clock-skew`) |
 | RE interval, partition | <= 96 cycles | 84 | CS2, partition bench `workload` |
@@ -53,8 +53,8 @@ earlier top, T16, which failed the static drop.
 | Partition outline | ~1.5:1, 53% | die 189.648 x 126.360 um (23,964 um2), core 189.648 x 125.280 um | CS2 |
 | Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,901 / 37,207 standard cells after synthesis | CS2 |
 | Static IR drop | 0.75% / 2.25% | partition 0.57%; top 2.35% on VSS (over), VDD within | CS2 |
-| Power, workload | | 48.4 mW a partition; the top's power check passed | CS2 |
-| DRC and router check | none | none in the partition's sampled windows and in the top's; the top's router check had not reported at this commit | CS2 |
+| Power, workload | | 48.4 mW a partition; 417.1 mW the top with its eight | CS2 |
+| DRC and router check | none | none in the sampled windows of either level, none from the router's check | CS2 |
 
 ## What is closed and what is open
 
