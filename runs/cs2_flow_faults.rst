@@ -111,8 +111,19 @@ with setup +21.8 ps at SS, hold +5.1 ps at FF and 417.12 mW::
 ``clock_crossing_4`` is the clock trunk's buffer into the west band at the
 channel between ``u_part4`` and ``u_part5``, the height around which ingress
 stage 3's registers are now spread. T18's drop was 2.13% with the stages
-further south. The miss is listed as ``mdet_top:ir``; no fix was tried in
-this session. ``runs/signoff.csv`` holds the figures of both levels from
+further south. The miss is listed as ``mdet_top:ir``. One attempt followed
+(T20s, a worktree of commit 79a1bb2 with ``stage_spread`` at 200 um): the
+flow ended at -6.0 ps of setup at SS (hold +5.1 ps at FF), and the drop
+check run alone (``signoff run signoff/mdet_top.toml --only ir``, 1,437 s)
+read 2 of 3 items passed::
+
+    drop/VDD pass 1.2204 % (at most 2.25), 8.54 mV at clock_crossing_1 (17.766, 140.13)
+    drop/VSS pass 1.5539 % (at most 2.25), 10.9 mV at clock_crossing_4 (17.118, 666.9)
+    pending/* fail nothing fails under the pending row mdet_top:ir: remove the row
+
+A check run alone had read 1.60% on T18 where its whole run read 2.13%, so
+this figure does not show that T20s would pass, and its setup miss rules it
+out as it stands. The flow keeps 140 um. ``runs/signoff.csv`` holds the figures of both levels from
 CS2.
 
 Own checks of the same run, all passed: floorplan checks of both levels,

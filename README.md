@@ -95,8 +95,9 @@ the run records):
 
 - The top of T20 fails the static drop: 2.35% on VSS against 2.25%, at
   `clock_crossing_4`, the clock trunk's buffer into the west band, which
-  now lies inside ingress stage 3's spread registers. No fix has been tried
-  yet.
+  now lies inside ingress stage 3's spread registers. A wider spread (T20s)
+  read 1.55% in the drop check run alone but missed setup by 6.0 ps in the
+  flow, and was not taken.
 
 - The single rebudget was taken from flat run F9 (layouts S7 and T18) but
   does not stand: the partition closed against it (run S8n), and the top
