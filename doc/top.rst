@@ -358,6 +358,21 @@ pitches away, each of those two more one pitch away, and each of those two
 taps half a pitch away, so every tap lies 3.5 pitches of wire and the same
 number of buffers from the root. Segments longer than 90 um get repeaters.
 
+The trunk's buffers (BUFx12f, switching every cycle) are set in the gap
+between the two straps of an M7 pair, where a via stack of each net meets
+the rails within a micron: the root in the pair nearest the west edge, the
+taps, repeaters, part buffers, crossings and west zone roots in the pair
+nearest the column (x = 13.122 um), and the east zone roots in the first
+pair of the east band (x = 218.322 um). Legalization leaves each within
+1.1 um of its place (run T21), and the delay buffers that the balance puts
+ahead of them start at their place too. A rail is fed only at those stacks,
+and its M1 and M2 together take about 28 ohm a micron (the platform's
+values), while the bands' rows end 5.3 um (west) and 7.6 um (east) beyond
+the last ground stack beside the column. The trunk once stood there, and
+the worst static drop of the tops of runs T18 and T20 was at its crossing
+buffers (2.13% and 2.35% on VSS against 2.25%), with up to four of them on
+one rail.
+
 Each tap drives three buffers: one beside it for its instance's ``clk`` pin,
 and one in each band for the tree of that band's registers in the
 instance's zone (the rows from the middle of the channel below the instance

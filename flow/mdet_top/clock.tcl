@@ -21,11 +21,10 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
   source $::env(PNR_SETTINGS)
 }
 
-# Trunk of clk: the root stands this far from the west edge and the taps
-# this far from the column. Trunk segments longer than clock_trunk_segment um
-# get repeaters, about 20 ps of wire at SS on M5. Delay buffers of one size
+# Trunk of clk: its buffers stand in the gaps of the M7 strap pairs
+# (clock_tree.tcl). Trunk segments longer than clock_trunk_segment um get
+# repeaters, about 20 ps of wire at SS on M5. Delay buffers of one size
 # balance the taps' trees, each worth about clock_pad_step ps at SS.
-set trunk_tap_inset 4.0
 set clock_trunk_segment 90.0
 set clock_pad_buffer BUFx4f
 set clock_pad_step 20.0

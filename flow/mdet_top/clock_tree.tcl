@@ -24,7 +24,51 @@ report_corner_timing $dir placed
 set block_db [ord::get_db_block]
 set flavour [lindex [split [[[lindex [insts_of_master SDF*] 0] getMaster] getName] _] end]
 set trunk_master [[ord::get_db] findMaster ${clock_root_buffer}_ASAP7_75t_$flavour]
-set trunk_x [expr {[[[lindex [part_instances] 0] getBBox] xMin] - [dbu $trunk_tap_inset]}]
+
+# Buffers in the straps' gaps
+# A rail is fed only at the via stacks under the M7 straps, and its M1 and
+# M2 together take about 28 ohm a um (the platform's values). The rows of
+# the bands end 5.3 um (west band, beside the column) and 7.6 um (east band)
+# beyond the last stack of ground, and the trunk's buffers (BUFx12f,
+# switching every cycle) stood there: the worst static drop of the tops of
+# runs T18 and T20 was at one of them (clock_crossing_1 and _4, 2.13% and
+# 2.35% against 2.25%). The trunk's buffers and the zone roots therefore
+# stand in the gap between the two straps of a regular pair, where a stack
+# of each net lies within a um. pair_gap_x gives the first site in gap k
+# (counted from the core's west edge) at which a buffer of width fits.
+proc pair_gap_x {index width} {
+  global strap_offset strap_pitch strap_width strap_spacing
+  set block_db [ord::get_db_block]
+  set core_x [[$block_db getCoreArea] xMin]
+  set site_width [[[lindex [$block_db getRows] 0] getSite] getWidth]
+  set start [expr {$core_x + [dbu [expr {$strap_offset + $index * $strap_pitch + $strap_width / 2.0}]]}]
+  set end [expr {$start + [dbu $strap_spacing]}]
+  set x [expr {$core_x + int(ceil(double($start - $core_x) / $site_width)) * $site_width}]
+  if {$x + $width > $end} {
+    error "a buffer of [um $width] um does not fit the gap of strap pair $index"
+  }
+  return $x
+}
+# The last gap west of the west band's row ends, and the first east of the
+# east band's row starts
+proc band_gap {side width} {
+  global strap_offset strap_pitch strap_width strap_spacing band_halo
+  set block_db [ord::get_db_block]
+  set column [[lindex [part_instances] 0] getBBox]
+  set core_x [um [[$block_db getCoreArea] xMin]]
+  set first_gap [expr {$core_x + $strap_offset + $strap_width / 2.0}]
+  if {$side eq "west"} {
+    set limit [expr {[um [$column xMin]] - $band_halo - $strap_spacing}]
+    set index [expr {int(floor(($limit - $first_gap) / $strap_pitch))}]
+  } else {
+    set limit [expr {[um [$column xMax]] + $band_halo}]
+    set index [expr {int(ceil(($limit - $first_gap) / $strap_pitch))}]
+  }
+  return [pair_gap_x $index $width]
+}
+set trunk_width [$trunk_master getWidth]
+set trunk_x [band_gap west $trunk_width]
+set row_height [[[lindex [$block_db getRows] 0] getSite] getHeight]
 
 proc trunk_buffer {name input x y} {
   set buffer [odb::dbInst_create $::block_db $::trunk_master $name]
@@ -56,7 +100,7 @@ foreach inst $parts {
 }
 set clock_port_net [port_net clk]
 set root_y [expr {round(([lindex $tap_y 0] + [lindex $tap_y end]) / 2.0)}]
-set root [trunk_buffer clock_trunk_root $clock_port_net [dbu $trunk_tap_inset] $root_y]
+set root [trunk_buffer clock_trunk_root $clock_port_net [pair_gap_x 0 $trunk_width] $root_y]
 set taps {}
 foreach half {0 1} {
   set half_taps [lrange $tap_y [expr {4 * $half}] [expr {4 * $half + 3}]]
@@ -99,7 +143,7 @@ proc zone_of {y} {
 # fed over the column: the channels keep no rows for repeaters, and a zone
 # tree that crossed the column grew 10 to 12 levels deep.
 set column_box [[lindex $parts 0] getBBox]
-set east_x [expr {[$column_box xMax] + [dbu $trunk_tap_inset]}]
+set east_x [band_gap east $trunk_width]
 set column_centre [expr {([$column_box xMin] + [$column_box xMax]) / 2}]
 #
 #
@@ -109,8 +153,8 @@ set column_centre [expr {([$column_box xMin] + [$column_box xMax]) / 2}]
 # back, about 330 um, and reached the east root in 150 ps at FF with a slew
 # of up to 360 ps at SS on the sign-off's wires (run T11), over the limit.
 # Its delay hardly changes between corners, so it also left the east zones
-# late at FF. Each crossing therefore has a buffer of its own beside the
-# trunk, at the height of the channel nearest the tap, with the east root
+# late at FF. Each crossing therefore has a buffer of its own in the
+# trunk's gap, at the height of the channel nearest the tap, with the east root
 # level with it, and wires of twice the width and spacing.
 create_ndr -name clock_crossing -width {M4:M7 *2} -spacing {M4:M7 *2}
 set crossing_heights {}
@@ -134,8 +178,8 @@ foreach tap $taps {
     }
   }
   set tap_net [[output_iterm $tap] getNet]
-  lappend part_buffers [trunk_buffer clock_part_$index $tap_net [expr {$x + [dbu [expr {$trunk_tap_inset / 2}]]}] $y]
-  set crossing [trunk_buffer clock_crossing_$index $tap_net [expr {$x + [dbu [expr {$trunk_tap_inset / 2}]]}] $crossing_y]
+  lappend part_buffers [trunk_buffer clock_part_$index $tap_net $x [expr {$y - 2 * $row_height}]]
+  set crossing [trunk_buffer clock_crossing_$index $tap_net $x $crossing_y]
   set crossing_net [[output_iterm $crossing] getNet]
   assign_ndr -ndr clock_crossing -net [$crossing_net getName]
   lappend zone_roots [list [trunk_buffer clock_zone_${index}_west $tap_net $x [expr {$y + [dbu 2.0]}]] \
