@@ -4,12 +4,15 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-include tools/tools.mk
--include flow/mdet_top/top.mk
-
+# Defined ahead of the includes: the top's stamps read it at once (:=), and
+# read after them it was empty in a direct make and set in a sub-make, so
+# that make signoff redid the top from its floorplan
 OPENROAD ?= openroad
 # The open tool extracts parasitics inside the layout sessions (flow/extract.tcl)
 export OPENROAD
+
+include tools/tools.mk
+-include flow/mdet_top/top.mk
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
