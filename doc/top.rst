@@ -418,7 +418,8 @@ builder placed east of the last M7 strap pair, which stands 10.5 um inside
 the die's east edge, to just inside that pair. A root there switches every
 cycle on rails fed from one side only: on the top of run T16 one such root
 had the worst static drop, 2.52% against 2.25%. With the roots moved (run
-T18) the drop is 2.10% on VDD and 2.13% on VSS (run CS1). Moved right after
+T18) the drop was 2.10% on VDD and 2.13% on VSS (run CS1), the worst then
+at the trunk's own buffers, which now stand in the straps' gaps. Moved right after
 the tree was built instead (run T17), the roots changed the tree and the ECO
 stage no longer converged.
 

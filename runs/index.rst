@@ -519,3 +519,33 @@ once the flow reaches global and detailed routing.
      - 0 (router and sampled DRC)
      - 244,839 (die)
      - :doc:`cs2_flow_faults`
+   * - T21g
+     - c3b9a3e (trial on 6ebed94) on S9
+     - the top of T20 with a pair of M7 straps at each rail end of the bands, to global route
+     - not timed
+     - not timed
+     - not timed
+     - 1,167 edges (GRT-0116)
+     - not routed
+     - 244,839 (die)
+     - :doc:`t21_trunk_gaps`
+   * - T21
+     - c3b9a3e (flow 706a442) on S9
+     - the top of T20 with the clock trunk's buffers in the gaps of the M7 strap pairs, to GDS
+     - +23.4 (flow)
+     - 0
+     - +5.2 (FF)
+     - 7 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t21_trunk_gaps`
+   * - CS3
+     - c3b9a3e (flow 3cec22d)
+     - whole sign-off of S9 and T21 (make signoff with --record, and the top's whole run once more) beside every own check, flat timing met; hand-off CS3
+     - +23.7 (top, sign-off), +22.7 (partition)
+     - 0
+     - +5.2 (FF)
+     - 7 edges, free tracks
+     - 0 (router and sampled DRC)
+     - 244,839 (die)
+     - :doc:`t21_trunk_gaps`

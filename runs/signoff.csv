@@ -18,18 +18,18 @@ mdet_top,bench_correction_cycles,12731
 mdet_top,bench_latency_cycles,174
 mdet_top,bench_latency_min_cycles,174
 mdet_top,bench_symbol_cycles,37794
-mdet_top,cell_area_um2,9237.96
+mdet_top,cell_area_um2,9259
 mdet_top,core_area_um2,244589
 mdet_top,die_area_um2,244836
 mdet_top,excepted_endpoints,1414
 mdet_top,exceptions,14
-mdet_top,hold_slack_ns,0.00506
+mdet_top,hold_slack_ns,0.005196
 mdet_top,latency_spread_cycles,0
 mdet_top,max_delays_ns,31.948
 mdet_top,period_ns,0.904
-mdet_top,power_mw,417.118
-mdet_top,setup_slack_ns,0.021833
+mdet_top,power_mw,416.988
+mdet_top,setup_slack_ns,0.023742
 mdet_top,slot_cycles,504053
 mdet_top,synth_cells,37207
 mdet_top,timed_endpoints,56298
-mdet_top,wire_length_um,1.64861e+06
+mdet_top,wire_length_um,1.6241e+06

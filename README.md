@@ -16,45 +16,44 @@ results: 24 SRAMs in all.
 
 <img src="doc/images/mdet_top_routed.png" alt="mdet_top routed" width="240">
 
-*`mdet_top` after routing (run T20), 228.5 x 1,071.4 um: the column of
+*`mdet_top` after routing (run T21), 228.5 x 1,071.4 um: the column of
 eight instances, the ingress band west of it and the egress band east of
 it.*
 
-**Status: the partition is signed off; the top is not, on its static
-drop.** Both levels were laid out again on the RTL of commit c3b9a3e, which
-mends four flow-control and lambda faults (partition S9, top T20, flow of
-commit 709ef45), and run CS2 ran `make signoff FLAT_RUN_NAME=CS2
-SIGNOFF_FLAGS=--record` on them. The partition ends SIGNOFF PASS. The top
-passes 28 checks, timing (setup +21.8 ps, hold +5.1 ps), DRC, LVS,
-routing, the benches, coverage and mutants among them, and fails the static
-drop alone: 2.35% on VSS against 2.25%, at a clock trunk buffer inside the ingress
-stage that the new placement spreads around it (pending row
-`mdet_top:ir`). Every own check passes, flat timing of both levels at SS
-and FF in both modes among them. The figures below come from run CS2 at
-commit 709ef45, unless a row names another run. The layouts of run CS1
-(commit 42d2fc5), both signed off, carry the RTL before the mend. Release
-1.0 (run REL1, commit 3b1c65f, release note `doc/release_1_0.rst`) is an
-earlier top, T16, which failed the static drop.
+**Status: both levels are signed off.** Both levels were laid out again on
+the RTL of commit c3b9a3e, which mends four flow-control and lambda faults:
+partition S9 (flow of commit 709ef45) and top T21, whose clock trunk
+buffers stand in the gaps of the M7 strap pairs (commit 706a442). Run CS3
+ran `make signoff FLAT_RUN_NAME=CS3 SIGNOFF_FLAGS=--record` on them at
+commit 3cec22d: the partition ends SIGNOFF PASS, every own check passes, and
+the top's whole run ends SIGNOFF PASS in a second whole run, after its
+first had failed only on the pending row `mdet_top:ir`, read at the run's
+start and no longer covering a miss (run record "Runs T21 and CS3"). The
+figures below come from run CS3, unless a row names another run. No release
+run (`--release`) was made of S9 and T21. The layouts of run CS1 (commit
+42d2fc5), both signed off, carry the RTL before the mend. Release 1.0 (run
+REL1, commit 3b1c65f, release note `doc/release_1_0.rst`) is an earlier
+top, T16, which failed the static drop.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | CS2, partition sign-off |
-| Hold, partition | >= 0 at every corner | +9.1 ps at FF | CS2 |
-| Core clock, setup, top | 904 ps at SS | +21.8 ps slack | CS2, top sign-off |
-| Hold, top | >= 0 at every corner | +5.1 ps at FF | CS2 |
-| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +17.4 ps at SS, hold +16.5 ps at SS and +5.1 ps at FF | CS2 (`make flat-timing`) |
-| Clock skew, top registers against their instances | within 47 ps (top design document) | -33.8 to -0.1 ps at SS, -17.8 to +11.6 ps at FF | CS2 (`make check-clock-skew`) |
-| RE interval, partition | <= 96 cycles | 84 | CS2, partition bench `workload` |
-| Symbol time, top | <= 42,535 cycles | 37,794 | CS2, top bench `workload` |
-| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | CS2, top bench `workload` |
-| Latency, partition | <= 180 cycles | 165 | CS2, partition bench `latency` |
-| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | CS2, top bench `latency` |
-| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.7% placed; top 4.9% placed, 4.7% with its partitions | CS2 (`make check-vt-part check-vt-top`) |
-| Partition outline | ~1.5:1, 53% | die 189.648 x 126.360 um (23,964 um2), core 189.648 x 125.280 um | CS2 |
-| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,901 / 37,207 standard cells after synthesis | CS2 |
-| Static IR drop | 0.75% / 2.25% | partition 0.57%; top 2.35% on VSS (over), VDD within | CS2 |
-| Power, workload | | 48.4 mW a partition; 417.1 mW the top with its eight | CS2 |
-| DRC and router check | none | none in the sampled windows of either level, none from the router's check | CS2 |
+| Core clock, setup, partition | 904 ps at SS | +22.7 ps slack | CS3, partition sign-off |
+| Hold, partition | >= 0 at every corner | +9.1 ps at FF | CS3 |
+| Core clock, setup, top | 904 ps at SS | +23.7 ps slack | CS3, top sign-off |
+| Hold, top | >= 0 at every corner | +5.2 ps at FF | CS3 |
+| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +21.7 ps at SS, hold +28.4 ps at SS and +5.2 ps at FF | CS3 (`make flat-timing`) |
+| Clock skew, top registers against their instances | within 47 ps (top design document) | -26.6 to +3.4 ps at SS, -15.0 to +16.5 ps at FF | CS3 (`make check-clock-skew`) |
+| RE interval, partition | <= 96 cycles | 84 | CS3, partition bench `workload` |
+| Symbol time, top | <= 42,535 cycles | 37,794 | CS3, top bench `workload` |
+| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | CS3, top bench `workload` |
+| Latency, partition | <= 180 cycles | 165 | CS3, partition bench `latency` |
+| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | CS3, top bench `latency` |
+| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.7% placed; top 4.9% placed, 4.7% with its partitions | CS3 (`make check-vt-part check-vt-top`) |
+| Partition outline | ~1.5:1, 53% | die 189.648 x 126.360 um (23,964 um2), core 189.648 x 125.280 um | CS3 |
+| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,901 / 37,207 standard cells after synthesis | CS3 |
+| Static IR drop | 0.75% / 2.25% | partition 0.57%; top 1.94% on VDD, 1.85% on VSS | CS3 |
+| Power, workload | | 48.4 mW a partition; 417.0 mW the top with its eight | CS3 |
+| DRC and router check | none | none in the sampled windows of either level, none from the router's check | CS3 |
 
 ## What is closed and what is open
 
@@ -68,54 +67,59 @@ Closed:
   that failed before the mend. The partition's outline stays
   189.648 x 126.360 um.
 - Both benches pass every run, line and branch coverage are above 98% at
-  both levels, and the mutant bars are met (run CS2: 28 of 30 and 17 of 20
+  both levels, and the mutant bars are met (run CS3: 28 of 30 and 17 of 20
   in the partition, 26 of 30 and 19 of 20 in the top). Surviving faults are listed with
   their reasons in the verification document; three of the top's are proved
   not to change a port (`make prove-mutants`).
-- Both levels, from synthesis to GDS and timing views, laid out again on
-  the mended RTL (partition S9, top T20). The partition is signed off in
-  run CS2, beside every own check (run record "Runs S9, T20 and CS2").
+- Both levels, from synthesis to GDS and timing views, laid out on the
+  mended RTL (partition S9, top T21), and signed off in run CS3 beside
+  every own check.
+- The top's static drop: the clock trunk's buffers, which had the worst
+  drop in every earlier top (2.35% on VSS in T20), are set in the gaps of
+  the M7 strap pairs, next to a via stack of each net (commit 706a442); the
+  worst point is now 1.94%, at an egress cell.
 - The ingress's pin registers are set at their ports and its stages beside
   the pairs they feed (commit 709ef45), which took the top from -47.0 ps to
-  +21.9 ps in the flow.
+  +21.9 ps in the flow (T20); T21 ends the flow at +23.4 ps.
 - The top's clock, designed against the partitions' clock (top design
   document), with the own skew check passing at SS and FF.
-- Own checks, each seen to reject its bad case, all passing in CS2: scan
+- Own checks, each seen to reject its bad case, all passing in CS3: scan
   shift through every chain of both levels, the four-state reset check,
   the SLVT share, the floorplan checks of both levels, the clock skew,
-  flat timing (which now fails on negative or missing slack) with the
+  flat timing (which fails on negative or missing slack) with the
   budget and instance tables, and the flat run's bad cases, a planted slow
   net among them.
-- `make handoff` writes the views of both levels (hand-off CS2), and
+- `make handoff` writes the views of both levels (hand-off CS3), and
   `doc/integration.rst` gives the integration notes, its tables from
-  hand-off CS2.
+  hand-off CS3.
 
 Open (each with its figure, cause and attempts in `signoff/pending` and
 the run records):
-
-- The top of T20 fails the static drop: 2.35% on VSS against 2.25%, at
-  `clock_crossing_4`, the clock trunk's buffer into the west band, which
-  now lies inside ingress stage 3's spread registers. A wider spread (T20s)
-  read 1.55% in the drop check run alone but missed setup by 6.0 ps in the
-  flow, and was not taken.
 
 - The single rebudget was taken from flat run F9 (layouts S7 and T18) but
   does not stand: the partition closed against it (run S8n), and the top
   laid out again on three such partitions read +5.5, -16.1 and -20.2 ps of
   setup (runs T19, T19b and T19c). The SDC keeps the first budgets, under
-  which flat timing of S9 and T20 meets (CS2).
+  which flat timing of S9 and T21 meets (CS3).
 - The egress's output registers are not held at their pins. They lie 40 to
-  160 um from the result pins and meet their budgets in T20.
-- Three new partition mutants survive (the verification document lists
-  them); one, a correction started within the 63 cycles after a core reset,
-  needs a bench case that writes lambda in the last cycles of a core reset.
-- Run CS2 ran in a worktree of commit 709ef45 whose build folder already
-  held the layouts; the lock check was not applicable there and passes in
-  the checkout (`signoff lock`). No release run (`--release`) was made of
-  S9 or T20, and no release 1.1 is declared.
+  160 um from the result pins and meet their budgets in T21.
+- Three partition mutants of the mended RTL survive (the verification
+  document lists them). One, a correction started within the 63 cycles
+  after a core reset, needs a bench case whose lambda write reaches the
+  ring register after the first correction would start (about 20 cycles
+  after the release) and before the ring side sees the release (two to
+  three ring cycles, 18 to 27 core cycles at the bench's 8 ns ring clock);
+  none is written.
+- The drop check run alone (`--only ir`) counts the partitions at 0 W
+  unless the partition's own whole run, on the same GDS, lies in the same
+  build folder; such readings (1.20% to 1.60% in worktrees) do not show the
+  top's drop (run record "Runs T21 and CS3").
+- No release run (`--release`) was made of S9 or T21, and no release 1.1 is
+  declared.
 
 CI (`bash .ci/run` from an empty build folder with an empty HOME) passed
-all 8 of its steps at commit 709ef45 (about 40 minutes, beside run CS2).
+all 8 of its steps at commit 3cec22d (1,937 s, a clone of the checkout
+run beside the top's second whole run of CS3).
 
 ## Building
 
@@ -131,7 +135,8 @@ Everything is rebuilt from the committed files:
 
 The release 1.0 layouts are rebuilt from commit 3b1c65f, and those of run
 CS1 (partition S7, top T18) from commit 42d2fc5. Commit 709ef45 builds the
-layouts of run CS2 (partition S9, top T20). The layouts of CS1 are
+layouts of run CS2 (partition S9, top T20), and commit 706a442 and later
+those of run CS3 (partition S9, top T21). The layouts of CS1 are
 superseded: no ECO script or metal patch was made for the mend, so no such
 script stays in the tree.
 
