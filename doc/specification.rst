@@ -112,7 +112,8 @@ part of the diagonal is ignored):
 * ``e(k)(j) = (8192 >> shift, 0)`` for ``j = k``, else ``(0, 0)``
 
 With ``u = xhat`` of ``a(k)`` and ``w = xhat`` of ``e(k)``, and ``lambda``
-the register value sampled when the group's correction starts:
+the core's copy (section Settings and the enable), sampled when the group's
+correction starts:
 
 * ``v(j) = sat16(rnd(lambda * w(j), 23 - shift))``
 * ``B(j,k) = sat16(u(j) - v(j))``
@@ -392,7 +393,11 @@ registers.
 
 Signals cross between the clocks only inside the ring nodes:
 
-* the enable and ``lambda``, static settings, through ``sync_2ff``,
+* the enable, a static setting read as a level, through ``sync_2ff``,
+* ``lambda``, written into the core's copy as one word through the handshake
+  of the core register accesses, and following the ring register through
+  ``sync_2ff`` only during a core reset and for 63 cycles after it, while no
+  correction starts (section Settings and the enable),
 * the request and acknowledge of a core register access, through
   ``sync_2ff``, with the address, write data and read data held stable
   while they qualify it,
