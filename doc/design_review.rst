@@ -156,7 +156,7 @@ Changes after the freeze
 
 The faults below were found after both levels had been frozen: the first
 by the reading of the symbol limit against the requirements, the second by
-flat timing, and the last four by cases at the top's ports. Each changed the
+flat timing, and the last six by cases at the top's ports. Each changed the
 RTL after its freeze (specification, section RTL freeze).
 
 .. list-table::
@@ -240,3 +240,22 @@ RTL after its freeze (specification, section RTL freeze).
        copy follows the ring register, and no correction starts until then.
      - Top bench run ``ring_reset``, case ``ring_lambda``; partition bench runs ``core_reset``
        and ``ring``.
+   * - A matrix two counts ahead of the top's RE count is dropped at an
+       instance whose newer marker still waits in the ingress or in its RE
+       input slice behind a full RE buffer, since the instance reads the
+       count as the one before its current count. Its REs wait for ever.
+     - high
+     - An instance counts a marker as waiting from its transfer at the
+       pins, and the top holds a Gram beat while its instance has not taken
+       the markers that it needs to read the beat's count.
+     - Top bench run ``slot_rules``, case ``waiting_marker``; partition
+       bench run ``slots``, case ``slice_marker``.
+   * - A matrix whose last beats the top drops as late has its first beats
+       at the instance, and the next beat 0 there sets the beat-order flag.
+     - low
+     - A new beat 0 ends without a flag a partial matrix whose count the RE
+       stream has left at the pins, and the top holds that beat until the
+       instance has the marker.
+     - Top bench run ``slot_rules``, cases ``late_cut`` and
+       ``cut_waiting``; partition bench run ``slots``, case
+       ``left_partial``.

@@ -184,9 +184,16 @@ Gram beat for a bank owned by another slot count   waits until a marker
                                                    is written before the
                                                    release
 Gram beat of the count just before the RE slot     dropped, not counted, no
-count (a slot whose next marker has been sent)     flag; at an instance only
-                                                   while no newer marker waits
-                                                   in its RE buffer
+count at the pins (a slot whose next marker has    flag; at an instance only
+been sent)                                         while every marker taken at
+                                                   its pins has been released
+Gram beat more than two counts ahead of the last   waits at the top's ingress
+marker that its instance has taken, while a        until the instance has
+marker is on its way to that instance              taken the marker
+Partial matrix whose count the RE stream has left  ended by the next beat 0
+at the pins (its last beats dropped as late)       without a flag; the top
+                                                   holds that beat until the
+                                                   instance has the marker
 Marker at the head and a bank that holds its       the bank is kept; only the
 slot count or a later one                          banks of the counts that the
                                                    RE stream has left are freed

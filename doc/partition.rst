@@ -247,8 +247,10 @@ Gram beat for a bank owned by another slot     the beat waits in the holding
 count                                          register until a marker frees
                                                the bank
 Gram beat of the count just before the         dropped from the holding register
-current count, no newer marker in the RE       without a flag or a count
-buffer
+current count, every marker taken at the       without a flag or a count
+pins released
+Beat 0 after a partial matrix whose count a    starts a new matrix and ends the
+marker taken at the pins has left              partial one without a flag
 Beat 0 for a group that is pending or ready    dropped with the beat-order flag,
 in its bank                                    so its other beats are dropped too
 RE buffer write and head take in one cycle     both happen, because the engine

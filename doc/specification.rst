@@ -224,27 +224,46 @@ Flow control
 ------------
 
 Both input streams carry a 2-bit slot count whose low bit selects the bank.
-The count advances once per slot that carries data. An instance's current
-count is that of the last marker it has taken (below). The two bits tell
-apart four slots: the one before the current count, the current one and the
-two after it, so the Gram stream may run up to two counts ahead of the REs.
+The count advances once per slot that carries data. The RE stream's count
+at a level's pins is that of its last marker: at the top, the last count
+for which its ingress has sent a marker (below), and at a partition, the
+last marker taken at its own pins. The two bits tell apart four slots: the
+one before the RE stream's count at the pins, that count and the two after
+it, so the Gram stream may run up to two counts ahead of the REs at the
+pins. An instance's current count is that of the last marker that it has
+released (below), and may lag the count at its pins while markers wait in
+its RE input.
 
 * Reset leaves both banks free. A Gram beat for slot count ``s`` goes to bank
   ``s & 1``. It is written when the bank is free (the bank is then owned by
   ``s``) or already owned by ``s``; otherwise it waits (``gram_ready`` low).
-* A Gram beat whose count is the one just before the current count belongs
-  to a slot that has ended, since no RE of that slot can follow its marker.
-  It is dropped, is not counted and sets no flag, and never takes a bank.
-  An instance drops such a beat only while no newer marker waits in its RE
-  buffer, because the count could otherwise be a later slot's, and the top
-  drops it at its ingress against the count of the last marker it sent.
+* A Gram beat whose count is the one just before the RE stream's count at
+  the pins belongs to a slot that has ended, since no RE of that slot can
+  follow its marker. It is dropped, is not counted and sets no flag, and
+  never takes a bank. The top drops it at its ingress against the count of
+  the last marker it sent. An instance drops a beat of the count just before
+  its current count, and only while every marker taken at its pins has been
+  released. While a marker waits in its input slice or RE buffer, a beat of
+  that count may be a later slot's, or one of the slot just left that the
+  instance's REs still need, so it is written as usual and a later release
+  frees it.
+* The top keeps the window at each instance's pins. A Gram beat waits at the
+  top's ingress (``gram_ready`` low behind it) while its instance has not
+  taken every marker that the top has sent, and the beat's count is more
+  than two counts ahead of the last marker the instance has taken, or a
+  late beat has cut a matrix of that instance (below). With two or more
+  markers on their way to the instance, or none taken since reset, every
+  beat for it waits.
 * A matrix is accepted when beats 0 to 15 of one group and slot count arrive
   in order, with no other beat between them. A beat 0 always starts a new
   matrix. Any other beat that breaks the order sets the beat-order flag and
   is dropped. A partial matrix that is broken off, by a wrong beat or by a
-  new beat 0, is discarded and sets the flag. A
-  matrix for a group that is already ready in its bank is discarded with the
-  same flag.
+  new beat 0, is discarded and sets the flag, unless the RE stream at the
+  pins has left its count: such a matrix can never be completed, so a new
+  beat 0 ends it without a flag. This is how a matrix ends whose last beats
+  the top has dropped as late, since the top holds the instance's next beat
+  until the instance has taken the marker. A matrix for a group that is
+  already ready in its bank is discarded with the same flag.
 * An accepted matrix queues its group for correction. The group becomes
   ready when its side words (``dinv``, ``inv_mu`` and SINR) are written.
 * REs enter the RE buffer while it has room. The engine takes the RE at the

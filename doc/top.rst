@@ -97,6 +97,20 @@ The Gram stream is checked as it leaves its queue.
   is dropped without a flag or a count, because its slot ended with the last
   marker. It also ends a partial matrix, without a flag. The comparison uses
   a register that holds the current count minus one, loaded with the marker.
+* A beat waits while its instance has not yet taken every marker sent, and
+  it would be more than two counts ahead of the last marker the instance has
+  taken. An instance reads a beat's count against its own markers, which can
+  stand for thousands of cycles in the RE stages behind a full RE buffer,
+  while the beat reaches it within a few cycles. For the same reason, when a
+  late beat cuts a matrix whose first beats have gone on, the instance's
+  next beat waits until the instance has the marker, so that the instance
+  ends the partial matrix without a flag. For each instance the ingress
+  counts the markers on their way (sent less taken at its pins, the latter
+  registered at the instance's stage) and keeps a flag for a cut matrix,
+  which clears when no marker is on its way. With one marker on its way the
+  instance has taken the one sent before it, whose count the ingress keeps.
+  With two or more, or none taken since reset, every beat for the instance
+  waits.
 
 The RE stream gets its group and its range check between its queue and the
 RE head register. The head then does exactly one of the following

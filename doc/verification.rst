@@ -115,12 +115,24 @@ Run               What it checks                                                
 ``early_re``      for each group an RE of slot 2 transfers 40, 5 or 1 cycles
                   before the sixteenth beat, in the same cycle, or 1, 2, 6 or
                   30 cycles after, while bank 0 still holds slot 0's side words
-``slots``         slot 1 for half the groups written into the free bank, slot
-                  2 held until marker 1 releases bank 0 (at most 4 beats may
-                  enter the registered input first), slot 0 right after slot
-                  2 in the same bank, and a marker 1 that names group 0
-                  (ready for slot 1) and reaches an idle engine but must give
-                  no result
+``slots``         three cases, each started from a reset of both domains with
+                  ``lambda`` and the enable written (plusarg ``case`` runs
+                  one alone). (a) ``slots``: slot 1 for half the groups
+                  written into the free bank, slot 2 held until marker 1
+                  releases bank 0 (at most 4 beats may enter the registered
+                  input first), slot 0 right after slot 2 in the same bank,
+                  and a marker 1 that names group 0 (ready for slot 1) and
+                  reaches an idle engine but must give no result.
+                  (b) ``slice_marker``: 66 REs of count 2 fill the RE buffer
+                  and one entry of the input slice while their group is
+                  corrected, and marker 3 takes the other entry; a count-1
+                  matrix sent then belongs to the slot after marker 3, is
+                  kept and its RE answered (``matrix_count`` 3, no flag).
+                  The count-2 matrix and REs are count 0's vectors sent
+                  under count 2. (c) ``left_partial``: beats 0 and 1 of a
+                  count-0 matrix, then marker 1 taken at the pins while
+                  count-0 REs still wait for their correction; beat 0 of a
+                  count-1 matrix ends the partial one without a flag
 ``errors``        both error matrices with their flags and results, a skipped
                   beat, a beat of another slot count, a second matrix for a
                   ready group (with other content, so a write would show)
@@ -175,7 +187,7 @@ Run               What it checks                                                
                   the matrices of groups 14 (slot 0) and 22 (slot 1) back to
                   back into instance 6 while it reads bank 0 for group 6,
                   with counters of the top and of both instances
-``slot_rules``    three cases, each started from a reset of both domains with
+``slot_rules``    six cases, each started from a reset of both domains with
                   ``lambda`` and the enables written (plusarg ``case`` runs
                   one alone). (a) ``marker_keep``: matrices that fill a free
                   bank ahead of any RE (slot 1 after reset, and slot 0 for
@@ -186,7 +198,29 @@ Run               What it checks                                                
                   (c) ``late_matrix``: slot-1 matrices that arrive after
                   marker 2 are dropped without a flag and take no bank, so
                   slot 3's matrices go in at 3 cycles a beat or better while
-                  a correction reads the bank
+                  a correction reads the bank. (d) ``waiting_marker``: 67
+                  REs of group 36 (count 2) fill instance 4 while the group
+                  is corrected, so marker 3 waits in the ingress for it;
+                  the count-1 matrix of group 36, two counts ahead of the
+                  top's count, must be kept at instance 4 and its REs
+                  answered (instance 4 ``matrix_count`` 2, no drop, no
+                  flag). The count-2 matrix and REs are count 0's vectors
+                  sent under count 2. (e) ``late_cut``: marker 1 leaves the
+                  top between beats 1 and 2 of a count-0 matrix for
+                  instance 2, whose RE buffer still holds count-0 REs; the
+                  top drops beats 2 to 15 as late, and the next beat 0 at
+                  instance 2 ends the two beats without a flag at any level.
+                  (f) ``cut_waiting``: as (e), but 67 REs of group 2 fill
+                  instance 2, so marker 1 still waits in the ingress when beat
+                  0 of group 26 (count 1) reaches the top. The top must hold
+                  that beat, and the Gram stream behind it, until instance 2
+                  has taken the marker. The instance can take it only after
+                  its first RE has gone to the engine, so the first result of
+                  group 2 must come more than the latency limit after beat 0
+                  of group 26, and beat 15 of group 26 no earlier than the
+                  latency limit before that result. The two beats end without
+                  a flag at any level and every RE is answered (top
+                  ``matrix_count`` 3, no drop)
 ================  ==============================================================  ==========================
 
 Figures
@@ -295,7 +329,7 @@ partition run timed all its results. The top timed all results in its
 latency, partial_band, backpressure, ring and enable runs, and in the others
 left untimed 3,276 of 3,330 (workload, the symbol with full RE buffers), 47
 of 104 (core_reset), 2 of 23 (drops), 51 of 102 (ring_reset, both cases),
-45 of 729 (slot_rules) and 144 of 174 (bursts), in the bench runs of the
+184 of 901 (slot_rules) and 144 of 174 (bursts), in the bench runs of the
 present RTL. The least margin of a timed result was 159 cycles at the top and
 163 at the partition. In a scratch run with probes inside the partitions (not
 kept), a single matrix took 2,096 cycles at the partition and 2,113 at the
@@ -350,6 +384,30 @@ Egress depth                      top ``workload`` and ``backpressure``
                                   (results never lost or reordered within an
                                   instance under stalls)
 ================================  ============================================
+
+Known weaknesses of the slot rules
+----------------------------------
+
+The slot count has two bits, and an instance reads it against markers that
+reach it by another path than the Gram beats. The cases below follow from
+the rules by reasoning. No bench case shows them, and the RTL does not guard
+against them.
+
+* A Gram beat that the top has passed can stand in the Gram stages, behind
+  a beat of another instance that waits for its bank, while its own
+  instance takes two newer markers. The instance then reads the beat as one
+  of a slot four counts later. This needs a partial band in which two slot
+  counts pass at the RE port while the Gram stream stands.
+* An instance whose RE buffer still holds two earlier slot counts (two
+  markers taken but not released) reads a beat two counts ahead of the
+  pins as one of its current count, when its bank of that parity holds the
+  current count. The beat is written into that slot's bank, and its REs
+  wait for ever. This needs an instance with no matrix in the slot between,
+  as in a partial band.
+* At a partition's own pins, a late beat that arrives while a marker waits,
+  for a bank that a later count has taken first, waits for that bank and
+  then takes it under its old count. The top never sends such a beat, since
+  it drops late beats at its ingress and its Gram stages keep their order.
 
 Mutation check
 --------------

@@ -3,9 +3,9 @@
 // accepted matrix leaves its group pending for correction. A marker of count
 // m frees the banks of the counts that the RE stream has left, from the last
 // marker's count up to m. A beat of the count just before the last marker's
-// belongs to a slot that has ended and is dropped, unless a newer marker
-// waits in the RE buffer, in which case the count may be a later slot's.
-// Each bank port
+// belongs to a slot that has ended and is dropped, unless a marker taken at
+// the pins has not been released yet, in which case the count may be a later
+// slot's. Each bank port
 // serves, in this order, the engine's row and side reads, the correction's
 // reads and side-word writes, and last the Gram beats. A beat waits for its
 // bank in a holding register of its own.
@@ -47,8 +47,8 @@ module gram_store (
     input  logic         release_banks,
     input  logic [1:0]   release_slot,
     output logic [1:0]   bank_frees,
-    input  logic         marker_entered,
-    input  logic [1:0]   marker_entered_slot,
+    input  logic         marker_taken,
+    input  logic [1:0]   marker_taken_slot,
 
     // Events
     output logic         matrix_accepted,
@@ -74,14 +74,20 @@ module gram_store (
 
     logic         current_known;
     logic [1:0]   current_slot;
+    logic         newest_known;
     logic [1:0]   newest_slot;
     logic [1:0]   left_from;
     logic [1:0]   left_span;
+    logic [1:0]   pin_left_from;
+    logic [1:0]   pin_left_span;
+    logic         held_left;
+    logic         order_leaves;
 
     logic         order_active;
     logic [2:0]   order_group;
     logic [1:0]   order_slot;
     logic [3:0]   order_next;
+    logic         order_left;
 
     logic [1:0]   ram_ce;
     logic [1:0]   ram_we;
@@ -179,13 +185,25 @@ module gram_store (
         end
     end
 
+    // Counts that the RE stream leaves at the pins, by the release's rule
     always_ff @(posedge clk) begin
         if (reset) begin
+            newest_known <= 1'b0;
             newest_slot <= '0;
-        end else if (marker_entered) begin
-            newest_slot <= marker_entered_slot;
+        end else if (marker_taken) begin
+            newest_known <= 1'b1;
+            newest_slot <= marker_taken_slot;
         end
     end
+
+    assign pin_left_from = newest_known ? newest_slot : marker_taken_slot - 2'd1;
+    assign pin_left_span = marker_taken_slot - pin_left_from;
+
+    // A partial matrix of a count that the pins have left can never be
+    // completed, so the beat that breaks it off is no order fault
+    assign held_left = (newest_known && held_slot == newest_slot - 2'd1)
+                       || (marker_taken && 2'(held_slot - pin_left_from) < pin_left_span);
+    assign order_leaves = marker_taken && 2'(order_slot - pin_left_from) < pin_left_span;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -193,11 +211,13 @@ module gram_store (
             order_group <= '0;
             order_slot <= '0;
             order_next <= '0;
+            order_left <= 1'b0;
             matrix_accepted <= 1'b0;
             order_error <= 1'b0;
         end else begin
             matrix_accepted <= write_beat && held_index == 4'd15;
-            order_error <= consume && !held_late && (!write_beat || (order_active && held_index == 4'd0));
+            order_error <= consume && !held_late
+                           && (!write_beat || (order_active && !order_left && held_index == 4'd0));
             if (release_banks && bank_frees[order_slot[0]]) begin
                 order_active <= 1'b0;
             end else if (consume && !held_late) begin
@@ -205,6 +225,11 @@ module gram_store (
                 order_group <= held_group;
                 order_slot <= held_slot;
                 order_next <= held_index + 4'd1;
+            end
+            if (consume && !held_late) begin
+                order_left <= held_index == 4'd0 ? held_left : order_left || order_leaves;
+            end else if (order_leaves) begin
+                order_left <= 1'b1;
             end
         end
     end

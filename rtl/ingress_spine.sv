@@ -5,7 +5,9 @@
 // a head register, where it waits for its matrix, is dropped, or is preceded
 // by a slot marker. A marker clears the masks of the counts that the RE
 // stream leaves, and Gram beats of the count just before the RE stream's
-// are dropped, since no RE of that slot can follow. Four stages then carry both streams north, and stage
+// are dropped, since no RE of that slot can follow. A beat also waits at the
+// check while its instance has not yet taken a marker that it needs to read
+// the beat's count. Four stages then carry both streams north, and stage
 // p + 1 serves pair p (instances 2p and 2p + 1).
 module ingress_spine (
     input  logic              clk,
@@ -124,6 +126,21 @@ module ingress_spine (
     logic [1:0]       gram_slot_now;
     logic [3:0][45:0] mask;
 
+    // Markers on their way to each instance, and a matrix cut by a late drop
+    // after its first beats went on
+    logic [7:0][3:0]  marker_pending;
+    logic [7:0]       marker_taken;
+    logic [7:0]       marker_taken_q;
+    logic [7:0]       partial_cut;
+    logic             re_slot_second;
+    logic [1:0]       re_slot_previous;
+
+    logic [2:0] gram_instance;
+    logic [1:0] gram_lag;
+    logic [1:0] gram_ahead;
+    logic       gram_hold;
+    logic gram_cuts;
+
     logic gram_group_valid;
     logic gram_late;
     logic gram_drop_late;
@@ -142,12 +159,26 @@ module ingress_spine (
     assign gram_drop_range = gram_port_valid && !gram_group_valid;
     assign gram_drop_late = gram_port_valid && gram_group_valid && gram_late;
     assign gram_drop_order = gram_port_valid && gram_group_valid && !gram_late && !gram_in_order;
-    assign gram_take = gram_port_valid && gram_group_valid && !gram_late && gram_in_order && gram_stage_in_ready[0];
+    assign gram_take = gram_port_valid && gram_group_valid && !gram_late && gram_in_order && !gram_hold && gram_stage_in_ready[0];
     assign gram_abandons = gram_port.beat == 4'd0 && next_beat != 4'd0;
     assign gram_moves = !gram_seen || gram_port.slot != gram_slot_now;
+    assign gram_cuts = gram_drop_late && next_beat != 4'd0;
 
-    assign gram_port_ready = !gram_group_valid || gram_late || !gram_in_order || gram_stage_in_ready[0];
-    assign gram_stage_in_valid[0] = gram_port_valid && gram_group_valid && !gram_late && gram_in_order;
+    // An instance reads a count against the last marker that it has taken,
+    // which can wait in the RE stages far longer than the beat in the Gram
+    // stages. A beat that would be more than two counts ahead of that marker
+    // waits here until the instance has the newer one, as does any beat
+    // after a cut matrix, so that the instance knows the cut count is left.
+    // With one marker on its way, the instance has the one sent before it.
+    assign gram_instance = gram_port.group[2:0];
+    assign gram_lag = re_slot_now - re_slot_previous;
+    assign gram_ahead = gram_port.slot - re_slot_now;
+    assign gram_hold = marker_pending[gram_instance] != 4'd0
+                       && (marker_pending[gram_instance] != 4'd1 || !re_slot_second
+                           || partial_cut[gram_instance] || 3'(gram_lag) + 3'(gram_ahead) > 3'd2);
+
+    assign gram_port_ready = !gram_group_valid || gram_late || !gram_in_order || (!gram_hold && gram_stage_in_ready[0]);
+    assign gram_stage_in_valid[0] = gram_port_valid && gram_group_valid && !gram_late && gram_in_order && !gram_hold;
     assign gram_stage_in[0] = gram_port;
 
     // Beat 15 wraps next_beat back to 0, which closes the matrix. A late
@@ -280,10 +311,45 @@ module ingress_spine (
             re_slot_known <= 1'b0;
             re_slot_now <= 2'd0;
             re_slot_before <= 2'd0;
+            re_slot_second <= 1'b0;
+            re_slot_previous <= 2'd0;
         end else if (marker_sent) begin
             re_slot_known <= 1'b1;
             re_slot_now <= head.re.slot;
             re_slot_before <= head.re.slot - 2'd1;
+            re_slot_second <= re_slot_known;
+            re_slot_previous <= re_slot_now;
+        end
+    end
+
+    // Markers taken by each instance, registered at its stage so that only
+    // these eight flops reach back to the Gram check
+    for (genvar pair = 0; pair < 4; pair++) begin : g_marker_taken
+        assign marker_taken[2 * pair] = part_re_valid[2 * pair] && part_re_ready[2 * pair] && pair_re_mark[pair];
+        assign marker_taken[2 * pair + 1] = part_re_valid[2 * pair + 1] && part_re_ready[2 * pair + 1] && pair_re_mark[pair];
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            marker_taken_q <= '0;
+        end else begin
+            marker_taken_q <= marker_taken;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            marker_pending <= '0;
+            partial_cut <= '0;
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                marker_pending[i] <= marker_pending[i] + 4'(marker_sent) - 4'(marker_taken_q[i]);
+                if (gram_cuts && matrix_group[2:0] == 3'(i)) begin
+                    partial_cut[i] <= 1'b1;
+                end else if (marker_pending[i] == 4'd0) begin
+                    partial_cut[i] <= 1'b0;
+                end
+            end
         end
     end
 
@@ -294,6 +360,17 @@ module ingress_spine (
     always_ff @(posedge clk) begin
         if (reset) begin
             checks_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset && checks_armed) begin
+            for (int i = 0; i < 8; i++) begin
+                assert (!(marker_pending[i] == 4'd0 && marker_taken_q[i]))
+                    else $error("instance %0d took a marker that was not sent", i);
+                assert (!(marker_pending[i] == 4'd15 && marker_sent))
+                    else $error("markers on their way to instance %0d overflow", i);
+            end
         end
     end
 

@@ -107,9 +107,23 @@ module mdet_part
         .out_data  ({entry_mark, entry_slot, entry_sym, entry_sc, entry_group, entry_data})
     );
 
-    logic         marker_entered;
+    // Markers taken at the pins, registered so that the pins feed only
+    // flops. A Gram beat that follows the marker reaches its bank two
+    // cycles after its own transfer at the earliest.
+    logic         marker_taken;
+    logic [1:0]   marker_taken_slot;
 
-    assign marker_entered = entry_valid && entry_ready && entry_mark;
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            marker_taken <= 1'b0;
+        end else begin
+            marker_taken <= re_valid && re_ready && re_mark;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        marker_taken_slot <= re_slot;
+    end
 
     // Gram banks
     logic         engine_read;
@@ -166,8 +180,8 @@ module mdet_part
         .release_banks    (release_banks),
         .release_slot     (release_slot),
         .bank_frees       (bank_frees),
-        .marker_entered   (marker_entered),
-        .marker_entered_slot (entry_slot),
+        .marker_taken     (marker_taken),
+        .marker_taken_slot (marker_taken_slot),
         .matrix_accepted  (matrix_accepted),
         .order_error      (order_error)
     );

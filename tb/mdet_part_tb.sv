@@ -134,6 +134,9 @@ module mdet_part_tb;
 
     // Run state
     string  test_name = "workload";
+    string  case_name = "";
+    string  case_now = "";
+    int     cases_run = 0;
     int     seed = 1;
     real    clk_period_ns = 0.904;
     int     error_count = 0;
@@ -248,9 +251,15 @@ module mdet_part_tb;
         error_count++;
         $display("cycle %0d ERROR: %s", cycle, message);
         if (error_count >= MAX_ERRORS) begin
-            $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+            $display("BENCH FAIL: %0d errors in run %s", error_count, run_label());
             $finish;
         end
+    endfunction
+
+    function automatic string run_label();
+        if (case_now == "")
+            return test_name;
+        return {test_name, ", case ", case_now};
     endfunction
 
     task automatic finish_bench();
@@ -258,7 +267,7 @@ module mdet_part_tb;
         if (error_count == 0)
             $display("BENCH PASS");
         else
-            $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+            $display("BENCH FAIL: %0d errors in run %s", error_count, run_label());
         $finish;
     endtask
 
@@ -303,7 +312,7 @@ module mdet_part_tb;
     always @(posedge clk) begin
         if (cycle > watchdog_cycles) begin
             $display("cycle %0d ERROR: watchdog", cycle);
-            $display("BENCH FAIL: watchdog in run %s", test_name);
+            $display("BENCH FAIL: watchdog in run %s", run_label());
             $finish;
         end
     end
@@ -657,6 +666,19 @@ module mdet_part_tb;
         send_re_from(re_mem[line], det_mem[line], local_group);
     endtask
 
+    // Vectors of one slot count sent under another. A result depends only on
+    // the matrix, the RE and lambda, so the det line holds with the count of
+    // its tag changed, as long as the RE and its matrix move together.
+    task automatic send_matrix_as(int line_slot, int group, int local_group, int slot);
+        for (int beat = 0; beat < 16; beat++)
+            send_gram_line(gram_mem[(line_slot * 46 + group) * 16 + beat], local_group, slot);
+    endtask
+
+    task automatic send_re_as(int line, int local_group, int slot);
+        send_re_from({re_mem[line][287:274], 2'(slot), re_mem[line][271:0]},
+                     {det_mem[line][383:370], 2'(slot), det_mem[line][367:0]}, local_group);
+    endtask
+
     //------------------------------------------------------------------
     // Waits
 
@@ -704,6 +726,33 @@ module mdet_part_tb;
                 finish_bench();
             end
         end
+    endtask
+
+    // As wait_results, but a hang fails and lets the case go on to its
+    // counters, which then show what the design did. The missing results are
+    // named, up to eight.
+    task automatic wait_results_named(int timeout, string what);
+        string missing;
+        for (int waited = 0; expected_left() != 0 || gram_queue.size() != 0 || re_queue.size() != 0
+                             || gram_valid || re_valid; waited++) begin
+            @(posedge clk);
+            if (waited > timeout) begin
+                missing = "";
+                foreach (expect_queue[i])
+                    if (i < 8)
+                        missing = {missing, (i == 0) ? "" : "; ", tag_text(expect_queue[i].key)};
+                fail($sformatf("hang: %0d results missing, %0d Gram beats and %0d REs not taken, %0d cycles after the wait began, the last result at cycle %0d (%s): %s",
+                               expected_left(), gram_queue.size() + gram_valid, re_queue.size() + re_valid,
+                               timeout, (result_cycles.size() == 0) ? -1 : result_cycles[result_cycles.size() - 1],
+                               what, missing));
+                report_waiting();
+                return;
+            end
+        end
+    endtask
+
+    task automatic case_took(longint started);
+        $display("case %s took %0d cycles (cycle %0d to %0d)", case_now, cycle - started, started, cycle);
     endtask
 
     task automatic wait_gram_transfers(longint count, int timeout, string what);
@@ -774,6 +823,17 @@ module mdet_part_tb;
         rst_n_request = 1'b0;
         ring_rst_n_request = 1'b0;
         load_vectors();
+        repeat (5) @(posedge ring_clk);
+        rst_n_request = 1'b1;
+        ring_reset_release();
+        repeat (4) @(posedge ring_clk);
+        wait_cycles(4);
+    endtask
+
+    // Both domains reset again between the cases of a run, as at its start
+    task automatic reset_domains();
+        ring_reset_assert();
+        rst_n_request = 1'b0;
         repeat (5) @(posedge ring_clk);
         rst_n_request = 1'b1;
         ring_reset_release();
@@ -1414,6 +1474,96 @@ module mdet_part_tb;
         check_counters(24 + 8 + 8 + 8, 8 + 4 + 4 + 4, 32'h0);
     endtask
 
+    // A beat of the count just before the current one is kept while a marker
+    // taken at the pins still waits in the RE input slice. Group a is local
+    // group 0 (group 3) and b local group 1 (group 9), two groups with 72 REs
+    // of count 0 in the vectors; counts 1 to 3 have two REs a group, so a's
+    // matrix and its 66 REs of count 2 are those of count 0 sent under count
+    // 2. They fill the RE buffer (64 entries and the head) and one entry of
+    // the input slice while a is corrected, and marker 3 takes the other
+    // entry. The count-1 matrix of a that follows belongs to the slot after
+    // marker 3 (3 + 2), not to the one before count 2, and must be kept. No
+    // RE of count 3 follows marker 3: its matrix would need bank 1, which
+    // the count-1 matrix takes, and an RE without its matrix would wait at
+    // the head for ever.
+    task automatic run_slice_marker();
+        longint started;
+        longint gram_before;
+        longint re_before;
+        longint results_before;
+        started = cycle;
+        configure_node(0);
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        results_before = results;
+        send_marker(2);
+        send_matrix_as(0, PART_GROUPS[0], 0, 2);
+        for (int k = 0; k < 66; k++)
+            send_re_as(re_line(0, PART_GROUPS[0], k), 0, 2);
+        send_marker(3);
+        wait_re_transfers(re_before + 68, 2000, "marker 3 behind a full RE buffer");
+        $display("marker 3 taken at the pins at cycle %0d", re_last_cycle);
+
+        // The count-1 matrix of a, then b's of count 0, which waits for bank
+        // 0 until marker 3 is released
+        send_matrix(1, PART_GROUPS[0], 0);
+        send_matrix(0, PART_GROUPS[1], 1);
+        send_marker(0);
+        send_re(re_line(0, PART_GROUPS[1], 0), 1);
+        send_marker(1);
+        send_re(re_line(1, PART_GROUPS[0], 0), 0);
+        wait_gram_transfers(gram_before + 32, 2000, "count-1 matrix of a");
+        $display("count-1 matrix of a taken at the pins by cycle %0d", gram_last_cycle);
+        if (re_transfers != re_before + 68)
+            fail("case setup: marker 0 was taken before the count-1 matrix of a, so marker 3 had left the input slice");
+        if (results != results_before)
+            fail("case setup: a result came back before the count-1 matrix of a");
+        wait_results_named(20000, "count-1 matrix of a behind marker 3 in the input slice");
+        wait_cycles(20);
+        check_counters(68, 3, 32'h0);
+        case_took(started);
+    endtask
+
+    // A partial matrix whose count the RE stream has left at the pins is
+    // ended without a flag by the next beat 0. Group c is local group 2
+    // (group 15), a local group 3 (group 21) and b local group 4 (group 27).
+    // Four REs of c (count 0) wait in the RE buffer while c is corrected, so
+    // marker 1, taken at the pins behind them, is not yet released when b's
+    // count-1 matrix breaks off beats 0 and 1 of a (count 0), sent with 12
+    // idle cycles before each.
+    task automatic run_left_partial();
+        longint started;
+        longint gram_before;
+        longint re_before;
+        longint results_before;
+        started = cycle;
+        configure_node(0);
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        results_before = results;
+        send_marker(0);
+        send_matrix(0, PART_GROUPS[2], 2);
+        for (int k = 0; k < 4; k++)
+            send_re(re_line(0, PART_GROUPS[2], k), 2);
+        gram_gap_fixed = 12;
+        send_beats(0, PART_GROUPS[3], 3, 0, 1);
+        gram_gap_fixed = 0;
+        wait_gram_transfers(gram_before + 18, 500, "beats 0 and 1 of a");
+        wait_re_transfers(re_before + 5, 500, "REs of c");
+        send_marker(1);
+        wait_re_transfers(re_before + 6, 500, "marker 1");
+        $display("beats 0 and 1 of a taken at cycles %0d and %0d, marker 1 at cycle %0d",
+                 gram_log[gram_log.size() - 2].at, gram_log[gram_log.size() - 1].at, re_last_cycle);
+        if (results != results_before)
+            fail("case setup: a result of c came back before b's matrix, so marker 1 may have been released");
+        send_matrix(1, PART_GROUPS[4], 4);
+        send_re(re_line(1, PART_GROUPS[4], 0), 4);
+        wait_results_named(10000, "b's matrix after a partial one of a left count");
+        wait_cycles(20);
+        check_counters(5, 2, 32'h0);
+        case_took(started);
+    endtask
+
     task automatic run_errors();
         logic [31:0] value;
         int results_expected;
@@ -1545,8 +1695,27 @@ module mdet_part_tb;
     bit run_go = 1'b0;
     bit run_done = 1'b0;
 
+    // A run of several cases starts each from reset with its own watchdog.
+    // Plusarg case picks one of them, which lets a case run on its own
+    // although an earlier one ends the run.
+    task automatic begin_case(string name, longint budget, output bit wanted);
+        wanted = (case_name == "" || case_name == name);
+        if (!wanted)
+            return;
+        if (cases_run != 0) begin
+            if (expected_left() != 0)
+                fail($sformatf("%0d results missing at the end of case %s", expected_left(), case_now));
+            reset_domains();
+        end
+        cases_run++;
+        case_now = name;
+        watchdog_cycles = cycle + budget;
+        $display("case %s from cycle %0d", name, cycle);
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("case=%s", case_name));
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
         if (!(test_name inside {"workload", "latency", "core_reset", "ring_reset", "backpressure", "ring", "early_re", "slots", "errors", "enable"})) begin
@@ -1556,6 +1725,8 @@ module mdet_part_tb;
         start_bench();
         run_go = 1'b1;
         while (!run_done) @(posedge clk);
+        if (case_name != "" && cases_run == 0)
+            fail($sformatf("run %s has no case %s", test_name, case_name));
         wait_cycles(50);
         if (expected_left() != 0)
             fail($sformatf("%0d results missing at the end", expected_left()));
@@ -1630,10 +1801,18 @@ module mdet_part_tb;
     end
 
     initial begin
+        bit wanted;
         while (!run_go) @(posedge clk);
         if (test_name == "slots") begin
-            watchdog_cycles = 200000;
-            run_slots();
+            begin_case("slots", 200000, wanted);
+            if (wanted)
+                run_slots();
+            begin_case("slice_marker", 60000, wanted);
+            if (wanted)
+                run_slice_marker();
+            begin_case("left_partial", 30000, wanted);
+            if (wanted)
+                run_left_partial();
             run_done = 1'b1;
         end
     end

@@ -790,6 +790,19 @@ module mdet_top_tb;
         send_re_from(re_mem[line], det_mem[line], 1'b0);
     endtask
 
+    // Vectors of one slot count sent under another. A result depends only on
+    // the matrix, the RE and lambda, so the det line holds with the count of
+    // its tag changed, as long as the RE and its matrix move together.
+    task automatic send_matrix_as(int line_slot, int group, int slot);
+        for (int beat = 0; beat < 16; beat++)
+            send_gram_line(gram_mem[(line_slot * 46 + group) * 16 + beat], group, slot);
+    endtask
+
+    task automatic send_re_as(int line, int slot);
+        send_re_from({re_mem[line][287:274], 2'(slot), re_mem[line][271:0]},
+                     {det_mem[line][383:370], 2'(slot), det_mem[line][367:0]}, 1'b1);
+    endtask
+
     //------------------------------------------------------------------
     // Waits
 
@@ -860,6 +873,33 @@ module mdet_top_tb;
                 finish_bench();
             end
         end
+    endtask
+
+    // As wait_results, but a hang fails and lets the case go on to its
+    // counters, which then show what the design did. The missing results are
+    // named, up to eight.
+    task automatic wait_results_named(int timeout, string what);
+        string missing;
+        for (int waited = 0; expected_left() != 0 || gram_queue.size() != 0 || re_queue.size() != 0
+                             || gram_valid || re_valid; waited++) begin
+            @(posedge clk);
+            if (waited > timeout) begin
+                missing = "";
+                foreach (expect_queue[i])
+                    if (i < 8)
+                        missing = {missing, (i == 0) ? "" : "; ", tag_text(expect_queue[i].key),
+                                   $sformatf(" of instance %0d", expect_queue[i].unit)};
+                fail($sformatf("hang: %0d results missing, %0d Gram beats and %0d REs not taken, %0d cycles after the wait began, the last result at cycle %0d (%s): %s",
+                               expected_left(), gram_queue.size() + gram_valid, re_queue.size() + re_valid,
+                               timeout, (result_cycles.size() == 0) ? -1 : result_cycles[result_cycles.size() - 1],
+                               what, missing));
+                return;
+            end
+        end
+    endtask
+
+    task automatic case_took(longint started);
+        $display("case %s took %0d cycles (cycle %0d to %0d)", case_now, cycle - started, started, cycle);
     endtask
 
     // Until every matrix sent so far is surely corrected
@@ -1883,6 +1923,230 @@ module mdet_top_tb;
         end
     endtask
 
+    // A matrix two counts ahead of the top's RE count goes to an instance
+    // that has not yet taken the top's last marker. Instance 4 corrects group
+    // 36 (count 2) while 67 of its REs fill its RE buffer, head and input
+    // slice, so marker 3, sent by the top ahead of the count-3 RE of group 14,
+    // waits in the ingress until instance 4's first RE has left. Instance 6
+    // takes it at once. The count-0 matrix of group 14 then waits at instance
+    // 6 for bank 0 until group 14's count-2 correction is over, and the
+    // count-1 matrix of group 36 behind it reaches instance 4 about when
+    // instance 4 takes marker 3. That matrix is one of slot count 1 after
+    // marker 3, not a late one of the slot before count 2, and its RE must
+    // be answered. The vectors hold two REs a group for counts 1 to 3, so
+    // group 36 sends its matrix and 67 REs of count 0 under count 2.
+    task automatic run_waiting_marker();
+        longint      started;
+        longint      first_beat;
+        longint      results_before;
+        longint      gram_before;
+        longint      re_before;
+        logic [31:0] value;
+        started = cycle;
+        configure_all();
+        results_before = results;
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        send_matrix_as(0, 36, 2);
+        send_matrix(2, 14);
+        send_matrix(3, 14);
+        for (int k = 0; k < 67; k++)
+            send_re_as(re_line(0, 36, k), 2);
+        send_re(re_line(3, 14, 0));
+        wait_gram_transfers(gram_before + 1, 200, "first matrix of group 36");
+        first_beat = gram_last_cycle;
+
+        // The top has passed all 68 REs, and so sent marker 3, once its
+        // re_count reads 68. Group 36 is still being corrected then.
+        wait_re_transfers(re_before + 68, 1000, "REs of groups 36 and 14");
+        $display("68 REs taken at the pins by cycle %0d, %0d cycles after the first matrix",
+                 re_last_cycle, re_last_cycle - first_beat);
+        wait_cycles(50);
+        ring_read(0, REG_RECOUNT, value);
+        $display("top re_count reads %0d at cycle %0d", value, cycle);
+        if (value != 32'd68) begin
+            fail($sformatf("case setup: the top's re_count reads %0d, not 68, %0d cycles after the first matrix",
+                           value, cycle - first_beat));
+            finish_bench();
+        end
+        if (results != results_before)
+            fail("case setup: a result came back before the count-0 and count-1 matrices were sent");
+
+        send_matrix(0, 14);
+        send_matrix(1, 36);
+        send_re(re_line(0, 14, 0));
+        send_re(re_line(1, 36, 0));
+        wait_results_named(20000, "count-1 matrix of group 36 behind marker 3 at instance 4");
+
+        // Bank 1 of instance 4 still holds it once all is quiet, and this RE
+        // is timed against the ready bound
+        send_re(re_line(1, 36, 1));
+        wait_results_named(2000, "second count-1 RE of group 36");
+        wait_cycles(20);
+        check_counters(71, 5, 0, 32'h0);
+        ring_check(5, REG_RECOUNT, 32'd69);
+        ring_check(5, REG_MXCOUNT, 32'd2);
+        ring_check(7, REG_RECOUNT, 32'd2);
+        ring_check(7, REG_MXCOUNT, 32'd3);
+        for (int i = 0; i < 8; i++)
+            ring_check(i + 1, REG_PART_ERRORS, 32'h0);
+        case_took(started);
+    endtask
+
+    // A late drop at the top cuts a matrix whose first beats have gone on.
+    // Instance 2 holds 30 REs of group 2 (count 0) while group 2 is
+    // corrected, so marker 1, which the top sends ahead of the count-1 RE of
+    // group 12, waits in its RE buffer. Group 10's matrix (count 0, instance
+    // 2 too) comes with 12 idle cycles before each beat, and its beat 2 only
+    // once the count-1 RE is 12 cycles past the pins, so marker 1 leaves the
+    // top between its beats 1 and 2. The top drops beats 2 to 15 as late,
+    // and beat 0 of group 26 (count 1) then ends the two beats at instance 2,
+    // whose count the RE stream has left there. No level may flag it.
+    task automatic run_late_cut();
+        longint started;
+        longint first_beat;
+        longint gram_before;
+        longint re_before;
+        int     first_log;
+        started = cycle;
+        configure_all();
+        first_log = gram_log.size();
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        send_matrix(0, 2);
+        gram_gap_fixed = 12;
+        send_beats(0, 10, 0, 1);
+        gram_gap_fixed = 0;
+        for (int k = 0; k < 30; k++)
+            send_re(re_line(0, 2, k));
+        wait_gram_transfers(gram_before + 18, 500, "group 2 and beats 0 and 1 of group 10");
+        wait_re_transfers(re_before + 30, 500, "REs of group 2");
+        first_beat = gram_log[first_log].at;
+        send_re(re_line(1, 12, 0));
+        wait_re_transfers(re_before + 31, 500, "count-1 RE of group 12");
+        $display("group 10's beats 0 and 1 taken at cycles %0d and %0d, the count-1 RE at cycle %0d, after the first beat",
+                 gram_log[first_log + 16].at - first_beat, gram_log[first_log + 17].at - first_beat,
+                 re_last_cycle - first_beat);
+        wait_cycles(12);
+        gram_gap_fixed = 12;
+        send_beats(0, 10, 2, 15);
+        gram_gap_fixed = 0;
+        send_matrix(1, 26);
+        send_matrix(1, 12);
+        wait_gram_transfers(gram_before + 19, 500, "beat 2 of group 10");
+        $display("group 10's beat 2 taken at cycle %0d", gram_last_cycle - first_beat);
+        wait_results_named(15000, "group 10's matrix cut by marker 1");
+        wait_cycles(20);
+        check_counters(31, 3, 0, 32'h0);
+        ring_check(3, REG_RECOUNT, 32'd30);
+        ring_check(3, REG_MXCOUNT, 32'd2);
+        ring_check(5, REG_RECOUNT, 32'd1);
+        ring_check(5, REG_MXCOUNT, 32'd1);
+        for (int i = 0; i < 8; i++)
+            ring_check(i + 1, REG_PART_ERRORS, 32'h0);
+        case_took(started);
+    endtask
+
+    // As late_cut, but instance 2 has not yet taken marker 1 when the cut
+    // matrix's next beat reaches the top. 67 REs of group 2 (count 0) fill
+    // its RE buffer, head and input slice while group 2 is corrected, so
+    // marker 1 waits in the ingress stages behind them. The top drops beats
+    // 2 to 15 of group 10 as late, and must then hold beat 0 of group 26
+    // (count 1), and the Gram stream behind it, until instance 2 has the
+    // marker. The instance then ends the two beats without a flag.
+    task automatic run_cut_waiting();
+        longint started;
+        longint first_beat;
+        longint cut_beat;
+        longint first_result;
+        longint gram_before;
+        longint re_before;
+        longint results_before;
+        int     first_log;
+        int     first_key;
+        started = cycle;
+        configure_all();
+        first_log = gram_log.size();
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        results_before = results;
+        first_key = tag_key(2'd0, 4'd0, 12'(72 * 2));
+        result_at.delete(first_key);
+        send_matrix(0, 2);
+        gram_gap_fixed = 12;
+        send_beats(0, 10, 0, 1);
+        gram_gap_fixed = 0;
+        for (int k = 0; k < 67; k++)
+            send_re(re_line(0, 2, k));
+        wait_gram_transfers(gram_before + 18, 500, "group 2 and beats 0 and 1 of group 10");
+        wait_re_transfers(re_before + 67, 500, "REs of group 2");
+        first_beat = gram_log[first_log].at;
+
+        // Marker 1 goes out ahead of the count-1 RE of group 12
+        send_re(re_line(1, 12, 0));
+        wait_re_transfers(re_before + 68, 500, "count-1 RE of group 12");
+        $display("group 10's beats 0 and 1 taken at cycles %0d and %0d, the count-1 RE at cycle %0d, after the first beat",
+                 gram_log[first_log + 16].at - first_beat, gram_log[first_log + 17].at - first_beat,
+                 re_last_cycle - first_beat);
+        wait_cycles(12);
+        gram_gap_fixed = 12;
+        send_beats(0, 10, 2, 15);
+        gram_gap_fixed = 0;
+        send_matrix(1, 26);
+        send_matrix(1, 12);
+        send_re(re_line(1, 26, 0));
+
+        // Beat 0 of group 26 at the pins, with instance 2 still full
+        wait_gram_transfers(gram_before + 33, 1000, "beat 0 of group 26");
+        cut_beat = gram_last_cycle;
+        $display("group 26's beat 0 taken at cycle %0d after the first beat, %0d results back",
+                 cut_beat - first_beat, results - results_before);
+        if (results != results_before)
+            fail("case setup: a result of group 2 came back before beat 0 of group 26 reached the top");
+
+        wait_results_named(20000, "group 10's matrix cut while marker 1 waits for instance 2");
+        wait_cycles(20);
+
+        // Instance 2 frees a place for the marker only once its first RE has
+        // gone to the engine, which is at most a latency before its result.
+        // That result must come more than a latency after beat 0 of group
+        // 26, or the marker may already have been taken.
+        if (!result_at.exists(first_key)) begin
+            fail("no result for the first RE of group 2");
+        end else begin
+            first_result = result_at[first_key];
+            $display("first result of group 2 at cycle %0d, %0d cycles after group 26's beat 0",
+                     first_result - first_beat, first_result - cut_beat);
+            if (first_result - cut_beat <= LATENCY_LIMIT)
+                fail($sformatf("case setup: the first result of group 2 came %0d cycles after beat 0 of group 26, so instance 2 may have taken marker 1 before it",
+                               first_result - cut_beat));
+
+            // The rest of group 26, and group 12 behind it, wait for the marker
+            if (gram_transfers >= gram_before + 64) begin
+                $display("group 26's beat 15 taken at cycle %0d, group 12's at cycle %0d, after the first beat",
+                         gram_log[first_log + 47].at - first_beat, gram_log[first_log + 63].at - first_beat);
+                if (gram_log[first_log + 47].at < first_result - LATENCY_LIMIT)
+                    fail($sformatf("group 26's beat 15 taken at the pins %0d cycles before instance 2 could take marker 1",
+                                   first_result - LATENCY_LIMIT - gram_log[first_log + 47].at));
+            end else begin
+                fail($sformatf("only %0d of 64 Gram beats taken at the pins", gram_transfers - gram_before));
+            end
+        end
+
+        // Bank 1 of instance 2 still holds group 26, and this RE is timed
+        send_re(re_line(1, 26, 1));
+        wait_results_named(2000, "second count-1 RE of group 26");
+        wait_cycles(20);
+        check_counters(70, 3, 0, 32'h0);
+        ring_check(3, REG_RECOUNT, 32'd69);
+        ring_check(3, REG_MXCOUNT, 32'd2);
+        ring_check(5, REG_RECOUNT, 32'd1);
+        ring_check(5, REG_MXCOUNT, 32'd1);
+        for (int i = 0; i < 8; i++)
+            ring_check(i + 1, REG_PART_ERRORS, 32'h0);
+        case_took(started);
+    endtask
+
     task automatic run_ring_lambda();
         longint gram_before;
         configure_all();
@@ -2081,6 +2345,15 @@ module mdet_top_tb;
             begin_case("late_matrix", 150000, wanted);
             if (wanted)
                 run_late_matrix();
+            begin_case("waiting_marker", 60000, wanted);
+            if (wanted)
+                run_waiting_marker();
+            begin_case("late_cut", 40000, wanted);
+            if (wanted)
+                run_late_cut();
+            begin_case("cut_waiting", 60000, wanted);
+            if (wanted)
+                run_cut_waiting();
             run_done = 1'b1;
         end
     end
