@@ -98,6 +98,32 @@ foreach entry $placed_registers {
 }
 puts "pin registers set at their ports: [llength $placed_registers], last row at [um $y] um"
 
+# Core reset synchronizer at its pin
+#
+# Its output resets every register of the top, from the ingress at the south
+# end of the west band to the egress at the north end of the east band.
+# Global placement drew it 233 um south of rst_n, towards the ingress, and
+# its path to the egress's last stage then took about 750 ps of buffers and
+# missed setup by 23 ps after the ECO rounds (run T22c). Set at the pin's height, half
+# way up the column, it is as far from either end.
+set reset_pin_box [[lindex [[$block_db findBTerm rst_n] getBPins] 0] getBBox]
+set reset_y [expr {[$core_box yMin] + (([$reset_pin_box yMin] + [$reset_pin_box yMax]) / 2 - [$core_box yMin]) / $row_height * $row_height}]
+set x [expr {$band_low + 2 * $row_height}]
+set reset_cells 0
+foreach inst [$block_db getInsts] {
+  if {![string match "u_core_reset_sync.*" [$inst getName]]} {
+    continue
+  }
+  $inst setLocation $x $reset_y
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  lappend anchored $inst
+  incr reset_cells
+}
+if {$reset_cells == 0} {
+  error "no cells of the core reset synchronizer found"
+}
+puts "core reset synchronizer: $reset_cells cells set at [um $reset_y] um"
+
 # Spine stages beside their pairs
 #
 # Stage k + 1 of the ingress spine feeds pair k, whose RE and Gram pins face
