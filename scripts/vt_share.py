@@ -36,7 +36,7 @@ def read_verilog(path):
             statement = " ".join(statement.split())
             if not statement or re.match(r"^(input|output|inout|wire|reg|assign|supply0|supply1)\b", statement):
                 continue
-            instance = re.match(r"^(\w+)\s+(#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*(\[[^\]]*\]\s*)?\(.*\)$", statement)
+            instance = re.match(r"^(\w+)\s+(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*(\[[^\]]*\]\s*)?\(.*\)$", statement)
             if not instance:
                 raise ParseError(f"{path}: cannot read {statement[:80]!r} in module {name}")
             counts[instance.group(1)] += 1
