@@ -1497,6 +1497,30 @@ module mdet_top_tb;
         wait_inputs_drained(2000, "slot 2 matrices in bank 0");
         wait_cycles(20);
         check_counters(5 + 2 + 16, 15 + 16 + 8, 3 + 8, 32'h2);
+
+        // Slot 2 REs move the RE stream to count 2
+        ring_write(0, REG_ERRORS, 32'h2);
+        for (int group = 0; group < 8; group++)
+            send_re(re_line(2, group, 0));
+        wait_results(30000, "slot 2 REs");
+        wait_cycles(20);
+        check_counters(5 + 2 + 16 + 8, 15 + 16 + 8, 3 + 8, 32'h0);
+        ring_check(5, REG_PART_ERRORS, 32'h0);
+
+        // A matrix abandoned in the current count. Group 12 stops after beat
+        // 7 and group 20 follows in full, both of instance 4. The RE stream
+        // has not left count 2, so the top and instance 4 both flag the
+        // abandoned matrix and accept group 20.
+        send_beats(2, 12, 0, 7);
+        send_matrix(2, 20);
+        send_re(re_line(2, 20, 0));
+        send_re(re_line(2, 20, 1));
+        wait_results(30000, "after the abandoned matrix");
+        wait_cycles(20);
+        check_counters(5 + 2 + 16 + 8 + 2, 15 + 16 + 8 + 1, 3 + 8, 32'h4);
+        ring_check(5, REG_MXCOUNT, 32'(2 + 2 + 1 + 1));
+        for (int i = 0; i < 8; i++)
+            ring_check(i + 1, REG_PART_ERRORS, (i == 4) ? 32'h4 : 32'h0);
     endtask
 
     task automatic run_ring_reset();
