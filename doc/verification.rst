@@ -166,7 +166,12 @@ Run               What it checks                                                
                   same instance held behind it), a matrix for group 46,
                   ``drop_count`` and every error bit, RW1C, and slot-0 REs
                   sent after slot 1, which the top drops as missing as soon
-                  as they arrive, then slot 2's matrices into bank 0
+                  as they arrive, then slot 2's matrices into bank 0. Once
+                  slot-2 REs have moved the RE stream to count 2, beats 0 to
+                  7 of group 12 are abandoned by the full count-2 matrix of
+                  group 20 (both instance 4), which must set error bit 2 at
+                  the top and at instance 4 alone, and group 20 must be
+                  accepted (``matrix_count`` of both) and its REs answered
 ``ring_reset``    two cases, the second started from a reset of both domains.
                   (a) ``ring_reset``: as at the partition, with slot-1 Gram
                   beats in flight, and REs held in the top drain once the
@@ -328,7 +333,7 @@ but timed none fails. In the function runs so_part_fn and so_top_fn every
 partition run timed all its results. The top timed all results in its
 latency, partial_band, backpressure, ring and enable runs, and in the others
 left untimed 3,276 of 3,330 (workload, the symbol with full RE buffers), 47
-of 104 (core_reset), 2 of 23 (drops), 51 of 102 (ring_reset, both cases),
+of 104 (core_reset), 10 of 33 (drops), 51 of 102 (ring_reset, both cases),
 184 of 901 (slot_rules) and 144 of 174 (bursts), in the bench runs of the
 present RTL. The least margin of a timed result was 159 cycles at the top and
 163 at the partition. In a scratch run with probes inside the partitions (not
@@ -434,7 +439,15 @@ Top        27 of 30             19 of 20
 The whole sign-off run CS2, on the mended RTL of commit c3b9a3e, drew new
 faults: the partition caught 28 of 30 and 17 of 20 (three more proved
 equivalent), and the top 26 of 30 and 19 of 20. Its survivors are those of
-the table below that CS2 names.
+the table below that CS2 names. Run CS4, on the RTL of commit 0cdd4b8,
+caught 28 of 30 and 18 of 20 at the partition (three more proved
+equivalent), and its survivors are the partition's rows of the table
+below: the loop of ``diag_recip``, ``columns_done``, ``last_pick`` and
+``core_lambda_ready``. The top caught 26 of 30 and 19
+of 20 (one more proved equivalent), and its survivors were the quotient
+mask of ``diag_recip``, the ring reset's ``scan_mode_n`` in ``u_part0``,
+``FINAL_SINR_WAIT`` and the bank owner compare of ``series_ctrl``, all
+listed here, and a fifth, answered with new stimulus (below).
 
 Four survivors were answered with new stimulus. At the partition, a marker
 with random fields seldom named a group that was ready in its slot count's
@@ -447,12 +460,16 @@ REs that the top passed on after slot 1's marker, but the top now clears
 slot 0's mask when its RE stream leaves that count and drops such REs at
 its head, so no run of the present bench reaches the case. It is listed
 again until a run that does is found, and the next mutant check reports
-whether it survives. A fifth, at the partition, held the ring
+whether it survives (it did in CS4). A fifth, at the partition, held the ring
 logic in reset for as long as ``scan_mode`` was high (``scan_mode_n`` of the
 ring reset's ``reset_sync`` stuck at 1). No run had set ``scan_mode``, and
 the partition's ``ring_reset`` run now ends with a ring reset in scan mode,
 whose first frame must be answered because the pin then drives the reset
-directly.
+directly. A sixth, in run CS4, marked every partial matrix of ``u_part4`` as
+one whose count the RE stream had left (``held_left`` of ``gram_store``
+stuck at 1), so that an abandoned matrix set no flag at the instance. No top
+run read an instance's errors after an ordinary abandoned matrix, and
+``drops`` now ends with one for instance 4, which fails with that fault.
 
 The other survivors change nothing that the specification defines at the
 ports. They stay listed here with the reason.
@@ -479,12 +496,6 @@ Partition  ``last_pick`` of                Only the start of the round-robin sea
 Partition  ``v_write`` of                  ``v`` takes one word during reset, and every
            ``group_correction`` resets to  column rewrites all 16 words of ``v`` before
            1                               it reads them.
-Partition  ``newest_slot`` of              Every RE that enters carries the count of the
-           ``gram_store`` loads from each  marker ahead of it, as the top sends them, so
-           RE that enters, not only from   the register holds the same count. It would
-           markers                         differ only for an RE of another count with
-                                           no marker before it, which the interface
-                                           does not allow. Not proved.
 Partition  ``scan_mode_n`` of the ring     The ring reset pin then drives the ring
            reset's ``reset_sync`` stuck    logic directly in function mode. It asserts
            at 0 (drawn at the top, in      and releases a cycle or two earlier than

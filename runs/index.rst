@@ -549,3 +549,73 @@ once the flow reaches global and detailed routing.
      - 0 (router and sampled DRC)
      - 244,839 (die)
      - :doc:`t21_trunk_gaps`
+   * - S10
+     - 0cdd4b8, marker taken at the pins unregistered (not committed)
+     - the partition of the late-beat mend, to GDS and views
+     - +26.6 (flow)
+     - 0
+     - +8.1 (FF)
+     - routed
+     - 0 (router)
+     - 23,759 (core)
+     - :doc:`t22_late_beats`
+   * - T22
+     - as S10, on S10
+     - the top to GDS; re_slot into the instances and det_ready missed
+     - -50.1 (flow)
+     - -158
+     - +5.1 (FF)
+     - routed
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t22_late_beats`
+   * - S10b
+     - 0cdd4b8
+     - the partition with the marker registered at its pins, to GDS and views
+     - +25.1 (flow), +25.5 (sign-off)
+     - 0
+     - +9.7 (FF)
+     - routed
+     - 0 (router)
+     - 23,759 (core)
+     - :doc:`t22_late_beats`
+   * - T22b
+     - 0cdd4b8 with each instance's last marker count kept (not committed), on S10b
+     - the top to global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 1,156 edges
+     - not routed
+     - 244,839 (die)
+     - :doc:`t22_late_beats`
+   * - T22c
+     - 0cdd4b8 (flow 0cdd4b8) on S10b
+     - the top to GDS; the core reset into the egress missed
+     - -23.4 (flow)
+     - -83
+     - +5.1 (FF)
+     - passed
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t22_late_beats`
+   * - T22d
+     - 0cdd4b8 (flow d850cf6) on S10b
+     - the top with the core reset synchronizer at its pin, to GDS
+     - +22.2 (flow)
+     - 0
+     - +5.2 (FF)
+     - 81 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t22_late_beats`
+   * - CS4
+     - 0cdd4b8 (flow d850cf6)
+     - whole sign-off of S10b and T22d (make signoff with --record) beside every own check, flat timing met; hand-off CS4
+     - +22.4 (top, sign-off), +25.5 (partition)
+     - 0
+     - +5.3 (FF)
+     - 81 edges, free tracks
+     - 0 (router and sampled DRC)
+     - 244,839 (die)
+     - :doc:`t22_late_beats`
