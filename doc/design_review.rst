@@ -259,3 +259,28 @@ RTL after its freeze (specification, section RTL freeze).
      - Top bench run ``slot_rules``, cases ``late_cut`` and
        ``cut_waiting``; partition bench run ``slots``, case
        ``left_partial``.
+   * - An instance whose RE input holds the markers of two counts past its
+       current one reads a beat two counts ahead of its pins as one of its
+       current count, since the two bits wrap. The beat goes into the bank
+       of the current slot, the release of the first marker frees it with
+       that slot, and its REs wait for ever.
+     - high
+     - An instance keeps its pins' count and its current count as sums of
+       the markers' spans, and each beat takes along the pins' count from
+       its transfer, which gives its slot exactly. A beat four or more
+       counts past the current one waits until releases bring it within
+       three, so bank owners always lie within three counts past the
+       current count, and a beat of a slot before the current one is
+       dropped.
+     - Top bench run ``slot_rules``, case ``lagging_pins``; partition bench
+       run ``slots``, cases ``lagging_pins`` and ``late_bank``.
+   * - A marker can pass a Gram beat in the top's stages, for example while
+       the beat stands behind a beat of another instance that waits for its
+       bank. An instance that takes the marker first reads the beat as one
+       of a slot four counts later, and its REs wait for ever.
+     - high
+     - A marker waits at the top's RE head while a Gram beat that it would
+       leave two or more counts behind is at the Gram check or on its way to
+       its instance. The ingress keeps the counts of each pair's beats on
+       their way in the order they passed the check.
+     - Top bench run ``slot_rules``, case ``overtaken_beat``.

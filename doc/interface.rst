@@ -183,13 +183,27 @@ Gram beat for a bank owned by another slot count   waits until a marker
                                                    10, 12 or 14 beats); none
                                                    is written before the
                                                    release
+Gram beat four or more counts past its            waits at the instance
+instance's current count (read against the         until releases bring it
+markers taken at the pins before it)               within three counts; the
+                                                   same beats transfer first
+                                                   as above
 Gram beat of the count just before the RE slot     dropped, not counted, no
-count at the pins (a slot whose next marker has    flag; at an instance only
-been sent)                                         while every marker taken at
-                                                   its pins has been released
-Gram beat more than two counts ahead of the last   waits at the top's ingress
-marker that its instance has taken, while a        until the instance has
-marker is on its way to that instance              taken the marker
+count at the pins (a slot whose next marker has    flag; at an instance once
+been sent)                                         it has released that
+                                                   marker, and written as
+                                                   usual before
+Marker at the top's RE head while a Gram beat      waits, with the RE stream
+that it would leave two or more counts behind is   behind it, until the beat
+between the Gram check and its instance's pins,    is taken at its instance's
+or at the check                                    pins
+Gram beat for an instance with one marker on its   waits at the top's ingress
+way, more than two counts ahead of the last        until the instance has
+marker that the instance has taken, or after a     taken the marker
+late beat has cut a matrix of that instance
+Gram beat for an instance with two or more         waits at the top's ingress
+markers on their way, or none taken since reset    until the instance has
+                                                   taken every marker sent
 Partial matrix whose count the RE stream has left  ended by the next beat 0
 at the pins (its last beats dropped as late)       without a flag; the top
                                                    holds that beat until the

@@ -18,7 +18,8 @@ Module                 Function
 ``mdet_part``          ports, reset synchronizers, input port slices, ring node
 ``mdet_pkg``           ``MAC_COLUMNS`` and the sizes derived from it
 ``gram_store``         two 256x128 banks, beat holding register, owners,
-                       current slot count, late-beat drop, group flags,
+                       slot counts at the pins and current (sums of the
+                       markers' spans), late-beat drop, group flags,
                        matrix order, port arbitration
 ``re_buffer``          64-entry RE FIFO (y in the 64x256 macro, tags in flops)
                        and the head register
@@ -246,9 +247,11 @@ Correction access and Gram write, same bank    the correction goes first
 Gram beat for a bank owned by another slot     the beat waits in the holding
 count                                          register until a marker frees
                                                the bank
-Gram beat of the count just before the         dropped from the holding register
-current count, every marker taken at the       without a flag or a count
-pins released
+Gram beat four or more counts past the         the beat waits in the holding
+current count (its slot from the pins'         register until releases bring it
+count at its transfer)                         within three counts
+Gram beat of a slot before the current count   dropped from the holding register
+                                               without a flag or a count
 Beat 0 after a partial matrix whose count a    starts a new matrix and ends the
 marker taken at the pins has left              partial one without a flag
 Beat 0 for a group that is pending or ready    dropped with the beat-order flag,

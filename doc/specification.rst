@@ -224,36 +224,55 @@ Flow control
 ------------
 
 Both input streams carry a 2-bit slot count whose low bit selects the bank.
-The count advances once per slot that carries data. The RE stream's count
+The count advances once per slot that carries data, and neither stream's
+count goes back. The RE stream's count
 at a level's pins is that of its last marker: at the top, the last count
 for which its ingress has sent a marker (below), and at a partition, the
 last marker taken at its own pins. The two bits tell apart four slots: the
 one before the RE stream's count at the pins, that count and the two after
 it, so the Gram stream may run up to two counts ahead of the REs at the
-pins. An instance's current count is that of the last marker that it has
-released (below), and may lag the count at its pins while markers wait in
-its RE input.
+pins, and at most one count behind them. A Gram beat is read against the
+markers transferred at the pins before it, so a marker must not pass a beat
+that it would leave two or more counts behind. An instance's current count
+is that of the last marker that it has released (below), and may lag the
+count at its pins while markers wait in its RE input.
 
 * Reset leaves both banks free. A Gram beat for slot count ``s`` goes to bank
   ``s & 1``. It is written when the bank is free (the bank is then owned by
   ``s``) or already owned by ``s``; otherwise it waits (``gram_ready`` low).
+* An instance keeps the count at its pins and its current count as sums of
+  the markers' spans, and each beat takes along the count at the pins from
+  its transfer, which gives the beat's slot exactly. A beat four or more
+  counts past the current count waits (``gram_ready`` low) until releases
+  bring it within three, since its two bits would name the slot four counts
+  earlier, which may still own a bank. Every bank owner therefore lies
+  within three counts past the current count, and two bits tell the owners
+  apart. For example, an instance whose current count is 3 and which has
+  taken markers 0 and 1 holds a beat of count 3 taken after them (the slot
+  after count 2) until it has released marker 0. A beat taken before the
+  first marker since reset is read against the current count.
 * A Gram beat whose count is the one just before the RE stream's count at
   the pins belongs to a slot that has ended, since no RE of that slot can
   follow its marker. It is dropped, is not counted and sets no flag, and
   never takes a bank. The top drops it at its ingress against the count of
-  the last marker it sent. An instance drops a beat of the count just before
-  its current count, and only while every marker taken at its pins has been
-  released. While a marker waits in its input slice or RE buffer, a beat of
-  that count may be a later slot's, or one of the slot just left that the
-  instance's REs still need, so it is written as usual and a later release
-  frees it.
+  the last marker it sent. An instance drops a beat whose slot lies before
+  its current count, because it releases a count only after its REs of that
+  count have left the engine. A beat of the count just before the pins'
+  count, taken while a marker waits in the input slice or RE buffer, belongs
+  to the current slot or a later one and is written as usual.
 * The top keeps the window at each instance's pins. A Gram beat waits at the
   top's ingress (``gram_ready`` low behind it) while its instance has not
   taken every marker that the top has sent, and the beat's count is more
   than two counts ahead of the last marker the instance has taken, or a
   late beat has cut a matrix of that instance (below). With two or more
   markers on their way to the instance, or none taken since reset, every
-  beat for it waits.
+  beat for it waits. The top sees only the markers on their way, and the
+  instance counts those that it has taken and not yet released (above).
+* A marker waits at the top's RE head while a Gram beat of a count that the
+  marker would leave two or more counts behind stands between the Gram
+  check and the instances' pins, or at the check. Markers and Gram beats
+  take separate stages to an instance, and a marker would otherwise pass
+  such a beat on its way.
 * A matrix is accepted when beats 0 to 15 of one group and slot count arrive
   in order, with no other beat between them. A beat 0 always starts a new
   matrix. Any other beat that breaks the order sets the beat-order flag and

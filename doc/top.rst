@@ -110,7 +110,9 @@ The Gram stream is checked as it leaves its queue.
   which clears when no marker is on its way. With one marker on its way the
   instance has taken the one sent before it, whose count the ingress keeps.
   With two or more, or none taken since reset, every beat for the instance
-  waits.
+  waits. The ingress does not see the markers that an instance has taken
+  and not yet released. The instance counts those itself and holds a beat
+  that would lie four or more counts past its current count.
 
 The RE stream gets its group and its range check between its queue and the
 RE head register. The head then does exactly one of the following
@@ -120,6 +122,14 @@ in each cycle.
 * An RE whose slot count differs from the current RE slot count, or the
   first RE after reset, sends a marker into the first stage and stays at the
   head. The marker carries the new count and makes it the current one.
+  After the first marker, the marker waits while a Gram beat of a count
+  that it would leave two or more counts behind is at the Gram check or on
+  its way to its instance. An instance reads each beat against the markers
+  taken at its pins before it, and a marker could otherwise pass such a
+  beat in the stages, for example behind a beat of another instance that
+  waits for its bank. The ingress counts the beats on their way for each
+  slot count (passed at the check less taken at the pins, the latter
+  registered at each pair's stage).
 * An RE waits while no Gram beat has passed since reset.
 * An RE passes when its group's bit is set in the mask of its slot count.
 * An RE is dropped (error bit 1) when its bit is clear and the Gram stream's

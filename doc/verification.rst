@@ -107,7 +107,9 @@ Run               What it checks                                                
                   ring reset in scan mode whose first frame must be answered
 ``backpressure``  random gaps on both inputs, 30% ``det_ready`` stalls, slot
                   counts 0, 1, 2, 3, 0 with random sets of groups and the Gram
-                  stream queued ahead (plusarg ``seed``, seeds 1 and 2 pass)
+                  stream queued ahead; each marker waits until the beats of
+                  the slot two counts back are taken, to stay in the window
+                  at the pins (plusarg ``seed``, seeds 1 and 2 pass)
 ``ring``          every register, undefined bits, writes to read-only
                   registers (status 1), unknown addresses (status 3), RW1C bit
                   by bit, frames for another hop or no longer requests, core
@@ -115,12 +117,13 @@ Run               What it checks                                                
 ``early_re``      for each group an RE of slot 2 transfers 40, 5 or 1 cycles
                   before the sixteenth beat, in the same cycle, or 1, 2, 6 or
                   30 cycles after, while bank 0 still holds slot 0's side words
-``slots``         three cases, each started from a reset of both domains with
+``slots``         five cases, each started from a reset of both domains with
                   ``lambda`` and the enable written (plusarg ``case`` runs
                   one alone). (a) ``slots``: slot 1 for half the groups
                   written into the free bank, slot 2 held until marker 1
                   releases bank 0 (at most 4 beats may enter the registered
-                  input first), slot 0 right after slot 2 in the same bank,
+                  input first), slot 0 right after slot 2 in the same bank
+                  (marker 0 once slot 2's beats are in),
                   and a marker 1 that names group 0 (ready for slot 1) and
                   reaches an idle engine but must give no result.
                   (b) ``slice_marker``: 66 REs of count 2 fill the RE buffer
@@ -132,7 +135,21 @@ Run               What it checks                                                
                   under count 2. (c) ``left_partial``: beats 0 and 1 of a
                   count-0 matrix, then marker 1 taken at the pins while
                   count-0 REs still wait for their correction; beat 0 of a
-                  count-1 matrix ends the partial one without a flag
+                  count-1 matrix ends the partial one without a flag.
+                  (d) ``lagging_pins``: 32 REs of group 33 (count 3) wait
+                  while it is corrected, and markers 0 and 1 are taken
+                  behind them; a count-3 matrix of group 39 sent then
+                  belongs to the slot after count 2, waits until marker 0
+                  has freed bank 1, and its RE, sent after markers 2 and 3,
+                  is answered (``matrix_count`` 2, no flag).
+                  (e) ``late_bank``: REs of count 0 wait while markers 1
+                  and 2 are taken behind them, a count-3 matrix takes the
+                  free bank 1, and beat 0 of a count-1 matrix then arrives
+                  late and waits for bank 1, with marker 3 taken behind it;
+                  the beat must be dropped once marker 2 is released, never
+                  take bank 1 under count 1 (the bits of count 5), and the
+                  real count-5 matrix and its REs go in without a flag
+                  (``matrix_count`` 3)
 ``errors``        both error matrices with their flags and results, a skipped
                   beat, a beat of another slot count, a second matrix for a
                   ready group (with other content, so a write would show)
@@ -390,29 +407,21 @@ Egress depth                      top ``workload`` and ``backpressure``
                                   instance under stalls)
 ================================  ============================================
 
-Known weaknesses of the slot rules
-----------------------------------
+Slot rules
+----------
 
 The slot count has two bits, and an instance reads it against markers that
-reach it by another path than the Gram beats. The cases below follow from
-the rules by reasoning. No bench case shows them, and the RTL does not guard
-against them.
-
-* A Gram beat that the top has passed can stand in the Gram stages, behind
-  a beat of another instance that waits for its bank, while its own
-  instance takes two newer markers. The instance then reads the beat as one
-  of a slot four counts later. This needs a partial band in which two slot
-  counts pass at the RE port while the Gram stream stands.
-* An instance whose RE buffer still holds two earlier slot counts (two
-  markers taken but not released) reads a beat two counts ahead of the
-  pins as one of its current count, when its bank of that parity holds the
-  current count. The beat is written into that slot's bank, and its REs
-  wait for ever. This needs an instance with no matrix in the slot between,
-  as in a partial band.
-* At a partition's own pins, a late beat that arrives while a marker waits,
-  for a bank that a later count has taken first, waits for that bank and
-  then takes it under its old count. The top never sends such a beat, since
-  it drops late beats at its ingress and its Gram stages keep their order.
+reach it by another path than the Gram beats. Each beat is read against the
+markers taken at its instance's pins before it, and the top keeps every
+beat inside that window: it holds a beat while its instance lacks a marker
+it needs, and it holds a marker while a beat that the marker would leave two
+or more counts behind is still on its way. The cases that exercise these
+rules are ``waiting_marker``, ``late_cut``, ``cut_waiting``,
+``lagging_pins`` and ``overtaken_beat`` at the top, and ``slice_marker``,
+``left_partial``, ``lagging_pins`` and ``late_bank`` at the partition. The
+rules assume that the Gram stream's counts never fall at the top's pins, as
+the masks do too. The top's marker wait was checked against that order by
+reasoning only (no deadlock while every instance's REs drain).
 
 Mutation check
 --------------

@@ -2,13 +2,14 @@
 // fill bank s & 1 once it is free or owned by s, in matrix order, and an
 // accepted matrix leaves its group pending for correction. A marker of count
 // m frees the banks of the counts that the RE stream has left, from the last
-// marker's count up to m. A beat of the count just before the last marker's
-// belongs to a slot that has ended and is dropped, unless a marker taken at
-// the pins has not been released yet, in which case the count may be a later
-// slot's. Each bank port
-// serves, in this order, the engine's row and side reads, the correction's
-// reads and side-word writes, and last the Gram beats. A beat waits for its
-// bank in a holding register of its own.
+// marker's count up to m. We keep the counts at the pins and the current
+// count as 9-bit sums of the markers' spans, and each beat brings the pins'
+// sum from its transfer, so its two bits give its slot exactly. A beat of a
+// slot before the current one is dropped, and one four or more counts past
+// it waits, since its two bits would name a slot that may still hold a
+// bank. Each bank port serves, in this order, the engine's row and side
+// reads, the correction's reads and side-word writes, and last the Gram
+// beats. A beat waits for its bank in a holding register of its own.
 module gram_store (
     input  logic         clk,
     input  logic         reset,
@@ -20,6 +21,10 @@ module gram_store (
     input  logic [2:0]   beat_group,
     input  logic [3:0]   beat_index,
     input  logic [1:0]   beat_slot,
+    input  logic         beat_base_known,
+    input  logic [8:0]   beat_base,
+    output logic         pin_base_known,
+    output logic [8:0]   pin_base,
 
     // Engine reads
     input  logic         engine_read,
@@ -71,6 +76,14 @@ module gram_store (
     logic         continues;
     logic         write_beat;
     logic         held_late;
+    logic         held_far;
+    logic         held_base_known;
+    logic [8:0]   held_base;
+    logic [1:0]   held_place;
+    logic [8:0]   held_count;
+    logic [8:0]   held_offset;
+    logic [8:0]   pin_count;
+    logic [8:0]   current_count;
 
     logic         current_known;
     logic [1:0]   current_slot;
@@ -144,16 +157,27 @@ module gram_store (
             held_group <= beat_group;
             held_index <= beat_index;
             held_slot <= beat_slot;
+            held_base_known <= beat_base_known;
+            held_base <= beat_base;
         end
     end
 
     assign beat_bank = held_slot[0];
     assign bank_open = !bank_owned[beat_bank] || bank_owner[beat_bank] == held_slot;
     assign port_free = !engine_use[beat_bank] && !access_use[beat_bank];
-    assign held_late = current_known && newest_slot == current_slot && held_slot == current_slot - 2'd1;
+
+    // The beat's slot from the pins' count at its transfer. Its place in the
+    // window is 0 to 2 counts after that count, or 3 for the count before.
+    // A beat taken before any marker is read against the current count.
+    assign held_place = held_slot - held_base[1:0];
+    assign held_count = held_base + ((held_place == 2'd3) ? 9'h1ff : 9'(held_place));
+    assign held_offset = held_count - current_count;
+    assign held_late = held_base_known ? held_offset[8]
+                       : current_known && pin_count == current_count && held_slot == current_slot - 2'd1;
+    assign held_far = held_base_known && !held_offset[8] && held_offset > 9'd3;
 
     // A release takes the cycle so that no beat lands in a bank being freed
-    assign consume = held_valid && (held_late || (bank_open && port_free)) && !release_banks;
+    assign consume = held_valid && (held_late || (bank_open && port_free && !held_far)) && !release_banks;
 
     // Matrix order. A beat 0 always starts over, and one that breaks off a
     // partial matrix also raises the flag.
@@ -198,6 +222,42 @@ module gram_store (
 
     assign pin_left_from = newest_known ? newest_slot : marker_taken_slot - 2'd1;
     assign pin_left_span = marker_taken_slot - pin_left_from;
+
+    // Sums of the marker spans at the pins and at the release. Both start
+    // from the first marker taken, whose release leaves only the count just
+    // before it. At most 67 markers wait in the input slice, RE buffer and
+    // head, so the pins lead by at most 201 counts and 9 bits read the
+    // difference with its sign.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pin_count <= '0;
+            current_count <= '0;
+        end else begin
+            if (marker_taken) begin
+                pin_count <= newest_known ? pin_count + 9'(pin_left_span) : 9'(marker_taken_slot);
+            end
+            if (marker_taken && !newest_known) begin
+                current_count <= 9'(marker_taken_slot) - 9'd1;
+            end else if (release_banks) begin
+                current_count <= current_count + 9'(left_span);
+            end
+        end
+    end
+
+    // Pins' count for a beat transferred this cycle, markers taken before it
+    // included
+    assign pin_base_known = newest_known || marker_taken;
+    assign pin_base = !marker_taken ? pin_count
+                      : newest_known ? pin_count + 9'(pin_left_span) : 9'(marker_taken_slot);
+
+    always_ff @(posedge clk) begin
+        if (!reset && checks_armed) begin
+            assert (!(release_banks && 9'(left_span) > 9'(pin_count - current_count)))
+                else $error("a release spans more counts than the pins lead by");
+            assert (!(newest_known && 9'(pin_count - current_count) > 9'd240))
+                else $error("the pins' lead over the current count overflows");
+        end
+    end
 
     // A partial matrix of a count that the pins have left can never be
     // completed, so the beat that breaks it off is no order fault

@@ -7,8 +7,10 @@
 // stream leaves, and Gram beats of the count just before the RE stream's
 // are dropped, since no RE of that slot can follow. A beat also waits at the
 // check while its instance has not yet taken a marker that it needs to read
-// the beat's count. Four stages then carry both streams north, and stage
-// p + 1 serves pair p (instances 2p and 2p + 1).
+// the beat's count, and a marker waits at the head while a beat that it
+// would leave two or more counts behind is on its way. Four stages then
+// carry both streams north, and stage p + 1 serves pair p (instances 2p and
+// 2p + 1).
 module ingress_spine (
     input  logic              clk,
     input  logic              reset,
@@ -126,6 +128,20 @@ module ingress_spine (
     logic [1:0]       gram_slot_now;
     logic [3:0][45:0] mask;
 
+    // Gram beats between the check and each pair's pins, by slot count, and
+    // the counts that a waiting marker would leave behind
+    logic [3:0][3:0][3:0]  gram_flight;
+    logic [3:0][3:0]       gram_flight_any;
+    logic [3:0][15:0][1:0] gram_order;
+    logic [3:0][3:0]       gram_order_in;
+    logic [3:0][3:0]       gram_order_out;
+    logic [3:0][1:0]       gram_front;
+    logic [3:0]            gram_taken_q;
+    logic [3:0]            gram_old;
+    logic [1:0]            marker_span;
+    logic                  marker_block;
+    logic                  marker_go;
+
     // Markers on their way to each instance, and a matrix cut by a late drop
     // after its first beats went on
     logic [7:0][3:0]  marker_pending;
@@ -170,6 +186,8 @@ module ingress_spine (
     // waits here until the instance has the newer one, as does any beat
     // after a cut matrix, so that the instance knows the cut count is left.
     // With one marker on its way, the instance has the one sent before it.
+    // Markers that the instance has taken and not yet released it counts
+    // itself.
     assign gram_instance = gram_port.group[2:0];
     assign gram_lag = re_slot_now - re_slot_previous;
     assign gram_ahead = gram_port.slot - re_slot_now;
@@ -290,13 +308,31 @@ module ingress_spine (
     assign head_pass = head_valid && !head.out_of_range && !head_new_slot && gram_seen && head_matrix;
     assign head_drop_missing = head_valid && !head.out_of_range && !head_new_slot && gram_seen && !head_matrix && head_late;
 
+    // A marker waits while a Gram beat that it would leave more than one
+    // count behind stands in the stages or at the check, so that no marker
+    // passes such a beat on its way to an instance and every beat reaches
+    // its instance inside the window of the markers taken there.
+    assign marker_span = head.re.slot - re_slot_now;
+
+    always_comb begin
+        for (int count = 0; count < 4; count++) begin
+            gram_old[count] = 2'(2'(count) - re_slot_before) < marker_span;
+        end
+    end
+
+    assign marker_block = re_slot_known
+                          && (|({gram_flight_any[3], gram_flight_any[2], gram_flight_any[1], gram_flight_any[0]}
+                                & {4{gram_old}})
+                              || (gram_port_valid && gram_old[gram_port.slot]));
+    assign marker_go = head_marker && !marker_block;
+
     assign head_ready = head_drop_range || head_drop_missing || (head_pass && re_stage_in_ready[0]);
-    assign re_stage_in_valid[0] = head_marker || head_pass;
+    assign re_stage_in_valid[0] = marker_go || head_pass;
     assign re_stage_in[0] = '{mark: head_marker, group: head.group, re: head.re};
 
     // Before the first marker since reset only the count just before the
     // marker's has been left
-    assign marker_sent = head_marker && re_stage_in_ready[0];
+    assign marker_sent = marker_go && re_stage_in_ready[0];
     assign left_from = re_slot_known ? re_slot_now : head.re.slot - 2'd1;
     assign left_span = head.re.slot - left_from;
 
@@ -353,6 +389,48 @@ module ingress_spine (
         end
     end
 
+    // A pair takes its beats in the order they passed the check, so the
+    // counts of its beats on their way are kept in that order too, and each
+    // take retires the oldest.
+    always_comb begin
+        for (int pair = 0; pair < 4; pair++) begin
+            for (int count = 0; count < 4; count++) begin
+                gram_flight_any[pair][count] = gram_flight[pair][count] != 4'd0;
+            end
+            gram_front[pair] = gram_order[pair][gram_order_out[pair]];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            gram_flight <= '0;
+            gram_order_in <= '0;
+            gram_order_out <= '0;
+        end else begin
+            for (int pair = 0; pair < 4; pair++) begin
+                if (gram_take && gram_instance[2:1] == 2'(pair)) begin
+                    gram_order_in[pair] <= gram_order_in[pair] + 4'd1;
+                end
+                if (gram_taken_q[pair]) begin
+                    gram_order_out[pair] <= gram_order_out[pair] + 4'd1;
+                end
+                for (int count = 0; count < 4; count++) begin
+                    gram_flight[pair][count] <= gram_flight[pair][count]
+                        + 4'(gram_take && gram_instance[2:1] == 2'(pair) && gram_port.slot == 2'(count))
+                        - 4'(gram_taken_q[pair] && gram_front[pair] == 2'(count));
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int pair = 0; pair < 4; pair++) begin
+            if (gram_take && gram_instance[2:1] == 2'(pair)) begin
+                gram_order[pair][gram_order_in[pair]] <= gram_port.slot;
+            end
+        end
+    end
+
     // The checks below start at the first reset, since the state before it
     // is arbitrary
     logic checks_armed = 1'b0;
@@ -370,6 +448,12 @@ module ingress_spine (
                     else $error("instance %0d took a marker that was not sent", i);
                 assert (!(marker_pending[i] == 4'd15 && marker_sent))
                     else $error("markers on their way to instance %0d overflow", i);
+            end
+            for (int pair = 0; pair < 4; pair++) begin
+                assert (!(gram_order_in[pair] + 4'd1 == gram_order_out[pair] && gram_take && gram_instance[2:1] == 2'(pair)))
+                    else $error("Gram beats on their way to pair %0d overflow", pair);
+                assert (!(gram_taken_q[pair] && gram_flight_any[pair] == 4'd0))
+                    else $error("pair %0d took a Gram beat that was not on its way", pair);
             end
         end
     end
@@ -542,6 +626,20 @@ module ingress_spine (
                     re_valid_odd <= re_next_valid && (re_next.mark || re_next.group[2:0] == ODD) && !taken_odd_next;
                 end
             end
+
+            // Beats taken at the pair's pins, registered here so that one
+            // wire a pair reaches back to the marker check
+            logic gram_taken;
+
+            always_ff @(posedge clk) begin
+                if (reset) begin
+                    gram_taken <= 1'b0;
+                end else begin
+                    gram_taken <= (gram_valid_even && part_gram_ready[EVEN]) || (gram_valid_odd && part_gram_ready[ODD]);
+                end
+            end
+
+            assign gram_taken_q[k] = gram_taken;
 
             always_ff @(posedge clk) begin
                 if (!reset && checks_armed) begin

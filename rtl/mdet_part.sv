@@ -73,17 +73,22 @@ module mdet_part
     logic [2:0]   beat_group;
     logic [3:0]   beat_index;
     logic [1:0]   beat_slot;
+    logic         beat_base_known;
+    logic [8:0]   beat_base;
+    logic         pin_base_known;
+    logic [8:0]   pin_base;
 
-    port_slice #(.WIDTH(137)) u_gram_port (
+    // Each beat takes along the pins' slot count at its transfer
+    port_slice #(.WIDTH(147)) u_gram_port (
         .clk       (clk),
         .reset     (core_reset),
         .open      (core_enable),
         .in_valid  (gram_valid),
         .in_ready  (gram_ready),
-        .in_data   ({gram_slot, gram_beat, gram_grp, gram_data}),
+        .in_data   ({pin_base_known, pin_base, gram_slot, gram_beat, gram_grp, gram_data}),
         .out_valid (beat_valid),
         .out_ready (beat_ready),
-        .out_data  ({beat_slot, beat_index, beat_group, beat_data})
+        .out_data  ({beat_base_known, beat_base, beat_slot, beat_index, beat_group, beat_data})
     );
 
     logic         entry_valid;
@@ -159,6 +164,10 @@ module mdet_part
         .beat_group       (beat_group),
         .beat_index       (beat_index),
         .beat_slot        (beat_slot),
+        .beat_base_known  (beat_base_known),
+        .beat_base        (beat_base),
+        .pin_base_known   (pin_base_known),
+        .pin_base         (pin_base),
         .engine_read      (engine_read),
         .engine_bank      (engine_bank),
         .engine_address   (engine_address),

@@ -1240,7 +1240,16 @@ module mdet_part_tb;
                 total_matrices++;
             end
         end
+        // A marker leaves the slot two counts back out of the window at the
+        // pins, so it waits for that slot's beats to be taken
         for (int i = 0; i < 5; i++) begin
+            if (i >= 2) begin
+                count = 0;
+                foreach (picked_round[j])
+                    if (picked_round[j] <= i - 2)
+                        count++;
+                wait_gram_transfers(16 * count, 60000, $sformatf("round %0d beats ahead of marker %0d", i - 2, slots[i]));
+            end
             send_marker(slots[i]);
             for (int k = 0; k < 2; k++)
                 foreach (picked_group[j])
@@ -1449,8 +1458,11 @@ module mdet_part_tb;
             for (int l = 4; l < 8; l++)
                 send_re(re_line(2, PART_GROUPS[l], k), l);
 
-        // Slot 0 again right after slot 2, the same bank
+        // Slot 0 again right after slot 2, the same bank. Marker 0 waits
+        // until slot 2's beats are in, since a count-2 beat after it would be
+        // two counts ahead of it, a later slot.
         load_groups(0, 2, 5);
+        wait_gram_transfers(128 + 64 + 64, 20000, "slot 2 beats ahead of marker 0");
         send_marker(0);
         for (int k = 3; k < 5; k++)
             for (int l = 2; l < 6; l++)
@@ -1561,6 +1573,141 @@ module mdet_part_tb;
         wait_results_named(10000, "b's matrix after a partial one of a left count");
         wait_cycles(20);
         check_counters(5, 2, 32'h0);
+        case_took(started);
+    endtask
+
+    // The Gram stream runs two counts ahead of the pins while the current
+    // count lags them. Group g is local group 5 (group 33) and h local group
+    // 6 (group 39). Marker 3 and 32 REs of g (count-0 vectors sent under
+    // count 3) wait in the RE buffer while g is corrected, and markers 0 and
+    // 1 are taken at the pins behind them, so the pins are at count 1 while
+    // the current count is still 3. The count-3 matrix of h that follows
+    // belongs to the slot after count 2, not to the current slot 3, which
+    // still owns bank 1 for g's REs. Written into bank 1 under slot 3, it
+    // would be freed by the release of marker 0 and the RE of h sent after
+    // markers 2 and 3 would wait at the head for ever.
+    task automatic run_lagging_pins();
+        localparam int G_LOCAL = 5;
+        localparam int H_LOCAL = 6;
+        localparam int G_RE_COUNT = 32;
+        longint started;
+        longint gram_before;
+        longint re_before;
+        longint results_before;
+        started = cycle;
+        configure_node(0);
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        results_before = results;
+
+        // Slot 3 with g's REs held while g is corrected
+        send_matrix_as(0, PART_GROUPS[G_LOCAL], G_LOCAL, 3);
+        send_marker(3);
+        for (int k = 0; k < G_RE_COUNT; k++)
+            send_re_as(re_line(0, PART_GROUPS[G_LOCAL], k), G_LOCAL, 3);
+
+        // Markers 0 and 1 taken at the pins behind them
+        send_marker(0);
+        send_marker(1);
+        wait_re_transfers(re_before + G_RE_COUNT + 3, 1000, "markers 0 and 1 behind the REs of g");
+        $display("marker 1 taken at the pins at cycle %0d", re_last_cycle);
+
+        // Count 3 at the pins' count 1 names the slot after count 2
+        send_matrix(3, PART_GROUPS[H_LOCAL], H_LOCAL);
+        wait_gram_transfers(gram_before + 17, 1000, "beat 0 of h's count-3 matrix");
+        $display("beat 0 of h taken at the pins at cycle %0d", gram_last_cycle);
+        if (results != results_before)
+            fail("case setup: a result of g came back before h's matrix reached the pins, so markers 0 and 1 may have been released");
+        wait_gram_transfers(gram_before + 32, 10000, "h's count-3 matrix");
+        $display("h's matrix taken at the pins by cycle %0d, %0d results of g back by then",
+                 gram_last_cycle, results - results_before);
+
+        // Slots 2 and 3, one RE of h in the new slot 3
+        send_marker(2);
+        send_marker(3);
+        send_re(re_line(3, PART_GROUPS[H_LOCAL], 0), H_LOCAL);
+        wait_results_named(12000, "count-3 matrix of h sent while the pins lagged");
+        wait_cycles(20);
+        check_counters(G_RE_COUNT + 1, 2, 32'h0);
+        case_took(started);
+    endtask
+
+    // A late beat that waits for a bank owned by a later count is dropped
+    // once the instance has left its count, and never takes the bank. Group
+    // g is local group 5 (group 33), h local group 6 (group 39) and x local
+    // group 2 (group 15). 32 REs of g (count 0) wait in the RE buffer while g
+    // is corrected, and markers 1 and 2 are taken at the pins behind them, so
+    // the pins are at count 2 while the current count is 0. No matrix of
+    // count 1 is loaded, so h's count-3 matrix takes bank 1. Beat 0 of x's
+    // count-1 matrix then arrives late and waits for bank 1, and marker 3 is
+    // taken behind it. Once marker 2 is released the beat lies before the
+    // current count and must be dropped. Read by its two bits alone it would
+    // take bank 1 for count 5 when marker 0 frees it, and x's own count-1
+    // matrix would then break off that partial matrix and raise the
+    // beat-order flag.
+    task automatic run_late_bank();
+        localparam int G_LOCAL = 5;
+        localparam int H_LOCAL = 6;
+        localparam int X_LOCAL = 2;
+        localparam int G_RE_COUNT = 32;
+        longint started;
+        longint gram_before;
+        longint re_before;
+        longint results_before;
+        longint marker2_at;
+        longint late_at;
+        started = cycle;
+        configure_node(0);
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        results_before = results;
+
+        // Slot 0 with g's REs held while g is corrected
+        send_marker(0);
+        send_matrix(0, PART_GROUPS[G_LOCAL], G_LOCAL);
+        for (int k = 0; k < G_RE_COUNT; k++)
+            send_re(re_line(0, PART_GROUPS[G_LOCAL], k), G_LOCAL);
+
+        // Markers 1 and 2 behind them
+        send_marker(1);
+        send_marker(2);
+        wait_re_transfers(re_before + G_RE_COUNT + 3, 1000, "markers 1 and 2 behind the REs of g");
+        marker2_at = re_last_cycle;
+        wait_gram_transfers(gram_before + 16, 1000, "g's matrix");
+        $display("marker 2 taken at the pins at cycle %0d", marker2_at);
+
+        // Count 3 into the free bank 1
+        send_matrix(3, PART_GROUPS[H_LOCAL], H_LOCAL);
+        wait_gram_transfers(gram_before + 32, 1000, "h's count-3 matrix");
+
+        // Late beat, waiting for bank 1
+        send_beats(1, PART_GROUPS[X_LOCAL], X_LOCAL, 0, 0);
+        wait_gram_transfers(gram_before + 33, 1000, "late beat 0 of x");
+        late_at = gram_last_cycle;
+        $display("late beat 0 of x taken at the pins at cycle %0d", late_at);
+        if (late_at <= marker2_at)
+            fail("case setup: the late beat was taken at the pins before marker 2");
+        if (results != results_before)
+            fail("case setup: a result of g came back before the late beat reached the pins, so marker 2 may have been released");
+
+        // Marker 3 taken while marker 2 still waits
+        send_marker(3);
+        wait_re_transfers(re_before + G_RE_COUNT + 4, 1000, "marker 3");
+        $display("marker 3 taken at the pins at cycle %0d", re_last_cycle);
+        if (results != results_before)
+            fail("case setup: a result of g came back before marker 3 reached the pins, so marker 2 may have been released");
+
+        // Slot 3 for h, then x's count-1 matrix as count 5
+        for (int k = 0; k < 2; k++)
+            send_re(re_line(3, PART_GROUPS[H_LOCAL], k), H_LOCAL);
+        send_marker(0);
+        send_matrix(1, PART_GROUPS[X_LOCAL], X_LOCAL);
+        send_marker(1);
+        for (int k = 0; k < 2; k++)
+            send_re(re_line(1, PART_GROUPS[X_LOCAL], k), X_LOCAL);
+        wait_results_named(15000, "count-1 matrix of x after a late beat of count 1");
+        wait_cycles(20);
+        check_counters(G_RE_COUNT + 4, 3, 32'h0);
         case_took(started);
     endtask
 
@@ -1813,6 +1960,12 @@ module mdet_part_tb;
             begin_case("left_partial", 30000, wanted);
             if (wanted)
                 run_left_partial();
+            begin_case("lagging_pins", 40000, wanted);
+            if (wanted)
+                run_lagging_pins();
+            begin_case("late_bank", 40000, wanted);
+            if (wanted)
+                run_late_bank();
             run_done = 1'b1;
         end
     end

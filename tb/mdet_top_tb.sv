@@ -2171,6 +2171,113 @@ module mdet_top_tb;
         case_took(started);
     endtask
 
+    // A matrix two counts ahead of the RE stream at an instance's pins
+    // reaches that instance while its current count lags its pins. Instance
+    // 0 corrects group 24 (count 3) while 24 of its REs wait in its RE
+    // buffer. The top then sends markers 0 and 1 ahead of the REs of group 1
+    // (count 0) and group 11 (count 1), and instance 0 takes both at its
+    // pins, where they wait behind the REs of group 24, so its current count
+    // stays 3. The matrices of group 26 (count 2) and group 16 (count 3)
+    // follow. With the RE stream at count 1 at the pins, count 3 is the slot
+    // after count 2, not the one whose REs instance 0 still holds, so
+    // instance 0 must keep the matrix of group 16 until marker 0 has freed
+    // bank 1, and the RE of group 16 sent after the RE of group 26 must be
+    // answered. The vectors hold two REs a group for counts 1 to 3, so group
+    // 24 sends its matrix and 24 REs of count 0 under count 3.
+    task automatic run_lagging_pins();
+        longint      started;
+        longint      first_beat;
+        longint      ahead_beat;
+        longint      last_result;
+        longint      results_before;
+        longint      gram_before;
+        longint      re_before;
+        logic [31:0] value;
+        int          first_log;
+        int          last_key;
+        started = cycle;
+        configure_all();
+        first_log = gram_log.size();
+        results_before = results;
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        last_key = tag_key(2'd3, 4'd0, 12'(72 * 24 + 23));
+        result_at.delete(last_key);
+        send_matrix_as(0, 24, 3);
+        send_matrix(0, 1);
+        send_matrix(1, 11);
+        for (int k = 0; k < 24; k++)
+            send_re_as(re_line(0, 24, k), 3);
+        send_re(re_line(0, 1, 0));
+        send_re(re_line(1, 11, 0));
+        wait_gram_transfers(gram_before + 1, 200, "first beat of group 24");
+        first_beat = gram_log[first_log].at;
+
+        // The top has passed the REs of groups 1 and 11, and so sent markers
+        // 0 and 1 ahead of them, once its re_count reads 26. Instance 0 holds
+        // only 24 REs, so it takes both markers at once.
+        wait_re_transfers(re_before + 26, 1000, "REs of groups 24, 1 and 11");
+        $display("26 REs taken at the pins by cycle %0d, %0d cycles after the first beat",
+                 re_last_cycle, re_last_cycle - first_beat);
+        wait_cycles(50);
+        ring_read(0, REG_RECOUNT, value);
+        $display("top re_count reads %0d at cycle %0d", value, cycle);
+        if (value != 32'd26) begin
+            fail($sformatf("case setup: the top's re_count reads %0d, not 26, %0d cycles after the first beat",
+                           value, cycle - first_beat));
+            finish_bench();
+        end
+        if (results != results_before)
+            fail("case setup: a result came back before the count-2 and count-3 matrices were sent");
+
+        // Count 3 is two counts ahead of the RE stream at the pins
+        send_matrix(2, 26);
+        send_matrix(3, 16);
+        wait_gram_transfers(gram_before + 65, 1000, "beat 0 of group 16");
+        ahead_beat = gram_log[first_log + 64].at;
+        $display("group 16's beat 0 taken at cycle %0d after the first beat, %0d results back",
+                 ahead_beat - first_beat, results - results_before);
+        if (results != results_before)
+            fail("case setup: a result of group 24 came back before beat 0 of group 16 reached the top");
+
+        // The REs of counts 2 and 3 once the beat is at instance 0
+        wait_cycles(PATH_MARGIN);
+        send_re(re_line(2, 26, 0));
+        send_re(re_line(3, 16, 0));
+        wait_results_named(10000, "count-3 matrix of group 16 two counts ahead of the pins of instance 0");
+        wait_cycles(20);
+
+        // Instance 0 releases marker 0 only once the last RE of group 24 has
+        // left its RE buffer, which is at most a latency before its result.
+        // That result must come more than a latency and a path margin after
+        // group 16's beat 0 was taken at the top, or instance 0 may have
+        // released the marker before the beat reached it.
+        if (!result_at.exists(last_key)) begin
+            fail("no result for the last RE of group 24");
+        end else begin
+            last_result = result_at[last_key];
+            $display("last result of group 24 at cycle %0d, %0d cycles after group 16's beat 0",
+                     last_result - first_beat, last_result - ahead_beat);
+            if (last_result - ahead_beat <= LATENCY_LIMIT + PATH_MARGIN)
+                fail($sformatf("case setup: the last result of group 24 came %0d cycles after beat 0 of group 16, so instance 0 may have released marker 0 before the beat reached it",
+                               last_result - ahead_beat));
+        end
+
+        // Bank 1 of instance 0 still holds group 16, and this RE is timed
+        send_re(re_line(3, 16, 1));
+        wait_results_named(2000, "second count-3 RE of group 16");
+        wait_cycles(20);
+        check_counters(29, 5, 0, 32'h0);
+        ring_check(1, REG_RECOUNT, 32'd26);
+        ring_check(1, REG_MXCOUNT, 32'd2);
+        ring_check(2, REG_RECOUNT, 32'd1);
+        ring_check(3, REG_MXCOUNT, 32'd1);
+        ring_check(4, REG_RECOUNT, 32'd1);
+        for (int i = 0; i < 8; i++)
+            ring_check(i + 1, REG_PART_ERRORS, 32'h0);
+        case_took(started);
+    endtask
+
     task automatic run_ring_lambda();
         longint gram_before;
         configure_all();
@@ -2378,6 +2485,9 @@ module mdet_top_tb;
             begin_case("cut_waiting", 60000, wanted);
             if (wanted)
                 run_cut_waiting();
+            begin_case("lagging_pins", 40000, wanted);
+            if (wanted)
+                run_lagging_pins();
             run_done = 1'b1;
         end
     end
