@@ -2278,6 +2278,107 @@ module mdet_top_tb;
         case_took(started);
     endtask
 
+    // A marker must not overtake the last beats of a matrix in the ingress
+    // stages. Instance 6 answers 30 REs of group 6 (count 0), so its engine
+    // reads bank 0 and the beats of group 14 (count 0, bank 0 too) go into
+    // the bank only in the free cycles, while the top takes them at full
+    // rate. The count-0 RE of group 14 and a count-2 RE of group 0 wait at
+    // the top for that matrix. Once its beat 15 has passed, the count-0 RE
+    // goes on and marker 2, which skips count 1, is next at the RE head while
+    // the last beats of group 14 are still in the stages. Instance 6 would
+    // read a beat that the marker passes as one of count 4 and never answer
+    // its count-0 RE, so the marker must wait until instance 6 has taken
+    // them all. Group 0's count-2 matrix goes ahead of group 14's so that
+    // the count-2 RE finds it in place. A count-2 matrix of group 14 then
+    // shows that bank 0 of instance 6 was freed by marker 2.
+    task automatic run_overtaken_beat();
+        longint started;
+        longint first_beat;
+        longint last_beat;
+        longint results_before;
+        longint gram_before;
+        longint re_before;
+        longint answered;
+        int     first_log;
+        int     stay_key;
+        int     skip_key;
+        int     on_way;
+        started = cycle;
+        configure_all();
+        results_before = results;
+        gram_before = gram_transfers;
+        re_before = re_transfers;
+        stay_key = int'(re_mem[re_line(0, 14, 0)][273:256]);
+        skip_key = int'(re_mem[re_line(2, 0, 0)][273:256]);
+        result_at.delete(skip_key);
+
+        // Count 0 at every instance, and group 6 busy at instance 6
+        send_matrix(0, 6);
+        send_matrix(2, 0);
+        for (int k = 0; k < 30; k++)
+            send_re(re_line(0, 6, k));
+        for (int waited = 0; results == results_before; waited++) begin
+            @(posedge clk);
+            if (waited > 4000) begin
+                fail("case setup: no result of group 6 before group 14's matrix");
+                finish_bench();
+            end
+        end
+
+        // Both REs go in once group 14's beat 0 has passed the top, so that
+        // the Gram stream is back at count 0 when they reach the RE head
+        first_log = gram_log.size();
+        send_matrix(0, 14);
+        wait_gram_transfers(gram_before + 33, 200, "beat 0 of group 14");
+        wait_cycles(4);
+        send_re(re_line(0, 14, 0));
+        send_re(re_line(2, 0, 0));
+        wait_gram_transfers(gram_before + 48, 500, "beat 15 of group 14");
+        first_beat = gram_log[first_log].at;
+        last_beat = gram_log[first_log + 15].at;
+        answered = results - results_before;
+        wait_re_transfers(re_before + 32, 500, "count-0 RE of group 14 and count-2 RE of group 0");
+        $display("group 14's beats taken at the top from cycle %0d to %0d, its count-0 RE at %0d, the count-2 RE at %0d, %0d results of group 6 back",
+                 first_beat, last_beat, re_sent_cycle[stay_key], re_sent_cycle[skip_key], answered);
+
+        // Instance 6 takes at most one beat every two cycles, and none before
+        // the top, so these beats were still on their way when both REs
+        // waited at the top for beat 15
+        on_way = 16 - int'((last_beat - first_beat) / 2 + 1);
+        if (re_sent_cycle[stay_key] >= last_beat || re_sent_cycle[skip_key] >= last_beat)
+            fail("case setup: an RE reached the top after the last beat of group 14");
+        if (on_way < 4)
+            fail($sformatf("case setup: group 14 took %0d cycles at the top, so only %0d beats were surely on their way",
+                           last_beat - first_beat, on_way));
+        if (answered >= 30)
+            fail("case setup: instance 6 had answered group 6 before group 14's matrix was in");
+
+        wait_results_named(10000, "count-0 RE of group 14 with marker 2 right behind it");
+        wait_cycles(20);
+        if (result_at.exists(skip_key))
+            $display("count-2 RE of group 0 answered %0d cycles after the top took it",
+                     result_at[skip_key] - re_sent_cycle[skip_key]);
+
+        // Group 0 still holds count 2, and group 14 moves to count 2 in bank
+        // 0. Its RE follows the matrix, since a count-0 Gram stream is two
+        // counts ahead of count 2 at the top.
+        send_re(re_line(2, 0, 1));
+        wait_results_named(2000, "second count-2 RE of group 0");
+        send_matrix(2, 14);
+        wait_gram_transfers(gram_before + 64, 500, "count-2 matrix of group 14");
+        send_re(re_line(2, 14, 0));
+        wait_results_named(6000, "count-2 matrix of group 14 in bank 0 of instance 6");
+        wait_cycles(20);
+        check_counters(34, 4, 0, 32'h0);
+        ring_check(1, REG_RECOUNT, 32'd2);
+        ring_check(1, REG_MXCOUNT, 32'd1);
+        ring_check(7, REG_RECOUNT, 32'd32);
+        ring_check(7, REG_MXCOUNT, 32'd3);
+        for (int i = 0; i < 8; i++)
+            ring_check(i + 1, REG_PART_ERRORS, 32'h0);
+        case_took(started);
+    endtask
+
     task automatic run_ring_lambda();
         longint gram_before;
         configure_all();
@@ -2488,6 +2589,9 @@ module mdet_top_tb;
             begin_case("lagging_pins", 40000, wanted);
             if (wanted)
                 run_lagging_pins();
+            begin_case("overtaken_beat", 40000, wanted);
+            if (wanted)
+                run_overtaken_beat();
             run_done = 1'b1;
         end
     end
