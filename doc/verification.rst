@@ -456,7 +456,14 @@ below: the loop of ``diag_recip``, ``columns_done``, ``last_pick`` and
 of 20 (one more proved equivalent), and its survivors were the quotient
 mask of ``diag_recip``, the ring reset's ``scan_mode_n`` in ``u_part0``,
 ``FINAL_SINR_WAIT`` and the bank owner compare of ``series_ctrl``, all
-listed here, and a fifth, answered with new stimulus (below).
+listed here, and a fifth, answered with new stimulus (below). Run CS5, on
+the RTL of commit 379fca1, caught 29 of 30 and 17 of 20 at the partition
+(four more proved equivalent, one set aside). Its survivors are the loop
+of ``diag_recip``, ``last_pick``, ``core_lambda_ready`` and a new draw:
+``v_write`` of ``group_correction`` set in place of cleared (line 650),
+which no run reaches yet and which is not analysed here. The top caught 27
+of 30 and 19 of 20, with four of CS4's survivors (the quotient mask, the
+ring reset's ``scan_mode_n``, ``FINAL_SINR_WAIT`` and the owner compare).
 
 Four survivors were answered with new stimulus. At the partition, a marker
 with random fields seldom named a group that was ready in its slot count's

@@ -619,3 +619,43 @@ once the flow reaches global and detailed routing.
      - 0 (router and sampled DRC)
      - 244,839 (die)
      - :doc:`t22_late_beats`
+   * - S11
+     - 379fca1
+     - the partition reading each Gram beat against the pins' count at its transfer, to GDS and views
+     - +36.7 (flow), +37.6 (sign-off)
+     - 0
+     - +8.5 (FF)
+     - routed
+     - 0 (router)
+     - 23,759 (core)
+     - :doc:`t23_slot_window`
+   * - T23
+     - 379fca1 with each pair's taken counts sent back (not committed), on S11
+     - the top to global route, stopped
+     - -224.9 (after repair on global routes)
+     - not timed
+     - not timed
+     - 49 edges beyond the reserved tracks
+     - not routed
+     - 244,839 (die)
+     - :doc:`t23_slot_window`
+   * - T23b
+     - 379fca1 on S11
+     - the top with the marker wait for beats on their way, to GDS
+     - +7.8 (flow)
+     - 0
+     - +5.2 (FF)
+     - 69 edges, free tracks
+     - 0 (router)
+     - 244,839 (die)
+     - :doc:`t23_slot_window`
+   * - CS5
+     - 379fca1
+     - whole sign-off of S11 and T23b (make signoff with --record) beside every own check, flat timing met; hand-off CS5
+     - +7.9 (top, sign-off), +37.6 (partition)
+     - 0
+     - +5.2 (FF)
+     - 69 edges, free tracks
+     - 0 (router and sampled DRC)
+     - 244,839 (die)
+     - :doc:`t23_slot_window`

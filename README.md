@@ -11,50 +11,49 @@ results: 24 SRAMs in all.
 
 ![mdet_part routed](doc/images/mdet_part_routed.png)
 
-*`mdet_part` after routing (run S10b), 189.648 x 126.360 um, drawn by
+*`mdet_part` after routing (run S11), 189.648 x 126.360 um, drawn by
 `flow/picture.tcl` from the final DEF.*
 
 <img src="doc/images/mdet_top_routed.png" alt="mdet_top routed" width="240">
 
-*`mdet_top` after routing (run T22d), 228.5 x 1,071.4 um: the column of
+*`mdet_top` after routing (run T23b), 228.5 x 1,071.4 um: the column of
 eight instances, the ingress band west of it and the egress band east of
 it.*
 
 **Status: both levels are signed off.** Both levels were laid out again on
-the RTL of commit 0cdd4b8, which mends two faults of the rule that drops
-late Gram beats: partition S10b and top T22d, whose core reset
-synchronizer is now placed at its pin (commit d850cf6). Run CS4 ran
-`make signoff FLAT_RUN_NAME=CS4 SIGNOFF_FLAGS=--record` on them at commit
-d850cf6: both levels end SIGNOFF PASS, and every own check passes but the
-partition's SLVT share, whose netlist reader refused a new register name
-without judging the share; the reader was mended (commit 7d2c69d) and the
-check passes on the same layout, so `make signoff` itself ended "not signed
-off" on that step alone (run record "Runs S10, T22 and CS4"). The figures
-below come from run CS4, unless a row names another run. No release run
-(`--release`) was made of S10b and T22d. The layouts of run CS3 (commit
-706a442 and later, partition S9 and top T21), both signed off, carry the
-RTL before this mend. Release 1.0 (run REL1, commit 3b1c65f, release note
+the RTL of commit 379fca1, which reads each Gram beat's slot count against
+the markers taken at its instance's pins before it, and holds a marker at
+the top while a beat that it would leave two or more counts behind is on
+its way: partition S11 and top T23b. Run CS5 ran `make signoff
+FLAT_RUN_NAME=CS5 SIGNOFF_FLAGS=--record` on them at commit 379fca1: both
+levels end SIGNOFF PASS and every own check passes (run record "Runs S11,
+T23 and CS5"). The run was made in a clone of the checkout, where the lock
+check had nothing beside it to compare (not applicable); the limits are
+unchanged since CS4, whose lock check passed. The figures below come from
+run CS5 unless a row names another run. No release run (`--release`) was
+made of S11 and T23b. The layouts of runs CS1 to CS4 carry RTL before this
+mend. Release 1.0 (run REL1, commit 3b1c65f, release note
 `doc/release_1_0.rst`) is an earlier top, T16, which failed the static drop.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, partition | 904 ps at SS | +25.5 ps slack | CS4, partition sign-off |
-| Hold, partition | >= 0 at every corner | +9.7 ps at FF | CS4 |
-| Core clock, setup, top | 904 ps at SS | +22.4 ps slack | CS4, top sign-off |
-| Hold, top | >= 0 at every corner | +5.3 ps at FF | CS4 |
-| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +0.8 ps at SS (the `gram_ready` output), hold +10.0 ps at SS and +5.2 ps at FF | CS4 (`make flat-timing`) |
-| Clock skew, top registers against their instances | within 47 ps (top design document) | -36.0 to +6.9 ps at SS, -17.0 to +21.9 ps at FF | CS4 (`make check-clock-skew`) |
-| RE interval, partition | <= 96 cycles | 84 | CS4, partition bench `workload` |
-| Symbol time, top | <= 42,535 cycles | 37,794 | CS4, top bench `workload` |
-| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | CS4, top bench `workload` |
-| Latency, partition | <= 180 cycles | 165 | CS4, partition bench `latency` |
-| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | CS4, top bench `latency` |
-| SLVT share | <= 25% per level | partition 2.7% synthesized, 4.3% placed; top 6.2% placed, 4.0% with its partitions | CS4 (`make check-vt-part check-vt-top`, the partition's after commit 7d2c69d) |
-| Partition outline | ~1.5:1, 53% | die 189.648 x 126.360 um (23,964 um2), core 189.648 x 125.280 um | CS4 |
-| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 49,940 / 37,138 standard cells after synthesis | CS4 |
-| Static IR drop | 0.75% / 2.25% | partition 0.43%; top 2.02% on VDD, 1.92% on VSS | CS4 |
-| Power, workload | | 48.2 mW a partition; 415.5 mW the top with its eight | CS4 |
-| DRC and router check | none | none in the sampled windows of either level, none from the router's check | CS4 |
+| Core clock, setup, partition | 904 ps at SS | +37.6 ps slack | CS5, partition sign-off |
+| Hold, partition | >= 0 at every corner | +8.5 ps at FF | CS5 |
+| Core clock, setup, top | 904 ps at SS | +7.9 ps slack | CS5, top sign-off |
+| Hold, top | >= 0 at every corner | +5.2 ps at FF | CS5 |
+| Flat timing, both levels | setup and hold met at SS and FF, both modes | setup +7.6 ps at SS, hold +12.5 ps at SS and +5.2 ps at FF | CS5 (`make flat-timing`) |
+| Clock skew, top registers against their instances | within 47 ps (top design document) | every register within 47 ps at SS and FF | CS5 (`make check-clock-skew`) |
+| RE interval, partition | <= 96 cycles | 84 | CS5, partition bench `workload` |
+| Symbol time, top | <= 42,535 cycles | 37,794 | CS5, top bench `workload` |
+| Slot, top (13 symbols and one set of corrections) | <= 552,960 cycles | 504,053 (correction 12,731) | CS5, top bench `workload` |
+| Latency, partition | <= 180 cycles | 165 | CS5, partition bench `latency` |
+| Latency, top, every instance | <= 188, spread 0 | 174 for all eight | CS5, top bench `latency` |
+| SLVT share | <= 25% per level | partition 2.6% synthesized, 4.2% placed; top 6.0% placed, 3.9% with its partitions | CS5 (`make check-vt-part check-vt-top`) |
+| Partition outline | ~1.5:1, 53% | die 189.648 x 126.360 um (23,964 um2), core 189.648 x 125.280 um | CS5 |
+| Cells, partition / top | at most 1.5 times the planned 52,000 / 28,000 (the size check) | 50,206 / 38,319 standard cells after synthesis | CS5 |
+| Static IR drop | 0.75% / 2.25% | partition 0.43%; top 1.93% on VDD, 1.84% on VSS | CS5 |
+| Power, workload | | 48.6 mW a partition; 418.7 mW the top with its eight | CS5 |
+| DRC and router check | none | none in the sampled windows of either level, none from the router's check | CS5 |
 
 ## What is closed and what is open
 
@@ -63,23 +62,25 @@ Closed:
 - Specification, interface, model and review record in `doc/`.
 - RTL of both levels, frozen (specification, section RTL freeze) and changed
   since only for faults shown at the ports: the last change is commit
-  0cdd4b8, which mends two faults of the rule that drops late Gram beats
-  (design review record, section Changes after the freeze), with three top
-  and two partition bench cases that failed before the mend. The
-  partition's outline stays 189.648 x 126.360 um.
+  379fca1, which reads each Gram beat's slot count against the markers
+  taken at its instance's pins and keeps markers from overtaking beats in
+  the top's stages (design review record, section Changes after the
+  freeze), with one top and two partition bench cases that failed before
+  it, and a top case (`overtaken_beat`, commit bad7f67) that fails with the
+  top's marker wait taken out. The partition's outline stays 189.648 x
+  126.360 um.
 - Both benches pass every run, line and branch coverage are above 98% at
-  both levels, and the mutant bars are met (run CS4: 28 of 30 and 18 of 20
-  in the partition, 26 of 30 and 19 of 20 in the top). Surviving faults are listed with
-  their reasons in the verification document; three of the top's are proved
-  not to change a port (`make prove-mutants`). One top survivor of CS4 got
-  a new check in the `drops` run (commit 49104c0), which catches it in CI.
+  both levels, and the mutant bars are met (run CS5: 29 of 30 and 17 of 20
+  in the partition, 27 of 30 and 19 of 20 in the top). Surviving faults are
+  listed in the verification document; three of the top's are proved not
+  to change a port (`make prove-mutants`).
 - Both levels, from synthesis to GDS and timing views, laid out on the
-  mended RTL (partition S10b, top T22d), and signed off in run CS4 beside
+  mended RTL (partition S11, top T23b), and signed off in run CS5 beside
   the own checks.
 - The top's static drop: the clock trunk's buffers, which had the worst
   drop in every earlier top (2.35% on VSS in T20), are set in the gaps of
   the M7 strap pairs, next to a via stack of each net (commit 706a442); the
-  worst point is 2.02% in CS4, at an egress register at the east edge.
+  worst point is 1.93% in CS5, at a clock zone buffer at the east edge.
 - The ingress's pin registers are set at their ports and its stages beside
   the pairs they feed (commit 709ef45), which took the top from -47.0 ps to
   +21.9 ps in the flow (T20). The core reset synchronizer is set at its
@@ -87,16 +88,15 @@ Closed:
   (T22c) to +22.2 ps in the flow (T22d).
 - The top's clock, designed against the partitions' clock (top design
   document), with the own skew check passing at SS and FF.
-- Own checks, each seen to reject its bad case, all passing in CS4 (the
-  partition's SLVT share after commit 7d2c69d): scan
+- Own checks, each seen to reject its bad case, all passing in CS5: scan
   shift through every chain of both levels, the four-state reset check,
   the SLVT share, the floorplan checks of both levels, the clock skew,
   flat timing (which fails on negative or missing slack) with the
   budget and instance tables, and the flat run's bad cases, a planted slow
   net among them.
-- `make handoff` writes the views of both levels (hand-off CS4), and
+- `make handoff` writes the views of both levels (hand-off CS5), and
   `doc/integration.rst` gives the integration notes, its tables from
-  hand-off CS4.
+  hand-off CS5.
 
 Open (each with its figure, cause and attempts in `signoff/pending` and
 the run records):
@@ -105,33 +105,31 @@ the run records):
   does not stand: the partition closed against it (run S8n), and the top
   laid out again on three such partitions read +5.5, -16.1 and -20.2 ps of
   setup (runs T19, T19b and T19c). The SDC keeps the first budgets, under
-  which flat timing of S10b and T22d meets (CS4), with +0.8 ps at the
-  `gram_ready` output.
+  which flat timing of S11 and T23b meets (CS5), with +7.6 ps of setup at
+  SS.
 - The egress's output registers are not held at their pins. They lie 40 to
-  160 um from the result pins and meet their budgets in T22d.
-- Four partition mutants survive in CS4 (the verification document lists
+  160 um from the result pins and meet their budgets in T23b.
+- Four partition mutants survive in CS5 (the verification document lists
   them). One, a correction started within the 63 cycles
   after a core reset, needs a bench case whose lambda write reaches the
   ring register after the first correction would start (about 20 cycles
   after the release) and before the ring side sees the release (two to
   three ring cycles, 18 to 27 core cycles at the bench's 8 ns ring clock);
-  none is written.
+  none is written. Another, `v_write` of `group_correction` set in place
+  of cleared, is a new draw of CS5 that no run reaches, not yet analysed.
 - The drop check run alone (`--only ir`) counts the partitions at 0 W
   unless the partition's own whole run, on the same GDS, lies in the same
   build folder; such readings (1.20% to 1.60% in worktrees) do not show the
   top's drop (run record "Runs T21 and CS3").
-- No release run (`--release`) was made of S10b or T22d, and no release
+- No release run (`--release`) was made of S11 or T23b, and no release
   1.1 is declared.
-- Three weaknesses of the slot rules, found by reasoning and shown by no
-  case, are not guarded in the RTL (verification document, section Known
-  weaknesses of the slot rules): a Gram beat that two markers overtake, an
-  instance that lags its pins by two counts in a partial band, and a late
-  beat at a partition's own pins whose bank a later count took first.
+- The slot rules assume that the Gram stream's counts never fall at the
+  top's pins (specification, section Flow control); that the top's marker
+  wait cannot deadlock under that order was reasoned, not proved.
+- The sign-off run CS5 ran its bench without `overtaken_beat`, which landed
+  after it (commit bad7f67); CI runs it.
 
-CI (`bash .ci/run` from an empty build folder with an empty HOME) passed
-all 8 of its steps at commit 49104c0 (2,329 s, a clone of the checkout);
-its top mutation check caught 27 of 30 and 19 of 20, the fault that the
-new `drops` check answers among them.
+CI (`bash .ci/run` from an empty build folder with an empty HOME) CI_RESULT
 
 ## Building
 
@@ -148,10 +146,11 @@ Everything is rebuilt from the committed files:
 The release 1.0 layouts are rebuilt from commit 3b1c65f, and those of run
 CS1 (partition S7, top T18) from commit 42d2fc5. Commit 709ef45 builds the
 layouts of run CS2 (partition S9, top T20), commit 706a442 those of run
-CS3 (partition S9, top T21), and commit d850cf6 and later those of run CS4
-(partition S10b, top T22d). The layouts of CS1 to CS3 are superseded: no
-ECO script or metal patch was made for either mend of their RTL, so no such
-script stays in the tree.
+CS3 (partition S9, top T21), commit d850cf6 those of run CS4 (partition
+S10b, top T22d), and commit 379fca1 and later those of run CS5 (partition
+S11, top T23b). The layouts of CS1 to CS4 are superseded: no ECO script or
+metal patch was made for any mend of their RTL, so no such script stays in
+the tree.
 
 `make signoff` runs the partition's sign-off and then the top's, beside the
 own checks, prints one line a step, and fails unless both levels end
