@@ -134,4 +134,6 @@ shift  FF      +4,090.8   +5.2
 =====  ======  =========  ========
 
 The case ``overtaken_beat`` (commit bad7f67) came after the clone was
-made, so the sign-off's bench ran without it; CI runs it.
+made, so the sign-off's bench ran without it. CI (``.ci/run`` in a clone
+of commit bad7f67, empty build folder, empty HOME) passed 8 of 8, its top
+function step (bench with that case, and the mutation check) in 3,100 s.

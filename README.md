@@ -129,7 +129,10 @@ the run records):
 - The sign-off run CS5 ran its bench without `overtaken_beat`, which landed
   after it (commit bad7f67); CI runs it.
 
-CI (`bash .ci/run` from an empty build folder with an empty HOME) CI_RESULT
+CI (`bash .ci/run` from an empty build folder with an empty HOME) passed
+all 8 of its steps at commit bad7f67 (a clone of the checkout, about 57
+minutes, of which 3,100 s were the top's function step with its bench and
+mutation check), the case `overtaken_beat` included.
 
 ## Building
 
