@@ -11,6 +11,15 @@ OPENROAD ?= openroad
 # The open tool extracts parasitics inside the layout sessions (flow/extract.tcl)
 export OPENROAD
 
+# The name of a run that is given none: the checkout's commit, with -dirty
+# where files differ from it. The first make fixes it and passes it on, so
+# that every step of one make signoff gets the same name, although one of
+# them rewrites doc/budgets.rst.
+ifeq ($(origin RUN_NAME),undefined)
+RUN_NAME := $(or $(shell git describe --always --dirty --abbrev=7 --exclude='*' 2>/dev/null),unnamed)
+endif
+export RUN_NAME
+
 include tools/tools.mk
 -include flow/mdet_top/top.mk
 PYTHON ?= python3
@@ -256,9 +265,22 @@ SIGNOFF_JOBS_$(PART) ?= 10
 SIGNOFF_JOBS_$(TOP) ?= 11
 SIGNOFF_LOGS := build/logs/signoff
 
-.PHONY: signoff signoff-levels signoff-checks
+# What make signoff needs before it starts: a run name, the commands that
+# its steps call and the platform. make signoff runs it first, and CI runs it
+# as the README gives the command, with no settings.
+SIGNOFF_COMMANDS = signoff $(GATESYN) $(PNR_EXE) $(EQCHECK) $(OPENROAD) verilator $(PYTHON) git
+
+.PHONY: signoff signoff-ready signoff-levels signoff-checks
+signoff-ready:
+	@test -n "$(FLAT_RUN_NAME)" || { echo "make signoff needs a run name: FLAT_RUN_NAME is empty"; exit 1; }
+	@for command in $(SIGNOFF_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "make signoff needs $$command, which is not on PATH"; exit 1; }; \
+	done
+	@test -d "$(PLATFORM_DIR)" || { echo "make signoff needs the platform folder $(PLATFORM_DIR)"; exit 1; }
+	@echo "make signoff: ready, run $(FLAT_RUN_NAME)"
+
 signoff:
-	@test -n "$(FLAT_RUN_NAME)" || { echo "make signoff needs FLAT_RUN_NAME, the run's name in doc/budgets.rst"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-ready
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.result
 	@start=$$(date +%s); \
 	{ $(MAKE) final-part views-part && $(MAKE) synth-top && $(MAKE) final-top; } > $(SIGNOFF_LOGS)/layout.log 2>&1 \

@@ -88,8 +88,10 @@ BUDGET_MARGIN_SETUP ?= 20
 BUDGET_MARGIN_HOLD ?= 10
 BUDGET_TABLE = $(PYTHON) scripts/budget_table.py --setup-margin $(BUDGET_MARGIN_SETUP) --hold-margin $(BUDGET_MARGIN_HOLD)
 
-# The tables in doc/budgets.rst name the run that made them (FLAT_RUN_NAME=F4)
-FLAT_RUN_NAME ?=
+# The tables in doc/budgets.rst name the run that made them (FLAT_RUN_NAME=F4).
+# Without a name, the run is named after the checkout's commit (RUN_NAME in
+# the Makefile), so that make signoff needs no setting.
+FLAT_RUN_NAME ?= $(RUN_NAME)
 
 define need_run_name
 	@test -n "$(FLAT_RUN_NAME)" || { echo "$@ needs FLAT_RUN_NAME, the name of the flat run for the document"; exit 1; }

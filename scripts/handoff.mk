@@ -5,7 +5,8 @@
 
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_RUN ?=
+# The run that the views come from; by default the checkout's commit (RUN_NAME)
+HANDOFF_RUN ?= $(RUN_NAME)
 HANDOFF_THREADS := 2
 HANDOFF_CPUS ?=
 HANDOFF_PIN := $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))

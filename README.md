@@ -140,9 +140,9 @@ Everything is rebuilt from the committed files:
 
     make final-part views-part   # synthesis to GDS and views of mdet_part
     make final-top               # the top, on the partition's views
-    make signoff FLAT_RUN_NAME=F # both levels, both sign-off runs, every own check
+    make signoff                 # both levels, both sign-off runs, every own check
     signoff run signoff/mdet_part.toml --release   # the release bars, then the same for mdet_top
-    make handoff HANDOFF_RUN=R   # GDS, LEF, Liberty, netlists, SPEF, SDC into build/handoff
+    make handoff                 # GDS, LEF, Liberty, netlists, SPEF, SDC into build/handoff
     make prove-mutants           # proofs for three surviving faults of the mutation check
     bash .ci/run                 # the continuous-integration checks
 
@@ -155,11 +155,17 @@ S11, top T23b). The layouts of CS1 to CS4 are superseded: no ECO script or
 metal patch was made for any mend of their RTL, so no such script stays in
 the tree.
 
-`make signoff` runs the partition's sign-off and then the top's, beside the
+`make signoff` needs no settings. It first checks that the commands that
+its steps call are on PATH and that the platform is there
+(`make signoff-ready`, which CI runs), then lays out both levels, runs the
+partition's sign-off and then the top's, beside the
 own checks, prints one line a step, and fails unless both levels end
 SIGNOFF PASS and every own check passes. It also runs
 `make flat-timing budget-table instance-table`,
-whose tables in `doc/budgets.rst` name the flat run `FLAT_RUN_NAME`, and the
+whose tables in `doc/budgets.rst` name the flat run: `FLAT_RUN_NAME` if it
+is given (as `make signoff FLAT_RUN_NAME=CS6`), else the checkout's commit
+(`git describe`, with `-dirty` where files differ from it). `make handoff`
+names its run the same way (`HANDOFF_RUN`). It also runs the
 own checks (`check-scan-part`, `check-scan-top`, `check-vt-*`,
 `check-reset-*`, `check-floorplan-part`, `check-top-floorplan`).
 `make handoff` writes the views that the chip takes from the final databases
