@@ -68,7 +68,8 @@
       "+test=early_re",
       "+test=slots",
       "+test=errors",
-      "+test=enable"
+      "+test=enable",
+      "+test=weak_groups"
     ]
   },
   "spec": "doc/specification.rst",

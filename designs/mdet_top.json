@@ -76,7 +76,8 @@
       "+test=ring",
       "+test=enable",
       "+test=bursts",
-      "+test=slot_rules"
+      "+test=slot_rules",
+      "+test=weak_groups"
     ]
   },
   "spec": "doc/specification.rst",

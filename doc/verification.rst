@@ -42,7 +42,8 @@ Reset monitor        checks that the ports are quiet while each domain is in
 Watchdog             ends the run when it exceeds its cycle budget
 ===================  ==========================================================
 
-The scoreboard finds the expected line of ``det.mem`` (or ``error_det.mem``)
+The scoreboard finds the expected line of ``det.mem`` (or ``error_det.mem``
+or ``weak_det.mem``)
 by the RE's tag (slot count, symbol, subcarrier). An instance returns its
 results in arrival order, so each result must carry the tag of the oldest
 expected result of its instance (``g mod 8`` for group ``g = sc / 72`` at the
@@ -156,6 +157,10 @@ Run               What it checks                                                
 ``enable``        inputs refused out of reset until ``control`` is set, the
                   enable cleared inside a matrix and the RE stream, accepted
                   REs finish, the cut matrix completes after the enable
+``weak_groups``   the eight weak groups of the vectors on local groups 0 to 7,
+                  two REs each: every diagonal is 32 LSB or less, so every
+                  ``dinv`` has its top bit (bit 23) set, and every result and
+                  SINR field must match; no flag (``matrix_count`` 8)
 ================  ==============================================================  ==========================
 
 Top bench
@@ -243,6 +248,8 @@ Run               What it checks                                                
                   latency limit before that result. The two beats end without
                   a flag at any level and every RE is answered (top
                   ``matrix_count`` 3, no drop)
+``weak_groups``   as at the partition, weak group ``g`` on instance ``g``, with
+                  the counters of the top and of every instance
 ================  ==============================================================  ==========================
 
 Figures
@@ -486,6 +493,16 @@ one whose count the RE stream had left (``held_left`` of ``gram_store``
 stuck at 1), so that an abandoned matrix set no flag at the instance. No top
 run read an instance's errors after an ordinary abandoned matrix, and
 ``drops`` now ends with one for instance 4, which fails with that fault.
+
+A seventh fault, not among the sign-off's draws, cut the word that loads
+the ``dinv`` registers of ``term_accum`` to bits 94 to 0, so that bit 23 of
+``dinv`` for layers 3 and 7 read 0. The regular vectors have no diagonal
+below 161 LSB, so their largest ``dinv`` is 1,667,300, under 2^21, and the
+error matrices set the top bit only for layer 5. The vectors hold eight
+weak groups whose diagonals are all 32 LSB or less (document "Test
+vectors"), and the ``weak_groups`` run at each level fails with that fault
+in a scratch copy of the RTL (20 result errors at each level) and passes
+without it. At the partition, every other run passes with the fault.
 
 The other survivors change nothing that the specification defines at the
 ports. They stay listed here with the reason.

@@ -125,6 +125,9 @@ module mdet_top_tb;
     logic [139:0] error_gram_mem [32];
     logic [287:0] error_re_mem   [4];
     logic [383:0] error_det_mem  [4];
+    logic [139:0] weak_gram_mem  [128];
+    logic [287:0] weak_re_mem    [16];
+    logic [383:0] weak_det_mem   [16];
     logic [23:0]  lambda_mem     [1];
     logic [23:0]  lambda_value;
 
@@ -376,6 +379,9 @@ module mdet_top_tb;
         $readmemh("tests/cases/error_gram.mem", error_gram_mem);
         $readmemh("tests/cases/error_re.mem", error_re_mem);
         $readmemh("tests/cases/error_det.mem", error_det_mem);
+        $readmemh("tests/cases/weak_gram.mem", weak_gram_mem);
+        $readmemh("tests/cases/weak_re.mem", weak_re_mem);
+        $readmemh("tests/cases/weak_det.mem", weak_det_mem);
         $readmemh("tests/cases/lambda.mem", lambda_mem);
         lambda_value = lambda_mem[0];
 
@@ -398,6 +404,13 @@ module mdet_top_tb;
         for (int i = 0; i < 4; i++)
             if (error_det_mem[i][369:352] !== error_re_mem[i][273:256] || error_re_mem[i][267:256] >= 144)
                 fail($sformatf("error_re.mem or error_det.mem line %0d is malformed", i));
+        for (int i = 0; i < 128; i++)
+            if (weak_gram_mem[i][139:128] !== {2'd0, 6'(i / 16), 4'(i % 16)})
+                fail($sformatf("weak_gram.mem line %0d has tag %h", i, weak_gram_mem[i][139:128]));
+        for (int i = 0; i < 16; i++)
+            if (weak_re_mem[i][273:256] !== {2'd0, 4'd2, 12'(72 * (i / 2) + ((i % 2) == 0 ? 5 : 30))}
+                || weak_det_mem[i][369:352] !== weak_re_mem[i][273:256])
+                fail($sformatf("weak_re.mem or weak_det.mem line %0d is malformed", i));
         if (lambda_value == 0)
             fail("lambda.mem holds no value");
         if (error_count != 0)
@@ -1428,6 +1441,20 @@ module mdet_top_tb;
         check_counters(30 + 16, 31, 2, 32'h6);
     endtask
 
+    // Weak groups: every diagonal is 32 LSB or less, so every dinv has its
+    // top bit set, and every layer's result and SINR depend on that bit.
+    // Weak group g goes to instance g.
+    task automatic run_weak_groups();
+        configure_all();
+        for (int i = 0; i < 128; i++)
+            send_gram_line(weak_gram_mem[i], i / 16, 0);
+        for (int i = 0; i < 16; i++)
+            send_re_from(weak_re_mem[i], weak_det_mem[i], 1'b1);
+        wait_results(30000, "weak groups");
+        wait_cycles(20);
+        check_counters(16, 8, 0, 32'h0);
+    endtask
+
     task automatic run_drops();
         int held = 0;
         configure_all();
@@ -2449,7 +2476,7 @@ module mdet_top_tb;
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
         if (!(test_name inside {"workload", "latency", "partial_band", "core_reset", "drops", "ring_reset", "backpressure", "ring", "enable", "bursts",
-                              "slot_rules"})) begin
+                              "slot_rules", "weak_groups"})) begin
             fail($sformatf("unknown test %s", test_name));
             finish_bench();
         end
@@ -2551,6 +2578,15 @@ module mdet_top_tb;
         if (test_name == "enable") begin
             watchdog_cycles = 150000;
             run_enable();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin
+        while (!run_go) @(posedge clk);
+        if (test_name == "weak_groups") begin
+            watchdog_cycles = 60000;
+            run_weak_groups();
             run_done = 1'b1;
         end
     end
