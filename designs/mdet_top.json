@@ -76,8 +76,7 @@
       "+test=ring",
       "+test=enable",
       "+test=bursts",
-      "+test=slot_rules",
-      "+test=weak_groups"
+      "+test=slot_rules"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,7 +183,8 @@ Run               What it checks                                                
                   core reset, a slot-1 RE dropped once slot-2 beats arrive;
                   (c) a matrix cut in two by a core reset is not counted and
                   its REs are dropped as missing
-``drops``         subcarriers 3,276 and 4,095, an RE whose matrix never came
+``drops``         two cases, the second started from a reset of both domains.
+                  (a) ``drops``: subcarriers 3,276 and 4,095, an RE whose matrix never came
                   (held until the Gram stream moves on, with a later RE of the
                   same instance held behind it), a matrix for group 46,
                   ``drop_count`` and every error bit, RW1C, and slot-0 REs
@@ -193,7 +194,9 @@ Run               What it checks                                                
                   7 of group 12 are abandoned by the full count-2 matrix of
                   group 20 (both instance 4), which must set error bit 2 at
                   the top and at instance 4 alone, and group 20 must be
-                  accepted (``matrix_count`` of both) and its REs answered
+                  accepted (``matrix_count`` of both) and its REs answered.
+                  (b) ``weak_groups``: as the partition's run, weak group
+                  ``g`` on instance ``g``, with the top's counters
 ``ring_reset``    two cases, the second started from a reset of both domains.
                   (a) ``ring_reset``: as at the partition, with slot-1 Gram
                   beats in flight, and REs held in the top drain once the
@@ -248,8 +251,6 @@ Run               What it checks                                                
                   latency limit before that result. The two beats end without
                   a flag at any level and every RE is answered (top
                   ``matrix_count`` 3, no drop)
-``weak_groups``   as at the partition, weak group ``g`` on instance ``g``, with
-                  the counters of the top and of every instance
 ================  ==============================================================  ==========================
 
 Figures
@@ -500,9 +501,10 @@ the ``dinv`` registers of ``term_accum`` to bits 94 to 0, so that bit 23 of
 below 161 LSB, so their largest ``dinv`` is 1,667,300, under 2^21, and the
 error matrices set the top bit only for layer 5. The vectors hold eight
 weak groups whose diagonals are all 32 LSB or less (document "Test
-vectors"), and the ``weak_groups`` run at each level fails with that fault
-in a scratch copy of the RTL (20 result errors at each level) and passes
-without it. At the partition, every other run passes with the fault.
+vectors"). The partition's ``weak_groups`` run and the top's case of that
+name (in ``drops``) fail with that fault in a scratch copy of the RTL (20
+result errors at each level) and pass without it. At the partition, every
+other run passes with the fault.
 
 The other survivors change nothing that the specification defines at the
 ports. They stay listed here with the reason.

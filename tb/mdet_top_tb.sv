@@ -2476,7 +2476,7 @@ module mdet_top_tb;
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
         if (!(test_name inside {"workload", "latency", "partial_band", "core_reset", "drops", "ring_reset", "backpressure", "ring", "enable", "bursts",
-                              "slot_rules", "weak_groups"})) begin
+                              "slot_rules"})) begin
             fail($sformatf("unknown test %s", test_name));
             finish_bench();
         end
@@ -2533,10 +2533,15 @@ module mdet_top_tb;
     end
 
     initial begin
+        bit wanted;
         while (!run_go) @(posedge clk);
         if (test_name == "drops") begin
-            watchdog_cycles = 150000;
-            run_drops();
+            begin_case("drops", 150000, wanted);
+            if (wanted)
+                run_drops();
+            begin_case("weak_groups", 60000, wanted);
+            if (wanted)
+                run_weak_groups();
             run_done = 1'b1;
         end
     end
@@ -2578,15 +2583,6 @@ module mdet_top_tb;
         if (test_name == "enable") begin
             watchdog_cycles = 150000;
             run_enable();
-            run_done = 1'b1;
-        end
-    end
-
-    initial begin
-        while (!run_go) @(posedge clk);
-        if (test_name == "weak_groups") begin
-            watchdog_cycles = 60000;
-            run_weak_groups();
             run_done = 1'b1;
         end
     end
