@@ -659,3 +659,13 @@ once the flow reaches global and detailed routing.
      - 0 (router and sampled DRC)
      - 244,839 (die)
      - :doc:`t23_slot_window`
+   * - CS6
+     - 917d48f, 5dd5f27
+     - whole sign-off of S11 and T23b by make signoff with no run name (partition and own checks at 917d48f; the top again at 5dd5f27 after a bench-run count fault); layouts rebuilt from the same inputs
+     - +7.9 (top, sign-off), +37.6 (partition)
+     - 0
+     - +5.2 (FF)
+     - not read again (layouts rebuilt from T23b's inputs, same slack)
+     - 0 (router and sampled DRC)
+     - 244,839 (die)
+     - :doc:`cs6_plain_signoff`

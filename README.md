@@ -29,8 +29,13 @@ FLAT_RUN_NAME=CS5 SIGNOFF_FLAGS=--record` on them at commit 379fca1: both
 levels end SIGNOFF PASS and every own check passes (run record "Runs S11,
 T23 and CS5"). The run was made in a clone of the checkout, where the lock
 check had nothing beside it to compare (not applicable); the limits are
-unchanged since CS4, whose lock check passed. The figures below come from
-run CS5 unless a row names another run. No release run (`--release`) was
+unchanged since CS4, whose lock check passed. Run CS6 then ran plain `make signoff`, with no
+settings, on the same layouts rebuilt from the same inputs: the partition
+and every own check at commit 917d48f, and the top again at commit
+5dd5f27, whose bench keeps the sign-off's limit of 12 runs (run record
+"Run CS6"). Both levels end SIGNOFF PASS there too, the lock check passes
+at both, and every figure equals CS5's. The figures below come from run
+CS5 unless a row names another run. No release run (`--release`) was
 made of S11 and T23b. The layouts of runs CS1 to CS4 carry RTL before this
 mend. Release 1.0 (run REL1, commit 3b1c65f, release note
 `doc/release_1_0.rst`) is an earlier top, T16, which failed the static drop.
@@ -126,13 +131,16 @@ the run records):
 - The slot rules assume that the Gram stream's counts never fall at the
   top's pins (specification, section Flow control); that the top's marker
   wait cannot deadlock under that order was reasoned, not proved.
-- The sign-off run CS5 ran its bench without `overtaken_beat`, which landed
-  after it (commit bad7f67); CI runs it.
+- The top's `weak_groups` case was seen to fail with the `term_accum`
+  fault that it answers while it was a run of its own (commit 917d48f);
+  in its present place, the second case of `drops`, it was run only on
+  the RTL as it stands.
 
 CI (`bash .ci/run` from an empty build folder with an empty HOME) passed
-all 8 of its steps at commit bad7f67 (a clone of the checkout, about 57
-minutes, of which 3,100 s were the top's function step with its bench and
-mutation check), the case `overtaken_beat` included.
+all 9 of its steps at commit 5dd5f27 (a clone of the checkout, 3,459 s, of
+which 3,456 s were the top's function step with its bench and mutation
+check, run beside the top's sign-off of CS6), `make signoff-ready` and
+both `weak_groups` cases included.
 
 ## Building
 
@@ -151,7 +159,7 @@ CS1 (partition S7, top T18) from commit 42d2fc5. Commit 709ef45 builds the
 layouts of run CS2 (partition S9, top T20), commit 706a442 those of run
 CS3 (partition S9, top T21), commit d850cf6 those of run CS4 (partition
 S10b, top T22d), and commit 379fca1 and later those of run CS5 (partition
-S11, top T23b). The layouts of CS1 to CS4 are superseded: no ECO script or
+S11, top T23b), which run CS6 signed off again at commit 5dd5f27. The layouts of CS1 to CS4 are superseded: no ECO script or
 metal patch was made for any mend of their RTL, so no such script stays in
 the tree.
 
